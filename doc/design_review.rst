@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and a
+second set of cases came from reading the plan and the requirements again.
+Each row gives the failing case, its severity, the fix in the design, and the
+test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) and run under ``make sim`` and in the sign-off bench check.
+The Status column says what has been run on the present design. A row whose
+cover needs the routed block stays open until that run exists.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - R1
+     - The cfg reset held the divider and was released by a synchronizer on
+       cfg_clk, which never ticks while the divider is held, so the cfg domain
+       stayed in reset. The AXI outputs kept stale values during the reset.
+     - high
+     - The toggle flop has its own synchronizer on core_clk. The cfg domain
+       clears on its first two cfg_clk edges. The AXI readies and valids are
+       forced low by the asynchronously asserted reset.
+     - ``test=resets`` (cfg_rst_n alone at its minimum length, in mid-traffic
+       and in each AXI handshake, an access in the first cycle after
+       release); the four-state reset simulation
+     - bench
+   * - R2
+     - The AXI boundary had neither cfg_clk nor its phase, so a fabric on the
+       other phase was sampled 909 ps after launch while timing assumed 1818.
+     - high
+     - cfg_clk is forwarded on ``cfg_clk_out`` and the AXI delays are
+       referenced to that generated clock.
+     - func SDC; ``signoff run --only timing`` on the routed block
+     - SDC only; routed run open
+   * - R3
+     - A divider flop, a generator buffer and a clock mux ahead of a separate
+       tree put cfg_clk at about 525 ps of insertion against 420.
+     - high
+     - cfg_clk is one clock gate on the core tree, enabled by the toggle flop,
+       held open by scan_mode. No clock mux.
+     - the project's insertion and skew report on the routed block
+     - open (routed block)
+   * - R4
+     - A cfg reset cleared the phase and enables that the core read directly,
+       so the stream jumped to phase 0 and the lanes stopped mid-block.
+     - high
+     - Phase and enables have core_clk copies, loaded by apply and cleared
+       only by core_rst_n.
+     - ``test=resets`` (cfg_rst_n alone while streaming at a nonzero phase,
+       every lane sample checked through and after it)
+     - bench
+   * - R5
+     - Delay lines enabled by the port's valid took one sample twice and lost
+       another after a gap.
+     - high
+     - Every stage register, the delay lines included, is enabled by the
+       valid that travels with its own data.
+     - ``test=gaps`` (random and single-cycle gaps at every phase)
+     - bench
+   * - R6
+     - The E2 cone does not close at LVT, and its SLVT share was not
+       budgeted against the 35% cap.
+     - high
+     - E2 maps to SLVT with 4:2 compressors and Booth-recoded coefficient
+       copies, the rest maps RVT first, and TAPS is set from the trial's cell
+       count and SLVT census.
+     - the TAPS run record in runs/
+     - trial synthesis
+   * - R7
+     - Single-cycle core events were lost in cfg-domain status.
+     - medium
+     - Sticky status and counters live on core_clk. The cfg side reads them as
+       levels and sends write-one-to-clear requests.
+     - ``test=saturation`` (single-frame events at both core phases of
+       cfg_clk, a clear that meets a new event)
+     - bench
+   * - R8
+     - Delay lines and the previous-frame register were not reset, so the
+       first block after a reset depended on history.
+     - medium
+     - Both are cleared by core_rst_n and the model starts from zero.
+     - ``test=resets`` (marker on the first frame after a core reset, from a
+       random start state)
+     - bench
+   * - R9
+     - The plan's spare latency edge did not exist at a nonzero phase.
+     - medium
+     - The plan states 12 at phase 0 and 13 for carried samples.
+     - the latency test (``make latency``), every phase, fails above 13
+     - latency test
+   * - R10
+     - Lane registers far from the east pins seemed to leave no output
+       budget. Recomputed against the mean clock arrival, about 350 ps
+       remain.
+     - not a fault
+     - The port registers still stand in one column at the east edge.
+     - ``signoff run --only timing`` (port budgets, port-register skew) on
+       the routed block
+     - open (routed block)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - S1
+     - With branch p taking sample 7-p, the forward DFT puts a tone of
+       subcarrier 1 on output 7, so lanes 1 and 7, 2 and 6, 3 and 5 were
+       exchanged, and a model written from the same equations could not see
+       it.
+     - high
+     - Lane k carries DFT output (8-k) mod 8. Subcarrier k is centred at
+       +k x 1.1 GHz.
+     - ``test=tone`` (a tone at each subcarrier leaves on its own lane only)
+     - bench
+   * - S2
+     - At power-up, or through a cfg reset, a request flop of random state
+       could load random settings into the core or clear its events.
+     - high
+     - The core takes a request only while the cfg domain has been out of
+       reset for a full cfg cycle, and on one core edge only.
+     - ``test=resets`` (random start state, cfg reset in each cycle of a
+       transfer)
+     - bench
+   * - S3
+     - A realigning marker restarted the shared write address at word 0 and
+       overwrote a block that wraps round the ring while it was being read.
+     - high
+     - A restart resets only the sample and hop counters. The write address
+       runs on and the new block's start is recorded. Only core reset sets it
+       to zero.
+     - ``test=markers`` (misaligned marker while a wrapping block is read)
+     - bench
+   * - S4
+     - Disabling and re-enabling ingest gave a block spliced from two
+       separate times, out of step with the marker.
+     - medium
+     - A change of the applied ingest enable unlocks the sequence, and
+       samples are discarded until a marked one, which becomes sample 0.
+     - ``test=apply`` (ingest disabled and enabled in mid-hop)
+     - bench
+   * - S5
+     - With core_rst_n low and cfg_rst_n high, the AXI port accepted writes
+       and an apply whose effect was lost.
+     - medium
+     - The AXI readies are low from core_rst_n assertion until the second
+       cfg_clk edge after its release. An apply is answered only after the
+       core has taken it.
+     - ``test=resets`` (core_rst_n alone during AXI traffic)
+     - bench
+   * - S6
+     - An apply that changed a lane enable mid-block sent a partial block or
+       a block without its start.
+     - medium
+     - Each lane samples its enable when a block starts and holds it to the
+       block's end.
+     - ``test=apply`` (lane enables changed mid-block)
+     - bench

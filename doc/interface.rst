@@ -1,0 +1,341 @@
+Shama-PFB interface
+===================
+
+Shama-PFB takes eight complex samples a cycle from the band splitter, filters
+them in eight polyphase branches, transforms the branch outputs with an 8-point
+DFT and writes each subcarrier into its own SRAM. Overlapping 256-sample blocks
+are read back out to the equalizer on eight lanes. This page gives what you see
+at the ports and in the registers, in enough detail to build a model of the
+block and to verify it. Sizes, floorplan and clocking are in the plan.
+
+Ports
+-----
+
+All ports are on core_clk except the AXI4-Lite port, which is on cfg_clk and
+its forwarded copy ``cfg_clk_out``.
+
+================== ===== ======= ============================================
+Port               Dir   Width   Use
+================== ===== ======= ============================================
+``core_clk``       in    1       1.1 GHz clock, and the scan clock in shift
+``core_rst_n``     in    1       core reset, active low, asynchronous assertion
+``cfg_rst_n``      in    1       register file reset, active low, asynchronous
+                                 assertion
+``in_data``        in    128     eight complex samples, sample i in bits
+                                 16i+15 to 16i, I in the low byte
+``in_valid``       in    1       the frame on ``in_data`` is valid
+``in_mark``        in    1       frame marker, read only with ``in_valid``
+``out_data``       out   512     lane k in bits 64k+63 to 64k
+``out_valid``      out   8       lane k carries two samples this cycle
+``out_sob``        out   8       first cycle of a block on lane k
+``cfg_clk_out``    out   1       forwarded cfg_clk for the control fabric
+``s_axi_awaddr``   in    12      AXI4-Lite write address
+``s_axi_awvalid``  in    1
+``s_axi_awready``  out   1
+``s_axi_wdata``    in    32
+``s_axi_wstrb``    in    4
+``s_axi_wvalid``   in    1
+``s_axi_wready``   out   1
+``s_axi_bresp``    out   2       always OKAY (0)
+``s_axi_bvalid``   out   1
+``s_axi_bready``   in    1
+``s_axi_araddr``   in    12
+``s_axi_arvalid``  in    1
+``s_axi_arready``  out   1
+``s_axi_rdata``    out   32
+``s_axi_rresp``    out   2       always OKAY (0)
+``s_axi_rvalid``   out   1
+``s_axi_rready``   in    1
+``scan_en``        in    1       scan shift enable
+``scan_mode``      in    1       test mode: clock gates open, reset
+                                 synchronizers bypassed
+``scan_in``        in    16      scan chain inputs
+``scan_out``       out   16      scan chain outputs, low in the RTL
+================== ===== ======= ============================================
+
+In functional operation ``scan_en`` and ``scan_mode`` are low.
+
+Sample formats
+--------------
+
+An input sample is 16 bits, I in bits 7 to 0 and Q in bits 15 to 8, each a
+two's complement integer from -128 to 127. Sample 0 of a frame is the earliest
+in time.
+
+An output sample is 32 bits, I in bits 15 to 0 and Q in bits 31 to 16, each a
+two's complement integer from -32768 to 32767. A lane carries two samples a
+cycle, the earlier one in bits 31 to 0 of the lane.
+
+Signal processing
+-----------------
+
+The input stream is s[n], where sample i of the t-th valid frame is
+s[8t + i]. Only frames with ``in_valid`` high and the applied ingest enable
+set are part of the stream. Frames outside the stream are dropped and leave
+every pipeline register unchanged.
+
+Commutator
+~~~~~~~~~~
+
+With the applied phase ph (0 to 7), the rotated frame t is
+
+    r_t[j] = s[8t + j - ph],  j = 0 .. 7
+
+so for j < ph the sample is carried from the previous valid frame. Branch p
+takes sample 7 - p of the rotated frame, u_t[p] = r_t[7 - p]. The
+previous-frame register starts from zero after a core reset, so s[n] for
+n < 0 is zero.
+
+Branch filters
+~~~~~~~~~~~~~~
+
+Each branch is a real FIR filter of TAPS taps. Coefficient h[8k + p] is tap k
+of branch p, a 9-bit two's complement integer. For each of I and Q:
+
+    acc_t[p] = sum over k = 0 .. TAPS-1 of h[8k + p] * u_(t-k)[p]
+
+The products and the sum are exact. The delay line starts from zero after a
+core reset. The branch output is
+
+    y_t[p] = sat14((acc_t[p] + 8) >> 4)
+
+where >> is an arithmetic shift (floor) and sat14 clamps to -8192 .. 8191.
+Clamping either of I or Q of branch p sets the branch's saturation flag.
+
+DFT
+~~~
+
+The DFT is the forward 8-point transform X[m] = sum over p of y[p] W^(pm),
+W = e^(-j 2 pi / 8), computed as radix-2 decimation in time. All sums below
+are exact and complex, and -j(a + jb) = b - ja.
+
+Stage 1, for q = 0 .. 3:
+
+    a[q] = y[q] + y[q + 4]
+    b[q] = y[q] - y[q + 4]
+
+Stage 2, with the even half E from q = 0, 2 and the odd half O from q = 1, 3:
+
+    E[0] = a[0] + a[2]      E[2] = a[0] - a[2]
+    E[1] = b[0] - j b[2]    E[3] = b[0] + j b[2]
+    O[0] = a[1] + a[3]      O[2] = a[1] - a[3]
+    O[1] = b[1] - j b[3]    O[3] = b[1] + j b[3]
+
+Twiddles. The 0.7071 product of an integer v is c(v) = (v * 2896 + 2048) >> 12.
+For m = 1 and 3, let cr = c(Re O[m]) and ci = c(Im O[m]):
+
+    T[0] = O[0]
+    T[1] = (cr + ci) + j (ci - cr)
+    T[2] = -j O[2]
+    T[3] = (ci - cr) + j (-cr - ci)
+
+Stage 3, for m = 0 .. 3:
+
+    X[m]     = E[m] + T[m]
+    X[m + 4] = E[m] - T[m]
+
+Output rounding: Z[m] = sat16((X[m] + 1) >> 1), clamping each of I and Q to
+-32768 .. 32767. Clamping sets the saturation flag of the subcarrier that
+Z[m] feeds.
+
+Subcarriers
+~~~~~~~~~~~
+
+Subcarrier k is centred at +k x 1.1 GHz of the sub-band (subcarriers 5 to 7
+are the negative frequencies -3 to -1 x 1.1 GHz). With the branch order above,
+the forward DFT puts a tone of subcarrier k on output (8 - k) mod 8, so
+
+    subcarrier k = Z[(8 - k) mod 8]
+
+and lane k carries subcarrier k. A tone s[n] = A e^(+j 2 pi k n / 8) leaves
+on lane k alone.
+
+Block sequence
+--------------
+
+Each valid frame gives one sample to every subcarrier. The samples of all
+eight subcarriers are numbered together, from 0 at the start of a sequence.
+Block b of a sequence holds samples 192b to 192b + 255, so each block repeats
+the last 64 samples of the one before.
+
+A sequence starts at the sample whose frame carries ``in_mark``:
+
+- After a core reset, and after every change of the applied ingest enable,
+  the block sequence is unlocked. Samples are discarded until one whose frame
+  carries the marker arrives. That sample is sample 0. An unlock by apply
+  takes effect in stream order: samples of frames captured before the first
+  frame with the new settings still belong to the old sequence and may still
+  complete its word or block.
+- A marker on sample n of a running sequence, with n mod 192 = 0, changes
+  nothing.
+- A marker on any other sample restarts the sequence there. The partial SRAM
+  word is dropped, the realignment flag is set and the realignment counter
+  counts.
+
+A restart does not disturb a block that is already being read, which finishes
+with the samples it had. A block counts as being read from the edge at which
+the SRAM captures its last word. The SRAM write address runs on across a restart, so
+the new sequence never overwrites the block being read.
+
+Each subcarrier's SRAM holds four samples a word, the earliest in bits 31 to
+0. A word is written when its fourth sample arrives. Only core reset sets the
+write address to zero.
+
+Lane output
+-----------
+
+A block is ready when its last word is written to the SRAM. Let W be the
+edge at which the SRAM captures that word. The block's lane output reaches
+the port exactly 7 cycles later, at edge W + 7,
+and runs 128 consecutive cycles with ``out_valid`` high, two samples a cycle in
+order. ``out_sob`` is high with ``out_valid`` on the first of them. With valid
+frames back to back from the marker on, the first ``out_sob`` of a sequence is
+at the port 271 cycles after the edge at which the input port register
+captures the marker frame, and every later one 192 cycles after the one before.
+
+A lane's enable is sampled when its block starts and is held until the block
+ends. The block whose first cycle reaches the port at edge W + 7 uses the
+applied lane enables as they stand after edge W + 4. A lane whose enable was
+clear then stays idle for that block.
+``out_data`` is zero in every cycle in which ``out_valid`` is low. All eight
+lanes start their blocks on the same cycle.
+
+Latency
+-------
+
+Latency is counted from the edge at which the input port register captures a
+frame to the edge at which the SRAM captures the word that holds one of its
+samples, for the first sample of a word, with frames back to back. It is 12
+cycles at phase 0. At any other phase the ph samples that the commutator
+carries into the next frame reach the SRAM at 13. It never exceeds 13.
+
+Throughput is one frame per cycle, sustained, with every block sent on every
+enabled lane.
+
+Clocks and resets
+-----------------
+
+cfg_clk is core_clk divided by two inside the block. Its rising edges fall on
+every other rising edge of core_clk, and ``cfg_clk_out`` carries the same
+edges to the control fabric, which clocks its side of the AXI4-Lite port from
+it. A cfg_clk edge is also a core_clk edge, called a shared edge below.
+
+===============  ================================================  ==========
+Reset            What it clears                                    Minimum
+===============  ================================================  ==========
+``core_rst_n``   pipeline, delay lines, previous-frame register,   4 core_clk
+                 block sequence and write address, lanes, the      cycles
+                 core copies of coefficients, phase and enables,
+                 sticky status and counters
+``cfg_rst_n``    AXI4-Lite slave and the register file, and stops  4 core_clk
+                 cfg_clk while it is low                           cycles
+===============  ================================================  ==========
+
+Both resets are asserted asynchronously and released through synchronizers.
+Neither touches the SRAM contents.
+
+- ``core_rst_n`` alone. The datapath and lanes go idle at once (``out_valid``
+  low) and stay so while the reset is low and for 2 cycles after release.
+  The register file keeps its contents, and the AXI4-Lite readies
+  (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are low from
+  assertion until the second cfg_clk edge after release, so no transfer is
+  accepted while the core is in reset. A read or write response already due
+  is still given. After release the core copies are zero, so the core runs with ingest
+  disabled until the next apply.
+- ``cfg_rst_n`` alone. cfg_clk stops. Every AXI4-Lite ready and valid output
+  goes low at once. The core keeps streaming on the copies it holds. After
+  release the first cfg_clk edge comes on the fourth core_clk edge, the
+  register file clears on the first two cfg_clk edges, and the readies rise
+  after them, at most 8 core_clk cycles after release. While the cfg domain is in reset the core
+  takes no apply or clear request from it.
+- Both together. Each does as above.
+
+An AXI4-Lite transfer can be presented in the first cycle after either reset
+ends. It is accepted when the readies rise.
+
+AXI4-Lite
+---------
+
+The slave follows AXI4-Lite with 12-bit addresses and 32-bit data. Address
+bits 1 and 0 are ignored. ``s_axi_wstrb`` selects the bytes written. Every
+response is OKAY. Addresses not in the map read as zero and ignore writes.
+
+A write's address and data may arrive in either order or together. The slave
+holds each until it has both, then performs the write on the next cfg_clk edge
+and raises ``s_axi_bvalid`` on the edge after that. It accepts no new address
+or data until the response has been taken. A read address is held, and
+``s_axi_rdata`` and ``s_axi_rvalid`` are loaded on the next cfg_clk edge from
+the registers as they are before that edge. No new read address is taken until
+the data has been taken.
+
+Register map
+~~~~~~~~~~~~
+
+=========  ==============  ====  =============================================
+Offset     Name            Type  Contents
+=========  ==============  ====  =============================================
+0x000      ID              RO    bits 31-16 0x5046, bits 15-8 version 0x01,
+                                 bits 7-0 TAPS
+0x004      CONTROL         RW    bit 0 ingest enable, bits 10-8 phase,
+                                 bits 23-16 lane enables, bit 31 apply
+                                 (write 1, reads 0)
+0x008      STATUS          W1C   bits 7-0 branch saturation, bits 15-8
+                                 subcarrier saturation, bit 16 realignment;
+                                 bit 31 (RO) block sequence locked
+0x00C      REALIGN_COUNT   RO    realignments, 16 bits, wraps
+0x010      BLOCK_COUNT     RO    blocks started on the lanes, 32 bits, wraps,
+                                 counted on the edge at which a block's first
+                                 cycle reaches the port
+0x014      ACTIVE          RO    the applied settings, in the layout of
+                                 CONTROL, bit 31 zero
+0x100 +    COEF[i]         RW    h[i] for i = 0 .. 39 in bits 8-0, read back
+4i                               sign-extended to 32 bits
+=========  ==============  ====  =============================================
+
+COEF[i] for i of 8 x TAPS or more reads as zero and ignores writes. The map
+has room for five taps whatever TAPS is.
+
+CONTROL and COEF hold staged values. Writing CONTROL with bit 31 set applies
+them: coefficients, phase, ingest enable and lane enables are copied into the
+core at once, taking the fields of that same write.
+
+Timing of apply and clear. Let A be the cfg_clk edge at which a write is
+performed. Its apply or its STATUS clear is taken by the core on the core_clk
+edge after A, and the write response rises on the next shared edge, so the
+core has always taken the request before the response is given.
+
+- The first frame that uses the new settings is the frame that the input port
+  register captures on the core_clk edge after A. Every earlier frame uses the
+  old settings in full.
+- A STATUS clear takes the bits written as 1 away on the core_clk edge after
+  A. A flag whose event comes on that same edge stays set.
+- A read loaded on edge A returns every register as it was before A.
+- Counters and flags change on core_clk, so a read returns their values as of
+  the core_clk edge before the read data is loaded.
+- A write and a read of one register in one cycle: the read returns the old
+  value.
+
+The applied settings and the core's status are cleared only by
+``core_rst_n``.
+
+Status flags
+~~~~~~~~~~~~
+
+================  ============================================================
+Flag              Set by
+================  ============================================================
+branch sat p      clamping in the branch output of branch p for a stream frame
+subcarrier sat k  clamping in the output rounding of a sample of
+                  subcarrier k that is written to its buffer
+realignment       a marker that restarts a running sequence
+locked            level: the block sequence has found its marker
+================  ============================================================
+
+Scan
+----
+
+In shift mode ``scan_en`` and ``scan_mode`` are high and ``core_clk`` runs at
+100 MHz. There are 16 chains from ``scan_in[c]`` to ``scan_out[c]``. The scan
+flops' outputs are inverted along a chain, so a chain of odd length inverts the
+pattern. The chain lengths and their inversion are listed in the scan report
+of the final netlist.
