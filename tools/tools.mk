@@ -1,0 +1,53 @@
+# Tool calls of Shama-PFB
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+SIM_THREADS ?= 8
+EQUIV_THREADS ?= 8
+
+# Versions, part of every stage stamp
+TOOL_VERSIONS := $(shell for tool in gatesyn laypnr poppy eqcheck; do $$tool --version 2>&1 | head -n 1; done)
+
+# Slow-corner Liberty of every flavour and the SRAM
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBERTY := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib.gz))) \
+    $(KIT_LIB_DIR)/fakeram_256x128.lib
+
+# Lint: $(call lint_rtl,CELL_STUBS)
+lint_rtl = gatesyn lint --rules chip --top $(TOP) --ours $(1) --empty-blackboxes $(RTL_FILES)
+
+# Synthesis: $(call synthesize,PART)
+synthesize = PROJECT_ROOT=$(CURDIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) TAPS=$(TAPS) BRANCH_VT='$(BRANCH_VT)' THREADS=$(SYNTH_THREADS) \
+    gatesyn tools/synth.tcl $(1)
+
+# Place and route: $(call place_and_route,SCRIPT)
+place_and_route = THREADS=$(PNR_THREADS) laypnr -exit $(1)
+
+# Pictures: $(call draw,SCRIPT)
+draw = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
+
+# Simulation: $(call simulate,FILE_LIST,TOP,PLUSARGS)
+simulate = poppy sim -f $(1) --top $(2) --threads $(SIM_THREADS) --seed 1 $(3)
+
+# Equivalence of one part: $(call prove_part,FOLDER,TOP,CLOCK,NETLIST,STAGES,REFERENCE_OPTIONS)
+# The checker refuses inputs in its working folder and paths through links, so each part runs in the
+# real folder with its inputs one folder below. An x in the reference (the findings say where)
+# lets the netlist take either value there.
+define prove_part
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@gatesyn ref --top $(2) -G TAPS=$(TAPS) $(foreach lib,$(KIT_LIBERTY),--lib $(lib)) $(6) \
+	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(abspath $(RTL_FILES)) > $(1)/reference.log 2>&1
+	@cp $(4) $(1)/in/net.v
+	@cp -r $(5) $(1)/in/stages
+	@golden_x=free; \
+	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then golden_x=dont_care; fi; \
+	sed -e "s|@TOP@|$(2)|g" -e "s|@CLOCK@|$(3)|g" -e "s|@GOLDEN_X@|$$golden_x|g" -e "s|@THREADS@|$(EQUIV_THREADS)|g" \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(KIT_LIBERTY),'$(lib)'))|g" \
+	    tools/eqcheck.yaml > $(1)/job.yaml
+	@echo "equivalence of $(2): running in $(1)"
+	@cd $(1) && status=0 && eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	    grep 'Verdict:' run.log || true; \
+	    test $$status -eq 0
+endef
