@@ -234,8 +234,10 @@ Reset            What it clears                                    Minimum
 Both resets are asserted asynchronously and released through synchronizers.
 Neither touches the SRAM contents.
 
-- ``core_rst_n`` alone. The datapath and lanes go idle at once (``out_valid``
-  low) and stay so while the reset is low and for 2 cycles after release.
+- ``core_rst_n`` alone. The datapath and lanes go idle on the first core_clk
+  edge after assertion (``out_valid``, ``out_sob`` and ``out_data`` low, since
+  the port registers take the reset synchronously) and stay so while the reset
+  is low and for 2 cycles after release.
   The register file keeps its contents, and the AXI4-Lite readies
   (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are low from
   assertion until the second cfg_clk edge after release, so no transfer is

@@ -1,0 +1,423 @@
+# Floorplan of Shama-PFB
+
+source [file join [file dirname [info script]] libraries.tcl]
+set stage_start [clock milliseconds]
+set_thread_count $thread_count
+
+# Read libraries, netlist and functional constraints
+read_layout_libraries
+read_timing_libraries SS
+read_verilog [need_file [need_env NETLIST]]
+link_design $design_top
+read_sdc [need_file [need_env SDC_FUNC]]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Measure the standard cell area with every flop counted as its scan twin
+set cell_area 0.0
+set macro_area 0.0
+set swapped_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        continue
+    }
+    if {[scan_twin [$master getName]] ne ""} {
+        incr swapped_flops
+    }
+    set cell_area [expr {$cell_area + [scan_area $master]}]
+}
+set measured_cell_area $cell_area
+
+# Keep the outline of the first synthesis when its cell area is given
+if {[env_or FLOORPLAN_CELL_AREA ""] ne ""} {
+    set cell_area $::env(FLOORPLAN_CELL_AREA)
+}
+puts [format "cell area %.1f um2 measured (%d flops as scan flops), %.1f um2 used for the outline, macros %.1f um2" \
+    $measured_cell_area $swapped_flops $cell_area $macro_area]
+
+set macros [macro_instances]
+if {[llength $macros] != 8} {
+    error "expected eight SRAM macros, found [llength $macros]"
+}
+
+# Read the macro's pin edge from its LEF
+set sram_master [[lindex $macros 0] getMaster]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+set sram_pins 0
+set sram_inputs 0
+set pins_on_left 0
+set pin_offset_y ""
+foreach mterm [$sram_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    incr sram_pins
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getName] ne "clk"} {
+        incr sram_inputs
+    }
+    set box [$mterm getBBox]
+    if {[$box xMin] == 0} {
+        incr pins_on_left
+    }
+    if {$pin_offset_y eq ""} {
+        set pin_offset_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set pin_offset_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
+if {$pins_on_left != $sram_pins} {
+    error "the arrangement needs every SRAM pin on the left edge; $pins_on_left of $sram_pins are"
+}
+puts [format "SRAM %.2f x %.2f um, %d signal pins on the left edge, one every %.3f um" \
+    $sram_width $sram_height $sram_pins [expr {$sram_height / $sram_pins}]]
+
+proc layer_pitch {name} {
+    return [microns [[[ord::get_db_tech] findLayer $name] getPitch]]
+}
+
+# Size the halo on the pin edge from the pin density
+# Each pin leaves on its own M4 track into the channel, over the cells, so the halo needs only room for the via stacks
+# that take the wires down to their cells (1.08 um, 20 sites). Pins denser than every other M4 track would have to
+# change layer in the halo, one M3 track each.
+set crowded_pins [expr {max(0, $sram_pins - int($sram_height / (2 * [layer_pitch M4])))}]
+set pin_halo [expr {1.08 + $crowded_pins * [layer_pitch M3]}]
+set side_halo 0.54
+
+# Keep strips of rows beside a macro at least 14 um wide, because shorter rows there get no taps
+set tap_row_min 14.0
+
+# Leave room beside each pin edge for about five hold buffers an SRAM input
+set hold_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set hold_area [expr {5 * $sram_inputs * [microns [$hold_buffer getWidth]] * [microns [$hold_buffer getHeight]]}]
+
+# Order the macros by subcarrier
+proc subcarrier_index {name} {
+    if {[regexp {subcarrier\D*(\d+)} $name -> index]} {
+        return $index
+    }
+    if {[regexp {(\d+)\D*$} [regsub {(u_sram|u_macro).*$} $name ""] -> index]} {
+        return $index
+    }
+    error "cannot read a subcarrier number from $name"
+}
+set macros [lsort -command {apply {{a b} {
+    expr {[subcarrier_index [$a getName]] - [subcarrier_index [$b getName]]}
+}}} $macros]
+
+# Size a channel between facing pin edges for the cells of the subcarriers whose macros line it
+# Two sites are added to the rows because they start and end on sites.
+proc channel_width {macros_beside} {
+    global sram_height utilization hold_area pin_halo tap_row_min
+    set area 0.0
+    foreach macro $macros_beside {
+        set area [expr {$area + [subcarrier_cell_area $macro] + $hold_area}]
+    }
+    set height [expr {$sram_height * [llength $macros_beside] / 2}]
+    set rows [expr {max($tap_row_min + 2 * 0.054, $area / ($height * $utilization))}]
+    puts [format "  channel beside %s: %.1f um2 of cells and hold buffers, %.2f um of rows" \
+        [join [lmap macro $macros_beside {$macro getName}] ", "] $area $rows]
+    return [expr {ceil((2 * $pin_halo + $rows) / 0.054) * 0.054}]
+}
+
+# Size the core at 52% utilization and 1.2:1, in steps of 2.16 um
+# 2.16 um is the common step of the rows (0.27), the sites (0.054), M1 to M3 (0.036) and M4 and M5 (0.048), so the core
+# edges and the macros flush with them all fall on every grid.
+set utilization 0.52
+set aspect 1.2
+set grid_step 2.16
+set core_margin $grid_step
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect) / $grid_step) * $grid_step}]
+set core_width [expr {round($core_area / $core_height / $grid_step) * $grid_step}]
+
+# Arrange the macros by the core height
+# Below 185 um they form one row under the north edge, in face-to-face pairs (MY then R0) from the east edge westward.
+# From 185 um they form four columns of two at the east, flush with the north and south edges.
+if {$core_height < 185.0} {
+    set arrangement row
+    set channel 0.0
+    foreach pair {0 1 2 3} {
+        set channel [expr {max($channel, [channel_width [lrange $macros [expr {2 * $pair}] [expr {2 * $pair + 1}]]])}]
+    }
+
+    # Widen the core where the row would not fit, keeping the height, with a track a macro for snapping
+    set row_width [expr {8 * $sram_width + 4 * $channel + 8 * [layer_pitch M5]}]
+    if {$row_width > $core_width} {
+        puts [format "core widened from %.2f um to hold the macro row of %.2f um" $core_width $row_width]
+        set core_width [expr {ceil($row_width / $grid_step) * $grid_step}]
+    }
+} else {
+    set arrangement columns
+    set channel [expr {max([channel_width [lrange $macros 0 3]], [channel_width [lrange $macros 4 7]])}]
+}
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+puts [format "core %.2f x %.2f um (%.3f:1), die %.2f x %.2f um, utilization %.1f%%" \
+    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $kit_dir/openRoad/make_tracks.tcl
+
+proc track_pattern {layer_name axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$axis eq "y"} {
+        set lines [$grid getGridY]
+    } else {
+        set lines [$grid getGridX]
+    }
+    return [list [microns [lindex $lines 0]] [microns [expr {[lindex $lines 1] - [lindex $lines 0]}]]]
+}
+
+# Snap a coordinate so that an offset from it lands on a track, moving only in the direction given
+proc snap_to_track {value offset pattern direction} {
+    lassign $pattern origin step
+    set steps [expr {($value + $offset - $origin) / $step}]
+    if {$direction eq "down"} {
+        set steps [expr {floor($steps + 1e-6)}]
+    } else {
+        set steps [expr {ceil($steps - 1e-6)}]
+    }
+    return [expr {round(($origin + $steps * $step - $offset) * 1000) / 1000.0}]
+}
+
+set m4_rows [track_pattern M4 y]
+set m5_columns [track_pattern M5 x]
+
+# Lay out the macros, pin edges on the M5 track grid and M4 pins on M4 tracks
+set placements {}
+if {$arrangement eq "row"} {
+    set row_width [expr {8 * $sram_width + 4 * $channel}]
+    set spare [expr {$core_width - $row_width}]
+
+    # Give a strip too narrow for tapped rows to the channels, less what snapping the macros to tracks may take
+    set snapping [expr {8 * [lindex $m5_columns 1]}]
+    if {$spare < $tap_row_min + $side_halo && $spare > $snapping} {
+        set channel [expr {$channel + floor(($spare - $snapping) / 4 / 0.054) * 0.054}]
+    }
+    set y [snap_to_track [expr {$core_top - $sram_height}] $pin_offset_y $m4_rows down]
+    set east $core_right
+    foreach pair {3 2 1 0} {
+        set x_r0 [snap_to_track [expr {$east - $sram_width}] $pin_offset_x $m5_columns down]
+        set x_my [snap_to_track [expr {$x_r0 - $channel - $sram_width}] [expr {$sram_width - $pin_offset_x}] $m5_columns down]
+        lappend placements [lindex $macros [expr {2 * $pair + 1}]] $x_r0 $y R0
+        lappend placements [lindex $macros [expr {2 * $pair}]] $x_my $y MY
+        set east $x_my
+    }
+} else {
+    set y_north [snap_to_track [expr {$core_top - $sram_height}] $pin_offset_y $m4_rows down]
+    set y_south [snap_to_track $core_bottom $pin_offset_y $m4_rows up]
+    set east $core_right
+    foreach {first_south} {4 0} {
+        set x_r0 [snap_to_track [expr {$east - $sram_width}] $pin_offset_x $m5_columns down]
+        set x_my [snap_to_track [expr {$x_r0 - $channel - $sram_width}] [expr {$sram_width - $pin_offset_x}] $m5_columns down]
+        lappend placements [lindex $macros $first_south] $x_my $y_south MY
+        lappend placements [lindex $macros [expr {$first_south + 1}]] $x_r0 $y_south R0
+        lappend placements [lindex $macros [expr {$first_south + 2}]] $x_my $y_north MY
+        lappend placements [lindex $macros [expr {$first_south + 3}]] $x_r0 $y_north R0
+        set east $x_my
+    }
+}
+puts [format "macros in %s arrangement, channels %.3f um wide, pin halo %.2f um, hold buffer room %.1f um2 a macro" \
+    $arrangement $channel $pin_halo $hold_area]
+
+# Place the macros
+foreach {macro x y orientation} $placements {
+    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation -exact
+    $macro setPlacementStatus FIRM
+    puts [format "  %-40s %8.3f %8.3f %s" [$macro getName] $x $y $orientation]
+}
+
+# Cut the rows around the macros and insert tap and end cells
+# The pin edges face east or west, so the horizontal halo is the pin halo. Backs of neighbouring pairs abut.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $pin_halo -halo_width_y $side_halo \
+    -row_min_width $tap_row_min
+
+# Check that every channel kept its rows
+foreach {macro x y orientation} $placements {
+    if {$orientation ne "R0"} continue
+    set east_box [$macro getBBox]
+    set rows_inside 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= [$east_box xMin] && [$box xMin] >= [$east_box xMin] - [dbu $channel]
+            && [$box yMin] >= [$east_box yMin] && [$box yMax] <= [$east_box yMax]} {
+            incr rows_inside
+        }
+    }
+    if {$rows_inside == 0} {
+        error "the channel west of [$macro getName] has no rows"
+    }
+}
+
+# Find the stretch of a core edge that no macro stands beside
+proc free_stretch {side} {
+    global core_left core_right core_bottom core_top tap_row_min pin_halo
+    if {$side in {west east}} {
+        set low $core_bottom
+        set high $core_top
+    } else {
+        set low $core_left
+        set high $core_right
+    }
+    set blocked {}
+    foreach macro [macro_instances] {
+        set box [$macro getBBox]
+        lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x0 y0 x1 y1
+        switch $side {
+            west { set near [expr {$x0 - $core_left < $tap_row_min}]; set span [list $y0 $y1] }
+            east { set near [expr {$core_right - $x1 < $tap_row_min}]; set span [list $y0 $y1] }
+            north { set near [expr {$core_top - $y1 < $tap_row_min}]; set span [list $x0 $x1] }
+            south { set near [expr {$y0 - $core_bottom < $tap_row_min}]; set span [list $x0 $x1] }
+        }
+        if {$near} {
+            lappend blocked [list [expr {[lindex $span 0] - $pin_halo}] [expr {[lindex $span 1] + $pin_halo}]]
+        }
+    }
+    set best [list $low $low]
+    set start $low
+    foreach span [lsort -real -index 0 $blocked] {
+        lassign $span from to
+        if {$from - $start > [lindex $best 1] - [lindex $best 0]} {
+            set best [list $start $from]
+        }
+        set start [expr {max($start, $to)}]
+    }
+    if {$high - $start > [lindex $best 1] - [lindex $best 0]} {
+        set best [list $start $high]
+    }
+    return $best
+}
+
+# Place ports in order along one edge, spread from one end to the other, alternating layers
+proc place_pin_line {ports side layers from to} {
+    global die_width die_height
+    set count [llength $ports]
+    if {$count == 0} {
+        error "no ports for the $side edge"
+    }
+    set pitch [expr {($to - $from) / $count}]
+    set index 0
+    foreach port $ports {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set along [expr {$from + ($index + 0.5) * $pitch}]
+        if {$side in {west east}} {
+            set along [snap_to_track $along 0 [track_pattern $layer y] down]
+            set x [expr {$side eq "west" ? 0.0 : $die_width}]
+            set location [list $x $along]
+        } else {
+            set along [snap_to_track $along 0 [track_pattern $layer x] down]
+            set y [expr {$side eq "south" ? 0.0 : $die_height}]
+            set location [list $along $y]
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+proc bus_ports {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp "^${pattern}\\\[(\\d+)\\\]$" [$bterm getName] -> bit]} {
+            lappend found [list $bit [$bterm getName]]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+suppress_message PPL 70
+
+# West: the samples in order from the south, valid and marker between samples 3 and 4
+set samples [bus_ports in_data]
+set half [expr {[llength $samples] / 2}]
+set west_ports [concat [lrange $samples 0 [expr {$half - 1}]] in_valid in_mark [lrange $samples $half end]]
+lassign [free_stretch west] west_from west_to
+place_pin_line $west_ports west {M4 M6} $west_from $west_to
+
+# East: lane by lane from the south, each lane's data with its valid and start of block
+set east_ports {}
+set lane_data [bus_ports out_data]
+set lanes [llength [bus_ports out_valid]]
+set lane_bits [expr {[llength $lane_data] / $lanes}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend east_ports {*}[lrange $lane_data [expr {$lane * $lane_bits}] [expr {($lane + 1) * $lane_bits - 1}]]
+    lappend east_ports "out_valid\[$lane\]" "out_sob\[$lane\]"
+}
+lassign [free_stretch east] east_from east_to
+set east_needed [expr {[llength $east_ports] * 0.15}]
+if {$east_to - $east_from < $east_needed} {
+    set east_from $core_bottom
+    set east_to $core_top
+}
+place_pin_line $east_ports east {M4 M6} $east_from $east_to
+
+# North: the AXI4-Lite port and its forwarded clock, packed from the west end of the free stretch or of the edge
+# Signals on M5 and M7 pass over the macros, so the pins may stand above one.
+set axi_ports [list cfg_clk_out]
+foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
+    if {[string match s_axi_* $bterm]} {
+        lappend axi_ports $bterm
+    }
+}
+set axi_pitch 0.192
+set axi_span [expr {[llength $axi_ports] * $axi_pitch}]
+lassign [free_stretch north] north_from north_to
+if {$north_to - $north_from < $axi_span} {
+    set north_from $core_left
+}
+set north_to [expr {$north_from + $axi_span}]
+place_pin_line $axi_ports north {M5 M7} $north_from $north_to
+
+# South centre: clock in the middle, resets and scan around it
+set south_ports [concat [bus_ports scan_in] scan_en scan_mode core_rst_n core_clk cfg_rst_n [bus_ports scan_out]]
+set south_pitch 0.576
+set centre [expr {($core_left + $core_right) / 2}]
+set south_span [expr {[llength $south_ports] * $south_pitch}]
+place_pin_line $south_ports south {M5 M7} [expr {$centre - $south_span / 2}] [expr {$centre + $south_span / 2}]
+
+# Check that every port has a place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] ne "NONE"} {
+            set placed 1
+        }
+    }
+    if {!$placed} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "ports without a place: [lrange $unplaced 0 9]"
+}
+puts [format "pins: west %.1f-%.1f, east %.1f-%.1f, north %.1f-%.1f, south centre %.1f" \
+    $west_from $west_to $east_from $east_to $north_from $north_to $centre]
+
+# Report rows and taps
+set rows [llength [$block getRows]]
+set taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP CORE_ENDCAP ENDCAP_PRE}} {
+        incr taps
+    }
+}
+puts "rows $rows, tap and end cells $taps"
+report_design_area
+
+set output [env_or OUTPUT_DB $build_dir/2_floorplan.odb]
+file mkdir [file dirname $output]
+write_db $output
+puts "wrote $output"
+stage_done floorplan $stage_start

@@ -1,0 +1,187 @@
+# Power grid of Shama-PFB
+
+source [file join [file dirname [info script]] libraries.tcl]
+set stage_start [clock milliseconds]
+set_thread_count $thread_count
+
+read_db [need_file [env_or INPUT_DB $build_dir/2_floorplan.odb]]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set core_area [expr {$core_width * $core_height}]
+
+# Estimate the power at the typical corner (0.7 V, 1.1 GHz)
+# Assumed: every flop costs 2.5 fJ a cycle (clock pin, internal power and its share of the clock tree), every other cell
+# switches at 20% of the cycles with 1.5 fJ a transition, each SRAM takes 2.5 mW, and 20% is added for leakage and glitches.
+set supply 0.7
+set frequency 1.1e9
+set flops 0
+set gates 0
+set macros 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        incr macros
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP CORE_ENDCAP ENDCAP_PRE}} {
+        continue
+    } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+        incr flops
+    } else {
+        incr gates
+    }
+}
+set flop_power [expr {$flops * 2.5e-15 * $frequency}]
+set gate_power [expr {$gates * 0.2 * 1.5e-15 * $frequency}]
+set sram_power [expr {$macros * 2.5e-3}]
+set power [expr {1.2 * ($flop_power + $gate_power + $sram_power)}]
+set current [expr {$power / $supply}]
+set density [expr {$current / $core_area}]
+puts [format "power estimate %.1f mW (flops %d: %.1f mW, other cells %d: %.1f mW, SRAMs %d: %.1f mW, plus 20%%), %.1f mA, %.2f W/mm2" \
+    [expr {$power * 1e3}] $flops [expr {$flop_power * 1e3}] $gates [expr {$gate_power * 1e3}] \
+    $macros [expr {$sram_power * 1e3}] [expr {$current * 1e3}] [expr {$power / $core_area * 1e6}]]
+
+# Read the kit's wire and via resistances (kilohm per um at the least width, kilohm a cut)
+set resistance {}
+set stream [open $kit_dir/setRC.tcl]
+foreach line [split [read $stream] \n] {
+    if {[regexp {set_layer_rc\s+-(layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> kind name value]} {
+        dict set resistance $name [expr {$value * 1e3}]
+    }
+}
+close $stream
+
+# Take the extraction rules' values for M8 and M9, which the platform leaves out
+dict set resistance M8 8.4
+dict set resistance M9 8.9
+
+proc strap_resistance {layer_name width} {
+    global resistance
+    set least [microns [[[ord::get_db_tech] findLayer $layer_name] getWidth]]
+    return [expr {[dict get $resistance $layer_name] * $least / $width}]
+}
+
+proc snap_down {value step} {
+    return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+# Share the drop of each net between the layers
+# M5, M8 and M9 get a quarter of the budget each, and the rails and vias must fit in the rest. A strap of pitch P (one
+# per net) carries the current of a band P wide, and fed from crossings a distance D apart it drops J * P * r * D^2 / 8.
+set budget [expr {0.025 * $supply}]
+set m5_share 0.25
+set m8_share 0.25
+set m9_share 0.25
+set grid_step 2.16
+
+# Rails on M1 and M2 at the cells' rail width, in parallel
+set rail_width 0.018
+set rail_r [expr {1.0 / (1.0 / [strap_resistance M1 $rail_width] + 1.0 / [strap_resistance M2 $rail_width])}]
+set row_height 0.27
+
+# M5: at least two straps of each net cross every SRAM to tie its M4 supply pins
+set sram_width [microns [[[lindex [macro_instances] 0] getMaster] getWidth]]
+set m5_pitch [snap_down [expr {$sram_width / 2}] $grid_step]
+set m5_width 0.12
+set m5_r [strap_resistance M5 $m5_width]
+set rail_drop [expr {$density * $row_height * $rail_r * $m5_pitch ** 2 / 8}]
+
+# M8 close enough that the M5 straps between its crossings stay in their share
+set m8_width 1.6
+set m8_r [strap_resistance M8 $m8_width]
+set m8_pitch [snap_down [expr {sqrt(8 * $m5_share * $budget / ($density * $m5_pitch * $m5_r))}] $grid_step]
+set m5_drop [expr {$density * $m5_pitch * $m5_r * $m8_pitch ** 2 / 8}]
+
+# M9 close enough for the M8 straps, and for itself between bumps
+# Assumed: a bump of each net every 50 um along each M9 strap. Sign-off may feed the M9 pins over their length instead,
+# which drops less.
+set bump_pitch 50.0
+set m9_width 1.6
+set m9_r [strap_resistance M9 $m9_width]
+set m9_for_m8 [expr {sqrt(8 * $m8_share * $budget / ($density * $m8_pitch * $m8_r))}]
+set m9_for_m9 [expr {8 * $m9_share * $budget / ($density * $m9_r * $bump_pitch ** 2)}]
+set m9_pitch [snap_down [expr {min($m9_for_m8, $m9_for_m9, $core_width / 2)}] $grid_step]
+foreach {layer pitch width} [list M8 $m8_pitch $m8_width M9 $m9_pitch $m9_width] {
+    if {$pitch < 2 * ($width + 1.0)} {
+        error [format "%s straps would need a pitch of %.2f um, under two straps and their 1 um spacing" $layer $pitch]
+    }
+}
+set m8_drop [expr {$density * $m8_pitch * $m8_r * $m9_pitch ** 2 / 8}]
+set m9_drop [expr {$density * $m9_pitch * $m9_r * $bump_pitch ** 2 / 8}]
+
+# Vias: the M2 to M5 stack at each rail crossing and the M5 to M8 stack at each strap crossing
+set rail_stack [expr {[dict get $resistance V2] + [dict get $resistance V3] + [dict get $resistance V4]}]
+set rail_via_drop [expr {$density * $row_height * $m5_pitch * $rail_stack}]
+set strap_cuts [expr {max(1, int($m8_width / 0.078))}]
+set strap_stack [expr {([dict get $resistance V5] + [dict get $resistance V6] + [dict get $resistance V7]) / $strap_cuts}]
+set strap_via_drop [expr {$density * $m5_pitch * $m8_pitch * $strap_stack}]
+
+puts "grid of each net, estimated drop"
+puts [format "  M1/M2 rails  %.3f um             %6.2f mV" $rail_width [expr {$rail_drop * 1e3}]]
+puts [format "  M5 straps    %.3f um every %6.2f %6.2f mV" $m5_width $m5_pitch [expr {$m5_drop * 1e3}]]
+puts [format "  M8 straps    %.3f um every %6.2f %6.2f mV" $m8_width $m8_pitch [expr {$m8_drop * 1e3}]]
+puts [format "  M9 straps    %.3f um every %6.2f %6.2f mV (bumps %.0f um apart)" $m9_width $m9_pitch [expr {$m9_drop * 1e3}] $bump_pitch]
+puts [format "  vias                             %6.2f mV" [expr {($rail_via_drop + $strap_via_drop) * 1e3}]]
+set total_drop [expr {$rail_drop + $m5_drop + $m8_drop + $m9_drop + $rail_via_drop + $strap_via_drop}]
+puts [format "  total %.2f mV of %.2f mV (%.2f%% of %.2f V)" [expr {$total_drop * 1e3}] [expr {$budget * 1e3}] \
+    [expr {100 * $total_drop / $supply}] $supply]
+if {$total_drop > $budget} {
+    error "the grid misses the drop budget"
+}
+
+# Connect the supply pins of every cell and macro
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: rails, M5 straps, and the M8 and M9 mesh whose M9 straps are the block's supply pins
+# M6 and M7 carry only the via stacks between M5 and M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
+    -spacing [expr {$m5_pitch / 2 - $m5_width}] -offset [expr {$m5_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+    -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+    -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset [expr {$m9_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Space the cuts of the upper stacks as the deck needs (V6 at 0.078 um, V8 at 0.114 um)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: the core's M5 straps cross their M4 supply pins
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Check each net and count the SRAM supply pins that reach the grid
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning
+}
+set tied 0
+set supply_pins 0
+foreach macro [macro_instances] {
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        incr supply_pins
+        if {[$iterm getNet] ne "NULL"} {
+            incr tied
+        }
+    }
+}
+puts "SRAM supply pins on a net: $tied of $supply_pins"
+if {$tied != $supply_pins} {
+    error "SRAM supply pins left unconnected"
+}
+
+set output [env_or OUTPUT_DB $build_dir/2_pdn.odb]
+file mkdir [file dirname $output]
+write_db $output
+puts "wrote $output"
+stage_done pdn $stage_start
