@@ -141,3 +141,82 @@ IR drop                  2.5% of VDD per rail, with 2.5 mW per SRAM (an
 Both neighbours close their port registers against the same clock root, so
 the port budgets count from the mean clock arrival at the port registers and
 the insertion delay cancels out of them.
+
+Taps
+----
+
+TAPS is 5. The trial synthesized the design at 3, 4 and 5 taps: 31,780,
+37,259 and 42,571 cells, against the specification's estimate of about 52,000
+placed cells. At 5 taps the placed design has 45,256 cells before the clock
+tree and hold repair, the nearest to the estimate, and its Vt census after
+placement is 4.2% SLVT and 62.5% RVT. The run record ``runs/taps.rst`` gives
+the figures and the reasons.
+
+Floorplan
+---------
+
+The outline is set from the synthesized netlist. With scan flops the standard
+cells take 6,745 um2 and the eight macros 11,236 um2, so 52% starting
+utilization asks for a core of 34,578 um2. At 1.2:1 that is 203.7 by
+169.8 um. On the row height (0.27 um) and the placement grid the core is
+203.04 by 170.64 um (1.19:1, 51.9%), inside a die of 207.36 by 174.96 um.
+This outline is frozen with the RTL.
+
+The core is less than 185 um high, so the macros stand in one row along the
+north edge, flush with it. Each macro is 16.72 by 84 um with all its pins on
+one long edge, so the row is four face-to-face pairs, MY then R0, each pair
+facing a channel of 17.17 um. A channel holds the pack registers, read
+buffers and lane registers of its two subcarriers and their SRAM hold buffers
+(432 um2 of cells at 52%). The row takes 202 um of the 203 um of core width,
+and the rest of the logic fills the 86 um high strip below it.
+
+Data flows west to east. The ``in_*`` pins are on the west edge in sample
+order, so the input register and commutator sit at the west end of the
+logic strip, with the branch filters east of them and the DFT central under
+the macro row. The ``out_*`` pins are on the east edge, lane after lane on two
+horizontal layers (M4 and M6), below the macro row. Their 528 port registers
+are held in one column at the east edge by a placement region, so their clock
+arrivals stay close together. The AXI4-Lite pins and ``cfg_clk_out`` are on
+the north edge at its west end, and the clock, resets and scan pins at the
+south centre, where the clock root sits.
+
+Each macro has a halo of 1.08 um on its pin edge and 0.54 um elsewhere, and
+the middle of each channel is a soft placement blockage, so global placement
+keeps logic from the far side out of the channels and leaves room for hold
+buffers.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Vertical M5 straps, 0.12 um wide every 6.48 um,
+run over the rows and the macros and tie the macros' M4 power pins to the
+upper grid. M8 and M9 form the mesh, 1.6 um straps every 21.6 and 23.76 um,
+and M6 and M7 carry only the via stacks between M5 and M8, so signals keep all
+of M1 to M7. The grid was sized for 64 mW (the flops, the other cells at 20%
+activity and 2.5 mW for each SRAM, plus 20%) with feed points on M9 every
+50 um. That estimate gives 9.9 mV of static drop per rail against the
+17.5 mV (2.5% of 0.70 V) allowed. It is an estimate, and the sign-off run on
+the routed block with the workload's power replaces it.
+
+Clock tree
+----------
+
+One tree is built from the south-centre root. cfg_clk is a branch of it
+behind its gate, and the eight SRAM clock pins hang on the register tree, not
+on a tree of their own. The trunk is routed under a rule of double width and
+double spacing. The targets are 350 ps of insertion on core_clk and 420 ps on
+cfg_clk at every corner, and 80 ps of skew in each domain over every flop and
+the eight SRAM clock pins. Clock buffers use LVT, or SLVT where insertion
+needs it. Each pipeline stage, delay line, coefficient copy, pack slot, read
+buffer entry and lane register sits behind a clock gate on its own enable.
+
+Vt plan
+-------
+
+The census counts every standard cell but taps, end caps, fill and decap. It
+must stay at most 35% SLVT and at least 30% RVT, with setup and hold met at
+SS and FF. Synthesis maps the branch filters with SLVT logic and the rest RVT
+first and LVT where slack needs it. The placer's repair then moves cells
+between flavours by slack, and at placement the E2 cones keep only a small
+share of SLVT. Hold buffers are RVT, and after routing a scripted stage moves
+cells back to RVT wherever slack allows.

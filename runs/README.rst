@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and TNS are setup
+at SS in func, hold is the worst hold slack at FF in func, both in ps and with
+placement parasitics and ideal clocks until the clock tree exists. Overflow is
+the global placement overflow, or the global route overflow once routing
+exists. Utilization is the placer's design area (cells, taps and macros)
+over the core area. The record
+of each run is the file named in the first column.
+
+=========================  =====  =========  ======  ======  ======  ========  ===  ===========
+Run                        TAPS   Stage      WNS     TNS     Hold    Overflow  DRC  Utilization
+=========================  =====  =========  ======  ======  ======  ========  ===  ===========
+`taps <taps.rst>`_ (t4)    4      placement  +4.4    0       -10.8   0.099     --   53.0%
+`taps <taps.rst>`_ (t5)    5      placement  -1.4    -1.4    -10.9   0.099     --   53.1%
+=========================  =====  =========  ======  ======  ======  ========  ===  ===========
+
+DRC is not counted before detailed routing.
