@@ -1,7 +1,7 @@
 # Shama-PFB build
 
 TOP := shama_pfb
-TAPS ?= 4
+TAPS ?= 5
 BRANCH_VT ?= SLVT
 BUILD := build/shama_pfb
 STAMPS := $(BUILD)/stamps
@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 comma := ,
 space := $(subst ,, )
 
-ifeq ($(TAPS),4)
+ifeq ($(TAPS),5)
 SYNTH_DIR := $(BUILD)/synth
 else
 SYNTH_DIR := $(BUILD)/synth_taps$(TAPS)

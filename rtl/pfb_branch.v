@@ -1,7 +1,7 @@
 // Polyphase branch filter
 
 module pfb_branch #(
-    parameter TAPS = 4
+    parameter TAPS = 5
 ) (
     input                   clock,
     input                   reset_n,

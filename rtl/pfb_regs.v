@@ -1,7 +1,7 @@
 // AXI4-Lite slave and register file
 
 module pfb_regs #(
-    parameter TAPS = 4
+    parameter TAPS = 5
 ) (
     input              clock,
     input              reset_n,

@@ -1,7 +1,7 @@
 // Shama-PFB channelizer ingest slice
 
 module shama_pfb #(
-    parameter TAPS = 4
+    parameter TAPS = 5
 ) (
     input          core_clk,
     input          core_rst_n,
