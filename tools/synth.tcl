@@ -17,7 +17,7 @@ proc env_or {name default} {
 set started [clock milliseconds]
 set root [file normalize [env_or PROJECT_ROOT [pwd]]]
 set synth_dir [file normalize [env_or SYNTH_DIR $root/build/shama_pfb/synth]]
-set taps [env_or TAPS 4]
+set taps [env_or TAPS 5]
 set threads [env_or THREADS 8]
 set effort [env_or SYNTH_EFFORT medium]
 set branch_flavours [env_or BRANCH_VT SLVT]
