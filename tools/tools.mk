@@ -51,3 +51,29 @@ define prove_part
 	    grep 'Verdict:' run.log || true; \
 	    test $$status -eq 0
 endef
+
+# A hint folder's copy is named after the part that wrote it (synth/branch/stages gives hints_branch)
+hint_name = hints_$(notdir $(patsubst %/,%,$(dir $(1))))
+
+# Equivalence of a layout's netlist with the whole RTL: $(call prove_layout,FOLDER,NETLIST,HINT_FOLDERS)
+# Scan is held off (scan_en and scan_mode low). scan_out is tied low in the RTL and rewired by the
+# scan chains, so it is taken off the reference and off a copy of the netlist.
+define prove_layout
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@gatesyn ref --top $(TOP) -G TAPS=$(TAPS) $(foreach lib,$(KIT_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	    -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(abspath $(RTL_FILES)) > $(1)/reference.log 2>&1 \
+	    || { tail -n 20 $(1)/reference.log; exit 1; }
+	@python3 scripts/drop_port.py $(2) scan_out $(1)/in/net.v
+	@$(foreach hints,$(3),cp -r $(hints) $(1)/in/$(call hint_name,$(hints));)
+	@golden_x=free; \
+	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $(1)/in/findings.txt; then golden_x=dont_care; fi; \
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@GOLDEN_X@|$$golden_x|g" -e "s|@THREADS@|$(EQUIV_THREADS)|g" \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(KIT_LIBERTY),'$(lib)'))|g" \
+	    -e "s|@HINTS@|$(subst $(space),$(comma) ,$(foreach hints,$(3),'in/$(call hint_name,$(hints))'))|g" \
+	    tools/eqcheck_place.yaml > $(1)/job.yaml
+	@echo "equivalence of the layout netlist: running in $(1)"
+	@cd $(1) && status=0 && eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	    grep 'Verdict:' run.log || true; \
+	    test $$status -eq 0
+endef
