@@ -22,15 +22,25 @@ proc output_pins {cells} {
 
 # Find the divider gates
 # The port gate is the clock gate behind cfg_clk_out. Its enable comes from the toggle flop, which
-# enables exactly one other gate, the one that makes cfg_clk.
+# enables exactly one other gate, the one that makes cfg_clk. The enable's other start points (the
+# test mode port and the divider's reset synchronizer) reach every gate, so only the flop is kept.
 set port_gate {}
 foreach cell [get_fanin -to [get_ports cfg_clk_out] -flat -only_cells] {
     if {[string match ICG* [get_property $cell ref_name]]} {
         lappend port_gate $cell
     }
 }
-set toggle_start [get_fanin -to [get_pins -of_objects $port_gate -filter "name == ENA"] -flat -startpoints_only]
-set toggle_outputs [output_pins [get_cells -of_objects $toggle_start]]
+set toggle_flop {}
+foreach start [get_fanin -to [get_pins -of_objects $port_gate -filter "name == ENA"] -flat -startpoints_only] {
+    if {[llength [get_ports -quiet [get_full_name $start]]] > 0} {
+        continue
+    }
+    set cell [get_cells -of_objects $start]
+    if {[regexp {^(DFFHQN|SDFH)} [get_property $cell ref_name]]} {
+        lappend toggle_flop $cell
+    }
+}
+set toggle_outputs [output_pins $toggle_flop]
 set cfg_gate {}
 foreach cell [clock_gates_enabled_by [get_fanout -from $toggle_outputs -flat]] {
     if {[get_full_name $cell] ne [get_full_name $port_gate]} {
