@@ -61,7 +61,8 @@
       "+test=saturation +seed=6",
       "+test=axi +seed=7",
       "+test=tone +seed=8",
-      "+test=resets +seed=9"
+      "+test=resets +seed=9",
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/interface.rst",
