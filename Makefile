@@ -149,6 +149,119 @@ $(BUILD)/3_place.png: $(STAMPS)/picture.sha
 	@DEF=$(BUILD)/3_place.def IMAGE=$@ $(call draw,flow/picture.tcl) > $(BUILD)/3_place_picture.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/3_place_picture.log; exit 1; }
 
+# Scan chains, clock tree and timing after the tree
+.PHONY: stitch cts clock-report
+CTS_SDC_DIR := $(BUILD)/cts_sdc
+CLOCK_REPORT_DIR := $(BUILD)/clock_report
+
+STITCH_INPUTS := $(BUILD)/3_place.odb $(SDC_FUNC) $(FLOW_COMMON) flow/scan_stitch.tcl
+$(eval $(call stamp,stitch,$(STITCH_INPUTS),stitch,$(BUILD)/3_place.odb))
+
+stitch: $(BUILD)/3_stitch.odb
+
+$(BUILD)/3_stitch.odb: $(STAMPS)/stitch.sha
+	@echo "stitch: 3_stitch.odb, chains in $(BUILD)/scan_chains.txt"
+	@INPUT_DB=$(BUILD)/3_place.odb OUTPUT_DB=$@ SCAN_REPORT=$(BUILD)/scan_chains.txt \
+	    $(call place_and_route,flow/scan_stitch.tcl) > $(BUILD)/3_stitch.log 2>&1 || { tail -n 20 $(BUILD)/3_stitch.log; exit 1; }
+	@grep -E '^(scan flops|stitched|scan enable tree|stage scan_stitch)' $(BUILD)/3_stitch.log
+	@grep -E '^[0-9]+ chains of' $(BUILD)/scan_chains.txt
+
+CTS_INPUTS := $(BUILD)/3_stitch.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/cts.tcl flow/report_timing.tcl
+$(eval $(call stamp,cts,$(CTS_INPUTS),cts,$(BUILD)/3_stitch.odb))
+
+cts: $(BUILD)/4_cts.odb
+
+# The timing reports read each mode's SDC behind a line that marks the tree as built, so that the port budgets
+# count from the registers' mean clock arrival.
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	@echo "cts: 4_cts.odb, log in $(BUILD)/4_cts.log"
+	@INPUT_DB=$(BUILD)/3_stitch.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/4_cts.def SCAN_REPORT=$(BUILD)/scan_chains.txt \
+	    $(call place_and_route,flow/cts.tcl) > $(BUILD)/4_cts.log 2>&1 || { tail -n 20 $(BUILD)/4_cts.log; exit 1; }
+	@grep -a -E '^(stage |cfg_clk_out:|after |repeaters:|Vt census|scan chains as stitched)' $(BUILD)/4_cts.log
+	@mkdir -p $(CTS_SDC_DIR)
+	@printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC_FUNC) > $(CTS_SDC_DIR)/func.sdc
+	@printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC_SHIFT) > $(CTS_SDC_DIR)/shift.sdc
+	@for mode in func shift; do for corner in SS FF; do \
+	    echo "cts: timing $$mode $$corner"; \
+	    MODE=$$mode CORNER=$$corner INPUT_DB=$@ SDC_FUNC=$(CTS_SDC_DIR)/func.sdc SDC_SHIFT=$(CTS_SDC_DIR)/shift.sdc \
+	        REPORT_FILE=$(BUILD)/4_cts_timing_$${mode}_$$corner.part.rpt \
+	        $(call place_and_route,flow/report_timing.tcl) > $(BUILD)/4_cts_timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(BUILD)/4_cts_timing_$${mode}_$$corner.log; exit 1; }; \
+	    mv $(BUILD)/4_cts_timing_$${mode}_$$corner.part.rpt $(BUILD)/4_cts_timing_$${mode}_$$corner.rpt; \
+	    tail -n 1 $(BUILD)/4_cts_timing_$${mode}_$$corner.log; \
+	done; done
+
+# Insertion delay and skew of the tree, one corner a session
+CLOCK_REPORT_INPUTS := $(BUILD)/4_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) scripts/clock_report.tcl
+$(eval $(call stamp,clock_report,$(CLOCK_REPORT_INPUTS),clock_report,$(BUILD)/4_cts.odb))
+
+clock-report: $(CLOCK_REPORT_DIR)/passed
+
+$(CLOCK_REPORT_DIR)/passed: $(STAMPS)/clock_report.sha
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@rm -f $@
+	@failed=0; \
+	for corner in SS FF TT; do \
+	    rm -f $(CLOCK_REPORT_DIR)/$$corner.txt; \
+	    CORNER=$$corner INPUT_DB=$(BUILD)/4_cts.odb REPORT_FILE=$(CLOCK_REPORT_DIR)/$$corner.txt \
+	        $(call place_and_route,scripts/clock_report.tcl) > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(core_clk|cfg_clk) |^FAIL|^clock report' $(CLOCK_REPORT_DIR)/$$corner.txt \
+	        || { tail -n 20 $(CLOCK_REPORT_DIR)/$$corner.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+	@touch $@
+
+# Routing, final database and GDS
+.PHONY: route finish gds
+PYTHON_EXE ?= python3
+ROUTE_LAYER_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export ROUTE_LAYER_ADJUSTMENTS
+LAYOUT_PICTURE := doc/images/shama_pfb_routed.png
+
+ROUTE_INPUTS := $(BUILD)/4_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/route.tcl
+$(eval $(call stamp,route,$(ROUTE_INPUTS),ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS),$(BUILD)/4_cts.odb))
+
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha
+	@echo "route: 5_route.odb, log in $(BUILD)/5_route.log"
+	@INPUT_DB=$(BUILD)/4_cts.odb OUTPUT_DB=$@ \
+	    $(call place_and_route,flow/route.tcl) > $(BUILD)/5_route.log 2>&1 || { tail -n 20 $(BUILD)/5_route.log; exit 1; }
+	@grep -E '^(stage |global route:|after repair:|non-default rule|no net carries|antenna violations|DRC violations|wiring faults)' \
+	    $(BUILD)/5_route.log
+
+FINISH_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/finish.tcl flow/routed_timing.tcl
+$(eval $(call stamp,finish,$(FINISH_INPUTS),finish,$(BUILD)/5_route.odb))
+
+finish: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.sha
+	@echo "finish: 6_final.odb, 6_final.def, 6_final.v, 6_final.spef"
+	@INPUT_DB=$(BUILD)/5_route.odb OUTPUT_DB=$@ \
+	    $(call place_and_route,flow/finish.tcl) > $(BUILD)/6_final.log 2>&1 || { tail -n 20 $(BUILD)/6_final.log; exit 1; }
+	@grep -E '^(stage |every row|DRC violations|[A-Za-z0-9]+ cells: )' $(BUILD)/6_final.log
+	@for mode in func shift; do for corner in SS FF; do \
+	    echo "finish: routed timing $$mode $$corner"; \
+	    MODE=$$mode CORNER=$$corner INPUT_DB=$@ REPORT_FILE=$(BUILD)/routed_timing_$${mode}_$$corner.part.rpt \
+	        $(call place_and_route,flow/routed_timing.tcl) > $(BUILD)/routed_timing_$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(BUILD)/routed_timing_$${mode}_$$corner.log; exit 1; }; \
+	    mv $(BUILD)/routed_timing_$${mode}_$$corner.part.rpt $(BUILD)/routed_timing_$${mode}_$$corner.rpt; \
+	    tail -n 1 $(BUILD)/routed_timing_$${mode}_$$corner.log; \
+	done; done
+
+$(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py flow/picture.tcl,gds,$(BUILD)/6_final.odb))
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha
+	@echo "gds: 6_final.gds, log in $(BUILD)/6_final_gds.log"
+	@DEF=$(BUILD)/6_final.def GDS=$@ $(PYTHON_EXE) flow/gds.py > $(BUILD)/6_final_gds.log 2>&1 \
+	    || { grep -v 'DEF UNITS' $(BUILD)/6_final_gds.log | tail -n 20; exit 1; }
+	@grep '^gds: ' $(BUILD)/6_final_gds.log
+	@echo "gds: picture $(LAYOUT_PICTURE)"
+	@DEF=$(BUILD)/6_final.def IMAGE=$(LAYOUT_PICTURE) $(call draw,flow/picture.tcl) > $(BUILD)/6_final_picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/6_final_picture.log; exit 1; }
+
 # Equivalence of the synthesized parts with the RTL
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/$(patsubst synth%,equiv%,$(SYNTH_NAME))
 $(eval $(call stamp,$(notdir $(EQUIV_DIR)),$(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/tools.mk,TAPS=$(TAPS),$(SYNTH_NETLIST)))
@@ -192,8 +305,117 @@ $(SIM_DIR)/passed: $(STAMPS)/sim.sha
 	test $$failed -eq 0 -a $$passed -gt 0
 	@touch $@
 
+.PHONY: equiv-place check-floorplan latency signoff-bench early
+
+# Netlist of the placed layout
+PLACE_NETLIST := $(BUILD)/3_place.v
+$(eval $(call stamp,place_netlist,$(BUILD)/3_place.odb $(FLOW_COMMON) flow/write_netlist.tcl,netlist,$(BUILD)/3_place.odb))
+
+$(PLACE_NETLIST): $(STAMPS)/place_netlist.sha
+	@echo "netlist: 3_place.v"
+	@INPUT_DB=$(BUILD)/3_place.odb OUTPUT_NETLIST=$@ \
+	    $(call place_and_route,flow/write_netlist.tcl) > $(BUILD)/3_place_netlist.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/3_place_netlist.log; exit 1; }
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_PLACE_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv_place
+EQUIV_PLACE_HINTS := $(abspath $(SYNTH_DIR))/branch/stages $(abspath $(SYNTH_DIR))/top/stages
+$(eval $(call stamp,equiv_place,$(PLACE_NETLIST) $(RTL_FILES) scripts/drop_port.py tools/eqcheck_place.yaml tools/tools.mk,TAPS=$(TAPS),$(PLACE_NETLIST)))
+
+equiv-place: $(EQUIV_PLACE_DIR)/passed
+
+$(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha
+	$(call prove_layout,$(EQUIV_PLACE_DIR),$(abspath $(PLACE_NETLIST)),$(EQUIV_PLACE_HINTS))
+	@touch $@
+	@echo "equivalence of the placed netlist: pass"
+
+# Floorplan and scan check of the placed layout
+# The chains are stitched after this stage, so SCAN_STITCHED=0 holds the SI pins to their ties instead.
+# Each planted fault must then fail its item: a pin on the wrong edge, a turned SRAM, a cell in a halo
+# and a flop without scan.
+CHECK_FLOORPLAN_DIR := $(BUILD)/check_floorplan
+FLOORPLAN_FAULTS := pin:pins macro:macros halo:halo flop:scan
+CHECK_FLOORPLAN_INPUTS := $(BUILD)/3_place.odb $(SYNTH_NETLIST) $(sort $(wildcard flow/*.tcl)) \
+    scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl
+$(eval $(call stamp,check_floorplan,$(CHECK_FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA),$(BUILD)/3_place.odb))
+
+check-floorplan: $(CHECK_FLOORPLAN_DIR)/passed
+
+$(CHECK_FLOORPLAN_DIR)/passed: $(STAMPS)/check_floorplan.sha
+	@rm -rf $(CHECK_FLOORPLAN_DIR)
+	@mkdir -p $(CHECK_FLOORPLAN_DIR)
+	@status=0; \
+	INPUT=$(BUILD)/3_place.odb SYNTH_NETLIST=$(SYNTH_NETLIST) SCAN_STITCHED=0 \
+	    $(call place_and_route,scripts/check_floorplan.tcl) > $(CHECK_FLOORPLAN_DIR)/3_place.log 2>&1 || status=$$?; \
+	grep -E '^(pass|FAIL)  |^floorplan check' $(CHECK_FLOORPLAN_DIR)/3_place.log || tail -n 20 $(CHECK_FLOORPLAN_DIR)/3_place.log; \
+	test $$status -eq 0
+	@for case in $(FLOORPLAN_FAULTS); do \
+	    fault=$${case%%:*}; item=$${case#*:}; \
+	    FAULT=$$fault INPUT_DB=$(BUILD)/3_place.odb OUTPUT_DB=$(CHECK_FLOORPLAN_DIR)/fault_$$fault.odb \
+	        $(call place_and_route,tests/cases/floorplan_faults.tcl) > $(CHECK_FLOORPLAN_DIR)/fault_$$fault.log 2>&1 \
+	        || { tail -n 20 $(CHECK_FLOORPLAN_DIR)/fault_$$fault.log; exit 1; }; \
+	    status=0; \
+	    INPUT=$(CHECK_FLOORPLAN_DIR)/fault_$$fault.odb SYNTH_NETLIST=$(SYNTH_NETLIST) SCAN_STITCHED=0 \
+	        $(call place_and_route,scripts/check_floorplan.tcl) > $(CHECK_FLOORPLAN_DIR)/fault_$$fault.check.log 2>&1 || status=$$?; \
+	    rm -f $(CHECK_FLOORPLAN_DIR)/fault_$$fault.odb; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL  $$item:" $(CHECK_FLOORPLAN_DIR)/fault_$$fault.check.log \
+	        && grep -q '^floorplan check: FAIL' $(CHECK_FLOORPLAN_DIR)/fault_$$fault.check.log; then \
+	        echo "check floorplan: fault $$fault fails $$(sed -n 's/^floorplan check: FAIL, .*failing: //p' $(CHECK_FLOORPLAN_DIR)/fault_$$fault.check.log), as it must"; \
+	    else \
+	        echo "check floorplan: fault $$fault was not caught by item $$item (exit $$status, see $(CHECK_FLOORPLAN_DIR)/fault_$$fault.check.log)"; \
+	        exit 1; \
+	    fi; \
+	done
+	@touch $@
+
+# Latency test
+LATENCY_DIR := $(BUILD)/latency
+LATENCY_LIST := tests/latency.f
+LATENCY_SOURCES := $(shell sed -n 's|^\([A-Za-z_./0-9-]*\.s\?v\)$$|\1|p' $(LATENCY_LIST) 2>/dev/null)
+LATENCY_PLUSARGS ?=
+$(eval $(call stamp,latency,$(LATENCY_LIST) $(LATENCY_SOURCES) tools/tools.mk,latency $(LATENCY_PLUSARGS)))
+
+latency: $(LATENCY_DIR)/passed
+
+$(LATENCY_DIR)/passed: $(STAMPS)/latency.sha
+	@mkdir -p $(LATENCY_DIR)
+	@status=0; \
+	$(call simulate,$(LATENCY_LIST),latency_tb,$(LATENCY_PLUSARGS)) > $(LATENCY_DIR)/latency.log 2>&1 || status=$$?; \
+	grep '^latency:' $(LATENCY_DIR)/latency.log || true; \
+	if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(LATENCY_DIR)/latency.log | tail -n 1)" = "LATENCY PASS" ] \
+	    && ! grep -q 'LATENCY FAIL' $(LATENCY_DIR)/latency.log; then \
+	    echo "latency: pass"; \
+	else \
+	    echo "latency: FAIL (exit $$status, see $(LATENCY_DIR)/latency.log)"; exit 1; \
+	fi
+	@touch $@
+
+# Sign-off checks
+# The sign-off command reads the locked files beside the project too, so these always run.
+SIGNOFF_CONFIG := signoff/shama_pfb.toml
+SIGNOFF_THREADS := 8
+SIGNOFF_BENCH_DIR := $(BUILD)/signoff_bench
+SIGNOFF_EARLY_DIR := $(BUILD)/signoff_early
+
+# $(call signoff_run,OUT_FOLDER,OPTIONS)
+define signoff_run
+	@echo "signoff $(2): log in $(1).log"
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(1) $(2) > $(1).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |^ +(fail|error) ' $(1).log || tail -n 20 $(1).log; \
+	test $$status -eq 0
+endef
+
+signoff-bench:
+	$(call signoff_run,$(SIGNOFF_BENCH_DIR),--only lock$(comma)design$(comma)bench)
+
+early: $(BUILD)/3_place.odb
+	$(call signoff_run,$(SIGNOFF_EARLY_DIR),--early $(BUILD)/3_place.def)
+
 # Continuous integration
-CI_STEPS := lint sim synth sdc-check equiv
+# Quick and independent steps come first. The sign-off command's mutant run joins after signoff-bench
+# once the bench passes.
+CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-bench early
 
 ci:
 	@passed=0; failed=0; \

@@ -131,3 +131,355 @@ proc subcarrier_cell_area {macro} {
 proc stage_done {name start} {
     puts [format "stage %s done in %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
+
+# Read SS and FF as the two corners of one session, for repairs that weigh setup and hold together
+proc read_timing_corners {} {
+    global kit_lib_dir vt_names
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach vt $vt_names {
+            foreach name [list \
+                AO_${vt}_${corner}_nldm_211120.lib.gz \
+                INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                OA_${vt}_${corner}_nldm_211120.lib.gz \
+                SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                SEQ_${vt}_${corner}_nldm_220123.lib] {
+                read_liberty -corner $corner [need_file $kit_lib_dir/asap7sc7p5t_$name]
+            }
+        }
+        read_liberty -corner $corner [need_file $kit_lib_dir/fakeram_256x128.lib]
+    }
+}
+
+# Scan chains and clock domains
+# A repeater is a buffer, an inverter (the clock inverters too) or a hold buffer. Tracing goes through repeaters so
+# that chains and clock paths read the same before and after the tree and the repairs.
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB|CKINVDC)[^_]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+    return [regexp {^(INV|CKINVDC)} [[$inst getMaster] getName]]
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Return {driver inversions}: the first driver behind the net that is not a repeater, an iterm or an input bterm
+proc source_of {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 200} {incr depth} {
+        if {$net eq "NULL" || $net eq ""} {
+            return [list "" $inversions]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [list $bterm $inversions]
+                }
+            }
+            return [list "" $inversions]
+        }
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} {
+            return [list $driver $inversions]
+        }
+        if {[is_inverter $inst]} {
+            incr inversions
+        }
+        set net [[input_iterm $inst] getNet]
+    }
+    error "no source found behind [$net getName] within 200 repeaters"
+}
+
+proc source_name {driver} {
+    if {$driver eq ""} {
+        return "nothing"
+    }
+    if {[string match *dbBTerm* $driver]} {
+        return "port [$driver getName]"
+    }
+    return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+proc is_port_source {driver name} {
+    return [expr {$driver ne "" && [string match *dbBTerm* $driver] && [$driver getName] eq $name}]
+}
+
+# Return the two cfg_clk gates {cfg_gate port_gate}: the only clock gates whose SE comes from scan_mode
+# The port gate drives cfg_clk_out, the other one cfg_clk. Every other gate must take its SE from scan_en.
+proc cfg_clock_gates {} {
+    set block [ord::get_db_block]
+    set on_mode {}
+    set strays {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        lassign [source_of [[$inst findITerm SE] getNet]] driver inversions
+        if {[is_port_source $driver scan_mode] && !($inversions % 2)} {
+            lappend on_mode $inst
+        } elseif {![is_port_source $driver scan_en] || $inversions % 2} {
+            lappend strays "[$inst getName] SE from [source_name $driver]"
+        }
+    }
+    if {[llength $strays]} {
+        error "clock gates whose SE is neither scan_en nor scan_mode: [lrange $strays 0 9]"
+    }
+    if {[llength $on_mode] != 2} {
+        error "expected two clock gates with SE on scan_mode, found [llength $on_mode]"
+    }
+    set port_net [[$block findBTerm cfg_clk_out] getNet]
+    lassign [source_of $port_net] port_driver
+    if {$port_driver eq "" || [string match *dbBTerm* $port_driver] || [$port_driver getInst] ni $on_mode} {
+        error "cfg_clk_out is not driven by a clock gate on scan_mode"
+    }
+    set port_gate [$port_driver getInst]
+    set cfg_gate [lindex [lsearch -all -inline -not -exact $on_mode $port_gate] 0]
+    return [list $cfg_gate $port_gate]
+}
+
+# Return the clock domain of a sequential cell, cfg when its clock passes the cfg_clk gate and core otherwise
+# Clock gates and repeaters are passed on the way to the core_clk port; anything else is an error.
+proc clock_domain_of {inst cfg_gate} {
+    set net [[$inst findITerm CLK] getNet]
+    set domain core
+    for {set depth 0} {$depth < 20} {incr depth} {
+        lassign [source_of $net] driver inversions
+        if {$inversions % 2} {
+            error "the clock of [$inst getName] is inverted"
+        }
+        if {[is_port_source $driver core_clk]} {
+            return $domain
+        }
+        if {$driver eq "" || [string match *dbBTerm* $driver]
+            || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "the clock of [$inst getName] comes from [source_name $driver]"
+        }
+        if {[$driver getInst] eq $cfg_gate} {
+            set domain cfg
+        }
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    error "the clock of [$inst getName] passes more than 20 clock gates"
+}
+
+# Return the clock gate or port that a cell's clock comes from, through the repeaters of the tree
+proc clock_branch_of {inst} {
+    lassign [source_of [[$inst findITerm CLK] getNet]] driver
+    return [source_name $driver]
+}
+
+proc scan_flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc is_lockup_latch {inst} {
+    return [string match DLL* [[$inst getMaster] getName]]
+}
+
+# Walk every chain back from scan_out[c] to scan_in[c] and return {c {elements inverted}}
+# An element is {instance domain inverted}, in order from scan_in, where domain is core, cfg or latch and inverted
+# tells whether the cell holds the complement of the bit that entered at scan_in. The chain's own inverted tells the
+# same of scan_out. Each scan flop must sit in exactly one chain, the chains must differ by one flop at most, and
+# where a chain passes from one clock domain to the other a lockup latch on the launching flop's clock branch (the
+# same gate or port behind the tree's buffers) must stand between the two.
+proc trace_scan_chains {chain_count} {
+    set block [ord::get_db_block]
+    lassign [cfg_clock_gates] cfg_gate
+    set seen {}
+    set chains {}
+    for {set c 0} {$c < $chain_count} {incr c} {
+        set out_port [$block findBTerm "scan_out\[$c\]"]
+        set in_port [$block findBTerm "scan_in\[$c\]"]
+        if {$out_port eq "NULL" || $in_port eq "NULL"} {
+            error "no port scan_out\[$c\] or scan_in\[$c\]"
+        }
+
+        # Collect the cells from scan_out back, with the inverters behind each
+        set steps {}
+        set net [$out_port getNet]
+        while 1 {
+            lassign [source_of $net] driver inversions
+            set steps [linsert $steps 0 $inversions]
+            if {[is_port_source $driver "scan_in\[$c\]"]} break
+            if {$driver eq "" || [string match *dbBTerm* $driver]} {
+                error "chain $c reaches [source_name $driver] instead of scan_in\[$c\]"
+            }
+            set inst [$driver getInst]
+            set name [$inst getName]
+            if {[dict exists $seen $name]} {
+                error "[source_name $driver] is reached twice, in chain [dict get $seen $name] and chain $c"
+            }
+            dict set seen $name $c
+            set pin [[$driver getMTerm] getName]
+            if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "QN"} {
+                set steps [linsert $steps 0 [list $inst [clock_domain_of $inst $cfg_gate]]]
+                set net [[$inst findITerm SI] getNet]
+            } elseif {[is_lockup_latch $inst] && $pin eq "Q"} {
+                set steps [linsert $steps 0 [list $inst latch]]
+                set net [[$inst findITerm D] getNet]
+            } else {
+                error "chain $c passes [source_name $driver], which is neither a scan flop's QN nor a lockup latch"
+            }
+        }
+
+        # Follow the bit forward from scan_in
+        # steps alternates the inverters ahead of a cell and the cell itself, and ends with those ahead of scan_out.
+        set inverted [expr {[lindex $steps 0] % 2}]
+        set elements {}
+        foreach {cell inversions} [lrange $steps 1 end] {
+            lassign $cell inst domain
+            lappend elements [list $inst $domain $inverted]
+            if {$domain ne "latch"} {
+                set inverted [expr {!$inverted}]
+            }
+            set inverted [expr {($inverted + $inversions) % 2}]
+        }
+        dict set chains $c [list $elements $inverted]
+    }
+
+    # Check coverage
+    set missing {}
+    foreach inst [scan_flops] {
+        if {![dict exists $seen [$inst getName]]} {
+            lappend missing [$inst getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "[llength $missing] scan flops are in no chain, such as [lrange $missing 0 4]"
+    }
+
+    # Check the lockups at each change of domain
+    set lengths {}
+    dict for {c chain} $chains {
+        set previous ""
+        set latch ""
+        set length 0
+        foreach element [lindex $chain 0] {
+            lassign $element inst domain
+            if {$domain eq "latch"} {
+                set latch $inst
+                continue
+            }
+            incr length
+            if {$previous ne "" && [lindex $previous 1] ne $domain} {
+                set launch [lindex $previous 0]
+                if {$latch eq ""} {
+                    error "chain $c passes from [lindex $previous 1] to $domain after [$launch getName]\
+                        without a lockup latch"
+                }
+                if {[clock_branch_of $latch] ne [clock_branch_of $launch]} {
+                    error "lockup latch [$latch getName] in chain $c is not on the clock branch of [$launch getName]"
+                }
+            }
+            set previous $element
+            set latch ""
+        }
+        lappend lengths $length
+    }
+
+    # Check the balance
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest - $shortest > 1} {
+        error "chains of $shortest to $longest flops are not balanced"
+    }
+    return $chains
+}
+
+# Return {early late} of the rising edge of a clock at a pin in one scene, or {} where it does not arrive
+proc rise_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    return [list $early $late]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc port_location {bterm} {
+    set box [$bterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Put a new cell at a point, for the next legalization to settle
+proc place_near {inst location} {
+    lassign $location x y
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Print the share of each Vt among the standard cells, taps, fill and decap left out
+proc report_vt_census {} {
+    set census {}
+    set counted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_ENDCAP ENDCAP_PRE CORE_SPACER}} continue
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+        if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> tag]} continue
+        dict incr census $tag
+        incr counted
+    }
+    puts -nonewline "Vt census of $counted cells:"
+    foreach tag {R L SL} {
+        set count [expr {[dict exists $census $tag] ? [dict get $census $tag] : 0}]
+        puts -nonewline [format " %s %.1f%%" $tag [expr {100.0 * $count / $counted}]]
+    }
+    puts ""
+}
+
+# List the nets of the clock network from the core_clk port, through repeaters and clock gates
+# Returns {net has_sinks} pairs. A net with sinks drives a register, latch or SRAM clock pin.
+proc clock_network {} {
+    set block [ord::get_db_block]
+    set found {}
+    set frontier [list [[$block findBTerm core_clk] getNet]]
+    while {[llength $frontier]} {
+        set below {}
+        foreach net $frontier {
+            set sinks 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[is_repeater $inst]} {
+                    lappend below [[$inst findITerm Y] getNet]
+                } elseif {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend below [[$inst findITerm GCLK] getNet]
+                } else {
+                    set sinks 1
+                }
+            }
+            dict set found $net $sinks
+        }
+        set frontier $below
+    }
+    return $found
+}

@@ -1,0 +1,80 @@
+# Faulty copies of a Shama-PFB layout
+
+source [file join [file dirname [info script]] .. .. flow libraries.tcl]
+
+read_db [need_file [need_env INPUT_DB]]
+set block [ord::get_db_block]
+set fault [need_env FAULT]
+set die [$block getDieArea]
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+switch $fault {
+    pin {
+        # Move in_data[0] from the west edge to the east edge, at the same height
+        set bterm [$block findBTerm {in_data[0]}]
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        place_pin -pin_name {in_data[0]} -layer M4 -location [list [microns [$die xMax]] $y] -force_to_die_boundary
+        puts "moved in_data\[0\] to the east edge"
+    }
+    macro {
+        # Turn subcarrier 1's SRAM from R0 to MY, so that its pins face away from its channel
+        set macro [find_inst {subcarrier[1].u_subcarrier.u_sram.u_macro}]
+        set location [$macro getLocation]
+        $macro setPlacementStatus PLACED
+        $macro setOrient MY
+        $macro setLocation {*}$location
+        $macro setPlacementStatus FIRM
+        puts "turned [$macro getName] to [$macro getOrient]"
+    }
+    halo {
+        # Put one cell against the pin edge of subcarrier 0's SRAM, inside its halo
+        set macro [find_inst {subcarrier[0].u_subcarrier.u_sram.u_macro}]
+        set target ""
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "INVx1_ASAP7_75t_R" && [$inst getPlacementStatus] eq "PLACED"} {
+                set target $inst
+                break
+            }
+        }
+        if {$target eq ""} {
+            error "no placed INVx1_ASAP7_75t_R to move"
+        }
+        set box [$macro getBBox]
+        $target setLocation [expr {[$box xMax] + [dbu 0.108]}] [expr {[$box yMin] + [dbu 2.7]}]
+        puts "moved [$target getName] into the halo of [$macro getName]"
+    }
+    flop {
+        # Add one flop without scan
+        set master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+        odb::dbInst_create $block $master fault_plain_flop
+        puts "added fault_plain_flop (DFFHQNx1_ASAP7_75t_R)"
+    }
+    chain {
+        # Cross the ends of chains 0 and 1 on a stitched database
+        set first [$block findBTerm {scan_out[0]}]
+        set second [$block findBTerm {scan_out[1]}]
+        set first_net [$first getNet]
+        set second_net [$second getNet]
+        $first disconnect
+        $second disconnect
+        $first connect $second_net
+        $second connect $first_net
+        puts "crossed scan_out\[0\] and scan_out\[1\]"
+    }
+    default {
+        error "FAULT is pin, macro, halo, flop or chain, not $fault"
+    }
+}
+
+set output [need_env OUTPUT_DB]
+file mkdir [file dirname $output]
+write_db $output
+puts "wrote $output"
