@@ -274,6 +274,9 @@
   endtask
 
   // Apply timing while streaming
+  // Eight coefficients that together hold every bit pattern of every Booth digit window
+  localparam int BOOTH_COVER[8] = '{0, 137, -222, -85, 84, 118, 220, 254};
+
   task automatic test_apply();
     int coefs[COEF_COUNT];
     int phase;
@@ -296,6 +299,17 @@
         phase = rand_range(0, 7);
       apply_control(1'b1, phase, 8'hFF, edge_index);
       $display("apply: coefficient set %0d from edge %0d", round + 1, edge_index);
+    end
+
+    // Step every coefficient through eight values that hold all 32 patterns of the five Booth
+    // digit windows, so a recoding fault in any digit of any tap shows in the lanes
+    for (int round = 0; round < 8; round++) begin
+      for (int index = 0; index < COEF_COUNT; index++)
+        coefs[index] = BOOTH_COVER[(index + round) % 8];
+      keep_streaming(200);
+      write_coefs(coefs);
+      apply_control(1'b1, phase, 8'hFF, edge_index);
+      $display("apply: Booth pattern set %0d from edge %0d", round + 1, edge_index);
     end
 
     // Lane enables applied in mid-block
@@ -532,6 +546,14 @@
     axi_write(ADDR_COEF + 12'h010, 32'h0000_01FF, 4'b0000);
     for (int index = 2; index < 5; index++)
       axi_read(ADDR_COEF + 12'(4 * index), data);
+
+    $display("axi: one byte strobe at a time on every COEF register");
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int index = 0; index < COEF_SLOTS; index++)
+        axi_write(ADDR_COEF + 12'(4 * index), rand32(), 4'(1 << lane));
+      for (int index = 0; index < COEF_SLOTS; index++)
+        axi_read(ADDR_COEF + 12'(4 * index), data);
+    end
 
     $display("axi: unmapped addresses and ignored address bits");
     unmapped = '{12'h018, 12'h01C, 12'h0FC, 12'h0A0, 12'h1A0, 12'h200, 12'h7FC, 12'hFFC};
