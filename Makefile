@@ -227,7 +227,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	@echo "route: 5_route.odb, log in $(BUILD)/5_route.log"
 	@INPUT_DB=$(BUILD)/4_cts.odb OUTPUT_DB=$@ \
 	    $(call place_and_route,flow/route.tcl) > $(BUILD)/5_route.log 2>&1 || { tail -n 20 $(BUILD)/5_route.log; exit 1; }
-	@grep -E '^(stage |global route:|after repair:|non-default rule|no net carries|antenna violations|DRC violations|wiring faults)' \
+	@grep -E '^(stage |port buffers|global route:|after repair:|non-default rule|no net carries|antenna violations|DRC violations|wiring faults|Total wire length =)' \
 	    $(BUILD)/5_route.log
 
 FINISH_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/finish.tcl flow/routed_timing.tcl
@@ -305,7 +305,7 @@ $(SIM_DIR)/passed: $(STAMPS)/sim.sha
 	test $$failed -eq 0 -a $$passed -gt 0
 	@touch $@
 
-.PHONY: equiv-place check-floorplan latency signoff-bench early
+.PHONY: equiv-place check-floorplan latency signoff-function early
 
 # Netlist of the placed layout
 PLACE_NETLIST := $(BUILD)/3_place.v
@@ -390,11 +390,132 @@ $(LATENCY_DIR)/passed: $(STAMPS)/latency.sha
 	fi
 	@touch $@
 
+# Netlist simulations of the final layout
+# Both start the final netlist from an unknown state with the kit's cell models. The kit models only its RVT
+# cells, so the LVT and SLVT ones are written into each run's folder under their own names. Each target then
+# plants faults in copies of its inputs, and every fault must fail.
+.PHONY: scan-shift reset-x
+NETLIST_SIM_NETLIST := $(BUILD)/6_final.v
+NETLIST_SIM_STAGE := $(BUILD)/6_final.odb
+KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+SRAM_MODEL := tb/models/fakeram_256x128.v
+
+# File list of a netlist run, without the netlist and bench: $(call netlist_sim_list,FOLDER)
+netlist_sim_list = printf '%s\n' '--timescale 1ns/1ps' '+incdir+$(1)' $(KIT_CELL_MODELS) \
+    $(1)/cells/cells_L.v $(1)/cells/cells_SL.v $(SRAM_MODEL)
+
+# Models of every flavour: $(call netlist_sim_cells,FOLDER)
+define netlist_sim_cells
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@python3 scripts/cell_flavours.py $(1)/cells $(KIT_CELL_MODELS)
+endef
+
+# Scan shift
+# A pattern goes through all 16 chains at 100 MHz in shift mode, and each scan_out must give it back after
+# the chain's length, inverted as the chain report says. The faults are SI swapped within chain 3, which
+# shortens it, and between chains 1 and 9, which crosses them. A report whose chain 3 is one flop short must
+# be refused when the chain table is written.
+SCAN_SHIFT_DIR := $(BUILD)/scan_shift
+SCAN_CHAIN_REPORT := $(BUILD)/scan_chains.txt
+SCAN_CHAIN_ORDER := $(BUILD)/scan_chains_order.txt
+SCAN_SHIFT_INPUTS := $(NETLIST_SIM_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_CHAIN_ORDER) $(KIT_CELL_MODELS) $(SRAM_MODEL) \
+    tests/scan_shift_tb.sv tests/cases/netlist_faults.py scripts/scan_chain_table.py scripts/cell_flavours.py tools/tools.mk
+$(eval $(call stamp,scan_shift,$(SCAN_SHIFT_INPUTS),scan_shift,$(NETLIST_SIM_STAGE)))
+
+scan-shift: $(SCAN_SHIFT_DIR)/passed
+
+$(SCAN_SHIFT_DIR)/passed: $(STAMPS)/scan_shift.sha
+	@rm -rf $(SCAN_SHIFT_DIR)
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	$(call netlist_sim_cells,$(SCAN_SHIFT_DIR))
+	@python3 scripts/scan_chain_table.py $(SCAN_CHAIN_REPORT) $(SCAN_CHAIN_ORDER) $(SCAN_SHIFT_DIR)/scan_chains.svh
+	@echo "scan shift: $(NETLIST_SIM_NETLIST), log in $(SCAN_SHIFT_DIR)/netlist.log"
+	@start=$$(date +%s.%N); status=0; \
+	{ $(call netlist_sim_list,$(SCAN_SHIFT_DIR)); echo $(NETLIST_SIM_NETLIST) tests/scan_shift_tb.sv; } \
+	    > $(SCAN_SHIFT_DIR)/netlist.f; \
+	$(call simulate_netlist,$(SCAN_SHIFT_DIR)/netlist.f,scan_shift_tb,) > $(SCAN_SHIFT_DIR)/netlist.log 2>&1 || status=$$?; \
+	grep '^scan shift: chain' $(SCAN_SHIFT_DIR)/netlist.log || tail -n 20 $(SCAN_SHIFT_DIR)/netlist.log; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(SCAN_SHIFT_DIR)/netlist.log | tail -n 1)" != "SCAN SHIFT PASS" ]; then \
+	    echo "scan shift: FAIL (exit $$status)"; exit 1; \
+	fi; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "scan shift: pass in %.1f s\n", end - start }'
+	@for case in si_within:'chain 3 FAIL: measured' si_across:'chain 9 FAIL: no length'; do \
+	    fault=$${case%%:*}; message=$${case#*:}; status=0; \
+	    python3 tests/cases/netlist_faults.py $$fault $(NETLIST_SIM_NETLIST) $(SCAN_SHIFT_DIR)/fault_$$fault.v \
+	        --order $(SCAN_CHAIN_ORDER) > $(SCAN_SHIFT_DIR)/fault_$$fault.log 2>&1 \
+	        || { cat $(SCAN_SHIFT_DIR)/fault_$$fault.log; exit 1; }; \
+	    { $(call netlist_sim_list,$(SCAN_SHIFT_DIR)); echo $(SCAN_SHIFT_DIR)/fault_$$fault.v tests/scan_shift_tb.sv; } \
+	        > $(SCAN_SHIFT_DIR)/fault_$$fault.f; \
+	    $(call simulate_netlist,$(SCAN_SHIFT_DIR)/fault_$$fault.f,scan_shift_tb,) >> $(SCAN_SHIFT_DIR)/fault_$$fault.log 2>&1 \
+	        || status=$$?; \
+	    rm -f $(SCAN_SHIFT_DIR)/fault_$$fault.v; \
+	    if [ $$status -ne 0 ] && grep -q "^scan shift: $$message" $(SCAN_SHIFT_DIR)/fault_$$fault.log \
+	        && grep -q '^SCAN SHIFT FAIL' $(SCAN_SHIFT_DIR)/fault_$$fault.log; then \
+	        echo "scan shift: fault $$fault fails with \"$$(grep -m 1 "^scan shift: $$message" $(SCAN_SHIFT_DIR)/fault_$$fault.log \
+	            | sed 's/^scan shift: //')\", as it must"; \
+	    else \
+	        echo "scan shift: fault $$fault was not caught (exit $$status, see $(SCAN_SHIFT_DIR)/fault_$$fault.log)"; exit 1; \
+	    fi; \
+	done
+	@awk '$$1 == 3 && NF == 6 { $$2 = $$2 - 1 } { print }' $(SCAN_CHAIN_REPORT) > $(SCAN_SHIFT_DIR)/fault_report.txt
+	@if python3 scripts/scan_chain_table.py $(SCAN_SHIFT_DIR)/fault_report.txt $(SCAN_CHAIN_ORDER) \
+	    $(SCAN_SHIFT_DIR)/fault_report.svh > $(SCAN_SHIFT_DIR)/fault_report.log 2>&1; then \
+	    echo "scan shift: the report with chain 3 one flop short was accepted"; exit 1; \
+	else \
+	    echo "scan shift: fault report fails with \"$$(sed 's/^scan_chain_table: //' $(SCAN_SHIFT_DIR)/fault_report.log)\", as it must"; \
+	fi
+	@touch $@
+
+# Reset from an unknown state
+# Both resets are held low for 4 cycles and released, with in_valid low and the AXI4-Lite port idle, once from
+# time zero and once after 3 cycles clocked with the resets high. The control outputs must then be known and at
+# their reset values. The fault is a copy of the netlist whose out_valid[0] port flop keeps its own value.
+RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_RUNS := lead_cycles=0 lead_cycles=3
+RESET_X_INPUTS := $(NETLIST_SIM_NETLIST) $(KIT_CELL_MODELS) $(SRAM_MODEL) tests/reset_x_tb.sv \
+    tests/cases/netlist_faults.py scripts/cell_flavours.py tools/tools.mk
+$(eval $(call stamp,reset_x,$(RESET_X_INPUTS),$(RESET_X_RUNS),$(NETLIST_SIM_STAGE)))
+
+reset-x: $(RESET_X_DIR)/passed
+
+$(RESET_X_DIR)/passed: $(STAMPS)/reset_x.sha
+	@rm -rf $(RESET_X_DIR)
+	@mkdir -p $(RESET_X_DIR)
+	$(call netlist_sim_cells,$(RESET_X_DIR))
+	@{ $(call netlist_sim_list,$(RESET_X_DIR)); echo $(NETLIST_SIM_NETLIST) tests/reset_x_tb.sv; } > $(RESET_X_DIR)/netlist.f
+	@echo "reset x: $(NETLIST_SIM_NETLIST), logs in $(RESET_X_DIR)"
+	@for run in $(RESET_X_RUNS); do \
+	    start=$$(date +%s.%N); status=0; \
+	    $(call simulate_netlist,$(RESET_X_DIR)/netlist.f,reset_x_tb,+$$run) > $(RESET_X_DIR)/$$run.log 2>&1 || status=$$?; \
+	    grep -E '^reset x: (.* judged from|first|FAIL)' $(RESET_X_DIR)/$$run.log | head -n 10; \
+	    if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(RESET_X_DIR)/$$run.log | tail -n 1)" != "RESET X PASS" ]; then \
+	        echo "reset x $$run: FAIL (exit $$status, see $(RESET_X_DIR)/$$run.log)"; exit 1; \
+	    fi; \
+	    awk -v run=$$run -v start=$$start -v end=$$(date +%s.%N) \
+	        'BEGIN { printf "reset x %s: pass in %.1f s\n", run, end - start }'; \
+	done
+	@status=0; \
+	python3 tests/cases/netlist_faults.py valid_hold $(NETLIST_SIM_NETLIST) $(RESET_X_DIR)/fault_valid_hold.v \
+	    > $(RESET_X_DIR)/fault_valid_hold.log 2>&1 || { cat $(RESET_X_DIR)/fault_valid_hold.log; exit 1; }; \
+	{ $(call netlist_sim_list,$(RESET_X_DIR)); echo $(RESET_X_DIR)/fault_valid_hold.v tests/reset_x_tb.sv; } \
+	    > $(RESET_X_DIR)/fault_valid_hold.f; \
+	$(call simulate_netlist,$(RESET_X_DIR)/fault_valid_hold.f,reset_x_tb,+lead_cycles=0) >> $(RESET_X_DIR)/fault_valid_hold.log 2>&1 \
+	    || status=$$?; \
+	rm -f $(RESET_X_DIR)/fault_valid_hold.v; \
+	if [ $$status -ne 0 ] && grep -q '^reset x: FAIL .*: out_valid is unknown' $(RESET_X_DIR)/fault_valid_hold.log \
+	    && grep -q '^RESET X FAIL' $(RESET_X_DIR)/fault_valid_hold.log; then \
+	    echo "reset x: fault valid_hold fails with \"$$(grep -m 1 '^reset x: FAIL' $(RESET_X_DIR)/fault_valid_hold.log \
+	        | sed 's/^reset x: FAIL //')\", as it must"; \
+	else \
+	    echo "reset x: fault valid_hold was not caught (exit $$status, see $(RESET_X_DIR)/fault_valid_hold.log)"; exit 1; \
+	fi
+	@touch $@
+
 # Sign-off checks
 # The sign-off command reads the locked files beside the project too, so these always run.
 SIGNOFF_CONFIG := signoff/shama_pfb.toml
 SIGNOFF_THREADS := 8
-SIGNOFF_BENCH_DIR := $(BUILD)/signoff_bench
+SIGNOFF_FUNCTION_DIR := $(BUILD)/signoff_function
 SIGNOFF_EARLY_DIR := $(BUILD)/signoff_early
 
 # $(call signoff_run,OUT_FOLDER,OPTIONS)
@@ -406,16 +527,15 @@ define signoff_run
 	test $$status -eq 0
 endef
 
-signoff-bench:
-	$(call signoff_run,$(SIGNOFF_BENCH_DIR),--only lock$(comma)design$(comma)bench)
+signoff-function:
+	$(call signoff_run,$(SIGNOFF_FUNCTION_DIR),--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
 early: $(BUILD)/3_place.odb
 	$(call signoff_run,$(SIGNOFF_EARLY_DIR),--early $(BUILD)/3_place.def)
 
 # Continuous integration
-# Quick and independent steps come first. The sign-off command's mutant run joins after signoff-bench
-# once the bench passes.
-CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-bench early
+# Quick and independent steps come first.
+CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-function early
 
 ci:
 	@passed=0; failed=0; \
