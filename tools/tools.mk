@@ -3,6 +3,7 @@
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 SIM_THREADS ?= 8
+NETLIST_SIM_THREADS ?= 4
 EQUIV_THREADS ?= 8
 
 # Versions, part of every stage stamp
@@ -29,6 +30,10 @@ draw = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 
 # Simulation: $(call simulate,FILE_LIST,TOP,PLUSARGS)
 simulate = poppy sim -f $(1) --top $(2) --threads $(SIM_THREADS) --seed 1 $(3)
+
+# Netlist simulation with the kit's cell models, four-state and without their timing:
+# $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS)
+simulate_netlist = poppy sim -f $(1) --top $(2) --threads $(NETLIST_SIM_THREADS) --seed 1 -nospecify $(3)
 
 # Equivalence of one part: $(call prove_part,FOLDER,TOP,CLOCK,NETLIST,STAGES,REFERENCE_OPTIONS)
 # The checker refuses inputs in its working folder and paths through links, so each part runs in the
