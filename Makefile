@@ -471,7 +471,7 @@ $(SCAN_SHIFT_DIR)/passed: $(STAMPS)/scan_shift.sha
 # time zero and once after 3 cycles clocked with the resets high. The control outputs must then be known and at
 # their reset values. The fault is a copy of the netlist whose out_valid[0] port flop keeps its own value.
 RESET_X_DIR := $(BUILD)/reset_x
-RESET_X_RUNS := lead_cycles=0 lead_cycles=3
+RESET_X_RUNS := unknown_cycles=0 unknown_cycles=3
 RESET_X_INPUTS := $(NETLIST_SIM_NETLIST) $(KIT_CELL_MODELS) $(SRAM_MODEL) tests/reset_x_tb.sv \
     tests/cases/netlist_faults.py scripts/cell_flavours.py tools/tools.mk
 $(eval $(call stamp,reset_x,$(RESET_X_INPUTS),$(RESET_X_RUNS),$(NETLIST_SIM_STAGE)))
@@ -499,7 +499,7 @@ $(RESET_X_DIR)/passed: $(STAMPS)/reset_x.sha
 	    > $(RESET_X_DIR)/fault_valid_hold.log 2>&1 || { cat $(RESET_X_DIR)/fault_valid_hold.log; exit 1; }; \
 	{ $(call netlist_sim_list,$(RESET_X_DIR)); echo $(RESET_X_DIR)/fault_valid_hold.v tests/reset_x_tb.sv; } \
 	    > $(RESET_X_DIR)/fault_valid_hold.f; \
-	$(call simulate_netlist,$(RESET_X_DIR)/fault_valid_hold.f,reset_x_tb,+lead_cycles=0) >> $(RESET_X_DIR)/fault_valid_hold.log 2>&1 \
+	$(call simulate_netlist,$(RESET_X_DIR)/fault_valid_hold.f,reset_x_tb,+unknown_cycles=0) >> $(RESET_X_DIR)/fault_valid_hold.log 2>&1 \
 	    || status=$$?; \
 	rm -f $(RESET_X_DIR)/fault_valid_hold.v; \
 	if [ $$status -ne 0 ] && grep -q '^reset x: FAIL .*: out_valid is unknown' $(RESET_X_DIR)/fault_valid_hold.log \
