@@ -211,6 +211,27 @@ $(CLOCK_REPORT_DIR)/passed: $(STAMPS)/clock_report.sha
 	test $$failed -eq 0
 	@touch $@
 
+# The same report on the routed block, with its extracted parasitics
+FINAL_CLOCK_REPORT_DIR := $(BUILD)/clock_report_final
+$(eval $(call stamp,clock_report_final,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(FLOW_COMMON) scripts/clock_report.tcl,clock_report_final,$(BUILD)/6_final.odb))
+
+.PHONY: clock-report-final
+clock-report-final: $(FINAL_CLOCK_REPORT_DIR)/passed
+
+$(FINAL_CLOCK_REPORT_DIR)/passed: $(STAMPS)/clock_report_final.sha
+	@mkdir -p $(FINAL_CLOCK_REPORT_DIR)
+	@rm -f $@
+	@failed=0; \
+	for corner in SS FF TT; do \
+	    rm -f $(FINAL_CLOCK_REPORT_DIR)/$$corner.txt; \
+	    CORNER=$$corner INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef REPORT_FILE=$(FINAL_CLOCK_REPORT_DIR)/$$corner.txt \
+	        $(call place_and_route,scripts/clock_report.tcl) > $(FINAL_CLOCK_REPORT_DIR)/$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(core_clk|cfg_clk) |^FAIL|^clock report' $(FINAL_CLOCK_REPORT_DIR)/$$corner.txt \
+	        || { tail -n 20 $(FINAL_CLOCK_REPORT_DIR)/$$corner.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+	@touch $@
+
 # Routing, final database and GDS
 .PHONY: route finish gds
 PYTHON_EXE ?= python3
@@ -532,6 +553,38 @@ signoff-function:
 
 early: $(BUILD)/3_place.odb
 	$(call signoff_run,$(SIGNOFF_EARLY_DIR),--early $(BUILD)/3_place.def)
+
+# Vt census of the final layout
+VT_CENSUS_DIR := $(BUILD)/vt_census
+$(eval $(call stamp,vt_census,$(BUILD)/6_final.odb scripts/vt_census.tcl $(FLOW_COMMON),vt_census,$(BUILD)/6_final.odb))
+
+vt-census: $(VT_CENSUS_DIR)/passed
+
+$(VT_CENSUS_DIR)/passed: $(STAMPS)/vt_census.sha
+	@mkdir -p $(VT_CENSUS_DIR)
+	@rm -f $@
+	@INPUT_DB=$(BUILD)/6_final.odb $(call place_and_route,scripts/vt_census.tcl) > $(VT_CENSUS_DIR)/census.log 2>&1 \
+	    || { tail -n 5 $(VT_CENSUS_DIR)/census.log; exit 1; }
+	@grep -E '^(Vt census|vt census)' $(VT_CENSUS_DIR)/census.log
+	@touch $@
+
+# Whole sign-off from the RTL to the GDS, then the project's own checks of what the command does not measure
+# Each own check runs even when one before it fails, so a run shows every miss.
+SIGNOFF_DIR := build/signoff/shama_pfb
+OWN_CHECKS := latency check-floorplan clock-report-final scan-shift reset-x vt-census
+
+.PHONY: signoff vt-census
+signoff: $(BUILD)/6_final.gds
+	@mkdir -p $(dir $(SIGNOFF_DIR))
+	@failed=0; \
+	echo "signoff: whole run, log in $(SIGNOFF_DIR).log"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > $(SIGNOFF_DIR).log 2>&1 || failed=$$((failed + 1)); \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |^ +(fail|error) ' $(SIGNOFF_DIR).log || tail -n 20 $(SIGNOFF_DIR).log; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff: $$failed of $(words $(OWN_CHECKS) signoff) failed"; \
+	test $$failed -eq 0
 
 # Continuous integration
 # Quick and independent steps come first.

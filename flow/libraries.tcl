@@ -449,11 +449,14 @@ proc report_vt_census {} {
         incr counted
     }
     puts -nonewline "Vt census of $counted cells:"
+    set shares {}
     foreach tag {R L SL} {
         set count [expr {[dict exists $census $tag] ? [dict get $census $tag] : 0}]
-        puts -nonewline [format " %s %.1f%%" $tag [expr {100.0 * $count / $counted}]]
+        dict set shares $tag [expr {100.0 * $count / max($counted, 1)}]
+        puts -nonewline [format " %s %.1f%%" $tag [dict get $shares $tag]]
     }
     puts ""
+    return $shares
 }
 
 # List the nets of the clock network from the core_clk port, through repeaters and clock gates
