@@ -6,8 +6,8 @@ second set of cases came from reading the plan and the requirements again.
 Each row gives the failing case, its severity, the fix in the design, and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``) and run under ``make sim`` and in the sign-off bench check.
-The Status column says what has been run on the present design. A row whose
-cover needs the routed block stays open until that run exists.
+The Status column gives the result of that cover on the present design, and
+the run records in runs/ name the runs.
 
 First review
 ------------
@@ -33,15 +33,15 @@ First review
      - ``test=resets`` (cfg_rst_n alone at its minimum length, in mid-traffic
        and in each AXI handshake, an access in the first cycle after
        release); the four-state reset simulation
-     - bench
+     - passed (bench, make reset-x)
    * - R2
      - The AXI boundary had neither cfg_clk nor its phase, so a fabric on the
        other phase was sampled 909 ps after launch while timing assumed 1818.
      - high
      - cfg_clk is forwarded on ``cfg_clk_out`` and the AXI delays are
        referenced to that generated clock.
-     - func SDC; ``signoff run --only timing`` on the routed block
-     - SDC only; routed run open
+     - func SDC; the sign-off timing checks on the routed block
+     - passed (run r1, slack and sdc)
    * - R3
      - A divider flop, a generator buffer and a clock mux ahead of a separate
        tree put cfg_clk at about 525 ps of insertion against 420.
@@ -49,7 +49,7 @@ First review
      - cfg_clk is one clock gate on the core tree, enabled by the toggle flop,
        held open by scan_mode. No clock mux.
      - the project's insertion and skew report on the routed block
-     - open (routed block)
+     - passed (run r1, 269 ps at SS)
    * - R4
      - A cfg reset cleared the phase and enables that the core read directly,
        so the stream jumped to phase 0 and the lanes stopped mid-block.
@@ -58,7 +58,7 @@ First review
        only by core_rst_n.
      - ``test=resets`` (cfg_rst_n alone while streaming at a nonzero phase,
        every lane sample checked through and after it)
-     - bench
+     - passed (bench)
    * - R5
      - Delay lines enabled by the port's valid took one sample twice and lost
        another after a gap.
@@ -66,7 +66,7 @@ First review
      - Every stage register, the delay lines included, is enabled by the
        valid that travels with its own data.
      - ``test=gaps`` (random and single-cycle gaps at every phase)
-     - bench
+     - passed (bench)
    * - R6
      - The E2 cone does not close at LVT, and its SLVT share was not
        budgeted against the 35% cap.
@@ -75,7 +75,7 @@ First review
        copies, the rest maps RVT first, and TAPS is set from the trial's cell
        count and SLVT census.
      - the TAPS run record in runs/
-     - trial synthesis
+     - passed (runs taps and r1, 12.6% SLVT)
    * - R7
      - Single-cycle core events were lost in cfg-domain status.
      - medium
@@ -83,7 +83,7 @@ First review
        levels and sends write-one-to-clear requests.
      - ``test=saturation`` (single-frame events at both core phases of
        cfg_clk, a clear that meets a new event)
-     - bench
+     - passed (bench)
    * - R8
      - Delay lines and the previous-frame register were not reset, so the
        first block after a reset depended on history.
@@ -91,22 +91,22 @@ First review
      - Both are cleared by core_rst_n and the model starts from zero.
      - ``test=resets`` (marker on the first frame after a core reset, from a
        random start state)
-     - bench
+     - passed (bench)
    * - R9
      - The plan's spare latency edge did not exist at a nonzero phase.
      - medium
      - The plan states 12 at phase 0 and 13 for carried samples.
      - the latency test (``make latency``), every phase, fails above 13
-     - latency test
+     - passed (12 and 13 edges)
    * - R10
      - Lane registers far from the east pins seemed to leave no output
        budget. Recomputed against the mean clock arrival, about 350 ps
        remain.
      - not a fault
      - The port registers still stand in one column at the east edge.
-     - ``signoff run --only timing`` (port budgets, port-register skew) on
-       the routed block
-     - open (routed block)
+     - the sign-off timing checks (port budgets, port-register skew) on the
+       routed block
+     - passed (run r1, port skew 10 ps)
 
 Second review
 -------------
@@ -130,7 +130,7 @@ Second review
      - Lane k carries DFT output (8-k) mod 8. Subcarrier k is centred at
        +k x 1.1 GHz.
      - ``test=tone`` (a tone at each subcarrier leaves on its own lane only)
-     - bench
+     - passed (bench)
    * - S2
      - At power-up, or through a cfg reset, a request flop of random state
        could load random settings into the core or clear its events.
@@ -139,7 +139,7 @@ Second review
        reset for a full cfg cycle, and on one core edge only.
      - ``test=resets`` (random start state, cfg reset in each cycle of a
        transfer)
-     - bench
+     - passed (bench)
    * - S3
      - A realigning marker restarted the shared write address at word 0 and
        overwrote a block that wraps round the ring while it was being read.
@@ -148,7 +148,7 @@ Second review
        runs on and the new block's start is recorded. Only core reset sets it
        to zero.
      - ``test=markers`` (misaligned marker while a wrapping block is read)
-     - bench
+     - passed (bench)
    * - S4
      - Disabling and re-enabling ingest gave a block spliced from two
        separate times, out of step with the marker.
@@ -156,7 +156,7 @@ Second review
      - A change of the applied ingest enable unlocks the sequence, and
        samples are discarded until a marked one, which becomes sample 0.
      - ``test=apply`` (ingest disabled and enabled in mid-hop)
-     - bench
+     - passed (bench)
    * - S5
      - With core_rst_n low and cfg_rst_n high, the AXI port accepted writes
        and an apply whose effect was lost.
@@ -165,7 +165,7 @@ Second review
        cfg_clk edge after its release. An apply is answered only after the
        core has taken it.
      - ``test=resets`` (core_rst_n alone during AXI traffic)
-     - bench
+     - passed (bench)
    * - S6
      - An apply that changed a lane enable mid-block sent a partial block or
        a block without its start.
@@ -173,4 +173,4 @@ Second review
      - Each lane samples its enable when a block starts and holds it to the
        block's end.
      - ``test=apply`` (lane enables changed mid-block)
-     - bench
+     - passed (bench)

@@ -14,6 +14,10 @@ Run                        TAPS   Stage      WNS     TNS     Hold    Overflow  D
 =========================  =====  =========  ======  ======  ======  ========  ===  ===========
 `taps <taps.rst>`_ (t4)    4      placement  +4.4    0       -10.8   0.099     --   53.0%
 `taps <taps.rst>`_ (t5)    5      placement  -1.4    -1.4    -10.9   0.099     --   53.1%
+`first <first_pass.rst>`_  5      sign-off   +39.6   0       +7.1    0         131  54.3%
+(r1)
 =========================  =====  =========  ======  ======  ======  ========  ===  ===========
 
-DRC is not counted before detailed routing.
+DRC is not counted before detailed routing. From routing on, WNS, TNS and
+hold are the sign-off command's, on its own extraction, DRC is the count of
+its deck's judged markers, and the overflow is that of global routing.
