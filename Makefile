@@ -280,7 +280,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha
 	    || { grep -v 'DEF UNITS' $(BUILD)/6_final_gds.log | tail -n 20; exit 1; }
 	@grep '^gds: ' $(BUILD)/6_final_gds.log
 	@echo "gds: picture $(LAYOUT_PICTURE)"
-	@DEF=$(BUILD)/6_final.def IMAGE=$(LAYOUT_PICTURE) $(call draw,flow/picture.tcl) > $(BUILD)/6_final_picture.log 2>&1 \
+	@DEF=$(BUILD)/6_final.def IMAGE=$(LAYOUT_PICTURE) IMAGE_RESOLUTION=0.4 $(call draw,flow/picture.tcl) > $(BUILD)/6_final_picture.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/6_final_picture.log; exit 1; }
 
 # Equivalence of the synthesized parts with the RTL
