@@ -333,6 +333,11 @@ realignment       a marker that restarts a running sequence
 locked            level: the block sequence has found its marker
 ================  ============================================================
 
+With frames back to back, a branch flag is set on the fourth core_clk edge
+after the input port register captures the frame, and a subcarrier flag and
+the realignment flag on the ninth. BLOCK_COUNT counts every block that starts,
+whether or not any lane is enabled for it.
+
 Scan
 ----
 
