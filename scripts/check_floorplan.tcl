@@ -526,8 +526,8 @@ proc net_source {net {through_latches 0}} {
         if {[regexp {^TIEHI} $master]} {
             return [list constant [expr {$inverted ? 0 : 1}] $inverted]
         }
-        if {[regexp {^(BUF|HB)} $master] || [regexp {^INV} $master]} {
-            if {[regexp {^INV} $master]} {
+        if {[regexp {^(BUF|HB)} $master] || [regexp {^(CK)?INV} $master]} {
+            if {[regexp {^(CK)?INV} $master]} {
                 set inverted [expr {!$inverted}]
             }
             set net [[$inst findITerm A] getNet]
