@@ -156,8 +156,8 @@ Floorplan
 ---------
 
 The outline is set from the synthesized netlist. With scan flops the standard
-cells take 6,745 um2 and the eight macros 11,236 um2, so 52% starting
-utilization asks for a core of 34,578 um2. At 1.2:1 that is 203.7 by
+cells take about 6,750 um2 and the eight macros 11,236 um2, so 52% starting
+utilization asks for a core of about 34,600 um2. At 1.2:1 that is 203.8 by
 169.8 um. On the row height (0.27 um) and the placement grid the core is
 203.04 by 170.64 um (1.19:1, 51.9%), inside a die of 207.36 by 174.96 um.
 This outline is frozen with the RTL.
@@ -220,3 +220,15 @@ first and LVT where slack needs it. The placer's repair then moves cells
 between flavours by slack, and at placement the E2 cones keep only a small
 share of SLVT. Hold buffers are RVT, and after routing a scripted stage moves
 cells back to RVT wherever slack allows.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b164dc9``, the last commit that changes
+``rtl/``, with TAPS 5. At freeze the floorplan check
+(``scripts/check_floorplan.tcl``) measures a starting utilization of 51.9%:
+6,757 um2 of standard cells with scan flops and 11,236 um2 of macros in a core
+of 34,647 um2. The outline is a die of 207.36 by 174.96 um and a core of
+203.04 by 170.64 um (1.19:1, within 1% of 1.2:1). From here on an RTL change
+needs a reason from a report, a review or a failing test, and the outline
+stays as it is.
