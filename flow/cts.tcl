@@ -228,10 +228,11 @@ set repeaters_setup [count_repeaters]
 report_slack "after setup repair"
 
 # Repair hold with RVT buffers
-# The SRAM inputs ask 50 ps of hold, which their library gives. The margin leaves room for routing.
+# The SRAM inputs ask 50 ps of hold, which their library gives. Global routing took up to 8 ps off the hold that
+# placement estimates gave here, so the margin of 15 ps leaves the route stage only a small repair.
 set hold_start [clock milliseconds]
 set_dont_use [get_lib_cells {BUF*_L INV*_L HB*_L}]
-repair_timing -hold -hold_margin [env_or CTS_HOLD_MARGIN 5]
+repair_timing -hold -hold_margin [env_or CTS_HOLD_MARGIN 15]
 stage_done repair_hold $hold_start
 set repeaters_hold [count_repeaters]
 report_slack "after hold repair"

@@ -84,6 +84,17 @@ set crowded_pins [expr {max(0, $sram_pins - int($sram_height / (2 * [layer_pitch
 set pin_halo [expr {1.08 + $crowded_pins * [layer_pitch M3]}]
 set side_halo 0.54
 
+# Space the backs of neighbouring pairs by the widest spacing that the macro's obstructions ask
+# The pin edges snap to M5 tracks, so two backs can't abut exactly. The router takes the obstructions as wide metal,
+# and M4 beside wide metal needs 0.072 um, more than the 0.040 um that snapping alone left between them.
+set back_gap 0.0
+foreach box [$sram_master getObstructions] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    set spacing [microns [$layer getSpacing [$sram_master getWidth] [$sram_master getHeight]]]
+    set back_gap [expr {max($back_gap, $spacing)}]
+}
+
 # Keep strips of rows beside a macro at least 14 um wide, because shorter rows there get no taps
 set tap_row_min 14.0
 
@@ -142,7 +153,7 @@ if {$core_height < 185.0} {
     }
 
     # Widen the core where the row would not fit, keeping the height, with a track a macro for snapping
-    set row_width [expr {8 * $sram_width + 4 * $channel + 8 * [layer_pitch M5]}]
+    set row_width [expr {8 * $sram_width + 4 * $channel + 3 * $back_gap + 8 * [layer_pitch M5]}]
     if {$row_width > $core_width} {
         puts [format "core widened from %.2f um to hold the macro row of %.2f um" $core_width $row_width]
         set core_width [expr {ceil($row_width / $grid_step) * $grid_step}]
@@ -198,8 +209,9 @@ if {$arrangement eq "row"} {
     set row_width [expr {8 * $sram_width + 4 * $channel}]
     set spare [expr {$core_width - $row_width}]
 
-    # Give a strip too narrow for tapped rows to the channels, less what snapping the macros to tracks may take
-    set snapping [expr {8 * [lindex $m5_columns 1]}]
+    # Give a strip too narrow for tapped rows to the channels, less the gaps between backs and what snapping the
+    # macros to tracks may take
+    set snapping [expr {3 * $back_gap + 8 * [lindex $m5_columns 1]}]
     if {$spare < $tap_row_min + $side_halo && $spare > $snapping} {
         set channel [expr {$channel + floor(($spare - $snapping) / 4 / 0.054) * 0.054}]
     }
@@ -210,7 +222,7 @@ if {$arrangement eq "row"} {
         set x_my [snap_to_track [expr {$x_r0 - $channel - $sram_width}] [expr {$sram_width - $pin_offset_x}] $m5_columns down]
         lappend placements [lindex $macros [expr {2 * $pair + 1}]] $x_r0 $y R0
         lappend placements [lindex $macros [expr {2 * $pair}]] $x_my $y MY
-        set east $x_my
+        set east [expr {$x_my - $back_gap}]
     }
 } else {
     set y_north [snap_to_track [expr {$core_top - $sram_height}] $pin_offset_y $m4_rows down]
@@ -223,11 +235,11 @@ if {$arrangement eq "row"} {
         lappend placements [lindex $macros [expr {$first_south + 1}]] $x_r0 $y_south R0
         lappend placements [lindex $macros [expr {$first_south + 2}]] $x_my $y_north MY
         lappend placements [lindex $macros [expr {$first_south + 3}]] $x_r0 $y_north R0
-        set east $x_my
+        set east [expr {$x_my - $back_gap}]
     }
 }
-puts [format "macros in %s arrangement, channels %.3f um wide, pin halo %.2f um, hold buffer room %.1f um2 a macro" \
-    $arrangement $channel $pin_halo $hold_area]
+puts [format "macros in %s arrangement, channels %.3f um wide, backs %.3f um apart or more, pin halo %.2f um,\
+ hold buffer room %.1f um2 a macro" $arrangement $channel $back_gap $pin_halo $hold_area]
 
 # Place the macros
 foreach {macro x y orientation} $placements {
@@ -237,7 +249,8 @@ foreach {macro x y orientation} $placements {
 }
 
 # Cut the rows around the macros and insert tap and end cells
-# The pin edges face east or west, so the horizontal halo is the pin halo. Backs of neighbouring pairs abut.
+# The pin edges face east or west, so the horizontal halo is the pin halo. The gap between neighbouring backs gets
+# no rows.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \

@@ -87,10 +87,13 @@ set m5_width 0.12
 set m5_r [strap_resistance M5 $m5_width]
 set rail_drop [expr {$density * $row_height * $rail_r * $m5_pitch ** 2 / 8}]
 
-# M8 close enough that the M5 straps between its crossings stay in their share
-set m8_width 1.6
+# M8 close enough that the M5 straps between its crossings stay in their share, then twice as close at half the width
+# Each SRAM draws its current through the few M5 to M8 stacks over it. With 1.6 um straps at the full pitch, sign-off's
+# analysis put up to 1 mA through one stack of eight rows and read 2.2% of drop on VSS. Half the pitch at half the width
+# doubles the stacks and keeps the M8 metal of each net, and the drop read 1.2%.
+set m8_width 0.8
 set m8_r [strap_resistance M8 $m8_width]
-set m8_pitch [snap_down [expr {sqrt(8 * $m5_share * $budget / ($density * $m5_pitch * $m5_r))}] $grid_step]
+set m8_pitch [snap_down [expr {sqrt(8 * $m5_share * $budget / ($density * $m5_pitch * $m5_r)) / 2}] $grid_step]
 set m5_drop [expr {$density * $m5_pitch * $m5_r * $m8_pitch ** 2 / 8}]
 
 # M9 close enough for the M8 straps, and for itself between bumps
@@ -110,20 +113,47 @@ foreach {layer pitch width} [list M8 $m8_pitch $m8_width M9 $m9_pitch $m9_width]
 set m8_drop [expr {$density * $m8_pitch * $m8_r * $m9_pitch ** 2 / 8}]
 set m9_drop [expr {$density * $m9_pitch * $m9_r * $bump_pitch ** 2 / 8}]
 
+# Limit the rows of cuts in each M5 to M8 stack
+# M6 runs east-west and the deck allows it at most 0.64 um across (M6.W.2), but a stack that fills its crossing with a
+# wider M8 strap leaves a taller M6 pad (1.536 um under a 1.6 um strap). Each stack is therefore
+# held to the rows that fit in 0.64 um with the 11 nm end enclosure, and a pad height that is an even multiple of the
+# M6 width (M6.W.3) loses a row. The same row count on V5, V6 and V7 also keeps each V7 inside the M7 pad of the V6
+# array by 11 nm at both ends (V7.M7.EN.1), which the default arrays missed by taking one row more on V7.
+set stack_pitch 0.078
+set stack_cut 0.032
+set stack_enclosure 0.011
+set m6_max_width 0.64
+set stack_rows [expr {int(($m6_max_width - $stack_cut - 2 * $stack_enclosure) / $stack_pitch + 1e-6) + 1}]
+proc stack_pad_nm {rows} {
+    global stack_pitch stack_cut stack_enclosure
+    return [expr {round(1000 * (($rows - 1) * $stack_pitch + $stack_cut + 2 * $stack_enclosure))}]
+}
+while {$stack_rows > 1 && [stack_pad_nm $stack_rows] % 64 == 0} {
+    incr stack_rows -1
+}
+puts [format "M5 to M8 stacks: %d rows of cuts %.3f um apart, M6 pads %.3f um tall" \
+    $stack_rows $stack_pitch [expr {[stack_pad_nm $stack_rows] / 1000.0}]]
+
 # Vias: the M2 to M5 stack at each rail crossing and the M5 to M8 stack at each strap crossing
 set rail_stack [expr {[dict get $resistance V2] + [dict get $resistance V3] + [dict get $resistance V4]}]
 set rail_via_drop [expr {$density * $row_height * $m5_pitch * $rail_stack}]
-set strap_cuts [expr {max(1, int($m8_width / 0.078))}]
-set strap_stack [expr {([dict get $resistance V5] + [dict get $resistance V6] + [dict get $resistance V7]) / $strap_cuts}]
+set strap_stack [expr {([dict get $resistance V5] + [dict get $resistance V6] + [dict get $resistance V7]) / $stack_rows}]
 set strap_via_drop [expr {$density * $m5_pitch * $m8_pitch * $strap_stack}]
+
+# The stacks over an SRAM carry its whole current, so the larger of the two stack drops counts
+set sram_height [microns [[[lindex [macro_instances] 0] getMaster] getHeight]]
+set sram_stacks [expr {max(1, int($sram_width / $m5_pitch)) * max(1, int($sram_height / $m8_pitch))}]
+set sram_via_drop [expr {1.2 * $sram_power / $macros / $supply / $sram_stacks * $strap_stack}]
+set stack_drop [expr {max($strap_via_drop, $sram_via_drop)}]
 
 puts "grid of each net, estimated drop"
 puts [format "  M1/M2 rails  %.3f um             %6.2f mV" $rail_width [expr {$rail_drop * 1e3}]]
 puts [format "  M5 straps    %.3f um every %6.2f %6.2f mV" $m5_width $m5_pitch [expr {$m5_drop * 1e3}]]
 puts [format "  M8 straps    %.3f um every %6.2f %6.2f mV" $m8_width $m8_pitch [expr {$m8_drop * 1e3}]]
 puts [format "  M9 straps    %.3f um every %6.2f %6.2f mV (bumps %.0f um apart)" $m9_width $m9_pitch [expr {$m9_drop * 1e3}] $bump_pitch]
-puts [format "  vias                             %6.2f mV" [expr {($rail_via_drop + $strap_via_drop) * 1e3}]]
-set total_drop [expr {$rail_drop + $m5_drop + $m8_drop + $m9_drop + $rail_via_drop + $strap_via_drop}]
+puts [format "  vias                             %6.2f mV (%d stacks of each net over an SRAM, %.2f mV there)" \
+    [expr {($rail_via_drop + $stack_drop) * 1e3}] $sram_stacks [expr {$sram_via_drop * 1e3}]]
+set total_drop [expr {$rail_drop + $m5_drop + $m8_drop + $m9_drop + $rail_via_drop + $stack_drop}]
 puts [format "  total %.2f mV of %.2f mV (%.2f%% of %.2f V)" [expr {$total_drop * 1e3}] [expr {$budget * 1e3}] \
     [expr {100 * $total_drop / $supply}] $supply]
 if {$total_drop > $budget} {
@@ -151,7 +181,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Space the cuts of the upper stacks as the deck needs (V6 at 0.078 um, V8 at 0.114 um)
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_pitch -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: the core's M5 straps cross their M4 supply pins

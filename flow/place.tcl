@@ -121,6 +121,80 @@ if {$routability} {
 }
 stage_done global_placement $place_start
 
+# Buffer the ports
+# Sign-off asks for a buffer or an inverter at every port that switches. buffer_ports takes the inputs but leaves out
+# those under case analysis, so an input that still meets logic (scan_mode) gets its buffer by hand. scan_en gets its
+# own when the chains are stitched, above the tree that repair builds below. Outputs get a buffer only where logic
+# drives them, because the lanes already leave through their port registers' inverters and cfg_clk_out must stay on
+# its gate for the tree stage. The hand-made buffers are marked dont_touch, since repair may remove them otherwise.
+set buffer_start [clock milliseconds]
+set repeater_pattern {^(BUF|INV|CKINV|HB)}
+set core_box [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set inserted 0
+set buffered_outputs {}
+proc buffer_port {bterm} {
+    global block core_box inserted buffered_outputs
+    set net [$bterm getNet]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ label
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [microns $x] [microns $y]] -buffer_name ${label}_port_buffer -net_name ${label}_port_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+
+    # Leave an output's inner loads on the driver, so that the buffer feeds the port alone
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set inner [[$buffer findITerm A] getNet]
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+        }
+        lappend buffered_outputs [[$bterm getNet] getName]
+    }
+    $buffer setDoNotTouch 1
+    incr inserted
+}
+set cells_before [llength [$block getInsts]]
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+set input_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat $clock_ports scan_en]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp $repeater_pattern [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        buffer_port $bterm
+    }
+}
+
+# Hold the nets between the ports and their buffers
+# Later repairs would otherwise hang loads beside a buffer again, as the tree stage's repair did with a reset
+# synchronizer on cfg_rst_n.
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in [concat $clock_ports scan_en]} continue
+    if {[$bterm getIoType] eq "OUTPUT" && [$net getName] ni $buffered_outputs} continue
+    if {![llength [$net getITerms]]} continue
+    $net setDoNotTouch 1
+    incr held
+}
+puts "port buffers: $input_buffers on inputs by buffer_ports, $inserted more by hand, $held port nets held"
+stage_done buffer_ports $buffer_start
+
 # Repair slew, capacitance and fanout, the scan enable included (it is held by case analysis in func)
 set repair_start [clock milliseconds]
 estimate_parasitics -placement

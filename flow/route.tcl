@@ -91,49 +91,47 @@ proc report_slack {label} {
     puts "$label: [join $parts {, }]"
 }
 
-# Put a buffer on each port that meets logic directly
-# Sign-off asks for a buffer or an inverter at every port that switches, and no earlier stage puts one on
-# the ports whose nets no repair touched. Each new buffer starts at its pin and is legalized at once.
-proc is_repeater_master {master} {
-    return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
-}
-set core_box [$block getCoreArea]
-set port_buffers 0
+# Check that every port meets a buffer or an inverter
+# Placement puts them on for sign-off. A port that lost its buffer since then stops the stage.
+set bare_ports {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set bare 0
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
     foreach iterm [$net getITerms] {
-        if {![is_repeater_master [[$iterm getInst] getMaster]]} {
-            set bare 1
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend bare_ports [$bterm getName]
+            break
         }
     }
-    if {!$bare} continue
-    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
-    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
-    regsub -all {[^A-Za-z0-9]+} [$bterm getName] _ label
-    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-        -location [list [microns $x] [microns $y]] -buffer_name ${label}_port_buffer -net_name ${label}_port_net]
-    incr port_buffers
+}
+if {[llength $bare_ports]} {
+    error "[llength $bare_ports] ports meet logic without a buffer: [lrange [lsort $bare_ports] 0 9]"
+}
+puts "port buffers: every port with loads meets a buffer or an inverter"
 
-    # Leave an output's inner loads on the driver, so that the buffer feeds the port alone
-    if {[$bterm getIoType] eq "OUTPUT"} {
-        set buffer [$block findInst [get_full_name $buffer]]
-        set inner [[$buffer findITerm A] getNet]
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[$iterm getInst] ne $buffer} {
-                $iterm disconnect
-                $iterm connect $inner
-            }
-        }
+# Ask more hold of the SRAM inputs than of the flops
+# Sign-off's extraction read the SRAM clocks 2 to 8 ps later than the platform's rules do here, on the trunk nets that
+# carry the SRAMs' own leaf buffers ahead of the tree, so its worst hold fell on an SRAM input (11 ps, against 15 ps
+# on the flops). Hold repair therefore sees each SRAM clock pin with SRAM_HOLD_EXTRA more hold uncertainty than the
+# constraints give, in both modes. The slack that this stage prints counts it too.
+proc hold_uncertainty {scene pins} {
+    with_output_to_variable text [list report_checks -scenes $scene -path_delay min -to $pins -digits 3]
+    if {![regexp {(\d+\.\d+)\s+\S+\s+clock uncertainty} $text -> value]} {
+        error "no clock uncertainty in the hold report of the SRAM inputs at $scene"
     }
+    return $value
 }
-puts "port buffers added: $port_buffers"
-if {$port_buffers} {
-    detailed_placement
-    check_placement
+set sram_cells [get_cells -filter "ref_name == fakeram_256x128" *]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
+set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name == clk"]
+set sram_hold_extra [env_or SRAM_HOLD_EXTRA 6]
+foreach {mode scene} {func FF shift shift_FF} {
+    set_mode $mode
+    set uncertainty [expr {[hold_uncertainty $scene $sram_inputs] + $sram_hold_extra}]
+    set_clock_uncertainty -hold $uncertainty $sram_clock_pins
+    puts "SRAM clock pins in $mode: hold uncertainty of $uncertainty ps, $sram_hold_extra ps over the constraints"
 }
+set_mode func
 
 # Route globally and stop on any overflow
 set step_start [clock milliseconds]
@@ -144,8 +142,9 @@ report_slack "global route"
 
 # Repair timing on the global routes
 # Setup repair runs only where setup fails, because on a met design it gives the spare slack away for
-# area, which detailed routing may need. Hold repair always runs, and also pads the ends that meet hold
-# narrowly.
+# area, which detailed routing may need. Hold repair always runs. Its margin of 22 ps left 15 ps at FF
+# after routing and extraction, because the global routes read hold 5 to 7 ps better than the final wires,
+# mostly on the short hops of the scan chains.
 set step_start [clock milliseconds]
 set setup_margin [env_or SETUP_MARGIN 0]
 global_route -start_incremental
@@ -155,7 +154,7 @@ if {[worst_slack -max] < $setup_margin} {
 } else {
     puts "setup met on global routes, no setup repair"
 }
-repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0]
+repair_timing -hold -hold_margin [env_or HOLD_MARGIN 22]
 detailed_placement
 check_placement
 global_route -end_incremental
