@@ -233,7 +233,7 @@ $(FINAL_CLOCK_REPORT_DIR)/passed: $(STAMPS)/clock_report_final.sha
 	@touch $@
 
 # Routing, final database and GDS
-.PHONY: route finish gds
+.PHONY: route vt finish gds
 PYTHON_EXE ?= python3
 ROUTE_LAYER_ADJUSTMENTS ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export ROUTE_LAYER_ADJUSTMENTS
@@ -251,14 +251,31 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	@grep -E '^(stage |port buffers|global route:|after repair:|non-default rule|no net carries|antenna violations|DRC violations|wiring faults|Total wire length =)' \
 	    $(BUILD)/5_route.log
 
-FINISH_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/finish.tcl flow/routed_timing.tcl
-$(eval $(call stamp,finish,$(FINISH_INPUTS),finish,$(BUILD)/5_route.odb))
+# Vt recovery on the routed block
+VT_SETUP_MARGIN ?= 16
+VT_HOLD_MARGIN ?= 5
+VT_BATCH_SIZE ?= 400
+export VT_SETUP_MARGIN VT_HOLD_MARGIN VT_BATCH_SIZE
+VT_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/vt_recovery.tcl
+$(eval $(call stamp,vt,$(VT_INPUTS),VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE),$(BUILD)/5_route.odb))
+
+vt: $(BUILD)/5_vt.odb
+
+$(BUILD)/5_vt.odb: $(STAMPS)/vt.sha
+	@echo "vt: 5_vt.odb, log in $(BUILD)/5_vt.log"
+	@INPUT_DB=$(BUILD)/5_route.odb OUTPUT_DB=$@ \
+	    $(call place_and_route,flow/vt_recovery.tcl) > $(BUILD)/5_vt.log 2>&1 || { tail -n 20 $(BUILD)/5_vt.log; exit 1; }
+	@grep -E '^(Vt census|before|margins|candidates|stage swaps|swaps|refused|after|fresh extraction|standard cell leakage|stage vt_recovery)' \
+	    $(BUILD)/5_vt.log
+
+FINISH_INPUTS := $(BUILD)/5_vt.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/finish.tcl flow/routed_timing.tcl
+$(eval $(call stamp,finish,$(FINISH_INPUTS),finish,$(BUILD)/5_vt.odb))
 
 finish: $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
 	@echo "finish: 6_final.odb, 6_final.def, 6_final.v, 6_final.spef"
-	@INPUT_DB=$(BUILD)/5_route.odb OUTPUT_DB=$@ \
+	@INPUT_DB=$(BUILD)/5_vt.odb OUTPUT_DB=$@ \
 	    $(call place_and_route,flow/finish.tcl) > $(BUILD)/6_final.log 2>&1 || { tail -n 20 $(BUILD)/6_final.log; exit 1; }
 	@grep -E '^(stage |every row|DRC violations|[A-Za-z0-9]+ cells: )' $(BUILD)/6_final.log
 	@for mode in func shift; do for corner in SS FF; do \
