@@ -588,6 +588,8 @@ $(VT_CENSUS_DIR)/passed: $(STAMPS)/vt_census.sha
 # Whole sign-off from the RTL to the GDS, then the project's own checks of what the command does not measure
 # Each own check runs even when one before it fails, so a run shows every miss.
 SIGNOFF_DIR := build/signoff/shama_pfb
+# --record renews runs/signoff.csv, which a release run then compares against
+SIGNOFF_OPTIONS ?=
 OWN_CHECKS := latency check-floorplan clock-report-final scan-shift reset-x vt-census
 
 .PHONY: signoff vt-census
@@ -595,7 +597,7 @@ signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(dir $(SIGNOFF_DIR))
 	@failed=0; \
 	echo "signoff: whole run, log in $(SIGNOFF_DIR).log"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) > $(SIGNOFF_DIR).log 2>&1 || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $(SIGNOFF_DIR).log 2>&1 || failed=$$((failed + 1)); \
 	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |^ +(fail|error) ' $(SIGNOFF_DIR).log || tail -n 20 $(SIGNOFF_DIR).log; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
