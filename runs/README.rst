@@ -9,14 +9,14 @@ exists. Utilization is the placer's design area (cells, taps and macros)
 over the core area. The record
 of each run is the file named in the first column.
 
-=========================  =====  =========  ======  ======  ======  ========  ===  ===========
-Run                        TAPS   Stage      WNS     TNS     Hold    Overflow  DRC  Utilization
-=========================  =====  =========  ======  ======  ======  ========  ===  ===========
-`taps <taps.rst>`_ (t4)    4      placement  +4.4    0       -10.8   0.099     --   53.0%
-`taps <taps.rst>`_ (t5)    5      placement  -1.4    -1.4    -10.9   0.099     --   53.1%
-`first <first_pass.rst>`_  5      sign-off   +39.6   0       +7.1    0         131  54.3%
-(r1)
-=========================  =====  =========  ======  ======  ======  ========  ===  ===========
+================================  =====  =========  ======  ======  ======  ========  ===  ===========
+Run                               TAPS   Stage      WNS     TNS     Hold    Overflow  DRC  Utilization
+================================  =====  =========  ======  ======  ======  ========  ===  ===========
+t4, `taps <taps.rst>`_            4      placement  +4.4    0       -10.8   0.099     --   53.0%
+t5, `taps <taps.rst>`_            5      placement  -1.4    -1.4    -10.9   0.099     --   53.1%
+r1, `first <first_pass.rst>`_     5      sign-off   +39.6   0       +7.1    0         131  54.3%
+r2, `pass <signoff_pass.rst>`_    5      sign-off   +18.2   0       +15.2   0         0    54.9%
+================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
 hold are the sign-off command's, on its own extraction, DRC is the count of

@@ -11,35 +11,39 @@ is hardened flat on ASAP7 as one level, `shama_pfb`, with eight
 
 ![Routed layout](doc/images/shama_pfb_routed.png)
 
-The picture is the routed block of run `r1` in runs/, drawn by `make gds`:
+The picture is the routed block of run `r2` in runs/, drawn by `make gds`:
 the eight SRAMs along the north edge in face-to-face pairs, the logic in the
 strip below them, the sample input on the west edge, the lanes on the east
 edge and AXI4-Lite at the north-west corner.
 
-**The block is not signed off.** The whole sign-off run `r1` failed on the
-kit's DRC deck, in the power grid's via stacks, and has no recorded figures
-yet. `signoff/pending` lists every open item.
+The block is signed off: the whole sign-off run `r2` ended in SIGNOFF PASS,
+and the project's own checks after it passed in the same `make signoff`
+(`runs/signoff_pass.rst`). The RTL is frozen at commit `b164dc9` with TAPS 5,
+and the outline with it (`doc/plan.rst`).
 
 ## Targets
 
-Figures are from run `r1` (`runs/first_pass.rst`) unless a row says
-otherwise.
+Every figure is from run `r2`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 frame per cycle, sustained | 1.0 frames per cycle over whole blocks | bench `test=workload` |
 | Ingest latency | at most 13 cycles | 12 at phase 0, 13 for carried samples | `make latency` |
-| Setup | met at SS, 909 ps | +39.6 ps | sign-off slack |
-| Hold | met at SS and FF | +7.1 ps at FF | sign-off slack |
-| Insertion delay, core_clk | 350 ps | 276.6 ps at SS | own clock report, routed |
-| Insertion delay, cfg_clk | 420 ps | 269.3 ps at SS | own clock report, routed |
-| Skew in a domain | 80 ps | 52.2 ps core_clk, 16.7 ps cfg_clk at SS | own clock report, routed |
-| Placed cells | about 52,000 | 49,841 | sign-off placement |
-| Vt census | SLVT at most 35%, RVT at least 30% | SLVT 12.6%, RVT 58.7%, LVT 28.7% | `make vt-census` |
+| Setup | met at SS, 909 ps | +18.2 ps | sign-off slack |
+| Hold | met at SS and FF | +15.2 ps at FF | sign-off slack |
+| Insertion delay, core_clk | 350 ps | 271.1 ps at SS | own clock report, routed |
+| Insertion delay, cfg_clk | 420 ps | 268.7 ps at SS | own clock report, routed |
+| Skew in a domain | 80 ps | 42.7 ps core_clk, 14.5 ps cfg_clk at SS | own clock report, routed |
+| Placed cells | about 52,000 | 52,148 | sign-off placement |
+| Vt census | SLVT at most 35%, RVT at least 30% | SLVT 1.3%, RVT 78.0%, LVT 20.6% | `make vt-census` |
 | Outline | 1.2:1 at 52% | core 203.04 x 170.64 um (1.19:1), 51.9% | `make check-floorplan` |
-| Static IR drop | 2.5% of VDD per rail | 1.74% (12.2 mV), an estimate: the SRAM power is assumed | sign-off ir |
-| DRC | clean | 131 markers in two rules, grid via stacks | sign-off drc, failed |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (structure, drc, record) | `make signoff` |
+| Static IR drop | 2.5% of VDD per rail | 1.20% (8.4 mV), an estimate: the SRAM power is assumed | sign-off ir |
+| DRC | no marker beyond a stock block's | 0 judged, on 76 of 378 windows | sign-off drc |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` |
+
+The SRAM model has typical-only timing and no layout, so paths through the
+SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
+of the die's windows.
 
 ## Building
 
