@@ -585,6 +585,80 @@ $(VT_CENSUS_DIR)/passed: $(STAMPS)/vt_census.sha
 	@grep -E '^(Vt census|vt census)' $(VT_CENSUS_DIR)/census.log
 	@touch $@
 
+# Hand-off views of the routed block
+# The Liberty views are written from the func constraints without their driving cells, one corner a
+# session. The check then plants two faults, a TT view that is a copy of the SS one and a LEF of the
+# wrong height, and each must fail its item.
+.PHONY: handoff
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOG_DIR := $(HANDOFF_DIR)/check
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_THREADS ?= 4
+HANDOFF_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds \
+    $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) $(VT_CENSUS_DIR)/census.log \
+    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl scripts/read_liberty_view.tcl scripts/check_handoff.py rtl/$(TOP).v
+$(eval $(call stamp,handoff,$(HANDOFF_INPUTS),HANDOFF_THREADS=$(HANDOFF_THREADS),$(BUILD)/6_final.gds $(FINAL_CLOCK_REPORT_DIR)/passed $(VT_CENSUS_DIR)/passed))
+
+# Read back and check a LEF and three Liberty views: $(call check_handoff,FOLDER,LEF,SS_LIB,TT_LIB,FF_LIB)
+check_handoff = mkdir -p $(1) \
+    && VIEW=check_lef LEF=$(2) OUTPUT=$(1)/lef_pins.txt $(call place_and_route,flow/handoff.tcl) > $(1)/lef_read.log 2>&1 \
+    && LIBERTY=$(3) CELL=$(TOP) REPORT_FILE=$(1)/pins_SS.txt sta -no_init -exit scripts/read_liberty_view.tcl > $(1)/read_SS.log 2>&1 \
+    && LIBERTY=$(4) CELL=$(TOP) REPORT_FILE=$(1)/pins_TT.txt sta -no_init -exit scripts/read_liberty_view.tcl > $(1)/read_TT.log 2>&1 \
+    && LIBERTY=$(5) CELL=$(TOP) REPORT_FILE=$(1)/pins_FF.txt sta -no_init -exit scripts/read_liberty_view.tcl > $(1)/read_FF.log 2>&1 \
+    && python3 scripts/check_handoff.py --rtl rtl/$(TOP).v --lef-report $(1)/lef_pins.txt \
+        --lib-SS $(3) --pins-SS $(1)/pins_SS.txt --lib-TT $(4) --pins-TT $(1)/pins_TT.txt --lib-FF $(5) --pins-FF $(1)/pins_FF.txt \
+        > $(1)/check.log 2>&1
+
+handoff: $(HANDOFF_DIR)/passed
+
+$(HANDOFF_DIR)/passed: PNR_THREADS = $(HANDOFF_THREADS)
+$(HANDOFF_DIR)/passed: $(STAMPS)/handoff.sha
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_LOG_DIR)
+	@echo "handoff: copies of the GDS, netlist, SPEF and constraints, logs in $(HANDOFF_LOG_DIR)"
+	@cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	@cp $(BUILD)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	@cp $(BUILD)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	@cp $(SDC_FUNC) $(HANDOFF_DIR)/$(TOP)_func.sdc
+	@cp $(SDC_SHIFT) $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	@cat $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) > $(HANDOFF_DIR)/clock_latency.txt
+	@grep -E '^(Vt census|vt census)' $(VT_CENSUS_DIR)/census.log > $(HANDOFF_DIR)/vt_census.txt
+	@echo "handoff: $(TOP).lef"
+	@VIEW=lef OUTPUT=$(HANDOFF_DIR)/$(TOP).lef $(call place_and_route,flow/handoff.tcl) > $(HANDOFF_LOG_DIR)/lef.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOG_DIR)/lef.log; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	    echo "handoff: $(TOP)_$$corner.lib"; \
+	    VIEW=lib CORNER=$$corner OUTPUT=$(HANDOFF_DIR)/$(TOP)_$$corner.lib VIEW_SDC=$(HANDOFF_LOG_DIR)/func_no_drivers_$$corner.sdc \
+	        $(call place_and_route,flow/handoff.tcl) > $(HANDOFF_LOG_DIR)/lib_$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_LOG_DIR)/lib_$$corner.log; exit 1; }; \
+	    grep '^constraints: ' $(HANDOFF_LOG_DIR)/lib_$$corner.log; \
+	done
+	@echo "handoff: checking the views"
+	@status=0; \
+	$(call check_handoff,$(HANDOFF_LOG_DIR)/views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_SS.lib,$(HANDOFF_DIR)/$(TOP)_TT.lib,$(HANDOFF_DIR)/$(TOP)_FF.lib) \
+	    || status=1; \
+	grep -E '^(pass|FAIL)  |^handoff check' $(HANDOFF_LOG_DIR)/views/check.log || tail -n 20 $(HANDOFF_LOG_DIR)/views/*.log; \
+	test $$status -eq 0
+	@sed 's/^  SIZE 207.36 BY 174.96 ;/  SIZE 207.36 BY 170.00 ;/' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_LOG_DIR)/fault_size.lef
+	@cp $(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_LOG_DIR)/fault_tt.lib
+	@for case in size:lef tt:corners; do \
+	    fault=$${case%%:*}; item=$${case#*:}; status=0; \
+	    lef=$(HANDOFF_DIR)/$(TOP).lef; typical=$(HANDOFF_DIR)/$(TOP)_TT.lib; \
+	    if [ $$fault = size ]; then lef=$(HANDOFF_LOG_DIR)/fault_size.lef; else typical=$(HANDOFF_LOG_DIR)/fault_tt.lib; fi; \
+	    $(call check_handoff,$(HANDOFF_LOG_DIR)/fault_$$fault,$$lef,$(HANDOFF_DIR)/$(TOP)_SS.lib,$$typical,$(HANDOFF_DIR)/$(TOP)_FF.lib) \
+	        || status=1; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL  $$item:" $(HANDOFF_LOG_DIR)/fault_$$fault/check.log \
+	        && grep -q '^handoff check: FAIL' $(HANDOFF_LOG_DIR)/fault_$$fault/check.log; then \
+	        echo "handoff: fault $$fault fails with \"$$(grep -m 1 "^FAIL  $$item:" $(HANDOFF_LOG_DIR)/fault_$$fault/check.log \
+	            | sed 's/^FAIL  //')\", as it must"; \
+	    else \
+	        echo "handoff: fault $$fault was not caught by item $$item (exit $$status, see $(HANDOFF_LOG_DIR)/fault_$$fault)"; exit 1; \
+	    fi; \
+	done
+	@rm -f $(HANDOFF_LOG_DIR)/fault_size.lef $(HANDOFF_LOG_DIR)/fault_tt.lib
+	@ls -l $(HANDOFF_DIR) | awk 'NR > 1 && $$NF != "check" { printf "handoff: %-24s %12d bytes\n", $$NF, $$5 }'
+	@touch $@
+
 # Whole sign-off from the RTL to the GDS, then the project's own checks of what the command does not measure
 # Each own check runs even when one before it fails, so a run shows every miss.
 SIGNOFF_DIR := build/signoff/shama_pfb

@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+"""Hand-off view check."""
+
+import argparse
+import re
+import sys
+
+WIDTH = 207.36
+HEIGHT = 174.96
+CORNERS = ("SS", "TT", "FF")
+
+
+def rtl_ports(path):
+    text = open(path).read()
+    header = re.search(r"module\s+shama_pfb\s*#\s*\(.*?\)\s*\((.*?)\);", text, re.S)
+    if not header:
+        raise SystemExit(f"check handoff: no port list of shama_pfb in {path}")
+    body = re.sub(r"//[^\n]*", "", header.group(1))
+    ports = {}
+    buses = set()
+    for direction, msb, lsb, name in re.findall(r"\b(input|output)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\])?\s*(\w+)", body):
+        if msb:
+            buses.add(name)
+            low, high = sorted((int(msb), int(lsb)))
+            for bit in range(low, high + 1):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    if not ports:
+        raise SystemExit(f"check handoff: no ports read from {path}")
+    return ports, buses
+
+
+def compare_ports(expected, found, where):
+    faults = []
+    for name, direction in sorted(expected.items()):
+        if name not in found:
+            faults.append(f"{name} missing")
+        elif found[name] != direction:
+            faults.append(f"{name} is {found[name]}, not {direction}")
+    faults += [f"{name} is not an RTL port" for name in sorted(set(found) - set(expected))]
+    return faults
+
+
+def lef_findings(path, expected):
+    faults = []
+    size = None
+    pins = {}
+    supplies = {}
+    obstructions = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "size":
+            size = (float(words[1]), float(words[2]))
+        elif words[0] == "pin":
+            name, direction, use = words[1], words[2].lower(), words[3]
+            layers = words[4].split(",") if len(words) > 4 else []
+            if use in ("POWER", "GROUND"):
+                supplies[name] = (use, layers)
+            else:
+                pins[name] = direction
+                if not layers:
+                    faults.append(f"pin {name} has no shape")
+        elif words[0] == "obstructions":
+            obstructions = words[1].split(",") if len(words) > 1 else []
+        else:
+            raise SystemExit(f"check handoff: unparsed line in {path}: {line.strip()}")
+    if size is None:
+        faults.append("no size")
+    elif abs(size[0] - WIDTH) > 0.001 or abs(size[1] - HEIGHT) > 0.001:
+        faults.append(f"size {size[0]:.3f} x {size[1]:.3f} um, not {WIDTH} x {HEIGHT}")
+    faults += compare_ports(expected, pins, "LEF")
+    uses = sorted(use for use, _ in supplies.values())
+    if uses != ["GROUND", "POWER"]:
+        faults.append(f"supply pins {sorted(supplies)} are not one power and one ground pin")
+    for name, (use, layers) in sorted(supplies.items()):
+        if layers != ["M9"]:
+            faults.append(f"supply pin {name} is on {','.join(layers) or 'no layer'}, not M9 alone")
+    if not obstructions:
+        faults.append("no obstructions")
+    summary = f"{len(pins)} signal pins, supplies {', '.join(sorted(supplies))} on M9, obstructions on {','.join(obstructions)}"
+    if size:
+        summary = f"{size[0]:.2f} x {size[1]:.2f} um, " + summary
+    return faults, summary
+
+
+def read_pins_report(path, buses):
+    found = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) != 2:
+            raise SystemExit(f"check handoff: unparsed line in {path}: {line.strip()}")
+        name, direction = words
+        if name in buses:
+            continue
+        found[name] = direction
+    return found
+
+
+def liberty_pins(path):
+    """Return {pin: [(related_pin, timing_type, first cell_rise value)]} and the time unit."""
+    pins = {}
+    unit = None
+    current = None
+    timing = None
+    depth = 0
+    pin_depth = timing_depth = None
+    want_values = False
+    for line in open(path):
+        stripped = line.strip()
+        match = re.match(r'time_unit\s*:\s*"([^"]+)"', stripped)
+        if match:
+            unit = match.group(1)
+        match = re.match(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', stripped)
+        if match:
+            current = match.group(1)
+            pins.setdefault(current, [])
+            pin_depth = depth
+        elif current and re.match(r"timing\s*\(\s*\)\s*\{", stripped):
+            timing = {"related": None, "type": None, "rise": None}
+            timing_depth = depth
+        elif timing is not None:
+            match = re.match(r'related_pin\s*:\s*"?([^";]+)"?\s*;', stripped)
+            if match:
+                timing["related"] = match.group(1)
+            match = re.match(r"timing_type\s*:\s*(\w+)", stripped)
+            if match:
+                timing["type"] = match.group(1)
+            if re.match(r"cell_rise\s*\(", stripped) and timing["rise"] is None:
+                want_values = True
+            if want_values:
+                match = re.search(r'values\s*\(\s*"\s*([-0-9.eE+]+)', stripped)
+                if match:
+                    timing["rise"] = float(match.group(1))
+                    want_values = False
+        depth += line.count("{") - line.count("}")
+        if timing is not None and depth <= timing_depth:
+            pins[current].append((timing["related"], timing["type"], timing["rise"]))
+            timing = None
+            want_values = False
+        if current and depth <= pin_depth:
+            current = None
+    return pins, unit
+
+
+def liberty_findings(path, pins_report, expected, buses, period):
+    faults = []
+    found = read_pins_report(pins_report, buses)
+    faults += compare_ports(expected, found, "Liberty")
+    pins, unit = liberty_pins(path)
+    if unit != "1ps":
+        faults.append(f"time unit {unit}, not 1ps")
+    clock_to_output = []
+    setup_missing = []
+    for name in sorted(expected):
+        arcs = pins.get(name, [])
+        if name.startswith("out_"):
+            delays = [rise for related, kind, rise in arcs if related == "core_clk" and kind == "rising_edge" and rise is not None]
+            if not delays:
+                faults.append(f"{name} has no clock-to-output arc from core_clk")
+            elif not 30 <= max(delays) <= period:
+                faults.append(f"{name} clock-to-output {max(delays):.1f} ps is outside 30 to {period} ps")
+            else:
+                clock_to_output.append(max(delays))
+        elif name.startswith("in_"):
+            if not any(related == "core_clk" and kind == "setup_rising" for related, kind, _ in arcs):
+                setup_missing.append(name)
+    if setup_missing:
+        faults.append(f"{len(setup_missing)} in_* bits have no setup arc to core_clk, such as {setup_missing[0]}")
+    mean = sum(clock_to_output) / len(clock_to_output) if clock_to_output else None
+    summary = f"{len(found)} port bits"
+    if clock_to_output:
+        summary += f", out_* clock-to-output {min(clock_to_output):.1f} to {max(clock_to_output):.1f} ps (mean {mean:.1f})"
+    return faults, summary, mean
+
+
+def body_of(path):
+    return [line for line in open(path) if not re.match(r"\s*library\s*\(", line)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", required=True)
+    parser.add_argument("--lef-report", required=True)
+    parser.add_argument("--period", type=float, default=909.0)
+    for corner in CORNERS:
+        parser.add_argument(f"--lib-{corner}", required=True)
+        parser.add_argument(f"--pins-{corner}", required=True)
+    args = parser.parse_args()
+
+    expected, buses = rtl_ports(args.rtl)
+    print(f"check handoff: {len(expected)} port bits in the RTL top")
+    failing = []
+
+    def record(item, faults, summary):
+        if faults:
+            failing.append(item)
+            for fault in faults[:10]:
+                print(f"FAIL  {item}: {fault}")
+            if len(faults) > 10:
+                print(f"FAIL  {item}: {len(faults) - 10} more")
+        else:
+            print(f"pass  {item}: {summary}")
+
+    faults, summary = lef_findings(args.lef_report, expected)
+    record("lef", faults, summary)
+
+    means = {}
+    for corner in CORNERS:
+        faults, summary, mean = liberty_findings(
+            getattr(args, f"lib_{corner}"), getattr(args, f"pins_{corner}"), expected, buses, args.period)
+        record(f"lib_{corner}", faults, summary)
+        means[corner] = mean
+
+    # Check that the three views differ, slow over typical over fast
+    faults = []
+    if None in means.values():
+        faults.append("a view has no clock-to-output to compare")
+    elif not means["SS"] > means["TT"] > means["FF"]:
+        faults.append("mean out_* clock-to-output is not SS > TT > FF: "
+                      + ", ".join(f"{corner} {means[corner]:.1f} ps" for corner in CORNERS))
+    if body_of(args.lib_TT) == body_of(args.lib_SS):
+        faults.append("the TT view is the SS view")
+    record("corners", faults, ", ".join(f"{corner} {means[corner]:.1f} ps" for corner in CORNERS) if not faults else "")
+
+    if failing:
+        print(f"handoff check: FAIL, failing: {' '.join(failing)}")
+        return 1
+    print("handoff check: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
