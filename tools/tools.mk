@@ -35,6 +35,10 @@ simulate = poppy sim -f $(1) --top $(2) --threads $(SIM_THREADS) --seed 1 $(3)
 # $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS)
 simulate_netlist = poppy sim -f $(1) --top $(2) --threads $(NETLIST_SIM_THREADS) --seed 1 -nospecify $(3)
 
+# Job templates of the equivalence checks
+EQUIV_SYNTH_JOB := tools/eqcheck.yaml
+EQUIV_PLACE_JOB := tools/eqcheck_place.yaml
+
 # Equivalence of one part: $(call prove_part,FOLDER,TOP,CLOCK,NETLIST,STAGES,REFERENCE_OPTIONS)
 # The checker refuses inputs in its working folder and paths through links, so each part runs in the
 # real folder with its inputs one folder below. An x in the reference (the findings say where)
