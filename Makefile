@@ -302,7 +302,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha
 
 # Equivalence of the synthesized parts with the RTL
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/$(patsubst synth%,equiv%,$(SYNTH_NAME))
-$(eval $(call stamp,$(notdir $(EQUIV_DIR)),$(SYNTH_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/tools.mk,TAPS=$(TAPS),$(SYNTH_NETLIST)))
+$(eval $(call stamp,$(notdir $(EQUIV_DIR)),$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SYNTH_JOB) tools/tools.mk,TAPS=$(TAPS),$(SYNTH_NETLIST)))
 
 equiv: $(EQUIV_DIR)/passed
 
@@ -358,7 +358,7 @@ $(PLACE_NETLIST): $(STAMPS)/place_netlist.sha
 # Equivalence of the placed netlist with the RTL
 EQUIV_PLACE_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv_place
 EQUIV_PLACE_HINTS := $(abspath $(SYNTH_DIR))/branch/stages $(abspath $(SYNTH_DIR))/top/stages
-$(eval $(call stamp,equiv_place,$(PLACE_NETLIST) $(RTL_FILES) scripts/drop_port.py tools/eqcheck_place.yaml tools/tools.mk,TAPS=$(TAPS),$(PLACE_NETLIST)))
+$(eval $(call stamp,equiv_place,$(PLACE_NETLIST) $(RTL_FILES) scripts/drop_port.py $(EQUIV_PLACE_JOB) tools/tools.mk,TAPS=$(TAPS),$(PLACE_NETLIST)))
 
 equiv-place: $(EQUIV_PLACE_DIR)/passed
 
