@@ -13,7 +13,12 @@ SIGNOFF_OPTIONS=--record``. The command ended::
     SIGNOFF PASS shama_pfb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 and every one of the project's own checks after it passed (``signoff: 0 of
-7 failed``). ``runs/signoff_r2_excerpt.rst`` has every verdict line.
+7 failed``). ``runs/signoff_r2_excerpt.rst`` has every verdict line. A repeat
+``make signoff`` on the same layout, without ``--record``, compared the
+figures with runs/signoff.csv and passed every check, the record included::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS shama_pfb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Changes since r1
 ----------------

@@ -39,7 +39,7 @@ Every figure is from run `r2`.
 | Outline | 1.2:1 at 52% | core 203.04 x 170.64 um (1.19:1), 51.9% | `make check-floorplan` |
 | Static IR drop | 2.5% of VDD per rail | 1.20% (8.4 mV), an estimate: the SRAM power is assumed | sign-off ir |
 | DRC | no marker beyond a stock block's | 0 judged, on 76 of 378 windows | sign-off drc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record in a repeat run | `make signoff` |
 
 The SRAM model has typical-only timing and no layout, so paths through the
 SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
@@ -57,8 +57,9 @@ writes no check of its own for what `signoff` checks.
 |---|---|
 | `make ci` | the test command: lint, latency, testbench, synthesis, constraint check, equivalence, placement, floorplan and scan check, equivalence of the placed netlist, the sign-off command's function checks and its early run |
 | `make signoff` | the whole flow to the GDS, the whole sign-off run, then the project's own checks (latency, floorplan and scan, insertion and skew, scan shift, reset from an unknown state, Vt census) |
+| `make handoff` | the views for chip integration in `build/shama_pfb/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist with scan chains, SPEF, SDC by mode, the clock latency report and the Vt census |
 | `make sim` | every testbench run of `design.json` in the simulator |
-| `make place`, `cts`, `route`, `finish`, `gds` | one stage and those before it, each into `build/shama_pfb/` |
+| `make place`, `stitch`, `cts`, `route`, `vt`, `finish`, `gds` | one stage and those before it, each into `build/shama_pfb/` |
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is not committed. The documents are in `doc/`: the
