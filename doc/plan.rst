@@ -165,7 +165,9 @@ This outline is frozen with the RTL.
 The core is less than 185 um high, so the macros stand in one row along the
 north edge, flush with it. Each macro is 16.72 by 84 um with all its pins on
 one long edge, so the row is four face-to-face pairs, MY then R0, each pair
-facing a channel of 17.17 um. A channel holds the pack registers, read
+facing a channel of 17.12 um. The backs of the mirrored macros stand at
+least 0.072 um apart, the widest spacing of the macro's obstruction layers,
+so the router can pass between them. A channel holds the pack registers, read
 buffers and lane registers of its two subcarriers and their SRAM hold buffers
 (432 um2 of cells at 52%). The row takes 202 um of the 203 um of core width,
 and the rest of the logic fills the 86 um high strip below it.
@@ -183,20 +185,23 @@ south centre, where the clock root sits.
 Each macro has a halo of 1.08 um on its pin edge and 0.54 um elsewhere, and
 the middle of each channel is a soft placement blockage, so global placement
 keeps logic from the far side out of the channels and leaves room for hold
-buffers.
+buffers. In the placement the branch filters cluster in the west half of the
+logic strip rather than in eight ordered bands, since no region holds them.
 
 Power grid
 ----------
 
 M1 and M2 carry the rails. Vertical M5 straps, 0.12 um wide every 6.48 um,
 run over the rows and the macros and tie the macros' M4 power pins to the
-upper grid. M8 and M9 form the mesh, 1.6 um straps every 21.6 and 23.76 um,
-and M6 and M7 carry only the via stacks between M5 and M8, so signals keep all
-of M1 to M7. The grid was sized for 64 mW (the flops, the other cells at 20%
-activity and 2.5 mW for each SRAM, plus 20%) with feed points on M9 every
-50 um. That estimate gives 9.9 mV of static drop per rail against the
-17.5 mV (2.5% of 0.70 V) allowed. It is an estimate, and the sign-off run on
-the routed block with the workload's power replaces it.
+upper grid. M8 straps of 0.8 um every 10.8 um and M9 straps of 1.6 um every
+23.76 um form the mesh, and M6 and M7 carry only the via stacks between M5 and
+M8, so signals keep all of M1 to M7. Each stack takes at most 8 rows of cuts,
+which keeps its M6 pad at 0.6 um, under the 640 nm that M6 allows. The grid
+was sized for 64 mW (the flops, the other cells at 20% activity and 2.5 mW for
+each SRAM, plus 20%) with feed points on M9 every 50 um, which gives an
+estimated 7.6 mV of static drop per rail against the 17.5 mV (2.5% of 0.70 V)
+allowed. The sign-off run on the routed block, with the workload's power,
+measures 8.4 mV (1.20%), and that figure too rests on the assumed SRAM power.
 
 Clock tree
 ----------
@@ -218,8 +223,9 @@ must stay at most 35% SLVT and at least 30% RVT, with setup and hold met at
 SS and FF. Synthesis maps the branch filters with SLVT logic and the rest RVT
 first and LVT where slack needs it. The placer's repair then moves cells
 between flavours by slack, and at placement the E2 cones keep only a small
-share of SLVT. Hold buffers are RVT, and after routing a scripted stage moves
-cells back to RVT wherever slack allows.
+share of SLVT. Hold buffers are RVT. After routing, the Vt recovery stage moves SLVT
+cells to LVT and LVT cells to RVT wherever setup at SS keeps 16 ps and hold
+keeps its slack, which leaves 1.3% SLVT and 78.0% RVT in run r2.
 
 RTL freeze
 ----------
