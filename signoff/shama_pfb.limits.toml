@@ -80,3 +80,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_frames_per_cycle"
 min = 1.0
+
+# Outline at RTL freeze: 17,993 um2 of cells (scan flops counted) and macros at 52% starting
+# utilization is a core of 34,600 um2; a 1.2:1 die with its core margins is about 36,230 um2.
+# The window is 51.5% to 52.5% utilization. The 1.2:1 shape itself is held by the project's floorplan check.
+[[goal]]
+figure = "die_area_um2"
+min = 35900
+max = 36600
