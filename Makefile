@@ -369,10 +369,10 @@ $(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha
 
 # Floorplan and scan check of the placed layout
 # The chains are stitched after this stage, so SCAN_STITCHED=0 holds the SI pins to their ties instead.
-# Each planted fault must then fail its item: a pin on the wrong edge, a turned SRAM, a cell in a halo
-# and a flop without scan.
+# Each planted fault must then fail its item: a pin on the wrong edge, a turned SRAM, a cell in a halo,
+# a flop without scan and a die of 1.185:1.
 CHECK_FLOORPLAN_DIR := $(BUILD)/check_floorplan
-FLOORPLAN_FAULTS := pin:pins macro:macros halo:halo flop:scan
+FLOORPLAN_FAULTS := pin:pins macro:macros halo:halo flop:scan outline:outline
 CHECK_FLOORPLAN_INPUTS := $(BUILD)/3_place.odb $(SYNTH_NETLIST) $(sort $(wildcard flow/*.tcl)) \
     scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl
 $(eval $(call stamp,check_floorplan,$(CHECK_FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA),$(BUILD)/3_place.odb))

@@ -158,9 +158,15 @@ Floorplan
 The outline is set from the synthesized netlist. With scan flops the standard
 cells take about 6,750 um2 and the eight macros 11,236 um2, so 52% starting
 utilization asks for a core of about 34,600 um2. At 1.2:1 that is 203.8 by
-169.8 um. On the row height (0.27 um) and the placement grid the core is
-203.04 by 170.64 um (1.19:1, 51.9%), inside a die of 207.36 by 174.96 um.
-This outline is frozen with the RTL.
+169.8 um. On the placement grid step of 2.16 um, which every row, site and
+track shares, the core is 203.04 by 170.64 um (1.19:1, 51.9%).
+
+The outline is the die, which is 1.2:1 exactly: 208.656 by 173.88 um
+(36,281 um2). The core keeps margins of one grid step (2.16 um) on the west
+and south, so it stays on every grid, and the east and north margins (3.456
+and 1.08 um) take up the difference. The die height is a whole number of
+rows, so its width falls on the site grid. This outline is frozen with the
+RTL.
 
 The core is less than 185 um high, so the macros stand in one row along the
 north edge, flush with it. Each macro is 16.72 by 84 um with all its pins on
@@ -234,7 +240,13 @@ The RTL is frozen at commit ``b164dc9``, the last commit that changes
 ``rtl/``, with TAPS 5. At freeze the floorplan check
 (``scripts/check_floorplan.tcl``) measures a starting utilization of 51.9%:
 6,757 um2 of standard cells with scan flops and 11,236 um2 of macros in a core
-of 34,647 um2. The outline is a die of 207.36 by 174.96 um and a core of
-203.04 by 170.64 um (1.19:1, within 1% of 1.2:1). From here on an RTL change
-needs a reason from a report, a review or a failing test, and the outline
-stays as it is.
+of 34,647 um2. The outline is a die of 208.656 by 173.88 um (1.2:1) around a
+core of 203.04 by 170.64 um. From here on an RTL change needs a reason from a
+report, a review or a failing test, and the outline stays as it is.
+
+The first freeze had a die of 207.36 by 174.96 um, with equal margins of
+2.16 um, which is 1.185:1. The specification fixes the die at 1.2:1, and only
+the core needs the placement grid, so the die was redrawn at 1.2:1 with
+margins that differ by side. The core, the macros and the netlist did not
+change. The floorplan check holds the die to 1.2:1 within 0.1% and the
+starting utilization to 52% within 0.5 points.

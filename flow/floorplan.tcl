@@ -163,17 +163,38 @@ if {$core_height < 185.0} {
     set channel [expr {max([channel_width [lrange $macros 0 3]], [channel_width [lrange $macros 4 7]])}]
 }
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
-puts [format "core %.2f x %.2f um (%.3f:1), die %.2f x %.2f um, utilization %.1f%%" \
-    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site asap7sc7p5t \
+# Size the die at 1.2:1 around the core
+# The outline that the specification fixes is the die. The core keeps its west and south margins of one grid step, so
+# it stays on every grid, and the east and north margins take up the difference, each at least half a step. The die
+# height is a whole number of rows, so the width, 1.2 times it, falls on the site grid too.
+set site_name asap7sc7p5t
+set row_height ""
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} {
+        set row_height [microns [$site getHeight]]
+    }
+}
+if {$row_height eq ""} {
+    error "no site $site_name in the libraries"
+}
+set die_margin_min [expr {$grid_step / 2}]
+set die_rows [expr {int(ceil(max($core_top + $die_margin_min, ($core_right + $die_margin_min) / $aspect) / $row_height - 1e-6))}]
+set die_height [expr {round($die_rows * $row_height * 1000) / 1000.0}]
+set die_width [expr {round($aspect * $die_height * 1000) / 1000.0}]
+puts [format "core %.2f x %.2f um (%.3f:1), utilization %.2f%%" \
+    $core_width $core_height [expr {$core_width / $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "die %.3f x %.3f um (%.4f:1), %.1f um2, margins west %.3f, south %.3f, east %.3f, north %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+    $core_left $core_bottom [expr {$die_width - $core_right}] [expr {$die_height - $core_top}]]
+
+initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $kit_dir/openRoad/make_tracks.tcl

@@ -15,9 +15,9 @@ puts "floorplan check of $input"
 
 # Plan values
 set aspect_target 1.2
-set aspect_tolerance 0.01
+set aspect_tolerance 0.001
 set utilization_target 52.0
-set utilization_tolerance 1.0
+set utilization_tolerance 0.5
 set pin_halo 1.08
 set side_halo 0.54
 set column_height_limit 185.0
@@ -56,12 +56,14 @@ set core_height [expr {$core_top - $core_bottom}]
 set die [box_microns [$block getDieArea]]
 lassign $die die_left die_bottom die_right die_top
 
-# Check the outline
-set aspect [expr {$core_width / $core_height}]
+# Check the outline, which is the die
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set aspect [expr {$die_width / $die_height}]
 item outline [expr {abs($aspect / $aspect_target - 1.0) <= $aspect_tolerance}] [format \
-    "core %.2f x %.2f um, %.3f:1 (plan %.1f:1 within %.0f%%), die %.2f x %.2f um" \
-    $core_width $core_height $aspect $aspect_target [expr {100 * $aspect_tolerance}] \
-    [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
+    "die %.3f x %.3f um, %.4f:1 (plan %.1f:1 within %.1f%%), core %.2f x %.2f um at %.3f:1" \
+    $die_width $die_height $aspect $aspect_target [expr {100 * $aspect_tolerance}] \
+    $core_width $core_height [expr {$core_width / $core_height}]]
 
 # Measure the synthesized netlist, every flop counted as the scan flop that replaces it
 proc scan_replacement {master_name} {
@@ -169,7 +171,7 @@ if {![dict exists $netlist_cells $design_top]} {
     set utilization [expr {100.0 * ($used_area + $macro_area) / ($core_width * $core_height)}]
     set ok [expr {[llength $unknown] == 0 && $macro_count == 8 && $netlist_count > 0
         && abs($utilization - $utilization_target) <= $utilization_tolerance}]
-    set detail [format "%.1f%% (plan %.0f%% within %.0f point): %d cells of %.1f um2 with scan flops%s, %d macros of %.1f um2, core %.1f um2" \
+    set detail [format "%.2f%% (plan %.0f%% within %.1f point): %d cells of %.1f um2 with scan flops%s, %d macros of %.1f um2, core %.1f um2" \
         $utilization $utilization_target $utilization_tolerance $netlist_count $cell_area $note $macro_count $macro_area \
         [expr {$core_width * $core_height}]]
     if {[llength $unknown]} {

@@ -57,6 +57,12 @@ switch $fault {
         odb::dbInst_create $block $master fault_plain_flop
         puts "added fault_plain_flop (DFFHQNx1_ASAP7_75t_R)"
     }
+    outline {
+        # Narrow the die to 1.185:1, the ratio of an earlier outline, keeping the core inside it
+        set width [expr {round(1.185 * [$die dy])}]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMin] + $width}] [$die yMax]]
+        puts [format "narrowed the die to %.3f x %.3f um" [microns $width] [microns [$die dy]]]
+    }
     chain {
         # Cross the ends of chains 0 and 1 on a stitched database
         set first [$block findBTerm {scan_out[0]}]
@@ -70,7 +76,7 @@ switch $fault {
         puts "crossed scan_out\[0\] and scan_out\[1\]"
     }
     default {
-        error "FAULT is pin, macro, halo, flop or chain, not $fault"
+        error "FAULT is pin, macro, halo, flop, outline or chain, not $fault"
     }
 }
 
