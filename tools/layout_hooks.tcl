@@ -1,0 +1,13 @@
+# Layout tool hooks
+
+# Count opens, shorts and dangling wires with the place-and-route tool's own wiring check
+proc wiring_faults {} {
+    return [check_wiring]
+}
+
+# Repair hold only at the ends that miss the margin
+# The tool's hold repair otherwise also pads every end that meets hold narrowly, against crosstalk, which
+# sign-off does not model. On the routed block that took 880 buffers for ends that already kept 9 ps.
+proc repair_hold_missed {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
