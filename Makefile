@@ -23,7 +23,7 @@ BENCH_INCLUDES := $(sort $(wildcard tb/*.svh))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_BRANCH := constraints/pfb_branch.sdc
-FLOW_COMMON := flow/libraries.tcl
+FLOW_COMMON := flow/libraries.tcl tools/layout_hooks.tcl
 
 include tools/tools.mk
 
@@ -213,7 +213,7 @@ $(CLOCK_REPORT_DIR)/passed: $(STAMPS)/clock_report.sha
 
 # The same report on the routed block, with its extracted parasitics
 FINAL_CLOCK_REPORT_DIR := $(BUILD)/clock_report_final
-$(eval $(call stamp,clock_report_final,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(FLOW_COMMON) scripts/clock_report.tcl,clock_report_final,$(BUILD)/6_final.odb))
+$(eval $(call stamp,clock_report_final,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(FLOW_COMMON) scripts/clock_report.tcl,clock_report_final,$(BUILD)/6_final.spef))
 
 .PHONY: clock-report-final
 clock-report-final: $(FINAL_CLOCK_REPORT_DIR)/passed
@@ -246,46 +246,95 @@ route: $(BUILD)/5_route.odb
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	@echo "route: 5_route.odb, log in $(BUILD)/5_route.log"
-	@INPUT_DB=$(BUILD)/4_cts.odb OUTPUT_DB=$@ \
+	@INPUT_DB=$(BUILD)/4_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/5_route.def \
 	    $(call place_and_route,flow/route.tcl) > $(BUILD)/5_route.log 2>&1 || { tail -n 20 $(BUILD)/5_route.log; exit 1; }
 	@grep -E '^(stage |port buffers|global route:|after repair:|non-default rule|no net carries|antenna violations|DRC violations|wiring faults|Total wire length =)' \
 	    $(BUILD)/5_route.log
 
+# Extraction
+# OpenROAD's extractor (OpenRCX) reads a DEF with the platform's rules and via resistances, as sign-off does. The
+# router's own extraction read 8% more capacitance in all and 6% less on the clock trunks, which moved the SRAM
+# clocks by up to 8 ps (runs/hold_eco.rst).
+extract_layout = openroad -no_splash -no_init -threads $(PNR_THREADS) -exit $(1)
+
+# $(call extract_def,DEF,SPEF)
+define extract_def
+	@echo "extract: $(notdir $(2)), log in $(basename $(2))_extract.log"
+	@DEF=$(1) OUTPUT_SPEF=$(2) $(call extract_layout,flow/extract.tcl) > $(basename $(2))_extract.log 2>&1 \
+	    || { tail -n 20 $(basename $(2))_extract.log; exit 1; }
+endef
+
+# Routed timing of one database, each mode at SS and FF in a session of its own
+# $(call routed_timing_set,DB,SPEF,PREFIX)
+define routed_timing_set
+	@for mode in func shift; do for corner in SS FF; do \
+	    report=$(BUILD)/$(3)_$${mode}_$$corner; \
+	    MODE=$$mode CORNER=$$corner INPUT_DB=$(1) SPEF=$(2) REPORT_FILE=$$report.part.rpt \
+	        $(call place_and_route,flow/routed_timing.tcl) > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
+	    mv $$report.part.rpt $$report.rpt; \
+	    echo "$(3): $$(tail -n 1 $$report.log)"; \
+	done; done
+endef
+
+$(eval $(call stamp,route_spef,$(BUILD)/5_route.def flow/extract.tcl $(FLOW_COMMON),extract,$(BUILD)/5_route.odb))
+
+$(BUILD)/5_route.spef: $(STAMPS)/route_spef.sha
+	$(call extract_def,$(BUILD)/5_route.def,$@)
+
 # Vt recovery on the routed block
-VT_SETUP_MARGIN ?= 16
+# A swap changes no wire, so the routed block's extraction serves the whole stage.
+VT_SETUP_MARGIN ?= 6
 VT_HOLD_MARGIN ?= 5
 VT_BATCH_SIZE ?= 400
 export VT_SETUP_MARGIN VT_HOLD_MARGIN VT_BATCH_SIZE
-VT_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/vt_recovery.tcl
-$(eval $(call stamp,vt,$(VT_INPUTS),VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE),$(BUILD)/5_route.odb))
+VT_INPUTS := $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/vt_recovery.tcl
+$(eval $(call stamp,vt,$(VT_INPUTS),VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE),$(BUILD)/5_route.spef))
 
 vt: $(BUILD)/5_vt.odb
 
 $(BUILD)/5_vt.odb: $(STAMPS)/vt.sha
 	@echo "vt: 5_vt.odb, log in $(BUILD)/5_vt.log"
-	@INPUT_DB=$(BUILD)/5_route.odb OUTPUT_DB=$@ \
+	@INPUT_DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef OUTPUT_DB=$@ \
 	    $(call place_and_route,flow/vt_recovery.tcl) > $(BUILD)/5_vt.log 2>&1 || { tail -n 20 $(BUILD)/5_vt.log; exit 1; }
-	@grep -E '^(Vt census|before|margins|candidates|stage swaps|swaps|refused|after|fresh extraction|standard cell leakage|stage vt_recovery)' \
+	@grep -E '^(Vt census|before|margins|candidates|stage swaps|swaps|refused|after|parasitics read afresh|standard cell leakage|stage vt_recovery)' \
 	    $(BUILD)/5_vt.log
 
-FINISH_INPUTS := $(BUILD)/5_vt.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/finish.tcl flow/routed_timing.tcl
-$(eval $(call stamp,finish,$(FINISH_INPUTS),finish,$(BUILD)/5_vt.odb))
+# Timing ECO on the extracted wires
+# The routed timing before the ECO is that of the Vt stage's database on the routed block's extraction, and the
+# timing after it is that of the final database on its own extraction.
+.PHONY: eco
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 6
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_INPUTS := $(BUILD)/5_vt.odb $(BUILD)/5_route.spef $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/eco.tcl flow/routed_timing.tcl
+$(eval $(call stamp,eco,$(ECO_INPUTS),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),$(BUILD)/5_vt.odb))
 
-finish: $(BUILD)/6_final.odb
+eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
+	$(call routed_timing_set,$(BUILD)/5_vt.odb,$(BUILD)/5_route.spef,before_eco)
+	@echo "eco: 5_eco.odb, log in $(BUILD)/5_eco.log"
+	@INPUT_DB=$(BUILD)/5_vt.odb SPEF=$(BUILD)/5_route.spef OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/5_eco.def \
+	    $(call place_and_route,flow/eco.tcl) > $(BUILD)/5_eco.log 2>&1 || { tail -n 20 $(BUILD)/5_eco.log; exit 1; }
+	@grep -E '^(before|setup met|repair:|after repair|stage |DRC violations|antenna violations|wiring faults)' $(BUILD)/5_eco.log
+
+# Final database, its extraction and its timing
+FINISH_INPUTS := $(BUILD)/5_eco.odb $(FLOW_COMMON) flow/finish.tcl
+$(eval $(call stamp,finish,$(FINISH_INPUTS),finish,$(BUILD)/5_eco.odb))
+
+finish: $(BUILD)/6_final.spef
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
-	@echo "finish: 6_final.odb, 6_final.def, 6_final.v, 6_final.spef"
-	@INPUT_DB=$(BUILD)/5_vt.odb OUTPUT_DB=$@ \
+	@echo "finish: 6_final.odb, 6_final.def, 6_final.v"
+	@INPUT_DB=$(BUILD)/5_eco.odb OUTPUT_DB=$@ \
 	    $(call place_and_route,flow/finish.tcl) > $(BUILD)/6_final.log 2>&1 || { tail -n 20 $(BUILD)/6_final.log; exit 1; }
 	@grep -E '^(stage |every row|DRC violations|[A-Za-z0-9]+ cells: )' $(BUILD)/6_final.log
-	@for mode in func shift; do for corner in SS FF; do \
-	    echo "finish: routed timing $$mode $$corner"; \
-	    MODE=$$mode CORNER=$$corner INPUT_DB=$@ REPORT_FILE=$(BUILD)/routed_timing_$${mode}_$$corner.part.rpt \
-	        $(call place_and_route,flow/routed_timing.tcl) > $(BUILD)/routed_timing_$${mode}_$$corner.log 2>&1 \
-	        || { tail -n 20 $(BUILD)/routed_timing_$${mode}_$$corner.log; exit 1; }; \
-	    mv $(BUILD)/routed_timing_$${mode}_$$corner.part.rpt $(BUILD)/routed_timing_$${mode}_$$corner.rpt; \
-	    tail -n 1 $(BUILD)/routed_timing_$${mode}_$$corner.log; \
-	done; done
+
+$(eval $(call stamp,final_spef,$(BUILD)/6_final.def $(SDC_FUNC) $(SDC_SHIFT) flow/extract.tcl flow/routed_timing.tcl $(FLOW_COMMON),extract,$(BUILD)/6_final.odb))
+
+$(BUILD)/6_final.spef: $(STAMPS)/final_spef.sha
+	$(call extract_def,$(BUILD)/6_final.def,$@)
+	$(call routed_timing_set,$(BUILD)/6_final.odb,$@,routed_timing)
 
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py flow/picture.tcl,gds,$(BUILD)/6_final.odb))
 

@@ -99,7 +99,6 @@ foreach kind [lsort [dict keys $physical]] {
 }
 
 # Write the final database, DEF and netlist
-# Extraction drops the router's patches from the database, so it comes after these.
 write_db $output
 set def [env_or OUTPUT_DEF [file rootname $output].def]
 write_def $def
@@ -115,11 +114,4 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $no_logic $netlist
 puts "wrote $output, $def and $netlist"
 
-# Extract parasitics for the routed timing
-set step_start [clock milliseconds]
-extract_parasitics -ext_model_file [need_file $kit_dir/rcx_patterns.rules]
-set spef [env_or OUTPUT_SPEF [file rootname $output].spef]
-write_spef $spef
-stage_done extraction $step_start
-puts "wrote $spef"
 stage_done finish $stage_start

@@ -5,6 +5,7 @@ set kit_lib_dir $kit_dir/lib/NLDM
 set vt_tags {R L SL}
 set vt_names {RVT LVT SLVT}
 set design_top shama_pfb
+source [file join [file dirname [file normalize [info script]]] .. tools layout_hooks.tcl]
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -109,30 +109,6 @@ if {[llength $bare_ports]} {
 }
 puts "port buffers: every port with loads meets a buffer or an inverter"
 
-# Ask more hold of the SRAM inputs than of the flops
-# Sign-off's extraction read the SRAM clocks 2 to 8 ps later than the platform's rules do here, on the trunk nets that
-# carry the SRAMs' own leaf buffers ahead of the tree, so its worst hold fell on an SRAM input (11 ps, against 15 ps
-# on the flops). Hold repair therefore sees each SRAM clock pin with SRAM_HOLD_EXTRA more hold uncertainty than the
-# constraints give, in both modes. The slack that this stage prints counts it too.
-proc hold_uncertainty {scene pins} {
-    with_output_to_variable text [list report_checks -scenes $scene -path_delay min -to $pins -digits 3]
-    if {![regexp {(\d+\.\d+)\s+\S+\s+clock uncertainty} $text -> value]} {
-        error "no clock uncertainty in the hold report of the SRAM inputs at $scene"
-    }
-    return $value
-}
-set sram_cells [get_cells -filter "ref_name == fakeram_256x128" *]
-set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
-set sram_clock_pins [get_pins -of_objects $sram_cells -filter "name == clk"]
-set sram_hold_extra [env_or SRAM_HOLD_EXTRA 6]
-foreach {mode scene} {func FF shift shift_FF} {
-    set_mode $mode
-    set uncertainty [expr {[hold_uncertainty $scene $sram_inputs] + $sram_hold_extra}]
-    set_clock_uncertainty -hold $uncertainty $sram_clock_pins
-    puts "SRAM clock pins in $mode: hold uncertainty of $uncertainty ps, $sram_hold_extra ps over the constraints"
-}
-set_mode func
-
 # Route globally and stop on any overflow
 set step_start [clock milliseconds]
 global_route -verbose -congestion_report_file ${report_base}_congestion.rpt
@@ -142,9 +118,9 @@ report_slack "global route"
 
 # Repair timing on the global routes
 # Setup repair runs only where setup fails, because on a met design it gives the spare slack away for
-# area, which detailed routing may need. Hold repair always runs. Its margin of 22 ps left 15 ps at FF
-# after routing and extraction, because the global routes read hold 5 to 7 ps better than the final wires,
-# mostly on the short hops of the scan chains.
+# area, which detailed routing may need. Hold repair always runs. Its margin of 13 ps is the 6 ps that the ECO
+# stage keeps on the final wires plus the 5 to 7 ps by which global routes read hold better than those wires,
+# mostly on the short hops of the scan chains, so that the ECO has little to add.
 set step_start [clock milliseconds]
 set setup_margin [env_or SETUP_MARGIN 0]
 global_route -start_incremental
@@ -154,7 +130,7 @@ if {[worst_slack -max] < $setup_margin} {
 } else {
     puts "setup met on global routes, no setup repair"
 }
-repair_timing -hold -hold_margin [env_or HOLD_MARGIN 22]
+repair_timing -hold -hold_margin [env_or HOLD_MARGIN 13]
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -199,7 +175,7 @@ set violations [count_markers $drc_report]
 puts "DRC violations after detailed routing: $violations"
 set antennas [check_antennas -report_file ${report_base}_antenna.rpt]
 puts "antenna violations after detailed routing: $antennas"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 report_wire_length -summary -detailed_route
 
@@ -214,5 +190,6 @@ dict for {rule nets} $rules {
 }
 
 write_db $output
+write_def [env_or OUTPUT_DEF ${report_base}.def]
 puts "wrote $output"
 stage_done route $stage_start

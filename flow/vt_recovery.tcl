@@ -27,11 +27,12 @@ set_mode func
 set setup_scenes {SS shift_SS}
 set hold_scenes {FF shift_FF}
 
-# Time on the routed wires
-# The session extracts the routed database itself, before the constraints so that the port budgets take their
-# reference register from real clock arrivals, and again after them so that the constraints' loads are timed.
-set rules [need_file $kit_dir/rcx_patterns.rules]
-extract_parasitics -for_timing -ext_model_file $rules
+# Time on the extracted routed wires
+# A swap keeps every wire, so the extraction of the routed block holds for the whole stage. It is read before the
+# constraints so that the port budgets take their reference register from real clock arrivals, and again after them
+# so that the constraints' loads are timed.
+set spef [need_file [need_env SPEF]]
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc [need_file [need_env SDC_FUNC]]
 read_sdc -mode shift [need_file [need_env SDC_SHIFT]]
@@ -40,7 +41,7 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 set_mode func
-extract_parasitics -for_timing -ext_model_file $rules
+read_spef $spef
 
 set block [ord::get_db_block]
 set output [env_or OUTPUT_DB $build_dir/5_vt.odb]
@@ -92,9 +93,10 @@ set limits_before [limit_violations]
 # Set the margins
 # A batch is undone where setup at SS or hold at FF, in either mode, falls under its margin, or under the slack that
 # the routed block had if that was lower. The setup margin holds 1 ps for the fill of the next stage, which took
-# 0.7 ps off the worst path. Hold is only at risk through the load that a swapped cell puts on its neighbours,
-# because an RVT cell on a data path only delays it.
-set setup_margin [env_or VT_SETUP_MARGIN 16]
+# 0.7 ps off the worst path, and 5 ps for the top level, whose wires over the block and flat timing are not seen
+# here, as the ECO's hold margin does. Hold is only at risk through the load that a swapped cell puts on its
+# neighbours, because an RVT cell on a data path only delays it.
+set setup_margin [env_or VT_SETUP_MARGIN 6]
 set hold_margin [env_or VT_HOLD_MARGIN 5]
 set batch_size [env_or VT_BATCH_SIZE 400]
 set setup_floor [expr {min($setup_margin, $setup_before)}]
@@ -234,13 +236,19 @@ proc twin_of {from tag} {
 # cells, and the timer decides.
 set slowdown {SL,L 0.3 L,R 0.4}
 
+# Tell a timed value from an empty or infinite one
+# A pin that no clock reaches, such as one held by case analysis, reads as infinite.
+proc is_timed {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 # Take a cell's delay from its pins' latest arrivals, because reading its arcs takes 6 ms a cell
 proc cell_delay {cell} {
     set latest_in ""
     set latest_out ""
     foreach pin [get_pins -of_objects $cell] {
         set arrival [get_property $pin arrival_max]
-        if {![string is double -strict $arrival]} continue
+        if {![is_timed $arrival]} continue
         if {[get_property $pin direction] eq "output"} {
             if {$latest_out eq "" || $arrival > $latest_out} {
                 set latest_out $arrival
@@ -262,11 +270,11 @@ proc cell_slack {cell} {
     set hold 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
         set value [get_property $pin slack_max]
-        if {[string is double -strict $value] && $value < $setup} {
+        if {[is_timed $value] && $value < $setup} {
             set setup $value
         }
         set value [get_property $pin slack_min]
-        if {[string is double -strict $value] && $value < $hold} {
+        if {[is_timed $value] && $value < $hold} {
             set hold $value
         }
     }
@@ -314,11 +322,11 @@ proc neighbour_slack {cell} {
     set hold 1e9
     foreach pin $pins {
         set value [get_property $pin slack_max]
-        if {[string is double -strict $value] && $value < $setup} {
+        if {[is_timed $value] && $value < $setup} {
             set setup $value
         }
         set value [get_property $pin slack_min]
-        if {[string is double -strict $value] && $value < $hold} {
+        if {[is_timed $value] && $value < $hold} {
             set hold $value
         }
     }
@@ -464,14 +472,14 @@ dict for {pair reason} $refused {
     puts "refused $pair: $reason"
 }
 
-# Check the result on a fresh extraction
+# Check the result with the parasitics read afresh, so that no incremental update is trusted
 set setup_swapped [worst_setup]
 set hold_swapped [worst_hold]
-extract_parasitics -for_timing -ext_model_file $rules
+read_spef $spef
 report_vt_census
 set leakage_after [report_leakage "after"]
 report_slack "after"
-puts [format "fresh extraction: setup %.1f, hold %.1f ps, against %.1f and %.1f ps in the swaps' own timing" \
+puts [format "parasitics read afresh: setup %.1f, hold %.1f ps, against %.1f and %.1f ps in the swaps' own timing" \
     [worst_setup] [worst_hold] $setup_swapped $hold_swapped]
 puts [format "standard cell leakage at SS down by %.1f%%" [expr {100.0 * (1.0 - $leakage_after / $leakage_before)}]]
 if {[worst_setup] < $setup_floor || [worst_hold] < $hold_floor} {

@@ -1,0 +1,114 @@
+# Timing ECO of Shama-PFB on the extracted routed block
+
+source [file join [file dirname [info script]] libraries.tcl]
+set stage_start [clock milliseconds]
+set_thread_count $thread_count
+
+# Read both corners and both modes
+read_timing_corners
+read_db [need_file [env_or INPUT_DB $build_dir/5_vt.odb]]
+source $kit_dir/setRC.tcl
+set_mode func
+set slow_libraries {}
+set fast_libraries {}
+foreach lib [get_libs *] {
+    set name [get_name $lib]
+    if {[string match *_SS_* $name]} {
+        lappend slow_libraries $name
+    } elseif {[string match *_FF_* $name]} {
+        lappend fast_libraries $name
+    }
+}
+set_mode shift
+define_scene shift_SS -mode shift -liberty [concat $slow_libraries fakeram_256x128]
+define_scene shift_FF -mode shift -liberty [concat $fast_libraries fakeram_256x128]
+set_mode func
+
+# Time on the extracted wires
+# The parasitics are read before the constraints, so that the port budgets take their reference register from the
+# routed clock arrivals, and again after them, so that the constraints' loads are timed. Nets that the repair
+# changes are estimated from their global routes.
+set spef [need_file [need_env SPEF]]
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc [need_file [need_env SDC_FUNC]]
+read_sdc -mode shift [need_file [need_env SDC_SHIFT]]
+foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+set_mode func
+read_spef $spef
+
+set block [ord::get_db_block]
+set output [env_or OUTPUT_DB $build_dir/5_eco.odb]
+set report_base [file rootname $output]
+file mkdir [file dirname $output]
+
+proc report_slack {label} {
+    set parts {}
+    foreach {scene check} {SS max FF min shift_SS max shift_FF min} {
+        lappend parts [format "%s %s WNS %.1f TNS %.1f" $scene [expr {$check eq "max" ? "setup" : "hold"}] \
+            [worst_slack -$check -scene $scene] [total_negative_slack -$check -scene $scene]]
+    }
+    puts "$label: [join $parts {, }]"
+}
+
+proc count_instances {} {
+    return [llength [[ord::get_db_block] getInsts]]
+}
+
+report_slack "before"
+set instances_before [count_instances]
+
+# Repair with RVT and LVT buffers only, as in the route stage
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* BUF*_SL INV*_SL HB*_SL SDF* DFF* ICG* DHL* DLL*}]
+set_routing_layers -signal M2-M7 -clock M4-M7
+foreach {layer share} [env_or ROUTE_LAYER_ADJUSTMENTS {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}] {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# Repair setup where it fails, then hold where it misses the margin
+# The hold margin is what the block keeps for the top level, where flat timing read hold inside a block 4 to
+# 6 ps worse than the block alone. Ends that keep the margin get no padding.
+set step_start [clock milliseconds]
+set setup_margin [env_or ECO_SETUP_MARGIN 0]
+set hold_margin [env_or ECO_HOLD_MARGIN 6]
+global_route -start_incremental
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+} else {
+    puts "setup met on the extracted wires, no setup repair"
+}
+set_dont_use [get_lib_cells {BUF*_L INV*_L HB*_L}]
+repair_hold_missed $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+stage_done repair $step_start
+set added [expr {[count_instances] - $instances_before}]
+puts "repair: $added cells added"
+report_slack "after repair, changed nets estimated"
+
+# Route the changes
+set step_start [clock milliseconds]
+set drc_report ${report_base}_drc.rpt
+file delete $drc_report
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report -verbose 1
+stage_done detailed_route $step_start
+set stream [open [need_file $drc_report]]
+set violations [regexp -all -line {^violation type:} [read $stream]]
+close $stream
+puts "DRC violations after detailed routing: $violations"
+set antennas [check_antennas -report_file ${report_base}_antenna.rpt]
+puts "antenna violations after detailed routing: $antennas"
+set faults [wiring_faults]
+puts "wiring faults: $faults"
+if {$violations > 0 || $faults > 0} {
+    error "$violations DRC violations and $faults wiring faults after the ECO route"
+}
+
+write_db $output
+write_def [env_or OUTPUT_DEF ${report_base}.def]
+puts "wrote $output"
+stage_done eco $stage_start
