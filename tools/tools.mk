@@ -29,7 +29,10 @@ place_and_route = THREADS=$(PNR_THREADS) laypnr -exit $(1)
 draw = QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(1)
 
 # Simulation: $(call simulate,FILE_LIST,TOP,PLUSARGS)
-simulate = poppy sim -f $(1) --top $(2) --threads $(SIM_THREADS) --seed 1 $(3)
+# A run whose plusargs ask Verilator for a random start (+verilator+rand+reset+2 with +verilator+seed+N) starts
+# the design's registers from random two-state values of seed N here too, since Poppy ignores those plusargs.
+random_start = $$(echo "$(1)" | sed -n 's/.*+verilator+rand+reset+2.*+verilator+seed+\([0-9][0-9]*\).*/--two-state=random:\1 --two-state-module $(TOP)/p')
+simulate = poppy sim -f $(1) --top $(2) --threads $(SIM_THREADS) --seed 1 $(call random_start,$(3)) $(3)
 
 # Netlist simulation with the kit's cell models, four-state and without their timing:
 # $(call simulate_netlist,FILE_LIST,TOP,PLUSARGS)
