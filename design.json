@@ -62,7 +62,8 @@
       "+test=axi +seed=7",
       "+test=tone +seed=8",
       "+test=resets +seed=9",
-      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10"
+      "+test=resets +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_sweep +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -137,9 +137,11 @@ Second review
      - high
      - The core takes a request only while the cfg domain has been out of
        reset for a full cfg cycle, and on one core edge only.
-     - ``test=resets`` (random start state, cfg reset in each cycle of a
-       transfer)
-     - passed (bench)
+     - ``test=resets`` (random start state, cfg reset in each AXI4-Lite
+       phase), ``test=reset_sweep`` (random start state, each reset alone and
+       both at their minimum length, starting in each cycle of an apply and
+       of a clear from the write to two cycles after the core takes it)
+     - passed (bench, 48 sweep cases)
    * - S3
      - A realigning marker restarted the shared write address at word 0 and
        overwrote a block that wraps round the ring while it was being read.
@@ -163,8 +165,10 @@ Second review
      - medium
      - The AXI readies are low from core_rst_n assertion until the second
        cfg_clk edge after its release. An apply is answered only after the
-       core has taken it.
-     - ``test=resets`` (core_rst_n alone during AXI traffic)
+       core has taken it. A core reset after the write is accepted leaves
+       nothing of the request, and the interface page says so.
+     - ``test=resets`` (core_rst_n alone during AXI traffic),
+       ``test=reset_sweep`` (core_rst_n in each cycle of an apply and a clear)
      - passed (bench)
    * - S6
      - An apply that changed a lane enable mid-block sent a partial block or

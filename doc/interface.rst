@@ -255,6 +255,24 @@ Neither touches the SRAM contents.
 An AXI4-Lite transfer can be presented in the first cycle after either reset
 ends. It is accepted when the readies rise.
 
+An apply or a STATUS clear that meets a reset is taken in full or not at all.
+Its request is due on the core_clk edge after the cfg_clk edge at which the
+write is performed (see Timing of apply and clear).
+
+- ``cfg_rst_n`` asserted before that core_clk edge drops the request, even when
+  the write has been performed. Asserted after it, the core has taken the
+  request, coefficients included. A response that the master has not taken
+  before the reset is lost, so read ACTIVE after the reset to learn whether an
+  apply took effect.
+- ``core_rst_n`` asserted after the slave has accepted the write leaves
+  nothing of the request after release, whether or not the core took it
+  first. The register file still performs the write and the response is still
+  given, so writing CONTROL with bit 31 set after release applies the staged
+  settings. A write that is still waiting for its readies when ``core_rst_n``
+  is asserted is accepted after release and taken as usual.
+- With both resets together, no request in progress is in force after
+  release.
+
 AXI4-Lite
 ---------
 
@@ -304,7 +322,8 @@ core at once, taking the fields of that same write.
 Timing of apply and clear. Let A be the cfg_clk edge at which a write is
 performed. Its apply or its STATUS clear is taken by the core on the core_clk
 edge after A, and the write response rises on the next shared edge, so the
-core has always taken the request before the response is given.
+core has always taken the request before the response is given, unless a
+reset comes between them (see Clocks and resets).
 
 - The first frame that uses the new settings is the frame that the input port
   register captures on the core_clk edge after A. Every earlier frame uses the

@@ -276,9 +276,21 @@ package pfb_model_pkg;
     event_trace block_events;
     level_trace locked_level;
 
+    // Apply and clear requests from the cfg side, each due on the core edge
+    // after its write is performed
+    bit apply_pending;
+    int apply_take_edge;
+    int apply_coef[COEF_COUNT];
+    bit [31:0] apply_control;
+    bit clear_pending;
+    int clear_take_edge;
+    bit [16:0] clear_pending_bits;
+
     int stream_frames;
     int realign_total;
     int ready_total;
+    int requests_taken;
+    int requests_dropped;
     bit [16:0] flags_seen;
 
     pfb_block ready[$];
@@ -294,6 +306,10 @@ package pfb_model_pkg;
       stream_frames = 0;
       realign_total = 0;
       ready_total = 0;
+      requests_taken = 0;
+      requests_dropped = 0;
+      apply_pending = 1'b0;
+      clear_pending = 1'b0;
       flags_seen = '0;
       sequence_number = 0;
       block_number = 0;
@@ -316,6 +332,7 @@ package pfb_model_pkg;
       locked = 1'b0;
       sequence_count = 0;
       ready.delete();
+      drop_requests();
       reset_edge = edge_index;
       for (int bit_index = 0; bit_index < FLAG_COUNT; bit_index++) begin
         clear_events[bit_index].clear();
@@ -338,6 +355,54 @@ package pfb_model_pkg;
         locked_level.set(edge_index, 1'b0);
       end
       ingest = new_ingest;
+    endfunction
+
+    // Write of CONTROL with apply, performed at edge_index
+    function void request_apply(int edge_index, int coef_values[COEF_COUNT], bit [31:0] control);
+      apply_pending = 1'b1;
+      apply_take_edge = edge_index + 1;
+      apply_coef = coef_values;
+      apply_control = control;
+    endfunction
+
+    // Write of STATUS with bits set, performed at edge_index
+    function void request_clear(int edge_index, bit [16:0] bits);
+      clear_pending = 1'b1;
+      clear_take_edge = edge_index + 1;
+      clear_pending_bits = bits;
+    endfunction
+
+    // A reset that reaches the core before a request's edge drops the
+    // request. One that comes after it leaves what the core took, which a
+    // core reset then clears.
+    function void drop_requests();
+      requests_dropped += int'(apply_pending) + int'(clear_pending);
+      apply_pending = 1'b0;
+      clear_pending = 1'b0;
+    endfunction
+
+    // cfg reset, asserted before the edge that the model has reached
+    function void cfg_reset();
+      drop_requests();
+    endfunction
+
+    // Take the requests due at edge_index, and tell whether the lane enables change
+    function bit take_requests(int edge_index);
+      bit lanes_change;
+      lanes_change = 1'b0;
+      if (apply_pending && apply_take_edge == edge_index) begin
+        lanes_change = lanes != apply_control[23:16];
+        apply(edge_index, apply_coef, int'(apply_control[10:8]), apply_control[0],
+              apply_control[23:16]);
+        apply_pending = 1'b0;
+        requests_taken++;
+      end
+      if (clear_pending && clear_take_edge == edge_index) begin
+        clear_status(edge_index, clear_pending_bits);
+        clear_pending = 1'b0;
+        requests_taken++;
+      end
+      return lanes_change;
     endfunction
 
     function bit [31:0] active_register();

@@ -184,13 +184,6 @@
     int last_edge;
     int write_index;
     int read_index;
-    bit apply_due;
-    int apply_at;
-    int apply_values[COEF_COUNT];
-    bit [31:0] apply_word;
-    bit clear_due;
-    int clear_at;
-    bit [16:0] clear_bits;
     bit do_apply;
     bit do_clear;
     bit [16:0] bits;
@@ -214,8 +207,6 @@
       last_edge = frame_valid.size() - 1;
     write_index = 0;
     read_index = 0;
-    apply_due = 1'b0;
-    clear_due = 1'b0;
     active = null;
     mismatches = 0;
     marker_timing = 0;
@@ -227,25 +218,19 @@
       shadow_coef[index] = 0;
 
     for (int e = 1; e <= last_edge; e++) begin
-      // Resets asserted in the cycle before this edge
+      // Resets asserted in the cycle before this edge, which drop the
+      // requests that the core has not taken yet
       if (core_reset_low[e - 1]) begin
         model.reset(e);
         pending.delete();
         pending_start.delete();
         active = null;
-        if (apply_due || clear_due)
-          fail($sformatf("apply or clear at edge %0d met a core reset, which the bench does not model", e));
-        apply_due = 1'b0;
-        clear_due = 1'b0;
       end
       if (cfg_reset_low[e - 1]) begin
         shadow_control = 32'h0;
         for (int index = 0; index < COEF_COUNT; index++)
           shadow_coef[index] = 0;
-        if (apply_due || clear_due)
-          fail($sformatf("apply or clear at edge %0d met a cfg reset, which the bench does not model", e));
-        apply_due = 1'b0;
-        clear_due = 1'b0;
+        model.cfg_reset();
       end
 
       // Reads loaded at this edge see the registers before it
@@ -263,33 +248,17 @@
         if (write_log[write_index].performed == e &&
             !cfg_reset_between(write_log[write_index].handshake, e - 1)) begin
           perform_write(write_log[write_index], do_apply, do_clear, bits);
-          if (do_apply) begin
-            apply_due = 1'b1;
-            apply_at = e + 1;
-            apply_word = shadow_control;
-            for (int index = 0; index < COEF_COUNT; index++)
-              apply_values[index] = shadow_coef[index];
-          end
-          if (do_clear) begin
-            clear_due = 1'b1;
-            clear_at = e + 1;
-            clear_bits = bits;
-          end
+          if (do_apply)
+            model.request_apply(e, shadow_coef, shadow_control);
+          if (do_clear)
+            model.request_clear(e, bits);
         end
         write_index++;
       end
 
       // Applies and clears that the core takes at this edge
-      if (apply_due && apply_at == e) begin
-        if (model.lanes != apply_word[23:16])
-          lane_change_edges.push_back(e);
-        model.apply(e, apply_values, int'(apply_word[10:8]), apply_word[0], apply_word[23:16]);
-        apply_due = 1'b0;
-      end
-      if (clear_due && clear_at == e) begin
-        model.clear_status(e, clear_bits);
-        clear_due = 1'b0;
-      end
+      if (model.take_requests(e))
+        lane_change_edges.push_back(e);
 
       // Frame captured at this edge
       model.frame(e, frame_valid[e], frame_mark[e], frame_data[e]);
@@ -402,6 +371,8 @@
              reads_checked, reads_partial, marker_timing);
     $display("model: %0d stream frames, %0d blocks, %0d realignments, flags seen %05h",
              model.stream_frames, model.ready_total, model.realign_total, model.flags_seen);
+    $display("model: %0d applies and clears taken, %0d dropped by a reset", model.requests_taken,
+             model.requests_dropped);
 
     // Counts the run must reach
     if (blocks_checked < expect_blocks)

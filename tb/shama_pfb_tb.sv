@@ -950,6 +950,7 @@ module shama_pfb_tb;
       "axi":        test_axi();
       "tone":       test_tone();
       "resets":     test_resets();
+      "reset_sweep": test_reset_sweep();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

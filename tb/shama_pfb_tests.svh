@@ -890,3 +890,336 @@
     expect_lane_blocks = 5;
     expect_marker_timing = 4;
   endtask
+
+  // Reset sweep: one nonzero tap per branch, which never clips, so the
+  // realignment flag is the only status event
+  localparam int SWEEP_LEAD = 160;
+  localparam int SWEEP_OFFSETS = 8;
+  localparam int REALIGN_FLAG_EDGES = 9;
+  localparam bit [31:0] SWEEP_CLEAR = 32'h0001_FFFF;
+
+  int        sweep_tap[8];
+  int        sweep_coef[8];
+  int        sweep_previous_coef[8];
+  bit [31:0] sweep_active;
+  int        sweep_restart_edge;
+  int        sweep_in_force;
+  int        sweep_lost;
+
+  // Keep back-to-back frames queued well ahead of any planned marker
+  task automatic sweep_feed();
+    keep_streaming(SWEEP_LEAD);
+  endtask
+
+  task automatic sweep_wait_until(int target);
+    while (cycle < target) begin
+      sweep_feed();
+      next_cycle();
+    end
+  endtask
+
+  // Mark the queued frame that the input register captures at edge_index
+  function automatic void mark_frame_at(int edge_index);
+    int index;
+    index = edge_index - cycle - 1;
+    if (index < 0 || index >= frame_queue.size())
+      fail($sformatf("no queued frame for a marker at edge %0d", edge_index));
+    else
+      frame_queue[index].mark = 1'b1;
+  endfunction
+
+  // First cfg_clk edge at or after edge_index
+  function automatic int cfg_edge_from(int edge_index);
+    return (edge_index - last_cfg_edge_cycle) % 2 == 0 ? edge_index : edge_index + 1;
+  endfunction
+
+  // Wait for a planned cfg_clk edge, then present a write on it
+  task automatic present_on_cfg_edge(int edge_index, axi_request_t item, output int id);
+    wait_axi_idle();
+    sweep_wait_until(edge_index);
+    if (cycle != edge_index || cfg_clk_out !== 1'b1)
+      fail($sformatf("planned cfg_clk edge %0d missed, now at %0d", edge_index, cycle));
+    id = submit(item);
+  endtask
+
+  task automatic sweep_read(bit [11:0] addr, bit exact, output bit [31:0] data);
+    int id;
+    sweep_feed();
+    id = submit(read_request(addr, exact));
+    wait_request(id);
+    if (request_aborted[id])
+      fail($sformatf("read of %s aborted", register_name(addr)));
+    data = request_rdata[id];
+  endtask
+
+  task automatic sweep_write(bit [11:0] addr, bit [31:0] data);
+    sweep_feed();
+    axi_write(addr, data);
+  endtask
+
+  function automatic int sweep_coef_value(int p);
+    int value;
+    do
+      value = rand_range(-256, 255);
+    while (value == 0 || value == sweep_coef[p] || value == sweep_previous_coef[p]);
+    return value;
+  endfunction
+
+  function automatic axi_request_t coef_write(int p);
+    return write_request(ADDR_COEF + 12'(4 * (8 * sweep_tap[p] + p)), 32'(sweep_coef[p] & 9'h1FF));
+  endfunction
+
+  // Stage a new value in every branch. The first write can be presented in
+  // the first cycle after a reset.
+  task automatic stage_sweep_coefs(bit first_after_release);
+    int id;
+    axi_request_t item;
+    for (int p = 0; p < 8; p++) begin
+      sweep_previous_coef[p] = sweep_coef[p];
+      sweep_coef[p] = sweep_coef_value(p);
+    end
+    for (int p = 0; p < 8; p++) begin
+      item = coef_write(p);
+      if (p == 0 && first_after_release) begin
+        access_in_first_cycle(item);
+        continue;
+      end
+      sweep_feed();
+      id = submit(item);
+      wait_request(id);
+    end
+  endtask
+
+  // Present an access in the first cycle after a reset ends and see it complete
+  task automatic access_in_first_cycle(axi_request_t item);
+    int id;
+    bit presented;
+    item.immediate = 1'b1;
+    id = submit(item);
+    next_cycle();
+    #(period_ns * 0.3);
+    presented = item.write ? s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 : s_axi_arvalid === 1'b1;
+    if (!presented)
+      fail("access not presented in the first cycle after reset release");
+    wait_request(id);
+    if (request_aborted[id] || !request_done[id])
+      fail("access presented in the first cycle after reset release did not complete");
+  endtask
+
+  function automatic int other_phase(bit [31:0] control);
+    return (int'(control[10:8]) + rand_range(1, 7)) % 8;
+  endfunction
+
+  // A fresh STATUS clear takes effect once. A second clear is taken on the
+  // edge on which a realignment event reaches STATUS, so the flag stays set
+  // unless the clear is taken again on a later edge.
+  task automatic fresh_clear_checks();
+    int marker_edge;
+    int present_edge;
+    int take_edge;
+    int id;
+    bit [31:0] data;
+
+    // Realign 37 frames after a marker, whether that one locks, restarts or is aligned
+    sweep_feed();
+    marker_edge = cycle + 20;
+    mark_frame_at(marker_edge);
+    mark_frame_at(marker_edge + 37);
+    sweep_wait_until(marker_edge + 37 + EVENT_DELAY_HIGH);
+    sweep_read(ADDR_STATUS, 1'b1, data);
+    if (!data[STATUS_REALIGN])
+      fail($sformatf("STATUS %08h before the fresh clear, expected the realignment flag", data));
+
+    sweep_write(ADDR_STATUS, SWEEP_CLEAR);
+    sweep_read(ADDR_STATUS, 1'b1, data);
+    if (data[STATUS_REALIGN])
+      fail($sformatf("STATUS %08h after a fresh clear, the clear did not take effect", data));
+
+    // Plan the second clear and its event
+    present_edge = cfg_edge_from(cycle + 44);
+    take_edge = present_edge + 5;
+    sweep_restart_edge = take_edge - REALIGN_FLAG_EDGES;
+    sweep_feed();
+    mark_frame_at(sweep_restart_edge - 20);
+    mark_frame_at(sweep_restart_edge);
+    present_on_cfg_edge(present_edge, write_request(ADDR_STATUS, SWEEP_CLEAR), id);
+    wait_request(id);
+    if (request_handshake[id] != present_edge + 2)
+      fail($sformatf("fresh clear accepted at edge %0d, planned %0d", request_handshake[id],
+                     present_edge + 2));
+    sweep_wait_until(sweep_restart_edge + 30);
+    sweep_read(ADDR_STATUS, 1'b0, data);
+    if (!data[STATUS_REALIGN])
+      fail($sformatf("STATUS %08h: the realignment due on the take edge %0d of a clear was lost, so the clear was taken again or the flag missed its ninth edge",
+                     data, take_edge));
+  endtask
+
+  // The edge at which the write is presented is P. The slave accepts it at P + 2,
+  // performs it at P + 4, and the core takes the request at P + 5.
+  function automatic string sweep_cycle_name(int offset);
+    case (offset)
+      0, 1: return "before the write is accepted";
+      2, 3: return "after the write is accepted";
+      4:    return "after the write is performed";
+      5:    return "after the core takes the request";
+      6:    return "a cycle after the core takes the request";
+      default: return $sformatf("%0d cycles after the core takes the request", offset - 5);
+    endcase
+  endfunction
+
+  // Whether the request is in force after the reset, by the interface page
+  function automatic bit sweep_rule(bit core, bit cfg, int offset);
+    if (core)
+      return !cfg && offset < 2;
+    return offset >= 5;
+  endfunction
+
+  task automatic sweep_case(bit clear_kind, int reset_kind, int offset, int number, int total);
+    bit core;
+    bit cfg;
+    bit in_force;
+    int new_phase;
+    int present_edge;
+    int release_edge;
+    int id;
+    bit [31:0] new_active;
+    bit [31:0] old_active;
+    bit [31:0] expected;
+    bit [31:0] data;
+    axi_request_t item;
+    string reset_name;
+    string outcome;
+
+    core = reset_kind != 1;
+    cfg = reset_kind != 0;
+    reset_name = reset_kind == 0 ? "core_rst_n" : reset_kind == 1 ? "cfg_rst_n" : "both resets";
+    in_force = sweep_rule(core, cfg, offset);
+
+    fresh_clear_checks();
+
+    // Request. A clear meets a realignment that is well clear of the last
+    // clear, so that the model can decide every later read.
+    old_active = sweep_active;
+    new_phase = other_phase(sweep_active);
+    new_active = control_word(1'b1, new_phase, 8'hFF, 1'b0);
+    if (clear_kind) begin
+      sweep_feed();
+      sweep_restart_edge = cycle + 10;
+      mark_frame_at(sweep_restart_edge);
+      sweep_wait_until(sweep_restart_edge + EVENT_DELAY_HIGH);
+      item = write_request(ADDR_STATUS, SWEEP_CLEAR);
+    end else begin
+      stage_sweep_coefs(1'b0);
+      item = write_request(ADDR_CONTROL, control_word(1'b1, new_phase, 8'hFF));
+    end
+
+    // Present it on a cfg_clk edge and assert the reset offset cycles later
+    wait_axi_idle();
+    present_on_cfg_edge(cfg_edge_from(cycle + 2), item, id);
+    present_edge = cycle;
+    wait_cycles(offset);
+    if (offset > 0 && s_axi_awvalid !== 1'b1 && request_handshake[id] < 0)
+      fail("swept write not presented");
+    pulse_reset(core, cfg, 4);
+    release_edge = cycle;
+
+    // Access in the first cycle after release
+    if (cfg)
+      stage_sweep_coefs(1'b1);
+    else if (clear_kind)
+      access_in_first_cycle(read_request(ADDR_COEF + 12'(4 * (8 * sweep_tap[3] + 3))));
+    else
+      access_in_first_cycle(read_request(ADDR_CONTROL));
+
+    // The swept write itself
+    wait_request(id);
+    if (offset >= 2 && request_handshake[id] != present_edge + 2)
+      fail($sformatf("swept write accepted at edge %0d, planned %0d", request_handshake[id],
+                     present_edge + 2));
+    if (offset < 2 && cfg && request_handshake[id] >= 0)
+      fail("swept write accepted after a cfg reset");
+    if (offset < 2 && !cfg && request_handshake[id] <= release_edge)
+      fail("swept write accepted while the core was in reset");
+    if (cfg && !request_aborted[id])
+      fail("swept write survived a cfg reset");
+    if (!cfg && (request_aborted[id] || !request_done[id]))
+      fail("swept write did not complete across a core reset");
+
+    // Outcome, read after the replay's window round a core reset
+    sweep_wait_until(release_edge + 44);
+    if (clear_kind) begin
+      sweep_read(ADDR_STATUS, 1'b1, data);
+      expected = core ? 32'h0 : in_force ? 32'h8000_0000 : 32'h8001_0000;
+    end else begin
+      sweep_read(ADDR_ACTIVE, 1'b1, data);
+      expected = in_force ? new_active : core ? 32'h0 : old_active;
+    end
+    sweep_active = !clear_kind && in_force ? new_active : core ? 32'h0 : old_active;
+    if (in_force)
+      sweep_in_force++;
+    else
+      sweep_lost++;
+    outcome = in_force ? "in force" : core ? "cleared by the core reset" : "not taken";
+    $display("reset_sweep: case %0d of %0d: %s, %s %s (cycle %0d): %s, %s %08h", number, total,
+             clear_kind ? "clear" : "apply", reset_name, sweep_cycle_name(offset), offset, outcome,
+             clear_kind ? "STATUS" : "ACTIVE", data);
+    if (data !== expected)
+      fail($sformatf("%s after %s in cycle %0d of the request: expected %08h (%s), seen %08h",
+                     clear_kind ? "STATUS" : "ACTIVE", reset_name, offset, expected, outcome, data));
+
+    // A fresh apply takes effect, and settings staged after it stay staged.
+    // After a core reset alone the staged coefficients are still in place.
+    new_phase = other_phase(sweep_active);
+    sweep_write(ADDR_CONTROL, control_word(1'b1, new_phase, 8'hFF));
+    sweep_active = control_word(1'b1, new_phase, 8'hFF, 1'b0);
+    sweep_write(ADDR_CONTROL, control_word(1'b1, other_phase(sweep_active), 8'h00, 1'b0));
+    sweep_read(ADDR_ACTIVE, 1'b1, data);
+    if (data !== sweep_active)
+      fail($sformatf("ACTIVE %08h after a fresh apply and a staged CONTROL, expected %08h", data,
+                     sweep_active));
+
+    // Let the block that holds the case leave on the lanes
+    if (!core)
+      sweep_wait_until(sweep_restart_edge + BLOCK_SAMPLES + READY_TO_START + BLOCK_CYCLES + 4);
+  endtask
+
+  // Resets at their minimum length in each cycle of an apply and of a clear
+  task automatic test_reset_sweep();
+    int marker_edge;
+    int total;
+    int number;
+    int edge_index;
+
+    total = 2 * 3 * SWEEP_OFFSETS;
+    for (int p = 0; p < 8; p++) begin
+      sweep_tap[p] = rand_range(0, TAPS - 1);
+      sweep_coef[p] = 0;
+      sweep_previous_coef[p] = 0;
+    end
+    sweep_in_force = 0;
+    sweep_lost = 0;
+
+    $display("reset_sweep: one tap per branch (taps %0d %0d %0d %0d %0d %0d %0d %0d), %0d cases",
+             sweep_tap[0], sweep_tap[1], sweep_tap[2], sweep_tap[3], sweep_tap[4], sweep_tap[5],
+             sweep_tap[6], sweep_tap[7], total);
+    stage_sweep_coefs(1'b0);
+    sweep_active = control_word(1'b1, rand_range(0, 7), 8'hFF, 1'b0);
+    apply_control(1'b1, int'(sweep_active[10:8]), 8'hFF, edge_index);
+    start_stream(SWEEP_LEAD, marker_edge);
+
+    number = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++)
+        for (int reset_kind = 0; reset_kind < 3; reset_kind++) begin
+          number++;
+          sweep_case(kind == 1, reset_kind, offset, number, total);
+        end
+    fresh_clear_checks();
+    sweep_wait_until(sweep_restart_edge + BLOCK_SAMPLES + READY_TO_START + BLOCK_CYCLES + 4);
+
+    $display("reset_sweep: %0d cases, %0d requests in force after the reset, %0d lost to it",
+             number, sweep_in_force, sweep_lost);
+    expect_blocks = 2 * SWEEP_OFFSETS + 1;
+    expect_lane_blocks = 2 * SWEEP_OFFSETS + 1;
+    expect_marker_timing = 2 * SWEEP_OFFSETS + 1;
+  endtask
