@@ -11,35 +11,35 @@ is hardened flat on ASAP7 as one level, `shama_pfb`, with eight
 
 ![Routed layout](doc/images/shama_pfb_routed.png)
 
-The picture is the routed block of run `r2` in runs/, drawn by `make gds`:
+The picture is the routed block of run `r3` in runs/, drawn by `make gds`:
 the eight SRAMs along the north edge in face-to-face pairs, the logic in the
 strip below them, the sample input on the west edge, the lanes on the east
 edge and AXI4-Lite at the north-west corner.
 
-The block is signed off: the whole sign-off run `r2` ended in SIGNOFF PASS,
-and the project's own checks after it passed in the same `make signoff`
-(`runs/signoff_pass.rst`). The RTL is frozen at commit `b164dc9` with TAPS 5,
-and the outline with it (`doc/plan.rst`).
+The block is signed off: the whole sign-off run `r3`, on the layout of commit
+`a0b10a8`, ended in SIGNOFF PASS, and the project's own checks after it passed
+in the same `make signoff` (`runs/signoff_r3.rst`). The RTL is frozen at
+commit `b164dc9` with TAPS 5, and the outline with it (`doc/plan.rst`).
 
 ## Targets
 
-Every figure is from run `r2`.
+Every figure is from run `r3`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 frame per cycle, sustained | 1.0 frames per cycle over whole blocks | bench `test=workload` |
 | Ingest latency | at most 13 cycles | 12 at phase 0, 13 for carried samples | `make latency` |
-| Setup | met at SS, 909 ps | +18.2 ps | sign-off slack |
-| Hold | met at SS and FF | +15.2 ps at FF | sign-off slack |
-| Insertion delay, core_clk | 350 ps | 271.1 ps at SS | own clock report, routed |
-| Insertion delay, cfg_clk | 420 ps | 268.7 ps at SS | own clock report, routed |
-| Skew in a domain | 80 ps | 42.7 ps core_clk, 14.5 ps cfg_clk at SS | own clock report, routed |
-| Placed cells | about 52,000 | 52,148 | sign-off placement |
-| Vt census | SLVT at most 35%, RVT at least 30% | SLVT 1.3%, RVT 78.0%, LVT 20.6% | `make vt-census` |
-| Outline | 1.2:1 at 52% | core 203.04 x 170.64 um (1.19:1), 51.9% | `make check-floorplan` |
-| Static IR drop | 2.5% of VDD per rail | 1.20% (8.4 mV), an estimate: the SRAM power is assumed | sign-off ir |
+| Setup | met at SS and FF, func and shift | +6.1 ps at SS (func) | sign-off slack |
+| Hold | met at SS and FF, func and shift | +9.1 ps at FF (func and shift) | sign-off slack |
+| Insertion delay, core_clk | 350 ps | 281.0 ps at SS, 205.9 at TT, 165.9 at FF | own clock report, routed |
+| Insertion delay, cfg_clk | 420 ps | 271.1 ps at SS, 194.9 at TT, 153.9 at FF | own clock report, routed |
+| Skew in a domain | 80 ps | 39.7 ps core_clk, 19.6 ps cfg_clk at SS | own clock report, routed |
+| Placed cells | about 52,000 | 50,660 | sign-off placement |
+| Vt census | SLVT at most 35%, RVT at least 30% | SLVT 0.8%, RVT 78.3%, LVT 20.9% | `make vt-census` |
+| Outline | die 1.2:1 at 52% | die 208.656 x 173.88 um (1.200:1), 51.93% | `make check-floorplan` |
+| Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate: the SRAM power is assumed | sign-off ir |
 | DRC | no marker beyond a stock block's | 0 judged, on 76 of 378 windows | sign-off drc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record in a repeat run | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the record written | `make signoff` |
 
 The SRAM model has typical-only timing and no layout, so paths through the
 SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
@@ -59,7 +59,7 @@ writes no check of its own for what `signoff` checks.
 | `make signoff` | the whole flow to the GDS, the whole sign-off run, then the project's own checks (latency, floorplan and scan, insertion and skew, scan shift, reset from an unknown state, Vt census) |
 | `make handoff` | the views for chip integration in `build/shama_pfb/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist with scan chains, SPEF, SDC by mode, the clock latency report and the Vt census |
 | `make sim` | every testbench run of `design.json` in the simulator |
-| `make place`, `stitch`, `cts`, `route`, `vt`, `finish`, `gds` | one stage and those before it, each into `build/shama_pfb/` |
+| `make place`, `stitch`, `cts`, `route`, `vt`, `eco`, `finish`, `gds` | one stage and those before it, each into `build/shama_pfb/` |
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is not committed. The documents are in `doc/`: the
