@@ -41,7 +41,7 @@ First review
      - cfg_clk is forwarded on ``cfg_clk_out`` and the AXI delays are
        referenced to that generated clock.
      - func SDC; the sign-off timing checks on the routed block
-     - passed (runs r1 and r2, slack and sdc)
+     - passed (runs r1, r2 and r3, slack and sdc)
    * - R3
      - A divider flop, a generator buffer and a clock mux ahead of a separate
        tree put cfg_clk at about 525 ps of insertion against 420.
@@ -49,7 +49,7 @@ First review
      - cfg_clk is one clock gate on the core tree, enabled by the toggle flop,
        held open by scan_mode. No clock mux.
      - the project's insertion and skew report on the routed block
-     - passed (runs r1 and r2, 269 ps at SS)
+     - passed (runs r1, r2 and r3, 271 ps at SS in r3)
    * - R4
      - A cfg reset cleared the phase and enables that the core read directly,
        so the stream jumped to phase 0 and the lanes stopped mid-block.
@@ -75,7 +75,7 @@ First review
        copies, the rest maps RVT first, and TAPS is set from the trial's cell
        count and SLVT census.
      - the TAPS run record in runs/
-     - passed (runs taps, r1 and r2, 1.3% SLVT in r2)
+     - passed (runs taps, r1, r2 and r3, 0.8% SLVT in r3)
    * - R7
      - Single-cycle core events were lost in cfg-domain status.
      - medium
@@ -106,7 +106,7 @@ First review
      - The port registers still stand in one column at the east edge.
      - the sign-off timing checks (port budgets, port-register skew) on the
        routed block
-     - passed (runs r1 and r2, port skew 8 ps in r2)
+     - passed (runs r1, r2 and r3, port skew 13 ps in r3)
 
 Second review
 -------------

@@ -206,8 +206,9 @@ which keeps its M6 pad at 0.6 um, under the 640 nm that M6 allows. The grid
 was sized for 64 mW (the flops, the other cells at 20% activity and 2.5 mW for
 each SRAM, plus 20%) with feed points on M9 every 50 um, which gives an
 estimated 7.6 mV of static drop per rail against the 17.5 mV (2.5% of 0.70 V)
-allowed. The sign-off run on the routed block, with the workload's power,
-measures 8.4 mV (1.20%), and that figure too rests on the assumed SRAM power.
+allowed. The sign-off run r3 on the routed block, with the workload's power
+and the supply fed over the block's M9 pins, measures 9.5 mV (1.35%), and
+that figure too rests on the assumed SRAM power.
 
 Clock tree
 ----------
@@ -231,7 +232,7 @@ first and LVT where slack needs it. The placer's repair then moves cells
 between flavours by slack, and at placement the E2 cones keep only a small
 share of SLVT. Hold buffers are RVT. After routing, the Vt recovery stage moves SLVT
 cells to LVT and LVT cells to RVT wherever setup at SS keeps 16 ps and hold
-keeps its slack, which leaves 1.3% SLVT and 78.0% RVT in run r2.
+keeps its slack, which leaves 0.8% SLVT and 78.3% RVT in run r3.
 
 RTL freeze
 ----------
