@@ -8,37 +8,12 @@ set_thread_count $thread_count
 read_timing_corners
 read_db [need_file [env_or INPUT_DB $build_dir/5_vt.odb]]
 source $kit_dir/setRC.tcl
-set_mode func
-set slow_libraries {}
-set fast_libraries {}
-foreach lib [get_libs *] {
-    set name [get_name $lib]
-    if {[string match *_SS_* $name]} {
-        lappend slow_libraries $name
-    } elseif {[string match *_FF_* $name]} {
-        lappend fast_libraries $name
-    }
-}
-set_mode shift
-define_scene shift_SS -mode shift -liberty [concat $slow_libraries fakeram_256x128]
-define_scene shift_FF -mode shift -liberty [concat $fast_libraries fakeram_256x128]
-set_mode func
+define_shift_scenes {SS FF}
 
 # Time on the extracted wires
-# The parasitics are read before the constraints, so that the port budgets take their reference register from the
-# routed clock arrivals, and again after them, so that the constraints' loads are timed. Nets that the repair
-# changes are estimated from their global routes.
+# Nets that the repair changes are estimated from their global routes.
 set spef [need_file [need_env SPEF]]
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc [need_file [need_env SDC_FUNC]]
-read_sdc -mode shift [need_file [need_env SDC_SHIFT]]
-foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
-read_spef $spef
+read_routed_constraints $spef
 
 set block [ord::get_db_block]
 set output [env_or OUTPUT_DB $build_dir/5_eco.odb]

@@ -32,6 +32,19 @@ extract_parasitics -ext_model_file [need_file $kit_dir/rcx_patterns.rules]
 set spef [need_env OUTPUT_SPEF]
 file mkdir [file dirname $spef]
 write_spef $spef
+
+# Declare a hierarchy divider that no name holds
+# The flat names keep the slash of their module path (branch[0].u_branch/_0001_), so a reader that takes the
+# written divider, a slash, splits them and leaves their nets without parasitics.
+set stream [open $spef]
+set text [read $stream]
+close $stream
+if {![regsub -line {^\*DIVIDER /$} $text {*DIVIDER |} text]} {
+    error "no *DIVIDER line in $spef"
+}
+set stream [open $spef w]
+puts -nonewline $stream $text
+close $stream
 puts "wrote $spef"
 stage_done extraction $step_start
 stage_done extract $stage_start

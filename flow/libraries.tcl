@@ -152,6 +152,41 @@ proc read_timing_corners {} {
     }
 }
 
+# Add a shift scene for each corner given, beside the func scenes of read_timing_corners
+proc define_shift_scenes {corners} {
+    set_mode func
+    set libraries {}
+    foreach lib [get_libs *] {
+        set name [get_name $lib]
+        foreach corner $corners {
+            if {[string match *_${corner}_* $name]} {
+                dict lappend libraries $corner $name
+            }
+        }
+    }
+    set_mode shift
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [concat [dict get $libraries $corner] fakeram_256x128]
+    }
+    set_mode func
+}
+
+# Read both modes' constraints on extracted wires, behind the clock tree
+# The wires are read before the constraints, so that the port budgets take their reference register from the
+# routed clock arrivals, and again after them, so that the constraints' loads are timed.
+proc read_routed_constraints {spef} {
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc [need_file [need_env SDC_FUNC]]
+    read_sdc -mode shift [need_file [need_env SDC_SHIFT]]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+    read_spef $spef
+}
+
 # Scan chains and clock domains
 # A repeater is a buffer, an inverter (the clock inverters too) or a hold buffer. Tracing goes through repeaters so
 # that chains and clock paths read the same before and after the tree and the repairs.

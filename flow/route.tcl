@@ -13,13 +13,7 @@ source $kit_dir/setRC.tcl
 
 # Make the shift scene ahead of the estimates and the constraints
 # Parasitics and the port budgets' clock arrivals are taken for the scenes that exist at the time.
-set_mode func
-set fast_libraries [lmap lib [get_libs *] {
-    expr {[string match *_FF_* [get_name $lib]] ? [get_name $lib] : [continue]}
-}]
-set_mode shift
-define_scene shift_FF -mode shift -liberty [concat $fast_libraries fakeram_256x128]
-set_mode func
+define_shift_scenes FF
 foreach scene [get_scenes] {
     puts "scene [get_name $scene]"
 }

@@ -9,39 +9,14 @@ read_timing_corners
 set input [need_file [env_or INPUT_DB $build_dir/5_route.odb]]
 read_db $input
 source $kit_dir/setRC.tcl
-set_mode func
-set slow_libraries {}
-set fast_libraries {}
-foreach lib [get_libs *] {
-    set name [get_name $lib]
-    if {[string match *_SS_* $name]} {
-        lappend slow_libraries $name
-    } elseif {[string match *_FF_* $name]} {
-        lappend fast_libraries $name
-    }
-}
-set_mode shift
-define_scene shift_SS -mode shift -liberty [concat $slow_libraries fakeram_256x128]
-define_scene shift_FF -mode shift -liberty [concat $fast_libraries fakeram_256x128]
-set_mode func
+define_shift_scenes {SS FF}
 set setup_scenes {SS shift_SS}
 set hold_scenes {FF shift_FF}
 
 # Time on the extracted routed wires
-# A swap keeps every wire, so the extraction of the routed block holds for the whole stage. It is read before the
-# constraints so that the port budgets take their reference register from real clock arrivals, and again after them
-# so that the constraints' loads are timed.
+# A swap keeps every wire, so the extraction of the routed block holds for the whole stage.
 set spef [need_file [need_env SPEF]]
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc [need_file [need_env SDC_FUNC]]
-read_sdc -mode shift [need_file [need_env SDC_SHIFT]]
-foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-set_mode func
-read_spef $spef
+read_routed_constraints $spef
 
 set block [ord::get_db_block]
 set output [env_or OUTPUT_DB $build_dir/5_vt.odb]
