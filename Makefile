@@ -195,21 +195,38 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 CLOCK_REPORT_INPUTS := $(BUILD)/4_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) scripts/clock_report.tcl
 $(eval $(call stamp,clock_report,$(CLOCK_REPORT_INPUTS),clock_report,$(BUILD)/4_cts.odb))
 
-clock-report: $(CLOCK_REPORT_DIR)/passed
+# One corner of the report: $(call clock_report,DATABASE,SPEF)
+# A corner that misses a limit still writes its report and lets the next corner run, so that the verdict
+# shows every miss. A session that ends without its verdict line stops the build.
+define clock_report
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "clock report $*: $(notdir $(1))$(if $(2), with $(notdir $(2))), log in $(basename $@).log"
+	@CORNER=$* INPUT_DB=$(1) SPEF=$(2) REPORT_FILE=$@ $(call place_and_route,scripts/clock_report.tcl) > $(basename $@).log 2>&1 \
+	    || grep -q '^clock report $*: FAIL' $@ || { tail -n 20 $(basename $@).log; rm -f $@; exit 1; }
+	@grep -E '^(core_clk|cfg_clk) |^FAIL|^clock report' $@
+endef
 
-$(CLOCK_REPORT_DIR)/passed: $(STAMPS)/clock_report.sha
-	@mkdir -p $(CLOCK_REPORT_DIR)
+# Verdict over the corners: $(call clock_verdict,FOLDER)
+define clock_verdict
 	@rm -f $@
 	@failed=0; \
-	for corner in SS FF TT; do \
-	    rm -f $(CLOCK_REPORT_DIR)/$$corner.txt; \
-	    CORNER=$$corner INPUT_DB=$(BUILD)/4_cts.odb REPORT_FILE=$(CLOCK_REPORT_DIR)/$$corner.txt \
-	        $(call place_and_route,scripts/clock_report.tcl) > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1 || failed=1; \
-	    grep -E '^(core_clk|cfg_clk) |^FAIL|^clock report' $(CLOCK_REPORT_DIR)/$$corner.txt \
-	        || { tail -n 20 $(CLOCK_REPORT_DIR)/$$corner.log; failed=1; }; \
+	for corner in $(CLOCK_CORNERS); do \
+	    grep -q "^clock report $$corner: pass" $(1)/$$corner.txt || { echo "clock report: $$corner fails, see $(1)/$$corner.txt"; failed=1; }; \
 	done; \
 	test $$failed -eq 0
 	@touch $@
+endef
+
+CLOCK_CORNERS := SS FF TT
+
+clock-report: $(CLOCK_REPORT_DIR)/passed
+
+$(CLOCK_REPORT_DIR)/%.txt: $(STAMPS)/clock_report.sha
+	$(call clock_report,$(BUILD)/4_cts.odb,)
+
+$(CLOCK_REPORT_DIR)/passed: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR)/$(corner).txt)
+	$(call clock_verdict,$(CLOCK_REPORT_DIR))
 
 # The same report on the routed block, with its extracted parasitics
 FINAL_CLOCK_REPORT_DIR := $(BUILD)/clock_report_final
@@ -218,19 +235,11 @@ $(eval $(call stamp,clock_report_final,$(BUILD)/6_final.odb $(BUILD)/6_final.spe
 .PHONY: clock-report-final
 clock-report-final: $(FINAL_CLOCK_REPORT_DIR)/passed
 
-$(FINAL_CLOCK_REPORT_DIR)/passed: $(STAMPS)/clock_report_final.sha
-	@mkdir -p $(FINAL_CLOCK_REPORT_DIR)
-	@rm -f $@
-	@failed=0; \
-	for corner in SS FF TT; do \
-	    rm -f $(FINAL_CLOCK_REPORT_DIR)/$$corner.txt; \
-	    CORNER=$$corner INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef REPORT_FILE=$(FINAL_CLOCK_REPORT_DIR)/$$corner.txt \
-	        $(call place_and_route,scripts/clock_report.tcl) > $(FINAL_CLOCK_REPORT_DIR)/$$corner.log 2>&1 || failed=1; \
-	    grep -E '^(core_clk|cfg_clk) |^FAIL|^clock report' $(FINAL_CLOCK_REPORT_DIR)/$$corner.txt \
-	        || { tail -n 20 $(FINAL_CLOCK_REPORT_DIR)/$$corner.log; failed=1; }; \
-	done; \
-	test $$failed -eq 0
-	@touch $@
+$(FINAL_CLOCK_REPORT_DIR)/%.txt: $(STAMPS)/clock_report_final.sha
+	$(call clock_report,$(BUILD)/6_final.odb,$(BUILD)/6_final.spef)
+
+$(FINAL_CLOCK_REPORT_DIR)/passed: $(foreach corner,$(CLOCK_CORNERS),$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt)
+	$(call clock_verdict,$(FINAL_CLOCK_REPORT_DIR))
 
 # Routing, final database and GDS
 .PHONY: route vt finish gds
@@ -610,7 +619,7 @@ define signoff_run
 	@echo "signoff $(2): log in $(1).log"
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(1) $(2) > $(1).log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|ERROR|SIGNOFF) |^ +(fail|error) ' $(1).log || tail -n 20 $(1).log; \
+	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |^ +(fail|error) ' $(1).log || tail -n 20 $(1).log; \
 	test $$status -eq 0
 endef
 
@@ -635,76 +644,182 @@ $(VT_CENSUS_DIR)/passed: $(STAMPS)/vt_census.sha
 	@touch $@
 
 # Hand-off views of the routed block
-# The Liberty views are written from the func constraints without their driving cells, one corner a
-# session. The check then plants two faults, a TT view that is a copy of the SS one and a LEF of the
-# wrong height, and each must fail its item.
+# Each view is a step of its own. The Liberty views model func mode, one corner a session, from the func
+# constraints without their driving cells. The SDC of each mode and corner is the timer's own copy of the
+# constraints, resolved so that it reads alone. OpenSTA then times the hand-off netlist, SPEF and SDC by
+# themselves at each corner, and the worst slacks must come within 1 ps of the sign-off run's. Three planted
+# faults must each fail their item: a TT view that is a copy of the SS one, a LEF of the wrong height and an
+# output port without its budget.
 .PHONY: handoff
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/check
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
-HANDOFF_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds \
+HANDOFF_SPEF := $(BUILD)/6_final.spef
+HANDOFF_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(HANDOFF_SPEF) $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/scan_chains.txt \
     $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) $(VT_CENSUS_DIR)/census.log \
-    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl scripts/read_liberty_view.tcl scripts/check_handoff.py rtl/$(TOP).v
+    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.tcl rtl/$(TOP).v $$(SIGNOFF_DIR)/report.json \
+    scripts/read_liberty_view.tcl scripts/time_standalone.tcl scripts/check_handoff.py scripts/plant_handoff_fault.py
 $(eval $(call stamp,handoff,$(HANDOFF_INPUTS),HANDOFF_THREADS=$(HANDOFF_THREADS),$(BUILD)/6_final.gds $(FINAL_CLOCK_REPORT_DIR)/passed $(VT_CENSUS_DIR)/passed))
 
-# Read back and check a LEF and three Liberty views: $(call check_handoff,FOLDER,LEF,SS_LIB,TT_LIB,FF_LIB)
-check_handoff = mkdir -p $(1) \
-    && VIEW=check_lef LEF=$(2) OUTPUT=$(1)/lef_pins.txt $(call place_and_route,flow/handoff.tcl) > $(1)/lef_read.log 2>&1 \
-    && LIBERTY=$(3) CELL=$(TOP) REPORT_FILE=$(1)/pins_SS.txt sta -no_init -exit scripts/read_liberty_view.tcl > $(1)/read_SS.log 2>&1 \
-    && LIBERTY=$(4) CELL=$(TOP) REPORT_FILE=$(1)/pins_TT.txt sta -no_init -exit scripts/read_liberty_view.tcl > $(1)/read_TT.log 2>&1 \
-    && LIBERTY=$(5) CELL=$(TOP) REPORT_FILE=$(1)/pins_FF.txt sta -no_init -exit scripts/read_liberty_view.tcl > $(1)/read_FF.log 2>&1 \
-    && python3 scripts/check_handoff.py --rtl rtl/$(TOP).v --lef-report $(1)/lef_pins.txt \
-        --lib-SS $(3) --pins-SS $(1)/pins_SS.txt --lib-TT $(4) --pins-TT $(1)/pins_TT.txt --lib-FF $(5) --pins-FF $(1)/pins_FF.txt \
-        > $(1)/check.log 2>&1
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v $(TOP).spef clock_latency.txt vt_census.txt scan_chains.txt $(TOP).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).sdc)))
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOG_DIR)/timing/$(mode)_$(corner).txt))
+HANDOFF_SEQ_DIR := $(HANDOFF_LOG_DIR)/liberty
+HANDOFF_SEQ_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(foreach flavour,RVT LVT SLVT,$(HANDOFF_SEQ_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+# Kit Liberty of one corner, with the sequential cells from FOLDER: $(call kit_liberty,CORNER,FOLDER)
+kit_liberty = $(foreach flavour,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+    INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz OA_$(flavour)_$(1)_nldm_211120.lib.gz SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz) \
+    $(2)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(KIT_LIB_DIR)/fakeram_256x128.lib
+
+# A step with its log, which is shown when it fails: $(call handoff_step,LOG,COMMAND)
+handoff_step = $(2) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
+
+# Mode and corner of a stem such as func_SS
+stem_mode = $(firstword $(subst _, ,$(1)))
+stem_corner = $(lastword $(subst _, ,$(1)))
+
+# $(call handoff_copy,SOURCE)
+handoff_copy = @echo "handoff: $(@F), a copy of $(1)" && cp $(1) $@
 
 handoff: $(HANDOFF_DIR)/passed
 
-$(HANDOFF_DIR)/passed: PNR_THREADS = $(HANDOFF_THREADS)
-$(HANDOFF_DIR)/passed: $(STAMPS)/handoff.sha
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_LOG_DIR)
-	@echo "handoff: copies of the GDS, netlist, SPEF and constraints, logs in $(HANDOFF_LOG_DIR)"
-	@cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	@cp $(BUILD)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	@cp $(BUILD)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
-	@cp $(SDC_FUNC) $(HANDOFF_DIR)/$(TOP)_func.sdc
-	@cp $(SDC_SHIFT) $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	@cat $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) > $(HANDOFF_DIR)/clock_latency.txt
-	@grep -E '^(Vt census|vt census)' $(VT_CENSUS_DIR)/census.log > $(HANDOFF_DIR)/vt_census.txt
-	@echo "handoff: $(TOP).lef"
-	@VIEW=lef OUTPUT=$(HANDOFF_DIR)/$(TOP).lef $(call place_and_route,flow/handoff.tcl) > $(HANDOFF_LOG_DIR)/lef.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_LOG_DIR)/lef.log; exit 1; }
-	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "handoff: $(TOP)_$$corner.lib"; \
-	    VIEW=lib CORNER=$$corner OUTPUT=$(HANDOFF_DIR)/$(TOP)_$$corner.lib VIEW_SDC=$(HANDOFF_LOG_DIR)/func_no_drivers_$$corner.sdc \
-	        $(call place_and_route,flow/handoff.tcl) > $(HANDOFF_LOG_DIR)/lib_$$corner.log 2>&1 \
-	        || { tail -n 20 $(HANDOFF_LOG_DIR)/lib_$$corner.log; exit 1; }; \
-	    grep '^constraints: ' $(HANDOFF_LOG_DIR)/lib_$$corner.log; \
-	done
-	@echo "handoff: checking the views"
+$(HANDOFF_DIR)/%: PNR_THREADS = $(HANDOFF_THREADS)
+
+$(HANDOFF_DIR) $(HANDOFF_LOG_DIR):
+	@mkdir -p $@
+
+# Copies of the layout, the netlist, the wires and the routed block's reports
+$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	$(call handoff_copy,$(BUILD)/6_final.gds)
+
+$(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	$(call handoff_copy,$(BUILD)/6_final.v)
+
+$(HANDOFF_DIR)/$(TOP).spef: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	$(call handoff_copy,$(HANDOFF_SPEF))
+
+$(HANDOFF_DIR)/clock_latency.txt: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	@echo "handoff: $(@F), the routed clock report at SS, FF and TT"
+	@cat $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) > $@
+
+$(HANDOFF_DIR)/scan_chains.txt: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	$(call handoff_copy,$(SCAN_CHAIN_REPORT))
+
+$(HANDOFF_DIR)/vt_census.txt: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	@echo "handoff: $(@F)"
+	@grep -E '^(Vt census|vt census)' $(VT_CENSUS_DIR)/census.log > $@
+
+# Abstract, and the die outline from the database for its check
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff.sha | $(HANDOFF_LOG_DIR)
+	@echo "handoff: $(@F)"
+	@$(call handoff_step,$(HANDOFF_LOG_DIR)/lef.log,VIEW=lef OUTPUT=$@ OUTLINE=$(HANDOFF_LOG_DIR)/outline.txt \
+	    $(call place_and_route,flow/handoff.tcl))
+	@grep '^outline: ' $(HANDOFF_LOG_DIR)/lef.log
+
+# Liberty view of one corner
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff.sha | $(HANDOFF_LOG_DIR)
+	@echo "handoff: $(@F)"
+	@$(call handoff_step,$(HANDOFF_LOG_DIR)/lib_$*.log,VIEW=lib CORNER=$* SPEF=$(HANDOFF_SPEF) OUTPUT=$@ \
+	    VIEW_SDC=$(HANDOFF_LOG_DIR)/func_no_drivers_$*.sdc $(call place_and_route,flow/handoff.tcl))
+	@grep -E '^(constraints|header): ' $(HANDOFF_LOG_DIR)/lib_$*.log
+
+# Constraints of one mode at one corner, resolved
+# OpenROAD picks the reference registers that sign-off picks, from the DEF, the same Liberty and the wires.
+# The router picked other registers, and the port paths then came out up to 2.8 ps off sign-off's.
+handoff_openroad = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit $(1)
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(STAMPS)/handoff.sha $(HANDOFF_SEQ_LIBERTY) | $(HANDOFF_LOG_DIR)
+	@echo "handoff: $(@F)"
+	@$(call handoff_step,$(HANDOFF_LOG_DIR)/sdc_$*.log,MODE=$(call stem_mode,$*) CORNER=$(call stem_corner,$*) \
+	    DEF=$(BUILD)/6_final.def SPEF=$(HANDOFF_SPEF) OUTPUT=$@ \
+	    LIBERTY='$(call kit_liberty,$(call stem_corner,$*),$(HANDOFF_SEQ_DIR))' $(call handoff_openroad,flow/handoff_sdc.tcl))
+	@grep '^standalone sdc ' $(HANDOFF_LOG_DIR)/sdc_$*.log
+
+# Sequential cells without the clock gates' arc condition
+# OpenSTA passes no clock through an ICG whose SE is held high while the gate's arc to GCLK keeps its when
+# condition, so shift mode would leave every register behind a gate unclocked. Sign-off times from the same
+# repair, in both modes. The standalone timing of func mode reads the kit's files as they are.
+$(HANDOFF_SEQ_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@grep -q '^ *when : "(ENA) + (!ENA \* SE)";$$' $< || { echo "handoff: no clock gate arc condition in $<"; exit 1; }
+	@sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@
+	@echo "handoff: $(@F), $$(grep -c '^ *when : "(ENA) + (!ENA \* SE)";$$' $<) gate arc conditions dropped"
+
+# Standalone timing of one mode at one corner: $(call time_standalone,MODE,CORNER,SDC,REPORT)
+# OpenSTA reads the kit's Liberty and the hand-off netlist, SPEF and SDC, and nothing else.
+time_standalone = mkdir -p $(dir $(4)) && $(call handoff_step,$(basename $(4)).log,MODE=$(1) CORNER=$(2) TOP=$(TOP) \
+    NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP).spef SDC=$(3) REPORT_FILE=$(4) \
+    LIBERTY='$(call kit_liberty,$(2),$(if $(filter shift,$(1)),$(HANDOFF_SEQ_DIR),$(KIT_LIB_DIR)))' \
+    sta -no_init -exit scripts/time_standalone.tcl) && grep '^standalone timing' $(basename $(4)).log
+
+$(HANDOFF_LOG_DIR)/timing/%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SEQ_LIBERTY)
+	@$(call time_standalone,$(call stem_mode,$*),$(call stem_corner,$*),$<,$@)
+
+# Planted faults, each a changed copy of one view
+HANDOFF_FAULT_FILES := $(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef $(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_TT.lib \
+    $(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc $(HANDOFF_LOG_DIR)/fault_budget/timing_func_SS.txt
+
+$(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef: $(HANDOFF_DIR)/$(TOP).lef
+	@mkdir -p $(@D)
+	@python3 scripts/plant_handoff_fault.py size $< $@
+
+$(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_TT.lib: $(HANDOFF_DIR)/$(TOP)_SS.lib
+	@mkdir -p $(@D)
+	@cp $< $@ && echo "plant fault: $(@F) is a copy of $(<F)"
+
+$(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc: $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
+	@mkdir -p $(@D)
+	@python3 scripts/plant_handoff_fault.py budget $< $@
+
+$(HANDOFF_LOG_DIR)/fault_budget/timing_func_SS.txt: $(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc $(HANDOFF_DIR)/$(TOP).v \
+    $(HANDOFF_DIR)/$(TOP).spef
+	@$(call time_standalone,func,SS,$<,$@)
+
+# Read back the LEF and the Liberty views and check them with the standalone timing:
+# $(call check_handoff,FOLDER,LEF,TT_LIB,FUNC_SS_TIMING)
+read_liberty_view = LIBERTY=$(3) CELL=$(TOP) REPORT_FILE=$(1)/pins_$(2).txt sta -no_init -exit scripts/read_liberty_view.tcl \
+    > $(1)/read_$(2).log 2>&1
+check_handoff = mkdir -p $(1) \
+    && VIEW=check_lef LEF=$(2) OUTPUT=$(1)/lef_pins.txt $(call place_and_route,flow/handoff.tcl) > $(1)/lef_read.log 2>&1 \
+    && $(call read_liberty_view,$(1),SS,$(HANDOFF_DIR)/$(TOP)_SS.lib) \
+    && $(call read_liberty_view,$(1),TT,$(3)) \
+    && $(call read_liberty_view,$(1),FF,$(HANDOFF_DIR)/$(TOP)_FF.lib) \
+    && python3 scripts/check_handoff.py --rtl rtl/$(TOP).v --outline $(HANDOFF_LOG_DIR)/outline.txt --lef-report $(1)/lef_pins.txt \
+        --lib-SS $(HANDOFF_DIR)/$(TOP)_SS.lib --lib-TT $(3) --lib-FF $(HANDOFF_DIR)/$(TOP)_FF.lib \
+        $(foreach corner,$(HANDOFF_CORNERS),--pins-$(corner) $(1)/pins_$(corner).txt) \
+        $(foreach report,$(4) $(filter-out %/func_SS.txt,$(HANDOFF_TIMING)),--timing $(report)) \
+        --signoff $(SIGNOFF_DIR)/report.json > $(1)/check.log 2>&1
+
+# A planted fault must fail its item with the words given: $(call handoff_fault,NAME,ITEM,WORDS,LEF,TT_LIB,FUNC_SS_TIMING)
+define handoff_fault
+	@status=0; $(call check_handoff,$(HANDOFF_LOG_DIR)/fault_$(1),$(4),$(5),$(6)) || status=1; \
+	found=$$(grep '^FAIL  $(2): ' $(HANDOFF_LOG_DIR)/fault_$(1)/check.log | grep -m 1 -F '$(3)' | sed 's/^FAIL  //'); \
+	if [ $$status -ne 0 ] && [ -n "$$found" ] && grep -q '^handoff check: FAIL' $(HANDOFF_LOG_DIR)/fault_$(1)/check.log; then \
+	    echo "handoff: fault $(1) fails with \"$$found\", as it must"; \
+	else \
+	    echo "handoff: fault $(1) does not fail $(2) with \"$(3)\" (exit $$status, see $(HANDOFF_LOG_DIR)/fault_$(1))"; exit 1; \
+	fi
+endef
+
+$(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_FAULT_FILES)
+	@rm -f $@
+	@echo "handoff: checking the views, and the standalone timing against $(SIGNOFF_DIR)/report.json"
 	@status=0; \
-	$(call check_handoff,$(HANDOFF_LOG_DIR)/views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_SS.lib,$(HANDOFF_DIR)/$(TOP)_TT.lib,$(HANDOFF_DIR)/$(TOP)_FF.lib) \
+	$(call check_handoff,$(HANDOFF_LOG_DIR)/views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_TT.lib,$(HANDOFF_LOG_DIR)/timing/func_SS.txt) \
 	    || status=1; \
-	grep -E '^(pass|FAIL)  |^handoff check' $(HANDOFF_LOG_DIR)/views/check.log || tail -n 20 $(HANDOFF_LOG_DIR)/views/*.log; \
+	grep -E '^(pass|FAIL)  |^(check handoff|handoff check)' $(HANDOFF_LOG_DIR)/views/check.log || tail -n 20 $(HANDOFF_LOG_DIR)/views/*.log; \
 	test $$status -eq 0
-	@sed 's/^  SIZE 207.36 BY 174.96 ;/  SIZE 207.36 BY 170.00 ;/' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_LOG_DIR)/fault_size.lef
-	@cp $(HANDOFF_DIR)/$(TOP)_SS.lib $(HANDOFF_LOG_DIR)/fault_tt.lib
-	@for case in size:lef tt:corners; do \
-	    fault=$${case%%:*}; item=$${case#*:}; status=0; \
-	    lef=$(HANDOFF_DIR)/$(TOP).lef; typical=$(HANDOFF_DIR)/$(TOP)_TT.lib; \
-	    if [ $$fault = size ]; then lef=$(HANDOFF_LOG_DIR)/fault_size.lef; else typical=$(HANDOFF_LOG_DIR)/fault_tt.lib; fi; \
-	    $(call check_handoff,$(HANDOFF_LOG_DIR)/fault_$$fault,$$lef,$(HANDOFF_DIR)/$(TOP)_SS.lib,$$typical,$(HANDOFF_DIR)/$(TOP)_FF.lib) \
-	        || status=1; \
-	    if [ $$status -ne 0 ] && grep -q "^FAIL  $$item:" $(HANDOFF_LOG_DIR)/fault_$$fault/check.log \
-	        && grep -q '^handoff check: FAIL' $(HANDOFF_LOG_DIR)/fault_$$fault/check.log; then \
-	        echo "handoff: fault $$fault fails with \"$$(grep -m 1 "^FAIL  $$item:" $(HANDOFF_LOG_DIR)/fault_$$fault/check.log \
-	            | sed 's/^FAIL  //')\", as it must"; \
-	    else \
-	        echo "handoff: fault $$fault was not caught by item $$item (exit $$status, see $(HANDOFF_LOG_DIR)/fault_$$fault)"; exit 1; \
-	    fi; \
+	$(call handoff_fault,size,lef,size,$(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_TT.lib,$(HANDOFF_LOG_DIR)/timing/func_SS.txt)
+	$(call handoff_fault,tt,corners,the TT view is the SS view,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_TT.lib,$(HANDOFF_LOG_DIR)/timing/func_SS.txt)
+	$(call handoff_fault,budget,sdc_func,unconstrained endpoint,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_TT.lib,$(HANDOFF_LOG_DIR)/fault_budget/timing_func_SS.txt)
+	@for file in $(HANDOFF_DIR)/*; do \
+	    case " $(HANDOFF_VIEWS) $(HANDOFF_DIR)/passed $(HANDOFF_LOG_DIR) " in *" $$file "*) ;; \
+	    *) echo "handoff: $$(basename $$file) is no view of this build, removed"; rm -rf $$file;; esac; \
 	done
-	@rm -f $(HANDOFF_LOG_DIR)/fault_size.lef $(HANDOFF_LOG_DIR)/fault_tt.lib
 	@ls -l $(HANDOFF_DIR) | awk 'NR > 1 && $$NF != "check" { printf "handoff: %-24s %12d bytes\n", $$NF, $$5 }'
 	@touch $@
 
@@ -715,18 +830,23 @@ SIGNOFF_DIR := build/signoff/shama_pfb
 SIGNOFF_OPTIONS ?=
 OWN_CHECKS := latency check-floorplan clock-report-final scan-shift reset-x vt-census
 
-.PHONY: signoff vt-census
-signoff: $(BUILD)/6_final.gds
-	@mkdir -p $(dir $(SIGNOFF_DIR))
+# Run make steps in order, each even when one before it fails, and count the misses: $(call run_steps,LABEL,STEPS)
+define run_steps
 	@failed=0; \
-	echo "signoff: whole run, log in $(SIGNOFF_DIR).log"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) > $(SIGNOFF_DIR).log 2>&1 || failed=$$((failed + 1)); \
-	grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |^ +(fail|error) ' $(SIGNOFF_DIR).log || tail -n 20 $(SIGNOFF_DIR).log; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=$$((failed + 1)); }; \
+	for step in $(2); do \
+	    $(MAKE) --no-print-directory $$step || { echo "$(1): $$step failed"; failed=$$((failed + 1)); }; \
 	done; \
-	echo "signoff: $$failed of $(words $(OWN_CHECKS) signoff) failed"; \
+	echo "$(1): $$failed of $(words $(2)) failed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-command vt-census
+signoff-command: $(BUILD)/6_final.gds
+	@mkdir -p $(dir $(SIGNOFF_DIR))
+	$(call signoff_run,$(SIGNOFF_DIR),$(SIGNOFF_OPTIONS))
+
+signoff: $(BUILD)/6_final.gds
+	$(call run_steps,signoff,signoff-command $(OWN_CHECKS))
 
 # Continuous integration
 # Quick and independent steps come first.

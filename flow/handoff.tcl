@@ -16,6 +16,16 @@ switch $view {
         # Write the abstract with pins and obstructions
         write_abstract_lef -bloat_occupied_layers $output
         puts "wrote $output"
+
+        # Record the die outline, which the abstract must match
+        set die [[ord::get_db_block] getDieArea]
+        set width [microns [expr {[$die xMax] - [$die xMin]}]]
+        set height [microns [expr {[$die yMax] - [$die yMin]}]]
+        set outline [need_env OUTLINE]
+        set stream [open $outline w]
+        puts $stream [format "outline %.3f %.3f" $width $height]
+        close $stream
+        puts [format "outline: %.3f x %.3f um from %s" $width $height $input]
     }
     lib {
         # Write one corner a session
@@ -66,6 +76,33 @@ switch $view {
         # Write the timing model
         write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $output
         puts "wrote $output"
+
+        # Put the view's scope and estimates into its header
+        set stream [open $output]
+        set text [read $stream]
+        close $stream
+        if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]
+            || ![regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $text -> temperature]} {
+            error "no nominal voltage or temperature in $output"
+        }
+        set at [string first "library (" $text]
+        if {$at < 0} {
+            error "no library group in $output"
+        }
+        set header [join [list \
+            "/*" \
+            " * $design_top at $corner ([format %g $voltage] V, [format %g $temperature] C), func mode" \
+            " * Written by flow/handoff.tcl from the routed layout, its extracted wires and [file tail $sdc]" \
+            " * without its set_driving_cell lines, so that every arc starts at the port." \
+            " * Left out: shift mode. The view holds scan_en and scan_mode low as func mode does and has no" \
+            " * scan_clk; time shift mode from the netlist, the SPEF and ${design_top}_shift_$corner.sdc." \
+            " * Estimated: the SRAM (fakeram_256x128) has a typical view only, so its own delays here are the" \
+            " * typical ones at every corner, widened by the SRAM derate of the func constraints." \
+            " */" ""] "\n"]
+        set stream [open $output w]
+        puts -nonewline $stream "[string range $text 0 [expr {$at - 1}]]$header[string range $text $at end]"
+        close $stream
+        puts "header: func mode at $corner, shift mode left out, SRAM delays typical"
     }
     check_lef {
         # Read the abstract back on its own

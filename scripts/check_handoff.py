@@ -2,12 +2,13 @@
 """Hand-off view check."""
 
 import argparse
+import json
 import re
 import sys
 
-WIDTH = 207.36
-HEIGHT = 174.96
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+SLACK_TOLERANCE_PS = 1.0
 
 
 def rtl_ports(path):
@@ -42,7 +43,15 @@ def compare_ports(expected, found, where):
     return faults
 
 
-def lef_findings(path, expected):
+def read_outline(path):
+    for line in open(path):
+        words = line.split()
+        if len(words) == 3 and words[0] == "outline":
+            return float(words[1]), float(words[2])
+    raise SystemExit(f"check handoff: no outline in {path}")
+
+
+def lef_findings(path, expected, outline):
     faults = []
     size = None
     pins = {}
@@ -69,8 +78,8 @@ def lef_findings(path, expected):
             raise SystemExit(f"check handoff: unparsed line in {path}: {line.strip()}")
     if size is None:
         faults.append("no size")
-    elif abs(size[0] - WIDTH) > 0.001 or abs(size[1] - HEIGHT) > 0.001:
-        faults.append(f"size {size[0]:.3f} x {size[1]:.3f} um, not {WIDTH} x {HEIGHT}")
+    elif abs(size[0] - outline[0]) > 0.001 or abs(size[1] - outline[1]) > 0.001:
+        faults.append(f"size {size[0]:.3f} x {size[1]:.3f} um, not the die's {outline[0]:.3f} x {outline[1]:.3f}")
     faults += compare_ports(expected, pins, "LEF")
     uses = sorted(use for use, _ in supplies.values())
     if uses != ["GROUND", "POWER"]:
@@ -145,8 +154,18 @@ def liberty_pins(path):
     return pins, unit
 
 
-def liberty_findings(path, pins_report, expected, buses, period):
+def header_of(path):
+    text = open(path).read()
+    at = text.find("library (")
+    return " ".join(re.findall(r"/\*(.*?)\*/", text[:at], re.S)) if at >= 0 else ""
+
+
+def liberty_findings(path, corner, pins_report, expected, buses, period):
     faults = []
+    header = " ".join(header_of(path).replace("*", " ").split())
+    for words in (f"at {corner} ", "func mode", "Left out: shift mode", "typical"):
+        if words not in header:
+            faults.append(f"the header comment does not say \"{words.strip()}\"")
     found = read_pins_report(pins_report, buses)
     faults += compare_ports(expected, found, "Liberty")
     pins, unit = liberty_pins(path)
@@ -177,17 +196,92 @@ def liberty_findings(path, pins_report, expected, buses, period):
 
 
 def body_of(path):
-    return [line for line in open(path) if not re.match(r"\s*library\s*\(", line)]
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    return [line for line in text.splitlines() if not re.match(r"\s*library\s*\(", line)]
+
+
+def read_timing_report(path):
+    report = {"not_alone": [], "check_setup": []}
+    for line in open(path):
+        key, _, value = line.rstrip("\n").partition(" ")
+        if key in ("not_alone", "check_setup"):
+            report[key].append(value)
+        elif key in ("mode", "corner"):
+            report[key] = value
+        elif key in ("setup_ps", "hold_ps"):
+            report[key] = float(value)
+        elif key in ("budgets", "unannotated"):
+            report[key] = int(value)
+        else:
+            raise SystemExit(f"check handoff: unparsed line in {path}: {line.strip()}")
+    for key in ("mode", "corner", "setup_ps", "hold_ps", "budgets", "unannotated"):
+        if key not in report:
+            raise SystemExit(f"check handoff: no {key} in {path}")
+    return report
+
+
+def setup_findings(lines):
+    """Join each check_setup warning with the first names listed under it."""
+    findings = []
+    for line in lines:
+        if not line.startswith(" ") or not findings:
+            findings.append([line.strip().removeprefix("Warning: ").rstrip("."), []])
+        else:
+            findings[-1][1].append(line.strip())
+    joined = []
+    for head, names in findings:
+        more = f" and {len(names) - 3} more" if len(names) > 3 else ""
+        joined.append(f"{head}: {', '.join(names[:3])}{more}" if names else head)
+    return joined
+
+
+def signoff_slack(figures, kind, mode, corner):
+    name = f"{kind}_slack_{mode}_{corner}_ns"
+    value = figures.get(name)
+    if not isinstance(value, (int, float)):
+        return None, name
+    return value * 1000.0, name
+
+
+def timing_findings(mode, reports, figures):
+    faults = []
+    parts = []
+    for corner in CORNERS:
+        report = reports.get((mode, corner))
+        if report is None:
+            faults.append(f"no standalone timing at {corner}")
+            continue
+        for fault in report["not_alone"][:3]:
+            faults.append(f"{corner}: the SDC does not read alone, {fault}")
+        for finding in setup_findings(report["check_setup"]):
+            faults.append(f"{corner} check_setup: {finding}")
+        for kind in ("setup", "hold"):
+            ours = report[f"{kind}_ps"]
+            theirs, name = signoff_slack(figures, kind, mode, corner)
+            if theirs is None:
+                faults.append(f"the sign-off run has no figure {name}")
+                continue
+            if abs(ours - theirs) > SLACK_TOLERANCE_PS:
+                faults.append(f"{corner} {kind} slack {ours:.3f} ps, sign-off {theirs:.3f} ps, "
+                              f"{ours - theirs:+.3f} ps apart")
+            parts.append(f"{corner} {kind} {ours:.3f} ({theirs:.3f})")
+    budgets = sorted({report["budgets"] for key, report in reports.items() if key[0] == mode})
+    summary = f"reads alone, {'/'.join(map(str, budgets))} port budgets, check_setup clean, " \
+        f"slack in ps (sign-off's): " + ", ".join(parts)
+    return faults, summary
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--lef-report", required=True)
+    parser.add_argument("--outline", required=True)
     parser.add_argument("--period", type=float, default=909.0)
     for corner in CORNERS:
         parser.add_argument(f"--lib-{corner}", required=True)
         parser.add_argument(f"--pins-{corner}", required=True)
+    parser.add_argument("--timing", action="append", default=[], help="a standalone timing report, once a mode and corner")
+    parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     args = parser.parse_args()
 
     expected, buses = rtl_ports(args.rtl)
@@ -204,13 +298,13 @@ def main():
         else:
             print(f"pass  {item}: {summary}")
 
-    faults, summary = lef_findings(args.lef_report, expected)
+    faults, summary = lef_findings(args.lef_report, expected, read_outline(args.outline))
     record("lef", faults, summary)
 
     means = {}
     for corner in CORNERS:
         faults, summary, mean = liberty_findings(
-            getattr(args, f"lib_{corner}"), getattr(args, f"pins_{corner}"), expected, buses, args.period)
+            getattr(args, f"lib_{corner}"), corner, getattr(args, f"pins_{corner}"), expected, buses, args.period)
         record(f"lib_{corner}", faults, summary)
         means[corner] = mean
 
@@ -224,6 +318,20 @@ def main():
     if body_of(args.lib_TT) == body_of(args.lib_SS):
         faults.append("the TT view is the SS view")
     record("corners", faults, ", ".join(f"{corner} {means[corner]:.1f} ps" for corner in CORNERS) if not faults else "")
+
+    # Compare the standalone timing of each mode with the sign-off run
+    try:
+        figures = json.load(open(args.signoff))["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        figures = {}
+        print(f"check handoff: cannot read the sign-off figures from {args.signoff}: {error}")
+    reports = {}
+    for path in args.timing:
+        report = read_timing_report(path)
+        reports[(report["mode"], report["corner"])] = report
+    for mode in MODES:
+        faults, summary = timing_findings(mode, reports, figures)
+        record(f"sdc_{mode}", faults, summary)
 
     if failing:
         print(f"handoff check: FAIL, failing: {' '.join(failing)}")

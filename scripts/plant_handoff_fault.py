@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Planted faults of the hand-off check."""
+
+import argparse
+import re
+import sys
+
+
+def shorten_lef(text, macro, step):
+    """Make the macro's outline shorter by step um."""
+    pattern = re.compile(rf"(MACRO {re.escape(macro)}\b.*?^\s*SIZE\s+(\S+)\s+BY\s+)(\S+)(\s*;)", re.S | re.M)
+    match = pattern.search(text)
+    if not match:
+        raise SystemExit(f"plant fault: no SIZE of macro {macro}")
+    height = float(match.group(3))
+    changed = f"{match.group(1)}{height - step:.3f}{match.group(4)}"
+    print(f"plant fault: {macro} outline {match.group(2)} x {height} um made {match.group(2)} x {height - step:.3f}")
+    return text[:match.start()] + changed + text[match.end():]
+
+
+def drop_budget(text, port):
+    """Remove every output delay line of one port."""
+    tail = f"[get_ports {{{port}}}]"
+    kept = []
+    dropped = 0
+    for line in text.splitlines(keepends=True):
+        if line.startswith("set_output_delay ") and line.rstrip().endswith(tail):
+            dropped += 1
+            continue
+        kept.append(line)
+    if dropped == 0:
+        raise SystemExit(f"plant fault: no set_output_delay line of {port}")
+    print(f"plant fault: {dropped} set_output_delay lines of {port} removed")
+    return "".join(kept)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=("size", "budget"))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--macro", default="shama_pfb")
+    parser.add_argument("--port", default="out_data[0]")
+    args = parser.parse_args()
+
+    text = open(args.source).read()
+    if args.fault == "size":
+        text = shorten_lef(text, args.macro, 5.0)
+    else:
+        text = drop_budget(text, args.port)
+    with open(args.target, "w") as stream:
+        stream.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
