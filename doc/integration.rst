@@ -1,0 +1,188 @@
+Shama-PFB integration notes
+===========================
+
+Shama-PFB is delivered as a hardened block, ``shama_pfb``, for placement as a
+macro at the top level of the receive DSP, eight instances to a die. This page
+tells you, as the top-level owner, how to place, supply, clock, reset and test
+it. The hand-off views are built by ``make handoff`` into
+``build/shama_pfb/handoff/``. Figures below come from sign-off run r3
+(``runs/signoff_r3.rst``) unless a report of the hand-off folder holds them,
+in which case the report is named instead.
+
+Hand-off files
+--------------
+
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+``shama_pfb.gds``          layout, the kit's cells merged, the SRAMs as empty
+                           cells of the kit's abstract
+``shama_pfb.lef``          abstract: outline, pins, obstructions on M1 to M9
+                           and the supply pins on M9
+``shama_pfb_SS.lib``,      timing views of func mode at SS, TT and FF, each
+``_TT.lib``, ``_FF.lib``   with a header comment that names its corner and
+                           what it leaves out
+``shama_pfb.v``            final netlist with the scan chains, without fill,
+                           taps and decap
+``shama_pfb.spef``         parasitics of the final layout
+``shama_pfb_MODE_CORNER``  constraints of func and shift mode at SS, TT and
+``.sdc``                   FF, each of which reads alone
+``clock_latency.txt``      insertion delay and skew of core_clk and cfg_clk
+                           at SS, FF and TT, and each SRAM clock pin
+``vt_census.txt``          the Vt census of the final layout
+``scan_chains.txt``        the 16 chains with lengths, ends and inversion
+=========================  ===================================================
+
+Outline and pins
+----------------
+
+The die is 208.656 by 173.88 um (1.2:1), with its origin at the lower left
+corner. Signals use M1 to M7 inside the block, and M8 and M9 carry only its
+supply mesh. The LEF obstructs M1 to M9 over the block, so the top level
+routes no signal across it, and the M9 supply pins are its only connections
+above M7.
+
+======  ==================================  ======  =====================
+Edge    Ports                               Layers  Position
+======  ==================================  ======  =====================
+West    ``in_data``, ``in_valid``,          M4, M6  south part, in sample
+        ``in_mark``                                 order from the south
+East    ``out_data``, ``out_valid``,        M4, M6  south part, lane by
+        ``out_sob``                                 lane from the south
+North   ``s_axi_*``, ``cfg_clk_out``        M5, M7  west end
+South   ``core_clk``, ``core_rst_n``,       M5, M7  centre, ``core_clk`` in
+        ``cfg_rst_n``, ``scan_*``                   the middle
+======  ==================================  ======  =====================
+
+The LEF gives each pin's exact place. The band splitter and the equalizer
+abut the west and east edges, so their pins should face the block's in the
+same order.
+
+Supply
+------
+
+The block has one supply, VDD (0.7 V) and VSS. Its supply pins are its M9
+straps, 1.6 um wide every 23.76 um, VDD and VSS alternating (8 VDD and 9 VSS
+shapes). Connect every strap from the top level's mesh.
+
+The grid was sized for feed points on M9 every 50 um. The sign-off run r3
+measured 9.5 mV (1.35% of VDD) of static drop inside the block with ideal
+supplies on all of its M9 pins and the workload's power, which is the
+block's share of the drop. The drops of the levels add, so if the drop to
+the cells is held to 2.5% of VDD, the top level's grid may drop at most
+1.15% of VDD up to the block's M9 pins. The figure is an estimate, since the
+SRAM power is the assumed 2.5 mW a macro.
+
+Clocks
+------
+
+core_clk enters at the south centre and drives one tree over every flop and
+the eight SRAM clock pins. cfg_clk (550 MHz) is made inside the block by a
+clock gate on that tree, so the block has one clock root, the ``core_clk``
+pin. ``clock_latency.txt`` gives the insertion delay (earliest, mean and
+latest arrival) and skew of both clocks at SS, TT and FF from the ``core_clk``
+pin, on the final SPEF. In run r3 core_clk's latest arrival was 281.0 ps at SS
+and its skew 39.7 ps, within the specification's 350 ps and 80 ps.
+
+The port budgets (410 ps of input delay on the west edge, 365 ps of output
+delay on the east edge) are referenced to the mean clock arrival at the
+block's registers, so the insertion delay cancels at the block's side. To
+close both neighbours' port registers against the same root, balance the
+band splitter's launching registers and the equalizer's capturing registers
+to the block's mean core_clk arrival, which ``clock_latency.txt`` gives for
+each corner.
+
+The timing views model func mode only: core_clk at 909 ps, cfg_clk and
+cfg_clk_out at 1818 ps. They leave out shift mode, whose constraints are in
+``shama_pfb_shift_CORNER.sdc``, and rest on the SRAM's typical-only timing,
+widened by the func mode's SRAM derate, for the paths into and out of the
+macros, so those arcs are estimates.
+
+Constraints for flat timing
+---------------------------
+
+Each ``shama_pfb_MODE_CORNER.sdc`` holds one mode at one corner with every
+budget written out as a number, and every port budget referenced to the clock
+pin of one register of ``shama_pfb.v``, the register whose arrival is nearest
+the clock's mean at that corner. That register differs by corner, so read each
+corner's file in that corner's scene. ``make handoff`` shows that OpenSTA,
+reading only the kit's Liberty, ``shama_pfb.v``, ``shama_pfb.spef`` and one of
+these files, gives the sign-off run's worst setup and hold slack within 1 ps
+at every corner and mode (``check/views/check.log``). Note that OpenSTA passes
+no clock through an ICG whose SE is held high while the gate's arc keeps the
+kit's ``when`` condition, so for shift mode it must read the kit's sequential
+Liberty without that condition, as the hand-off check does.
+
+AXI4-Lite and cfg_clk_out
+-------------------------
+
+``cfg_clk_out`` leaves the block beside the AXI4-Lite pins and carries
+cfg_clk's edges, which fall on every other core_clk edge. The control fabric
+clocks its side of the AXI4-Lite port from ``cfg_clk_out``, so that both
+sides share one phase whatever core_clk edge ended the cfg reset. The port
+budgets are referenced to ``cfg_clk_out`` at the block's pin: an input must
+arrive at most 1000 ps after the ``cfg_clk_out`` edge and change no earlier
+than that edge, and the block's outputs are valid by 818 ps after the edge
+(1000 ps before the next one) and hold until it. The fabric's wires and its
+clock distribution from ``cfg_clk_out`` must fit in those 1000 ps.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
+released through synchronizers inside the block, so they need no timing at
+release beyond a bound of one core_clk period on their assertion, which the
+SDC keeps. Each must be held low for at least 4 core_clk cycles, with
+core_clk running. The interface page (Clocks and resets) says what each reset
+alone does, when the AXI4-Lite readies rise after it, and what happens to an
+apply or a clear in flight. In short:
+
+- After ``core_rst_n`` the datapath and lanes are idle for 2 cycles after
+  release, the core copies of the settings are zero, and the core runs with
+  ingest disabled until software applies its settings again. The register
+  file keeps its contents.
+- After ``cfg_rst_n`` cfg_clk and ``cfg_clk_out`` restart on the fourth
+  core_clk edge after release, and the AXI4-Lite readies rise at most 8
+  core_clk cycles after release. The core keeps streaming through it.
+
+A power-up sequence holds both resets low together for at least 4 core_clk
+cycles, then releases them in any order, and waits for the readies before the
+first AXI4-Lite access.
+
+Scan
+----
+
+Every flop is a scan flop except the 8 reset synchronizer flops. The 16
+chains run from ``scan_in[k]`` to ``scan_out[k]``, 499 or 500 flops long
+(``scan_chains.txt``). Each scan flop takes SI from the inverted output of the
+one before it, so a chain inverts its bit at every flop, and the chain table
+says for each chain whether its ``scan_out`` is inverted against its
+``scan_in``. Chain 0 has one lockup latch (``scan_lockup_0``, a negative level
+latch), where it passes from the cfg_clk branch of the tree to the core_clk
+branch.
+
+Shift runs ``core_clk`` as scan_clk at 100 MHz with ``scan_en`` and
+``scan_mode`` high: ``scan_mode`` holds every clock gate open, the divider
+gate of cfg_clk included, and bypasses the reset synchronizers.
+``shama_pfb_shift.sdc`` gives these by case analysis and times every port
+with 40% of the scan period on each side. The shift of all 16 chains was
+simulated on the final netlist without timing (``make scan-shift``). Scan
+capture has not been simulated, and no ATPG patterns are delivered.
+
+Vt census
+---------
+
+``vt_census.txt`` counts every standard cell but taps, fill and decap. In
+run r3 that is 50,660 cells, 78.3% RVT, 20.9% LVT and 0.8% SLVT, within the
+specification's leakage budget (SLVT at most 35%, RVT at least 30%).
+
+What rests on an estimate
+-------------------------
+
+- The SRAM's timing view is typical-only, so every path into or out of the
+  macros, at SS and FF alike, carries a wider derate and is an estimate.
+- The SRAM has no layout, so the GDS holds empty cells for it, DRC and LVS
+  took it as a black box at its LEF pins, and the top-level GDS merge must
+  bring the real macro.
+- Power (69.0 mW in run r3's workload, 45.1 mW of it in the SRAMs) and the IR
+  drop rest on the assumed 2.5 mW a SRAM.

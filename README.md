@@ -57,11 +57,11 @@ writes no check of its own for what `signoff` checks.
 |---|---|
 | `make ci` | the test command: lint, latency, testbench, synthesis, constraint check, equivalence, placement, floorplan and scan check, equivalence of the placed netlist, the sign-off command's function checks and its early run |
 | `make signoff` | the whole flow to the GDS, the whole sign-off run, then the project's own checks (latency, floorplan and scan, insertion and skew, scan shift, reset from an unknown state, Vt census) |
-| `make handoff` | the views for chip integration in `build/shama_pfb/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist with scan chains, SPEF, SDC by mode, the clock latency report and the Vt census |
+| `make handoff` | the views for chip integration in `build/shama_pfb/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist with scan chains and its chain report, SPEF, standalone SDC of each mode at each corner, the clock latency report and the Vt census; `doc/integration.rst` tells how to use them |
 | `make sim` | every testbench run of `design.json` in the simulator |
 | `make place`, `stitch`, `cts`, `route`, `vt`, `eco`, `finish`, `gds` | one stage and those before it, each into `build/shama_pfb/` |
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is not committed. The documents are in `doc/`: the
-plan (`doc/plan.rst`), the interface (`doc/interface.rst`) and the design
-review (`doc/design_review.rst`). Run records are in `runs/`.
+plan (`doc/plan.rst`), the interface (`doc/interface.rst`), the integration
+notes (`doc/integration.rst`) and the design review (`doc/design_review.rst`). Run records are in `runs/`.
