@@ -6,8 +6,9 @@ macro at the top level of the receive DSP, eight instances to a die. This page
 tells you, as the top-level owner, how to place, supply, clock, reset and test
 it. The hand-off views are built by ``make handoff`` into
 ``build/shama_pfb/handoff/``. Figures below come from sign-off run r3
-(``runs/signoff_r3.rst``) unless a report of the hand-off folder holds them,
-in which case the report is named instead.
+(``runs/signoff_r3.rst``), whose layout the release 1.0 run rebuilt byte for
+byte (``runs/release_1.0.rst``), unless a report of the hand-off folder holds
+them, in which case the report is named instead.
 
 Hand-off files
 --------------

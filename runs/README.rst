@@ -17,13 +17,15 @@ t5, `taps <taps.rst>`_            5      placement  -1.4    -1.4    -10.9   0.09
 r1, `first <first_pass.rst>`_     5      sign-off   +39.6   0       +7.1    0         131  54.3%
 r2, `pass <signoff_pass.rst>`_    5      sign-off   +18.2   0       +15.2   0         0    54.9%
 r3, `1.2:1 <signoff_r3.rst>`_     5      sign-off   +6.1    0       +9.1    0         0    54.6%
+1.0, `rel <release_1.0.rst>`_     5      sign-off   +6.1    0       +9.1    0         0    54.6%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
 hold are the sign-off command's, on its own extraction, DRC is the count of
 its deck's judged markers, and the overflow is that of global routing.
 
-Other records: ``outline.rst`` (the die redrawn at 1.2:1 for r3),
+The release run of 1.0 rebuilt r3's layout byte for byte from a clean
+checkout, with the release bars. Other records: ``outline.rst`` (the die redrawn at 1.2:1 for r3),
 ``hold_eco.rst`` (why sign-off read hold worse than the flow, and the ECO
 stage that replaced the margins), ``reset_sweep.rst`` (the reset sweep of the
 bench) and ``drc_windows.rst`` (further draws of the DRC windows on r3's

@@ -16,17 +16,17 @@ the flow's ``6_final.spef``, written by the router's own extraction, and
 sign-off's ``parasitics/SS.spef``, written by OpenROAD's extractor (OpenRCX)
 from the same DEF with the platform's rules. Both use the same rules file.
 
-===================================  ==============  ==============  ========
-Figure (r2 final layout)             Router          OpenRCX         Change
-===================================  ==============  ==============  ========
-Net capacitance, all 55,776 nets     56.23 pF        51.83 pF        -7.8%
-Net capacitance, 567 clock nets      2.229 pF        2.052 pF        -8.0%
-Trunk ``clknet_0_core_clk``          20.43 fF        21.67 fF        +6.0%
-Trunk ``clknet_2_0_0_core_clk``      21.72 fF        23.09 fF        +6.3%
-Trunk ``clknet_leaf_0_core_clk``     19.30 fF        21.00 fF        +8.8%
-Gated leaf ``clknet_leaf_0__07403_`` 8.72 fF         6.93 fF         -20%
-Sum of resistor values               15.41 Mohm      15.68 Mohm      +1.7%
-===================================  ==============  ==============  ========
+=====================================  ==============  ==============  ========
+Figure (r2 final layout)               Router          OpenRCX         Change
+=====================================  ==============  ==============  ========
+Net capacitance, all 55,776 nets       56.23 pF        51.83 pF        -7.8%
+Net capacitance, 567 clock nets        2.229 pF        2.052 pF        -8.0%
+Trunk ``clknet_0_core_clk``            20.43 fF        21.67 fF        +6.0%
+Trunk ``clknet_2_0_0_core_clk``        21.72 fF        23.09 fF        +6.3%
+Trunk ``clknet_leaf_0_core_clk``       19.30 fF        21.00 fF        +8.8%
+Gated leaf ``clknet_leaf_0__07403_``   8.72 fF         6.93 fF         -20%
+Sum of resistor values                 15.41 Mohm      15.68 Mohm      +1.7%
+=====================================  ==============  ==============  ========
 
 OpenRCX without the via resistances that sign-off gives the cut layers read
 8.49 Mohm, so the vias are about half of the resistance, and the router's

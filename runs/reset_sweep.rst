@@ -66,13 +66,13 @@ the four.
 ===================================  ========================================
 Fault                                What the sweep printed
 ===================================  ========================================
-The take ignores the cfg reset       ``ACTIVE after cfg_rst_n in cycle 4 of
+The take ignores the cfg reset       ACTIVE after cfg_rst_n in cycle 4 of
                                      the request: expected 00ff0201 (not
-                                     taken), seen 00ff0001``
-No edge detection, each request      ``the realignment due on the take edge
+                                     taken), seen 00ff0001
+No edge detection, each request      the realignment due on the take edge
 taken twice                          265 of a clear was lost, so the clear
                                      was taken again or the flag missed its
-                                     ninth edge``
+                                     ninth edge
 COEF registers cleared at once by    lane mismatches in the block after
 the cfg reset (partial set)          case 17
 AXI readies released directly by     readies high too early, and ACTIVE

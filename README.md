@@ -16,14 +16,18 @@ the eight SRAMs along the north edge in face-to-face pairs, the logic in the
 strip below them, the sample input on the west edge, the lanes on the east
 edge and AXI4-Lite at the north-west corner.
 
-The block is signed off: the whole sign-off run `r3`, on the layout of commit
-`a0b10a8`, ended in SIGNOFF PASS, and the project's own checks after it passed
-in the same `make signoff` (`runs/signoff_r3.rst`). The RTL is frozen at
-commit `b164dc9` with TAPS 5, and the outline with it (`doc/plan.rst`).
+**Release 1.0** is commit `a9b3f3c`. The block is signed off: from a clean
+checkout of that commit, `make signoff SIGNOFF_OPTIONS=--release` rebuilt it
+from the RTL and ended in SIGNOFF PASS with every own check passing, and
+`make handoff` built and checked the hand-off views (`runs/release_1.0.rst`).
+Its layout is byte for byte that of sign-off run `r3` (`runs/signoff_r3.rst`).
+The RTL is frozen at commit `b164dc9` with TAPS 5, and the outline with it
+(`doc/plan.rst`).
 
 ## Targets
 
-Every figure is from run `r3`.
+Every figure is from the release run of commit `a9b3f3c`, which equals run
+`r3`. Every target is met; none stands open in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,11 +43,30 @@ Every figure is from run `r3`.
 | Outline | die 1.2:1 at 52% | die 208.656 x 173.88 um (1.200:1), 51.93% | `make check-floorplan` |
 | Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate: the SRAM power is assumed | sign-off ir |
 | DRC | no marker beyond a stock block's | 0 judged, on 76 of 378 windows | sign-off drc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks and the record written | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks with the record | `make signoff SIGNOFF_OPTIONS=--release` |
 
 The SRAM model has typical-only timing and no layout, so paths through the
 SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
-of the die's windows.
+of the die's windows (184 of 378 over five draws, `runs/drc_windows.rst`).
+
+## Release 1.0
+
+The hand-off is built by `make handoff` into `build/shama_pfb/handoff/`, and
+`doc/integration.rst` tells the top-level owner how to use it:
+
+| File | Contents |
+|---|---|
+| `shama_pfb.gds`, `shama_pfb.lef` | layout and abstract, 208.656 x 173.88 um |
+| `shama_pfb_SS.lib`, `_TT.lib`, `_FF.lib` | timing views of func mode |
+| `shama_pfb.v`, `scan_chains.txt` | final netlist with its 16 scan chains, and the chain report |
+| `shama_pfb.spef` | parasitics of the final layout |
+| `shama_pfb_MODE_CORNER.sdc` | standalone constraints of func and shift at SS, TT and FF |
+| `clock_latency.txt`, `vt_census.txt` | clock latency and skew at each corner, Vt census |
+
+Not run for this release: scan capture and ATPG (only the shift was
+simulated, without timing), DRC on the half of the die's windows that no draw
+reached, any layout of the SRAM (a black box at its LEF pins in DRC and LVS),
+IR drop with the top level's grid, and flat timing at a top level.
 
 ## Building
 
