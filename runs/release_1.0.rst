@@ -57,7 +57,7 @@ Vt census R / L / SL                    78.3 / 20.9 / 0.8%
 Die                                     208.656 x 173.88 um (1.2:1)
 Static IR drop                          1.35% (estimate)
 Power, workload                         69.0 mW (estimate)
-DRC markers judged                      0 (76 windows; 184 over five draws)
+DRC markers judged                      0 (76 windows; 217 over nine draws)
 Coverage, lines and branches            99.5% and 99.1%
 Mutants caught                          100%
 ======================================  =====================================
@@ -97,9 +97,9 @@ What was not run
 
 - Scan capture was not simulated, and no ATPG patterns exist. The shift of
   all 16 chains was simulated on the final netlist without timing.
-- The DRC deck judged 76 of the die's 378 windows in the release run, and 184
-  over five draws on this layout. About half of the die has not been through
-  it.
+- The DRC deck judged 76 of the die's 378 windows in the release run, and 217
+  over nine draws on this layout. 161 windows, 110 of them in the SRAM row,
+  have not been through it.
 - The SRAM has no layout and a typical-only timing view. DRC and LVS took it
   as a black box at its LEF pins, and its paths, the power and the IR drop are
   estimates on the assumed 2.5 mW a SRAM.

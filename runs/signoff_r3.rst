@@ -129,8 +129,9 @@ clock gates are open and the two flops' clock paths are the same as in func.
 What the run does not show
 --------------------------
 
-- The DRC deck ran on 76 of the die's 378 windows. Four further draws of
-  windows on the same GDS are in ``runs/drc_windows.rst``.
+- The DRC deck ran on 76 of the die's 378 windows. Eight further draws of
+  windows on the same GDS, 217 distinct windows in all, are in
+  ``runs/drc_windows.rst``.
 - The SRAMs have typical-only timing views and no layout, so their paths are
   estimates, and power and IR drop rest on the assumed 2.5 mW a SRAM.
 - The IR drop is fed over the block's M9 pins, as the block is delivered; the

@@ -42,12 +42,12 @@ Every figure is from the release run of commit `a9b3f3c`, which equals run
 | Vt census | SLVT at most 35%, RVT at least 30% | SLVT 0.8%, RVT 78.3%, LVT 20.9% | `make vt-census` |
 | Outline | die 1.2:1 at 52% | die 208.656 x 173.88 um (1.200:1), 51.93% | `make check-floorplan` |
 | Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate: the SRAM power is assumed | sign-off ir |
-| DRC | no marker beyond a stock block's | 0 judged, on 76 of 378 windows | sign-off drc |
+| DRC | no marker beyond a stock block's | 0 judged, on 76 of 378 windows (217 over nine draws) | sign-off drc |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks with the record | `make signoff SIGNOFF_OPTIONS=--release` |
 
 The SRAM model has typical-only timing and no layout, so paths through the
 SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
-of the die's windows (184 of 378 over five draws, `runs/drc_windows.rst`).
+of the die's windows (217 of 378 over nine draws, `runs/drc_windows.rst`).
 
 ## Release 1.0
 
@@ -64,8 +64,8 @@ The hand-off is built by `make handoff` into `build/shama_pfb/handoff/`, and
 | `clock_latency.txt`, `vt_census.txt` | clock latency and skew at each corner, Vt census |
 
 Not run for this release: scan capture and ATPG (only the shift was
-simulated, without timing), DRC on the half of the die's windows that no draw
-reached, any layout of the SRAM (a black box at its LEF pins in DRC and LVS),
+simulated, without timing), DRC on the 161 of the die's 378 windows that no
+draw reached, any layout of the SRAM (a black box at its LEF pins in DRC and LVS),
 IR drop with the top level's grid, and flat timing at a top level.
 
 ## Building
