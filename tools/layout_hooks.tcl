@@ -11,3 +11,10 @@ proc wiring_faults {} {
 proc repair_hold_missed {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Repair setup without moving any cell that is there already
+# The tool's setup repair also moves cells along late paths and retunes the clock tree for small misses, which
+# an ECO on a released layout must not do.
+proc repair_setup_in_place {margin} {
+    repair_timing -setup -setup_margin $margin -skip_cell_moves -skip_last_gasp -skip_placing_again
+}

@@ -22,6 +22,10 @@ lint_rtl = gatesyn lint --rules chip --top $(TOP) --ours $(1) --empty-blackboxes
 synthesize = PROJECT_ROOT=$(CURDIR) SYNTH_DIR=$(abspath $(SYNTH_DIR)) TAPS=$(TAPS) BRANCH_VT='$(BRANCH_VT)' THREADS=$(SYNTH_THREADS) \
     gatesyn tools/synth.tcl $(1)
 
+# Synthesis of another source tree, such as the ECO's patched copy: $(call synthesize_tree,PART,ROOT,FOLDER)
+synthesize_tree = PROJECT_ROOT=$(abspath $(2)) SYNTH_DIR=$(abspath $(3)) TAPS=$(TAPS) BRANCH_VT='$(BRANCH_VT)' THREADS=$(SYNTH_THREADS) \
+    gatesyn tools/synth.tcl $(1)
+
 # Place and route: $(call place_and_route,SCRIPT)
 place_and_route = THREADS=$(PNR_THREADS) laypnr -exit $(1)
 
@@ -88,4 +92,23 @@ define prove_layout
 	@cd $(1) && status=0 && eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
 	    grep 'Verdict:' run.log || true; \
 	    test $$status -eq 0
+endef
+
+# Registers and clock gates whose next state or enable differs between two netlists
+# $(call compare_netlists,FOLDER,BEFORE,AFTER,LIST)
+# Both netlists are compared register by register (the registers of AFTER carry BEFORE's names), and the
+# checker's diagnosis, which must decide every point, gives the differing ones. FOLDER must be a real path.
+EQUIV_ECO_JOB := tools/eqcheck_eco.yaml
+define compare_netlists
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@cp $(2) $(1)/in/before.v
+	@cp $(3) $(1)/in/after.v
+	@sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(EQUIV_THREADS)|g" \
+	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(KIT_LIBERTY),'$(lib)'))|g" \
+	    $(EQUIV_ECO_JOB) > $(1)/job.yaml
+	@echo "eco compare: running in $(1)"
+	@status=0; (cd $(1) && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
+	    grep 'Verdict:' $(1)/run.log || tail -n 5 $(1)/run.log; \
+	    python3 tools/eco_changed.py $(1)/report.json $$status $(4)
 endef
