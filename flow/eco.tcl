@@ -44,8 +44,9 @@ foreach {layer share} [env_or ROUTE_LAYER_ADJUSTMENTS {M2 0.25 M3 0.25 M4 0.25 M
 }
 
 # Repair setup where it fails, then hold where it misses the margin
-# The hold margin is what the block keeps for the top level, where flat timing read hold inside a block 4 to
-# 6 ps worse than the block alone. Ends that keep the margin get no padding.
+# The hold margin is kept for flat timing at the top level, which this project has not run. Its 6 ps is
+# the upper end of what the sign-off command's closing notes report for another ASAP7 design, hold inside
+# a block 4 to 6 ps worse in flat timing than alone. Ends that keep the margin get no padding.
 set step_start [clock milliseconds]
 set setup_margin [env_or ECO_SETUP_MARGIN 0]
 set hold_margin [env_or ECO_HOLD_MARGIN 6]

@@ -81,8 +81,10 @@ Route hold            22 ps    13 ps    the ECO's 6 ps plus the 5 to 7 ps by
                                         which global routes read hold better
                                         than the extracted wires
 SRAM hold extra       6 ps     none     the other extraction, now not used
-ECO hold              --       6 ps     flat timing at the top read hold inside
-                                        a block 4 to 6 ps worse than alone
+ECO hold              --       6 ps     kept for flat timing at the top, not
+                                        run here; the upper end of the 4 to 6
+                                        ps that the sign-off command's closing
+                                        notes report for another design
 Vt setup              16 ps    6 ps     1 ps for the fill and 5 ps for the top
                                         level; r2's 15 ps guard was against the
                                         other extraction
