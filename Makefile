@@ -274,14 +274,14 @@ define extract_def
 endef
 
 # Routed timing of one database, each mode at SS and FF in a session of its own
-# $(call routed_timing_set,DB,SPEF,PREFIX)
+# $(call routed_timing_set,DB,SPEF,REPORT_PREFIX)
 define routed_timing_set
 	@for mode in func shift; do for corner in SS FF; do \
-	    report=$(BUILD)/$(3)_$${mode}_$$corner; \
+	    report=$(3)_$${mode}_$$corner; \
 	    MODE=$$mode CORNER=$$corner INPUT_DB=$(1) SPEF=$(2) REPORT_FILE=$$report.part.rpt \
 	        $(call place_and_route,flow/routed_timing.tcl) > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
 	    mv $$report.part.rpt $$report.rpt; \
-	    echo "$(3): $$(tail -n 1 $$report.log)"; \
+	    echo "$(notdir $(3)): $$(tail -n 1 $$report.log)"; \
 	done; done
 endef
 
@@ -321,7 +321,7 @@ $(eval $(call stamp,eco,$(ECO_INPUTS),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_H
 eco: $(BUILD)/5_eco.odb
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
-	$(call routed_timing_set,$(BUILD)/5_vt.odb,$(BUILD)/5_route.spef,before_eco)
+	$(call routed_timing_set,$(BUILD)/5_vt.odb,$(BUILD)/5_route.spef,$(BUILD)/before_eco)
 	@echo "eco: 5_eco.odb, log in $(BUILD)/5_eco.log"
 	@INPUT_DB=$(BUILD)/5_vt.odb SPEF=$(BUILD)/5_route.spef OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/5_eco.def \
 	    $(call place_and_route,flow/eco.tcl) > $(BUILD)/5_eco.log 2>&1 || { tail -n 20 $(BUILD)/5_eco.log; exit 1; }
@@ -343,7 +343,7 @@ $(eval $(call stamp,final_spef,$(BUILD)/6_final.def $(SDC_FUNC) $(SDC_SHIFT) flo
 
 $(BUILD)/6_final.spef: $(STAMPS)/final_spef.sha
 	$(call extract_def,$(BUILD)/6_final.def,$@)
-	$(call routed_timing_set,$(BUILD)/6_final.odb,$@,routed_timing)
+	$(call routed_timing_set,$(BUILD)/6_final.odb,$@,$(BUILD)/routed_timing)
 
 $(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py flow/picture.tcl,gds,$(BUILD)/6_final.odb))
 
@@ -863,3 +863,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Functional ECO of release 1.1
+include eco/function.mk

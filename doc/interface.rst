@@ -294,8 +294,8 @@ Register map
 =========  ==============  ====  =============================================
 Offset     Name            Type  Contents
 =========  ==============  ====  =============================================
-0x000      ID              RO    bits 31-16 0x5046, bits 15-8 version 0x01,
-                                 bits 7-0 TAPS
+0x000      ID              RO    bits 31-16 0x5046, bits 15-8 version (0x01
+                                 or 0x02, see Versions), bits 7-0 TAPS
 0x004      CONTROL         RW    bit 0 ingest enable, bits 10-8 phase,
                                  bits 23-16 lane enables, bit 31 apply
                                  (write 1, reads 0)
@@ -365,3 +365,34 @@ In shift mode ``scan_en`` and ``scan_mode`` are high and ``core_clk`` runs at
 flops' outputs are inverted along a chain, so a chain of odd length inverts the
 pattern. The chain lengths and their inversion are listed in the scan report
 of the final netlist.
+
+Versions
+--------
+
+ID bits 15-8 give the version of the block. Version 0x01 is release 1.0, and
+version 0x02 changes REALIGN_COUNT alone, so that the control software can
+judge the band splitter's framing from it without a core reset, which would
+stop the stream. The rest of this page describes version 0x01, and it holds
+for version 0x02 in all but what the table lists.
+
+======================  ============================  ============================
+Behaviour               Version 0x01                  Version 0x02
+======================  ============================  ============================
+ID bits 15-8            0x01                          0x02
+REALIGN_COUNT at        wraps to 0 on the next        stays at 0xFFFF
+0xFFFF                  realignment
+STATUS write with       clears the realignment flag   clears the realignment flag
+bit 16 set                                            and REALIGN_COUNT
+REALIGN_COUNT cleared   only by ``core_rst_n``        by ``core_rst_n`` and by a
+                                                      STATUS write with bit 16 set
+======================  ============================  ============================
+
+Version 0x01 counts modulo 65,536, so a burst of 65,536 restarts reads as
+none. In version 0x02 any number from 65,535 on reads as 0xFFFF. A STATUS
+write with bit 16 set clears the count on the core_clk edge that clears the
+flag, under the same rules (see Timing of apply and clear, and Clocks and
+resets). A realignment on that edge leaves the count at 1, just as it leaves
+the flag set. A clear that meets a reset is taken in full or not at all, so
+the count and the flag are cleared together or kept together. A STATUS write
+without bit 16, or with bit 16 in a byte whose strobe is low, leaves the count
+as it is.
