@@ -229,14 +229,33 @@ $(CLOCK_REPORT_DIR)/passed: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR
 	$(call clock_verdict,$(CLOCK_REPORT_DIR))
 
 # The same report on the routed block, with its extracted parasitics
-FINAL_CLOCK_REPORT_DIR := $(BUILD)/clock_report_final
-$(eval $(call stamp,clock_report_final,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC_FUNC) $(FLOW_COMMON) scripts/clock_report.tcl,clock_report_final,$(BUILD)/6_final.spef))
+# FINAL is the folder of the final layout that this report, the netlist simulations, the Vt census and the
+# hand-off read. It is release 1.0's by default. The -eco targets run them again with FINAL set to release 1.1's
+# layout, and every result and stamp then lands in that folder.
+FINAL ?= $(BUILD)
+FINAL_STAMPS := $(FINAL)/stamps
+
+# Release 1.1's final layout, as the ECO's layout rules make it
+# The DEF, the netlist and the chain reports are written beside these three.
+ECO_BUILD ?= build/shama_pfb_eco
+ECO_LAYOUT := $(addprefix $(ECO_BUILD)/,6_final.odb 6_final.spef 6_final.gds)
+
+# Make targets on release 1.1's final layout: $(call on_eco_layout,TARGETS,SETTINGS)
+# The calling rule has the layout as its prerequisites, and the inner make takes those files as made (-o) and
+# never runs a layout rule on them.
+on_eco_layout = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_LAYOUT)) FINAL=$(ECO_BUILD) $(2) $(1)
+
+# A stamp in the final layout's folder: $(call final_stamp,NAME,FILES,SETTINGS,STAGES)
+final_stamp = $(subst $(STAMPS),$(FINAL_STAMPS),$(call stamp,$(1),$(2),$(3),$(4)))
+
+FINAL_CLOCK_REPORT_DIR := $(FINAL)/clock_report_final
+$(eval $(call final_stamp,clock_report_final,$(FINAL)/6_final.odb $(FINAL)/6_final.spef $(SDC_FUNC) $(FLOW_COMMON) scripts/clock_report.tcl,clock_report_final,$(FINAL)/6_final.spef))
 
 .PHONY: clock-report-final
 clock-report-final: $(FINAL_CLOCK_REPORT_DIR)/passed
 
-$(FINAL_CLOCK_REPORT_DIR)/%.txt: $(STAMPS)/clock_report_final.sha
-	$(call clock_report,$(BUILD)/6_final.odb,$(BUILD)/6_final.spef)
+$(FINAL_CLOCK_REPORT_DIR)/%.txt: $(FINAL_STAMPS)/clock_report_final.sha
+	$(call clock_report,$(FINAL)/6_final.odb,$(FINAL)/6_final.spef)
 
 $(FINAL_CLOCK_REPORT_DIR)/passed: $(foreach corner,$(CLOCK_CORNERS),$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt)
 	$(call clock_verdict,$(FINAL_CLOCK_REPORT_DIR))
@@ -491,8 +510,8 @@ $(LATENCY_DIR)/passed: $(STAMPS)/latency.sha
 # cells, so the LVT and SLVT ones are written into each run's folder under their own names. Each target then
 # plants faults in copies of its inputs, and every fault must fail.
 .PHONY: scan-shift reset-x
-NETLIST_SIM_NETLIST := $(BUILD)/6_final.v
-NETLIST_SIM_STAGE := $(BUILD)/6_final.odb
+NETLIST_SIM_NETLIST := $(FINAL)/6_final.v
+NETLIST_SIM_STAGE := $(FINAL)/6_final.odb
 KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
@@ -511,20 +530,24 @@ endef
 # the chain's length, inverted as the chain report says. The faults are SI swapped within chain 3, which
 # shortens it, and between chains 1 and 9, which crosses them. A report whose chain 3 is one flop short must
 # be refused when the chain table is written.
-SCAN_SHIFT_DIR := $(BUILD)/scan_shift
+SCAN_SHIFT_DIR := $(FINAL)/scan_shift
+
+# Chain reports of the stitching stage, and of the final layout, which the shift reads
 SCAN_CHAIN_REPORT := $(BUILD)/scan_chains.txt
 SCAN_CHAIN_ORDER := $(BUILD)/scan_chains_order.txt
-SCAN_SHIFT_INPUTS := $(NETLIST_SIM_NETLIST) $(SCAN_CHAIN_REPORT) $(SCAN_CHAIN_ORDER) $(KIT_CELL_MODELS) $(SRAM_MODEL) \
+FINAL_CHAIN_REPORT := $(FINAL)/scan_chains.txt
+FINAL_CHAIN_ORDER := $(FINAL)/scan_chains_order.txt
+SCAN_SHIFT_INPUTS := $(NETLIST_SIM_NETLIST) $(FINAL_CHAIN_REPORT) $(FINAL_CHAIN_ORDER) $(KIT_CELL_MODELS) $(SRAM_MODEL) \
     tests/scan_shift_tb.sv tests/cases/netlist_faults.py scripts/scan_chain_table.py scripts/cell_flavours.py tools/tools.mk
-$(eval $(call stamp,scan_shift,$(SCAN_SHIFT_INPUTS),scan_shift,$(NETLIST_SIM_STAGE)))
+$(eval $(call final_stamp,scan_shift,$(SCAN_SHIFT_INPUTS),scan_shift,$(NETLIST_SIM_STAGE)))
 
 scan-shift: $(SCAN_SHIFT_DIR)/passed
 
-$(SCAN_SHIFT_DIR)/passed: $(STAMPS)/scan_shift.sha
+$(SCAN_SHIFT_DIR)/passed: $(FINAL_STAMPS)/scan_shift.sha
 	@rm -rf $(SCAN_SHIFT_DIR)
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	$(call netlist_sim_cells,$(SCAN_SHIFT_DIR))
-	@python3 scripts/scan_chain_table.py $(SCAN_CHAIN_REPORT) $(SCAN_CHAIN_ORDER) $(SCAN_SHIFT_DIR)/scan_chains.svh
+	@python3 scripts/scan_chain_table.py $(FINAL_CHAIN_REPORT) $(FINAL_CHAIN_ORDER) $(SCAN_SHIFT_DIR)/scan_chains.svh
 	@echo "scan shift: $(NETLIST_SIM_NETLIST), log in $(SCAN_SHIFT_DIR)/netlist.log"
 	@start=$$(date +%s.%N); status=0; \
 	{ $(call netlist_sim_list,$(SCAN_SHIFT_DIR)); echo $(NETLIST_SIM_NETLIST) tests/scan_shift_tb.sv; } \
@@ -538,7 +561,7 @@ $(SCAN_SHIFT_DIR)/passed: $(STAMPS)/scan_shift.sha
 	@for case in si_within:'chain 3 FAIL: measured' si_across:'chain 9 FAIL: no length'; do \
 	    fault=$${case%%:*}; message=$${case#*:}; status=0; \
 	    python3 tests/cases/netlist_faults.py $$fault $(NETLIST_SIM_NETLIST) $(SCAN_SHIFT_DIR)/fault_$$fault.v \
-	        --order $(SCAN_CHAIN_ORDER) > $(SCAN_SHIFT_DIR)/fault_$$fault.log 2>&1 \
+	        --order $(FINAL_CHAIN_ORDER) > $(SCAN_SHIFT_DIR)/fault_$$fault.log 2>&1 \
 	        || { cat $(SCAN_SHIFT_DIR)/fault_$$fault.log; exit 1; }; \
 	    { $(call netlist_sim_list,$(SCAN_SHIFT_DIR)); echo $(SCAN_SHIFT_DIR)/fault_$$fault.v tests/scan_shift_tb.sv; } \
 	        > $(SCAN_SHIFT_DIR)/fault_$$fault.f; \
@@ -553,8 +576,8 @@ $(SCAN_SHIFT_DIR)/passed: $(STAMPS)/scan_shift.sha
 	        echo "scan shift: fault $$fault was not caught (exit $$status, see $(SCAN_SHIFT_DIR)/fault_$$fault.log)"; exit 1; \
 	    fi; \
 	done
-	@awk '$$1 == 3 && NF == 6 { $$2 = $$2 - 1 } { print }' $(SCAN_CHAIN_REPORT) > $(SCAN_SHIFT_DIR)/fault_report.txt
-	@if python3 scripts/scan_chain_table.py $(SCAN_SHIFT_DIR)/fault_report.txt $(SCAN_CHAIN_ORDER) \
+	@awk '$$1 == 3 && NF == 6 { $$2 = $$2 - 1 } { print }' $(FINAL_CHAIN_REPORT) > $(SCAN_SHIFT_DIR)/fault_report.txt
+	@if python3 scripts/scan_chain_table.py $(SCAN_SHIFT_DIR)/fault_report.txt $(FINAL_CHAIN_ORDER) \
 	    $(SCAN_SHIFT_DIR)/fault_report.svh > $(SCAN_SHIFT_DIR)/fault_report.log 2>&1; then \
 	    echo "scan shift: the report with chain 3 one flop short was accepted"; exit 1; \
 	else \
@@ -566,15 +589,15 @@ $(SCAN_SHIFT_DIR)/passed: $(STAMPS)/scan_shift.sha
 # Both resets are held low for 4 cycles and released, with in_valid low and the AXI4-Lite port idle, once from
 # time zero and once after 3 cycles clocked with the resets high. The control outputs must then be known and at
 # their reset values. The fault is a copy of the netlist whose out_valid[0] port flop keeps its own value.
-RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_DIR := $(FINAL)/reset_x
 RESET_X_RUNS := unknown_cycles=0 unknown_cycles=3
 RESET_X_INPUTS := $(NETLIST_SIM_NETLIST) $(KIT_CELL_MODELS) $(SRAM_MODEL) tests/reset_x_tb.sv \
     tests/cases/netlist_faults.py scripts/cell_flavours.py tools/tools.mk
-$(eval $(call stamp,reset_x,$(RESET_X_INPUTS),$(RESET_X_RUNS),$(NETLIST_SIM_STAGE)))
+$(eval $(call final_stamp,reset_x,$(RESET_X_INPUTS),$(RESET_X_RUNS),$(NETLIST_SIM_STAGE)))
 
 reset-x: $(RESET_X_DIR)/passed
 
-$(RESET_X_DIR)/passed: $(STAMPS)/reset_x.sha
+$(RESET_X_DIR)/passed: $(FINAL_STAMPS)/reset_x.sha
 	@rm -rf $(RESET_X_DIR)
 	@mkdir -p $(RESET_X_DIR)
 	$(call netlist_sim_cells,$(RESET_X_DIR))
@@ -630,43 +653,48 @@ early: $(BUILD)/3_place.odb
 	$(call signoff_run,$(SIGNOFF_EARLY_DIR),--early $(BUILD)/3_place.def)
 
 # Vt census of the final layout
-VT_CENSUS_DIR := $(BUILD)/vt_census
-$(eval $(call stamp,vt_census,$(BUILD)/6_final.odb scripts/vt_census.tcl $(FLOW_COMMON),vt_census,$(BUILD)/6_final.odb))
+VT_CENSUS_DIR := $(FINAL)/vt_census
+$(eval $(call final_stamp,vt_census,$(FINAL)/6_final.odb scripts/vt_census.tcl $(FLOW_COMMON),vt_census,$(FINAL)/6_final.odb))
 
 vt-census: $(VT_CENSUS_DIR)/passed
 
-$(VT_CENSUS_DIR)/passed: $(STAMPS)/vt_census.sha
+$(VT_CENSUS_DIR)/passed: $(FINAL_STAMPS)/vt_census.sha
 	@mkdir -p $(VT_CENSUS_DIR)
 	@rm -f $@
-	@INPUT_DB=$(BUILD)/6_final.odb $(call place_and_route,scripts/vt_census.tcl) > $(VT_CENSUS_DIR)/census.log 2>&1 \
+	@INPUT_DB=$(FINAL)/6_final.odb $(call place_and_route,scripts/vt_census.tcl) > $(VT_CENSUS_DIR)/census.log 2>&1 \
 	    || { tail -n 5 $(VT_CENSUS_DIR)/census.log; exit 1; }
 	@grep -E '^(Vt census|vt census)' $(VT_CENSUS_DIR)/census.log
 	@touch $@
 
 # Hand-off views of the routed block
-# Each view is a step of its own. The Liberty views model func mode, one corner a session, from the func
-# constraints without their driving cells. The SDC of each mode and corner is the timer's own copy of the
-# constraints, resolved so that it reads alone. OpenSTA then times the hand-off netlist, SPEF and SDC by
-# themselves at each corner, and the worst slacks must come within 1 ps of the sign-off run's. Three planted
-# faults must each fail their item: a TT view that is a copy of the SS one, a LEF of the wrong height and an
-# output port without its budget.
-.PHONY: handoff
-HANDOFF_DIR := $(BUILD)/handoff
+# Each release gets its own folder of views, checked against its own sign-off run. Each view is a step of its
+# own. The Liberty views model one mode at one corner each, a session a view, from the mode's constraints
+# without their driving cells. The SDC of each mode and corner is the timer's own copy of the constraints,
+# resolved so that it reads alone. OpenSTA then times the hand-off netlist, SPEF and SDC by themselves at each
+# corner, and the worst slacks must come within 1 ps of the sign-off run's. Five planted faults must each fail
+# their item, for each release, since each release's check reads its own views: a LEF of the wrong height, a func
+# TT view that is a copy of the SS one, an output port without its budget, a shift view that is the func view and
+# a shift view without its scan_in setup arcs.
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views
+ECO_SIGNOFF_DIR ?= build/signoff/shama_pfb_eco
+FINAL_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+HANDOFF_DIR := $(FINAL)/handoff
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/check
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
-HANDOFF_SPEF := $(BUILD)/6_final.spef
-HANDOFF_INPUTS := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(HANDOFF_SPEF) $(BUILD)/6_final.v $(BUILD)/6_final.gds $(BUILD)/scan_chains.txt \
-    $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) $(VT_CENSUS_DIR)/census.log \
-    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.tcl rtl/$(TOP).v $$(SIGNOFF_DIR)/report.json \
+HANDOFF_SPEF := $(FINAL)/6_final.spef
+HANDOFF_LAYOUT := $(addprefix $(FINAL)/,6_final.odb 6_final.def 6_final.v 6_final.gds) $(HANDOFF_SPEF) $(FINAL_CHAIN_REPORT)
+HANDOFF_INPUTS := $(HANDOFF_LAYOUT) $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) $(VT_CENSUS_DIR)/census.log \
+    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.tcl rtl/$(TOP).v $$(FINAL_SIGNOFF_DIR)/report.json \
     scripts/read_liberty_view.tcl scripts/time_standalone.tcl scripts/check_handoff.py scripts/plant_handoff_fault.py
-$(eval $(call stamp,handoff,$(HANDOFF_INPUTS),HANDOFF_THREADS=$(HANDOFF_THREADS),$(BUILD)/6_final.gds $(FINAL_CLOCK_REPORT_DIR)/passed $(VT_CENSUS_DIR)/passed))
+$(eval $(call final_stamp,handoff,$(HANDOFF_INPUTS),HANDOFF_THREADS=$(HANDOFF_THREADS),$(FINAL)/6_final.gds $(FINAL_CLOCK_REPORT_DIR)/passed $(VT_CENSUS_DIR)/passed))
 
+HANDOFF_STEMS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LIBERTY := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_DIR)/$(TOP)_$(stem).lib)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v $(TOP).spef clock_latency.txt vt_census.txt scan_chains.txt $(TOP).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).sdc)))
-HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOG_DIR)/timing/$(mode)_$(corner).txt))
+    $(foreach stem,$(HANDOFF_STEMS),$(TOP)_$(stem).sdc)) $(HANDOFF_LIBERTY)
+HANDOFF_TIMING := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_LOG_DIR)/timing/$(stem).txt)
 HANDOFF_SEQ_DIR := $(HANDOFF_LOG_DIR)/liberty
 HANDOFF_SEQ_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(foreach flavour,RVT LVT SLVT,$(HANDOFF_SEQ_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 
@@ -674,6 +702,9 @@ HANDOFF_SEQ_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(foreach flavour,RVT
 kit_liberty = $(foreach flavour,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(flavour)_$(1)_nldm_211120.lib.gz \
     INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz OA_$(flavour)_$(1)_nldm_211120.lib.gz SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz) \
     $(2)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(KIT_LIB_DIR)/fakeram_256x128.lib
+
+# Kit Liberty of a mode, shift mode with the repaired clock gates: $(call mode_liberty,MODE,CORNER)
+mode_liberty = $(call kit_liberty,$(2),$(if $(filter shift,$(1)),$(HANDOFF_SEQ_DIR),$(KIT_LIB_DIR)))
 
 # A step with its log, which is shown when it fails: $(call handoff_step,LOG,COMMAND)
 handoff_step = $(2) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
@@ -685,7 +716,18 @@ stem_corner = $(lastword $(subst _, ,$(1)))
 # $(call handoff_copy,SOURCE)
 handoff_copy = @echo "handoff: $(@F), a copy of $(1)" && cp $(1) $@
 
-handoff: $(HANDOFF_DIR)/passed
+# Both releases, one after the other, since each may bring release 1.0's layout up to date
+handoff: handoff-1.0 .WAIT handoff-1.1
+
+handoff-1.0:
+	@echo "handoff 1.0: views of $(BUILD), checked against $(SIGNOFF_DIR)/report.json"
+	@$(MAKE) --no-print-directory FINAL=$(BUILD) FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR) handoff-views
+
+handoff-1.1: $(ECO_LAYOUT)
+	@echo "handoff 1.1: views of $(ECO_BUILD), checked against $(ECO_SIGNOFF_DIR)/report.json"
+	@+$(call on_eco_layout,handoff-views,FINAL_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR))
+
+handoff-views: $(HANDOFF_DIR)/passed
 
 $(HANDOFF_DIR)/%: PNR_THREADS = $(HANDOFF_THREADS)
 
@@ -693,38 +735,39 @@ $(HANDOFF_DIR) $(HANDOFF_LOG_DIR):
 	@mkdir -p $@
 
 # Copies of the layout, the netlist, the wires and the routed block's reports
-$(HANDOFF_DIR)/$(TOP).gds: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
-	$(call handoff_copy,$(BUILD)/6_final.gds)
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	$(call handoff_copy,$(FINAL)/6_final.gds)
 
-$(HANDOFF_DIR)/$(TOP).v: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
-	$(call handoff_copy,$(BUILD)/6_final.v)
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	$(call handoff_copy,$(FINAL)/6_final.v)
 
-$(HANDOFF_DIR)/$(TOP).spef: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/$(TOP).spef: $(FINAL_STAMPS)/handoff.sha | $(HANDOFF_DIR)
 	$(call handoff_copy,$(HANDOFF_SPEF))
 
-$(HANDOFF_DIR)/clock_latency.txt: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/clock_latency.txt: $(FINAL_STAMPS)/handoff.sha | $(HANDOFF_DIR)
 	@echo "handoff: $(@F), the routed clock report at SS, FF and TT"
 	@cat $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) > $@
 
-$(HANDOFF_DIR)/scan_chains.txt: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
-	$(call handoff_copy,$(SCAN_CHAIN_REPORT))
+$(HANDOFF_DIR)/scan_chains.txt: $(FINAL_STAMPS)/handoff.sha | $(HANDOFF_DIR)
+	$(call handoff_copy,$(FINAL_CHAIN_REPORT))
 
-$(HANDOFF_DIR)/vt_census.txt: $(STAMPS)/handoff.sha | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/vt_census.txt: $(FINAL_STAMPS)/handoff.sha | $(HANDOFF_DIR)
 	@echo "handoff: $(@F)"
 	@grep -E '^(Vt census|vt census)' $(VT_CENSUS_DIR)/census.log > $@
 
 # Abstract, and the die outline from the database for its check
-$(HANDOFF_DIR)/$(TOP).lef: $(STAMPS)/handoff.sha | $(HANDOFF_LOG_DIR)
+$(HANDOFF_DIR)/$(TOP).lef: $(FINAL_STAMPS)/handoff.sha | $(HANDOFF_LOG_DIR)
 	@echo "handoff: $(@F)"
-	@$(call handoff_step,$(HANDOFF_LOG_DIR)/lef.log,VIEW=lef OUTPUT=$@ OUTLINE=$(HANDOFF_LOG_DIR)/outline.txt \
-	    $(call place_and_route,flow/handoff.tcl))
+	@$(call handoff_step,$(HANDOFF_LOG_DIR)/lef.log,VIEW=lef INPUT_DB=$(FINAL)/6_final.odb OUTPUT=$@ \
+	    OUTLINE=$(HANDOFF_LOG_DIR)/outline.txt $(call place_and_route,flow/handoff.tcl))
 	@grep '^outline: ' $(HANDOFF_LOG_DIR)/lef.log
 
-# Liberty view of one corner
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff.sha | $(HANDOFF_LOG_DIR)
+# Liberty view of one mode at one corner
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_STAMPS)/handoff.sha $(HANDOFF_SEQ_LIBERTY) | $(HANDOFF_LOG_DIR)
 	@echo "handoff: $(@F)"
-	@$(call handoff_step,$(HANDOFF_LOG_DIR)/lib_$*.log,VIEW=lib CORNER=$* SPEF=$(HANDOFF_SPEF) OUTPUT=$@ \
-	    VIEW_SDC=$(HANDOFF_LOG_DIR)/func_no_drivers_$*.sdc $(call place_and_route,flow/handoff.tcl))
+	@$(call handoff_step,$(HANDOFF_LOG_DIR)/lib_$*.log,VIEW=lib MODE=$(call stem_mode,$*) CORNER=$(call stem_corner,$*) \
+	    INPUT_DB=$(FINAL)/6_final.odb SPEF=$(HANDOFF_SPEF) OUTPUT=$@ VIEW_SDC=$(HANDOFF_LOG_DIR)/no_drivers_$*.sdc \
+	    LIBERTY='$(call mode_liberty,$(call stem_mode,$*),$(call stem_corner,$*))' $(call place_and_route,flow/handoff.tcl))
 	@grep -E '^(constraints|header): ' $(HANDOFF_LOG_DIR)/lib_$*.log
 
 # Constraints of one mode at one corner, resolved
@@ -732,17 +775,18 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff.sha | $(HANDOFF_LOG_DIR)
 # The router picked other registers, and the port paths then came out up to 2.8 ps off sign-off's.
 handoff_openroad = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit $(1)
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(STAMPS)/handoff.sha $(HANDOFF_SEQ_LIBERTY) | $(HANDOFF_LOG_DIR)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FINAL_STAMPS)/handoff.sha $(HANDOFF_SEQ_LIBERTY) | $(HANDOFF_LOG_DIR)
 	@echo "handoff: $(@F)"
 	@$(call handoff_step,$(HANDOFF_LOG_DIR)/sdc_$*.log,MODE=$(call stem_mode,$*) CORNER=$(call stem_corner,$*) \
-	    DEF=$(BUILD)/6_final.def SPEF=$(HANDOFF_SPEF) OUTPUT=$@ \
+	    DEF=$(FINAL)/6_final.def SPEF=$(HANDOFF_SPEF) OUTPUT=$@ \
 	    LIBERTY='$(call kit_liberty,$(call stem_corner,$*),$(HANDOFF_SEQ_DIR))' $(call handoff_openroad,flow/handoff_sdc.tcl))
 	@grep '^standalone sdc ' $(HANDOFF_LOG_DIR)/sdc_$*.log
 
 # Sequential cells without the clock gates' arc condition
 # OpenSTA passes no clock through an ICG whose SE is held high while the gate's arc to GCLK keeps its when
 # condition, so shift mode would leave every register behind a gate unclocked. Sign-off times from the same
-# repair, in both modes. The standalone timing of func mode reads the kit's files as they are.
+# repair, in both modes. The shift views and the standalone timing of shift mode read these copies, while
+# func mode reads the kit's files as they are.
 $(HANDOFF_SEQ_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	@grep -q '^ *when : "(ENA) + (!ENA \* SE)";$$' $< || { echo "handoff: no clock gate arc condition in $<"; exit 1; }
@@ -753,50 +797,60 @@ $(HANDOFF_SEQ_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 # OpenSTA reads the kit's Liberty and the hand-off netlist, SPEF and SDC, and nothing else.
 time_standalone = mkdir -p $(dir $(4)) && $(call handoff_step,$(basename $(4)).log,MODE=$(1) CORNER=$(2) TOP=$(TOP) \
     NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_DIR)/$(TOP).spef SDC=$(3) REPORT_FILE=$(4) \
-    LIBERTY='$(call kit_liberty,$(2),$(if $(filter shift,$(1)),$(HANDOFF_SEQ_DIR),$(KIT_LIB_DIR)))' \
-    sta -no_init -exit scripts/time_standalone.tcl) && grep '^standalone timing' $(basename $(4)).log
+    LIBERTY='$(call mode_liberty,$(1),$(2))' sta -no_init -exit scripts/time_standalone.tcl) \
+    && grep '^standalone timing' $(basename $(4)).log
 
 $(HANDOFF_LOG_DIR)/timing/%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SEQ_LIBERTY)
 	@$(call time_standalone,$(call stem_mode,$*),$(call stem_corner,$*),$<,$@)
 
-# Planted faults, each a changed copy of one view
-HANDOFF_FAULT_FILES := $(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef $(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_TT.lib \
-    $(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc $(HANDOFF_LOG_DIR)/fault_budget/timing_func_SS.txt
+# Planted faults, each a changed copy of one view or report under the same file name
+HANDOFF_FAULT_FILES := $(addprefix $(HANDOFF_LOG_DIR)/,fault_size/$(TOP).lef fault_tt/$(TOP)_func_TT.lib fault_budget/func_SS.txt \
+    fault_mode/$(TOP)_shift_SS.lib fault_scan_setup/$(TOP)_shift_SS.lib)
+
+plant_copy = @mkdir -p $(@D) && cp $< $@ && echo "plant fault: $(@F) is a copy of $(<F)"
 
 $(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef: $(HANDOFF_DIR)/$(TOP).lef
 	@mkdir -p $(@D)
 	@python3 scripts/plant_handoff_fault.py size $< $@
 
-$(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_TT.lib: $(HANDOFF_DIR)/$(TOP)_SS.lib
+$(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_func_TT.lib: $(HANDOFF_DIR)/$(TOP)_func_SS.lib
+	$(plant_copy)
+
+$(HANDOFF_LOG_DIR)/fault_mode/$(TOP)_shift_SS.lib: $(HANDOFF_DIR)/$(TOP)_func_SS.lib
+	$(plant_copy)
+
+$(HANDOFF_LOG_DIR)/fault_scan_setup/$(TOP)_shift_SS.lib: $(HANDOFF_DIR)/$(TOP)_shift_SS.lib
 	@mkdir -p $(@D)
-	@cp $< $@ && echo "plant fault: $(@F) is a copy of $(<F)"
+	@python3 scripts/plant_handoff_fault.py setup $< $@
 
 $(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc: $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
 	@mkdir -p $(@D)
 	@python3 scripts/plant_handoff_fault.py budget $< $@
 
-$(HANDOFF_LOG_DIR)/fault_budget/timing_func_SS.txt: $(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc $(HANDOFF_DIR)/$(TOP).v \
+$(HANDOFF_LOG_DIR)/fault_budget/func_SS.txt: $(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc $(HANDOFF_DIR)/$(TOP).v \
     $(HANDOFF_DIR)/$(TOP).spef
 	@$(call time_standalone,func,SS,$<,$@)
 
-# Read back the LEF and the Liberty views and check them with the standalone timing:
-# $(call check_handoff,FOLDER,LEF,TT_LIB,FUNC_SS_TIMING)
+# Read back the LEF and the Liberty views and check them with the standalone timing: $(call check_handoff,FOLDER,FILES)
+# FILES holds the LEF, the Liberty views and the timing reports. A view's mode and corner come from its file name.
+HANDOFF_CHECKED := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF_TIMING)
+liberty_stem = $(patsubst $(TOP)_%.lib,%,$(notdir $(1)))
 read_liberty_view = LIBERTY=$(3) CELL=$(TOP) REPORT_FILE=$(1)/pins_$(2).txt sta -no_init -exit scripts/read_liberty_view.tcl \
     > $(1)/read_$(2).log 2>&1
 check_handoff = mkdir -p $(1) \
-    && VIEW=check_lef LEF=$(2) OUTPUT=$(1)/lef_pins.txt $(call place_and_route,flow/handoff.tcl) > $(1)/lef_read.log 2>&1 \
-    && $(call read_liberty_view,$(1),SS,$(HANDOFF_DIR)/$(TOP)_SS.lib) \
-    && $(call read_liberty_view,$(1),TT,$(3)) \
-    && $(call read_liberty_view,$(1),FF,$(HANDOFF_DIR)/$(TOP)_FF.lib) \
+    && VIEW=check_lef LEF=$(filter %.lef,$(2)) OUTPUT=$(1)/lef_pins.txt $(call place_and_route,flow/handoff.tcl) > $(1)/lef_read.log 2>&1 \
+    $(foreach view,$(filter %.lib,$(2)),&& $(call read_liberty_view,$(1),$(call liberty_stem,$(view)),$(view))) \
     && python3 scripts/check_handoff.py --rtl rtl/$(TOP).v --outline $(HANDOFF_LOG_DIR)/outline.txt --lef-report $(1)/lef_pins.txt \
-        --lib-SS $(HANDOFF_DIR)/$(TOP)_SS.lib --lib-TT $(3) --lib-FF $(HANDOFF_DIR)/$(TOP)_FF.lib \
-        $(foreach corner,$(HANDOFF_CORNERS),--pins-$(corner) $(1)/pins_$(corner).txt) \
-        $(foreach report,$(4) $(filter-out %/func_SS.txt,$(HANDOFF_TIMING)),--timing $(report)) \
-        --signoff $(SIGNOFF_DIR)/report.json > $(1)/check.log 2>&1
+        $(foreach view,$(filter %.lib,$(2)),--view $(subst _, ,$(call liberty_stem,$(view))) $(view) $(1)/pins_$(call liberty_stem,$(view)).txt) \
+        $(foreach report,$(filter %.txt,$(2)),--timing $(report)) \
+        --signoff $(FINAL_SIGNOFF_DIR)/report.json > $(1)/check.log 2>&1
 
-# A planted fault must fail its item with the words given: $(call handoff_fault,NAME,ITEM,WORDS,LEF,TT_LIB,FUNC_SS_TIMING)
+# The checked files with a fault's copy in place of the file of the same name: $(call with_fault,FAULT_FILE)
+with_fault = $(filter-out %/$(notdir $(1)),$(HANDOFF_CHECKED)) $(1)
+
+# A planted fault must fail its item with the words given: $(call handoff_fault,NAME,ITEM,WORDS,FAULT_FILE)
 define handoff_fault
-	@status=0; $(call check_handoff,$(HANDOFF_LOG_DIR)/fault_$(1),$(4),$(5),$(6)) || status=1; \
+	@status=0; $(call check_handoff,$(HANDOFF_LOG_DIR)/fault_$(1),$(call with_fault,$(4))) || status=1; \
 	found=$$(grep '^FAIL  $(2): ' $(HANDOFF_LOG_DIR)/fault_$(1)/check.log | grep -m 1 -F '$(3)' | sed 's/^FAIL  //'); \
 	if [ $$status -ne 0 ] && [ -n "$$found" ] && grep -q '^handoff check: FAIL' $(HANDOFF_LOG_DIR)/fault_$(1)/check.log; then \
 	    echo "handoff: fault $(1) fails with \"$$found\", as it must"; \
@@ -807,15 +861,16 @@ endef
 
 $(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_FAULT_FILES)
 	@rm -f $@
-	@echo "handoff: checking the views, and the standalone timing against $(SIGNOFF_DIR)/report.json"
+	@echo "handoff: checking the views, and the standalone timing against $(FINAL_SIGNOFF_DIR)/report.json"
 	@status=0; \
-	$(call check_handoff,$(HANDOFF_LOG_DIR)/views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_TT.lib,$(HANDOFF_LOG_DIR)/timing/func_SS.txt) \
-	    || status=1; \
+	$(call check_handoff,$(HANDOFF_LOG_DIR)/views,$(HANDOFF_CHECKED)) || status=1; \
 	grep -E '^(pass|FAIL)  |^(check handoff|handoff check)' $(HANDOFF_LOG_DIR)/views/check.log || tail -n 20 $(HANDOFF_LOG_DIR)/views/*.log; \
 	test $$status -eq 0
-	$(call handoff_fault,size,lef,size,$(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_TT.lib,$(HANDOFF_LOG_DIR)/timing/func_SS.txt)
-	$(call handoff_fault,tt,corners,the TT view is the SS view,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_TT.lib,$(HANDOFF_LOG_DIR)/timing/func_SS.txt)
-	$(call handoff_fault,budget,sdc_func,unconstrained endpoint,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_TT.lib,$(HANDOFF_LOG_DIR)/fault_budget/timing_func_SS.txt)
+	$(call handoff_fault,size,lef,size,$(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef)
+	$(call handoff_fault,tt,corners_func,the TT view is the SS view,$(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_func_TT.lib)
+	$(call handoff_fault,budget,sdc_func,unconstrained endpoint,$(HANDOFF_LOG_DIR)/fault_budget/func_SS.txt)
+	$(call handoff_fault,mode,lib_shift_SS,the shift view is the func view,$(HANDOFF_LOG_DIR)/fault_mode/$(TOP)_shift_SS.lib)
+	$(call handoff_fault,scan_setup,lib_shift_SS,scan_in* bits have no setup arc,$(HANDOFF_LOG_DIR)/fault_scan_setup/$(TOP)_shift_SS.lib)
 	@for file in $(HANDOFF_DIR)/*; do \
 	    case " $(HANDOFF_VIEWS) $(HANDOFF_DIR)/passed $(HANDOFF_LOG_DIR) " in *" $$file "*) ;; \
 	    *) echo "handoff: $$(basename $$file) is no view of this build, removed"; rm -rf $$file;; esac; \
@@ -829,6 +884,15 @@ SIGNOFF_DIR := build/signoff/shama_pfb
 # --record renews runs/signoff.csv, which a release run then compares against
 SIGNOFF_OPTIONS ?=
 OWN_CHECKS := latency check-floorplan clock-report-final scan-shift reset-x vt-census
+
+# Own checks of release 1.1
+# Each check of a final layout runs as release 1.0's does, on the ECO's layout, with its results in that folder.
+# eco-latency is the latency test of the patched RTL.
+OWN_CHECKS_ECO := eco-latency clock-report-final-eco scan-shift-eco reset-x-eco vt-census-eco
+.PHONY: clock-report-final-eco scan-shift-eco reset-x-eco vt-census-eco
+
+clock-report-final-eco scan-shift-eco reset-x-eco vt-census-eco: $(ECO_LAYOUT)
+	@+$(call on_eco_layout,$(@:-eco=),)
 
 # Run make steps in order, each even when one before it fails, and count the misses: $(call run_steps,LABEL,STEPS)
 define run_steps

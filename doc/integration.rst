@@ -4,35 +4,52 @@ Shama-PFB integration notes
 Shama-PFB is delivered as a hardened block, ``shama_pfb``, for placement as a
 macro at the top level of the receive DSP, eight instances to a die. This page
 tells you, as the top-level owner, how to place, supply, clock, reset and test
-it. The hand-off views are built by ``make handoff`` into
-``build/shama_pfb/handoff/``. Figures below come from sign-off run r3
-(``runs/signoff_r3.rst``), whose layout the release 1.0 run rebuilt byte for
-byte (``runs/release_1.0.rst``), unless a report of the hand-off folder holds
-them, in which case the report is named instead.
+it. Figures below come from sign-off run r3 (``runs/signoff_r3.rst``), whose
+layout the release 1.0 run rebuilt byte for byte (``runs/release_1.0.rst``),
+unless a report of the hand-off folder holds them, in which case the report is
+named instead.
 
 Hand-off files
 --------------
 
-=========================  ===================================================
-File                       Contents
-=========================  ===================================================
-``shama_pfb.gds``          layout, the kit's cells merged, the SRAMs as empty
-                           cells of the kit's abstract
-``shama_pfb.lef``          abstract: outline, pins, obstructions on M1 to M9
-                           and the supply pins on M9
-``shama_pfb_SS.lib``,      timing views of func mode at SS, TT and FF, each
-``_TT.lib``, ``_FF.lib``   with a header comment that names its corner and
-                           what it leaves out
-``shama_pfb.v``            final netlist with the scan chains, without fill,
-                           taps and decap
-``shama_pfb.spef``         parasitics of the final layout
-``shama_pfb_MODE_CORNER``  constraints of func and shift mode at SS, TT and
-``.sdc``                   FF, each of which reads alone
-``clock_latency.txt``      insertion delay and skew of core_clk and cfg_clk
-                           at SS, FF and TT, and each SRAM clock pin
-``vt_census.txt``          the Vt census of the final layout
-``scan_chains.txt``        the 16 chains with lengths, ends and inversion
-=========================  ===================================================
+``make handoff`` builds the views of both releases, each into a folder of its
+own and each checked against its own release's sign-off run.
+``make handoff-1.0`` and ``make handoff-1.1`` build one of them.
+
+========  ==========================  ==================================
+Release   Layout                      Hand-off folder
+========  ==========================  ==================================
+1.0       ``build/shama_pfb/``        ``build/shama_pfb/handoff/``
+1.1       ``build/shama_pfb_eco/``    ``build/shama_pfb_eco/handoff/``
+========  ==========================  ==================================
+
+Both folders hold the same files:
+
+=============================  ==============================================
+File                           Contents
+=============================  ==============================================
+``shama_pfb.gds``              layout, the kit's cells merged, the SRAMs as
+                               empty cells of the kit's abstract
+``shama_pfb.lef``              abstract: outline, pins, obstructions on M1 to
+                               M9 and the supply pins on M9
+``shama_pfb_MODE_CORNER.lib``  timing views of func and shift mode at SS, TT
+                               and FF, each with a header comment that names
+                               its corner and mode and what it leaves out
+``shama_pfb.v``                final netlist with the scan chains, without
+                               fill, taps and decap
+``shama_pfb.spef``             parasitics of the final layout
+``shama_pfb_MODE_CORNER.sdc``  constraints of func and shift mode at SS, TT
+                               and FF, each of which reads alone
+``clock_latency.txt``          insertion delay and skew of core_clk and
+                               cfg_clk at SS, FF and TT, and each SRAM clock
+                               pin
+``vt_census.txt``              the Vt census of the final layout
+``scan_chains.txt``            the 16 chains with lengths, ends and inversion
+=============================  ==============================================
+
+Load the view of the mode and corner that a timing scene analyses. Every view
+holds the one cell ``shama_pfb``, and its library is named after its mode and
+corner (``shama_pfb_shift_FF``).
 
 Outline and pins
 ----------------
@@ -93,11 +110,16 @@ band splitter's launching registers and the equalizer's capturing registers
 to the block's mean core_clk arrival, which ``clock_latency.txt`` gives for
 each corner.
 
-The timing views model func mode only: core_clk at 909 ps, cfg_clk and
-cfg_clk_out at 1818 ps. They leave out shift mode, whose constraints are in
-``shama_pfb_shift_CORNER.sdc``, and rest on the SRAM's typical-only timing,
-widened by the func mode's SRAM derate, for the paths into and out of the
-macros, so those arcs are estimates.
+The func views (``shama_pfb_func_CORNER.lib``) hold scan_en and scan_mode low
+and time core_clk at 909 ps, cfg_clk and cfg_clk_out at 1818 ps. The shift
+views (``shama_pfb_shift_CORNER.lib``) hold both high, so that every clock
+gate is open, and time scan_clk on the ``core_clk`` pin at 10 ns, with
+cfg_clk_out carrying it. A shift view also keeps the arcs of the functional
+ports, because the kit's scan flops check D whatever SE holds. Each view's
+arcs start at the port, because its constraints were read without their
+driving cells, so your own drivers and loads apply. The views rest on the
+SRAM's typical-only timing, widened by the SRAM derate of each mode, for the
+paths into and out of the macros, so those arcs are estimates.
 
 Constraints for flat timing
 ---------------------------
@@ -112,7 +134,8 @@ these files, gives the sign-off run's worst setup and hold slack within 1 ps
 at every corner and mode (``check/views/check.log``). Note that OpenSTA passes
 no clock through an ICG whose SE is held high while the gate's arc keeps the
 kit's ``when`` condition, so for shift mode it must read the kit's sequential
-Liberty without that condition, as the hand-off check does.
+Liberty without that condition, as the hand-off check does. The shift views
+were written from the same cells.
 
 AXI4-Lite and cfg_clk_out
 -------------------------
@@ -165,8 +188,8 @@ branch.
 Shift runs ``core_clk`` as scan_clk at 100 MHz with ``scan_en`` and
 ``scan_mode`` high: ``scan_mode`` holds every clock gate open, the divider
 gate of cfg_clk included, and bypasses the reset synchronizers.
-``shama_pfb_shift.sdc`` gives these by case analysis and times every port
-with 40% of the scan period on each side. The shift of all 16 chains was
+``shama_pfb_shift_CORNER.sdc`` gives these by case analysis and times every
+port with 40% of the scan period on each side. The shift of all 16 chains was
 simulated on the final netlist without timing (``make scan-shift``). Scan
 capture has not been simulated, and no ATPG patterns are delivered.
 

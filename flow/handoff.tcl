@@ -28,20 +28,51 @@ switch $view {
         puts [format "outline: %.3f x %.3f um from %s" $width $height $input]
     }
     lib {
-        # Write one corner a session
+        # Write one mode at one corner a session
         # With several corners loaded, every view would get the slow corner's clock-to-output.
+        set mode [need_env MODE]
         set corner [need_env CORNER]
         if {$corner ni {SS TT FF}} {
             error "CORNER is SS, TT or FF, not $corner"
         }
-        read_timing_libraries $corner
+        switch $mode {
+            func {
+                set sdc [need_file [env_or SDC_FUNC constraints/func.sdc]]
+                set other shift
+                set held "scan_en and scan_mode are held low"
+                set gates {}
+            }
+            shift {
+                set sdc [need_file [env_or SDC_SHIFT constraints/shift.sdc]]
+                set other func
+                set held "scan_en and scan_mode are held high, so every clock gate is open"
+                set gates [list " * Its clock gates are read without the when condition on the arc to GCLK, as in sign-off."]
+            }
+            default {
+                error "MODE is func or shift, not $mode"
+            }
+        }
+
+        # Read the corner's Liberty as the make step lists it
+        # Shift mode must read the sequential cells without the clock gates' when condition, the cells that
+        # sign-off and the standalone timing of shift mode read.
+        foreach library [need_env LIBERTY] {
+            if {$mode eq "shift" && [string match *_SEQ_* [file tail $library]]} {
+                set stream [open [need_file $library]]
+                set condition [regexp {when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"} [read $stream]]
+                close $stream
+                if {$condition} {
+                    error "$library keeps the clock gates' when condition, which shift mode drops"
+                }
+            }
+            read_liberty [need_file $library]
+        }
         read_db $input
         set spef [need_file [env_or SPEF [file rootname $input].spef]]
 
-        # Drop the driving cells from a copy of the func constraints
+        # Drop the driving cells from a copy of the mode's constraints
         # write_timing_model counts the clock port's driving cell into every arc, and the integrating
         # level drives the ports with its own cells. Every other line of the SDC is kept as it is.
-        set sdc [need_file [env_or SDC_FUNC constraints/func.sdc]]
         set stream [open $sdc]
         set kept {}
         set dropped 0
@@ -73,8 +104,14 @@ switch $view {
         set_propagated_clock [all_clocks]
         read_spef $spef
 
+        # List the clocks for the header
+        set clocks {}
+        foreach clock [all_clocks] {
+            lappend clocks [format "%s %g ps" [get_name $clock] [get_property $clock period]]
+        }
+
         # Write the timing model
-        write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $output
+        write_timing_model -library_name ${design_top}_${mode}_$corner -cell_name $design_top $output
         puts "wrote $output"
 
         # Put the view's scope and estimates into its header
@@ -91,18 +128,20 @@ switch $view {
         }
         set header [join [list \
             "/*" \
-            " * $design_top at $corner ([format %g $voltage] V, [format %g $temperature] C), func mode" \
+            " * $design_top at $corner ([format %g $voltage] V, [format %g $temperature] C), $mode mode" \
             " * Written by flow/handoff.tcl from the routed layout, its extracted wires and [file tail $sdc]" \
             " * without its set_driving_cell lines, so that every arc starts at the port." \
-            " * Left out: shift mode. The view holds scan_en and scan_mode low as func mode does and has no" \
-            " * scan_clk; time shift mode from the netlist, the SPEF and ${design_top}_shift_$corner.sdc." \
+            " * In $mode mode $held." \
+            " * Clocks: [join $clocks {, }]." \
+            " * Left out: $other mode, which has a view of its own, ${design_top}_${other}_$corner.lib." \
+            {*}$gates \
             " * Estimated: the SRAM (fakeram_256x128) has a typical view only, so its own delays here are the" \
-            " * typical ones at every corner, widened by the SRAM derate of the func constraints." \
+            " * typical ones at every corner, widened by the SRAM derate of the $mode constraints." \
             " */" ""] "\n"]
         set stream [open $output w]
         puts -nonewline $stream "[string range $text 0 [expr {$at - 1}]]$header[string range $text $at end]"
         close $stream
-        puts "header: func mode at $corner, shift mode left out, SRAM delays typical"
+        puts "header: $mode mode at $corner, $other mode left out, SRAM delays typical"
     }
     check_lef {
         # Read the abstract back on its own

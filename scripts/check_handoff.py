@@ -2,6 +2,7 @@
 """Hand-off view check."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -9,6 +10,10 @@ import sys
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 SLACK_TOLERANCE_PS = 1.0
+
+# Ports that each mode's view must time: launched from core_clk, captured by core_clk, and the clock period in ps
+MODE_PORTS = {"func": ("out_*", "in_*", 909.0), "shift": ("scan_out*", "scan_in*", 10000.0)}
+MODE_HEADER_WORDS = {"func": ("held low",), "shift": ("held high", "without the when condition")}
 
 
 def rtl_ports(path):
@@ -160,38 +165,56 @@ def header_of(path):
     return " ".join(re.findall(r"/\*(.*?)\*/", text[:at], re.S)) if at >= 0 else ""
 
 
-def liberty_findings(path, corner, pins_report, expected, buses, period):
+def library_name(path):
+    for line in open(path):
+        match = re.match(r"\s*library\s*\(\s*(\S+?)\s*\)", line)
+        if match:
+            return match.group(1)
+    return None
+
+
+def liberty_findings(path, mode, corner, pins_report, expected, buses):
     faults = []
     header = " ".join(header_of(path).replace("*", " ").split())
-    for words in (f"at {corner} ", "func mode", "Left out: shift mode", "typical"):
+    match = re.search(r"\bat (\w+) \([^)]*\), (\w+) mode", header)
+    if not match:
+        faults.append("the header comment names no corner and mode")
+    elif match.groups() != (corner, mode):
+        faults.append(f"the header comment names {match.group(2)} mode at {match.group(1)}, not {mode} mode at {corner}")
+    other = [name for name in MODES if name != mode][0]
+    for words in (f"Left out: {other} mode", "typical") + MODE_HEADER_WORDS[mode]:
         if words not in header:
-            faults.append(f"the header comment does not say \"{words.strip()}\"")
+            faults.append(f"the header comment does not say \"{words}\"")
+    name = library_name(path)
+    if name != f"shama_pfb_{mode}_{corner}":
+        faults.append(f"library {name}, not shama_pfb_{mode}_{corner}")
     found = read_pins_report(pins_report, buses)
     faults += compare_ports(expected, found, "Liberty")
     pins, unit = liberty_pins(path)
     if unit != "1ps":
         faults.append(f"time unit {unit}, not 1ps")
+    launch, capture, period = MODE_PORTS[mode]
     clock_to_output = []
     setup_missing = []
     for name in sorted(expected):
         arcs = pins.get(name, [])
-        if name.startswith("out_"):
+        if fnmatch.fnmatchcase(name, launch):
             delays = [rise for related, kind, rise in arcs if related == "core_clk" and kind == "rising_edge" and rise is not None]
             if not delays:
                 faults.append(f"{name} has no clock-to-output arc from core_clk")
             elif not 30 <= max(delays) <= period:
-                faults.append(f"{name} clock-to-output {max(delays):.1f} ps is outside 30 to {period} ps")
+                faults.append(f"{name} clock-to-output {max(delays):.1f} ps is outside 30 to {period:g} ps")
             else:
                 clock_to_output.append(max(delays))
-        elif name.startswith("in_"):
+        elif fnmatch.fnmatchcase(name, capture):
             if not any(related == "core_clk" and kind == "setup_rising" for related, kind, _ in arcs):
                 setup_missing.append(name)
     if setup_missing:
-        faults.append(f"{len(setup_missing)} in_* bits have no setup arc to core_clk, such as {setup_missing[0]}")
+        faults.append(f"{len(setup_missing)} {capture} bits have no setup arc to core_clk, such as {setup_missing[0]}")
     mean = sum(clock_to_output) / len(clock_to_output) if clock_to_output else None
     summary = f"{len(found)} port bits"
     if clock_to_output:
-        summary += f", out_* clock-to-output {min(clock_to_output):.1f} to {max(clock_to_output):.1f} ps (mean {mean:.1f})"
+        summary += f", {launch} clock-to-output {min(clock_to_output):.1f} to {max(clock_to_output):.1f} ps (mean {mean:.1f})"
     return faults, summary, mean
 
 
@@ -276,10 +299,8 @@ def main():
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--lef-report", required=True)
     parser.add_argument("--outline", required=True)
-    parser.add_argument("--period", type=float, default=909.0)
-    for corner in CORNERS:
-        parser.add_argument(f"--lib-{corner}", required=True)
-        parser.add_argument(f"--pins-{corner}", required=True)
+    parser.add_argument("--view", nargs=4, action="append", default=[], metavar=("MODE", "CORNER", "LIBERTY", "PINS"),
+                        help="a Liberty view and its read-back report, once a mode and corner")
     parser.add_argument("--timing", action="append", default=[], help="a standalone timing report, once a mode and corner")
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     args = parser.parse_args()
@@ -301,23 +322,46 @@ def main():
     faults, summary = lef_findings(args.lef_report, expected, read_outline(args.outline))
     record("lef", faults, summary)
 
-    means = {}
-    for corner in CORNERS:
-        faults, summary, mean = liberty_findings(
-            getattr(args, f"lib_{corner}"), corner, getattr(args, f"pins_{corner}"), expected, buses, args.period)
-        record(f"lib_{corner}", faults, summary)
-        means[corner] = mean
+    views = {}
+    for mode, corner, liberty, pins in args.view:
+        if mode not in MODES or corner not in CORNERS:
+            raise SystemExit(f"check handoff: no such mode and corner: {mode} {corner}")
+        if (mode, corner) in views:
+            raise SystemExit(f"check handoff: two views of {mode} mode at {corner}")
+        views[(mode, corner)] = (liberty, pins)
 
-    # Check that the three views differ, slow over typical over fast
-    faults = []
-    if None in means.values():
-        faults.append("a view has no clock-to-output to compare")
-    elif not means["SS"] > means["TT"] > means["FF"]:
-        faults.append("mean out_* clock-to-output is not SS > TT > FF: "
-                      + ", ".join(f"{corner} {means[corner]:.1f} ps" for corner in CORNERS))
-    if body_of(args.lib_TT) == body_of(args.lib_SS):
-        faults.append("the TT view is the SS view")
-    record("corners", faults, ", ".join(f"{corner} {means[corner]:.1f} ps" for corner in CORNERS) if not faults else "")
+    # Check each view, and that a shift view is no func view
+    means = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            item = f"lib_{mode}_{corner}"
+            if (mode, corner) not in views:
+                record(item, ["no view given"], "")
+                means[(mode, corner)] = None
+                continue
+            liberty, pins = views[(mode, corner)]
+            faults, summary, mean = liberty_findings(liberty, mode, corner, pins, expected, buses)
+            func_view = views.get(("func", corner))
+            if mode == "shift" and func_view and body_of(liberty) == body_of(func_view[0]):
+                faults.append("the shift view is the func view")
+            record(item, faults, summary)
+            means[(mode, corner)] = mean
+
+    # Check that the three views of a mode differ, slow over typical over fast
+    for mode in MODES:
+        faults = []
+        launch = MODE_PORTS[mode][0]
+        if None in (means[(mode, corner)] for corner in CORNERS):
+            faults.append("a view has no clock-to-output to compare")
+        elif not means[(mode, "SS")] > means[(mode, "TT")] > means[(mode, "FF")]:
+            faults.append(f"mean {launch} clock-to-output is not SS > TT > FF: "
+                          + ", ".join(f"{corner} {means[(mode, corner)]:.1f} ps" for corner in CORNERS))
+        if (mode, "SS") in views and (mode, "TT") in views \
+                and body_of(views[(mode, "TT")][0]) == body_of(views[(mode, "SS")][0]):
+            faults.append("the TT view is the SS view")
+        summary = "" if faults else f"mean {launch} clock-to-output " + ", ".join(
+            f"{corner} {means[(mode, corner)]:.1f} ps" for corner in CORNERS)
+        record(f"corners_{mode}", faults, summary)
 
     # Compare the standalone timing of each mode with the sign-off run
     try:

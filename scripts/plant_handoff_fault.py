@@ -34,20 +34,59 @@ def drop_budget(text, port):
     return "".join(kept)
 
 
+def drop_setup_arcs(text, prefix):
+    """Remove the setup timing groups of every pin whose name starts with prefix."""
+    lines = text.splitlines(keepends=True)
+    kept = []
+    pin = None
+    pin_depth = 0
+    depth = 0
+    group = None
+    dropped = 0
+    for line in lines:
+        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
+        if match and group is None:
+            pin = match.group(1) if match.group(1).startswith(prefix) else None
+            pin_depth = depth
+        if pin and group is None and re.match(r"\s*timing\s*\(\s*\)\s*\{", line):
+            group = [line]
+            group_depth = depth
+        elif group is not None:
+            group.append(line)
+        else:
+            kept.append(line)
+        depth += line.count("{") - line.count("}")
+        if group is not None and depth <= group_depth:
+            if re.search(r"timing_type\s*:\s*setup_", "".join(group)):
+                dropped += 1
+            else:
+                kept.extend(group)
+            group = None
+        if pin and depth <= pin_depth:
+            pin = None
+    if dropped == 0:
+        raise SystemExit(f"plant fault: no setup arc of a pin {prefix}*")
+    print(f"plant fault: {dropped} setup arcs of the {prefix}* pins removed")
+    return "".join(kept)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("size", "budget"))
+    parser.add_argument("fault", choices=("size", "budget", "setup"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--macro", default="shama_pfb")
     parser.add_argument("--port", default="out_data[0]")
+    parser.add_argument("--prefix", default="scan_in")
     args = parser.parse_args()
 
     text = open(args.source).read()
     if args.fault == "size":
         text = shorten_lef(text, args.macro, 5.0)
-    else:
+    elif args.fault == "budget":
         text = drop_budget(text, args.port)
+    else:
+        text = drop_setup_arcs(text, args.prefix)
     with open(args.target, "w") as stream:
         stream.write(text)
     return 0

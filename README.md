@@ -57,7 +57,7 @@ The hand-off is built by `make handoff` into `build/shama_pfb/handoff/`, and
 | File | Contents |
 |---|---|
 | `shama_pfb.gds`, `shama_pfb.lef` | layout and abstract, 208.656 x 173.88 um |
-| `shama_pfb_SS.lib`, `_TT.lib`, `_FF.lib` | timing views of func mode |
+| `shama_pfb_MODE_CORNER.lib` | timing views of func and shift mode at SS, TT and FF |
 | `shama_pfb.v`, `scan_chains.txt` | final netlist with its 16 scan chains, and the chain report |
 | `shama_pfb.spef` | parasitics of the final layout |
 | `shama_pfb_MODE_CORNER.sdc` | standalone constraints of func and shift at SS, TT and FF |
@@ -80,7 +80,7 @@ writes no check of its own for what `signoff` checks.
 |---|---|
 | `make ci` | the test command: lint, latency, testbench, synthesis, constraint check, equivalence, placement, floorplan and scan check, equivalence of the placed netlist, the sign-off command's function checks and its early run |
 | `make signoff` | the whole flow to the GDS, the whole sign-off run, then the project's own checks (latency, floorplan and scan, insertion and skew, scan shift, reset from an unknown state, Vt census) |
-| `make handoff` | the views for chip integration in `build/shama_pfb/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the netlist with scan chains and its chain report, SPEF, standalone SDC of each mode at each corner, the clock latency report and the Vt census; `doc/integration.rst` tells how to use them |
+| `make handoff` | the views for chip integration of release 1.0 in `build/shama_pfb/handoff/` and of release 1.1 in `build/shama_pfb_eco/handoff/` (`make handoff-1.0` or `handoff-1.1` for one): GDS, LEF, Liberty of each mode at SS, TT and FF, the netlist with scan chains and its chain report, SPEF, standalone SDC of each mode at each corner, the clock latency report and the Vt census; `doc/integration.rst` tells how to use them |
 | `make sim` | every testbench run of `design.json` in the simulator |
 | `make place`, `stitch`, `cts`, `route`, `vt`, `eco`, `finish`, `gds` | one stage and those before it, each into `build/shama_pfb/` |
 
