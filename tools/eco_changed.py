@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Registers and clock gates that differ between two netlists, from eqcheck's report
 
+import argparse
 import json
 import sys
 
@@ -10,22 +11,31 @@ def fail(text):
     sys.exit(1)
 
 
-if len(sys.argv) != 4:
-    fail("usage: eco_changed.py REPORT.json EXIT_CODE LIST")
-report_path, exit_code, list_path = sys.argv[1], int(sys.argv[2]), sys.argv[3]
+parser = argparse.ArgumentParser()
+parser.add_argument("--allow-equal", action="store_true", help="write an empty list for two equal netlists")
+parser.add_argument("report")
+parser.add_argument("exit_code", type=int)
+parser.add_argument("list")
+arguments = parser.parse_args()
+report_path, exit_code, list_path = arguments.report, arguments.exit_code, arguments.list
 try:
     with open(report_path) as handle:
         report = json.load(handle)
 except (OSError, ValueError) as error:
     fail(f"no readable report: {error}")
 
-# Only a register-by-register comparison that found differences and decided every point is used
+# Only a register-by-register comparison that decided every point is used
+if report.get("mode", {}).get("strictness") != "strict":
+    fail("the comparison was not register by register")
+if exit_code == 0 and report.get("verdict") == "EQUIVALENT" and arguments.allow_equal:
+    with open(list_path, "w") as handle:
+        handle.write("# The two netlists are equivalent, register by register\n")
+    print("eco compare: equivalent, register by register")
+    sys.exit(0)
 if exit_code == 0:
     fail("the two netlists are equivalent, so nothing changed")
 if exit_code != 1 or report.get("verdict") != "NOT-EQUIVALENT":
     fail(f"eqcheck ended with exit {exit_code} and verdict {report.get('verdict')}: {report.get('why')}")
-if report.get("mode", {}).get("strictness") != "strict":
-    fail("the comparison was not register by register")
 diagnosis = report.get("diagnosis")
 if not diagnosis or "failing" not in diagnosis:
     fail("the report has no diagnosis of the differing points")

@@ -94,21 +94,15 @@ define prove_layout
 	    test $$status -eq 0
 endef
 
-# Registers and clock gates whose next state or enable differs between two netlists
-# $(call compare_netlists,FOLDER,BEFORE,AFTER,LIST)
+# Registers and clock gates whose next state or enable differs between two netlists, as one shell command
+# $(call compare_netlists,FOLDER,BEFORE,AFTER,LIST,OPTIONS)
 # Both netlists are compared register by register (the registers of AFTER carry BEFORE's names), and the
 # checker's diagnosis, which must decide every point, gives the differing ones. FOLDER must be a real path.
+# OPTIONS may be --allow-equal, which writes an empty list for two equal netlists.
 EQUIV_ECO_JOB := tools/eqcheck_eco.yaml
-define compare_netlists
-	@rm -rf $(1)
-	@mkdir -p $(1)/in
-	@cp $(2) $(1)/in/before.v
-	@cp $(3) $(1)/in/after.v
-	@sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(EQUIV_THREADS)|g" \
-	    -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(KIT_LIBERTY),'$(lib)'))|g" \
-	    $(EQUIV_ECO_JOB) > $(1)/job.yaml
-	@echo "eco compare: running in $(1)"
-	@status=0; (cd $(1) && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
-	    grep 'Verdict:' $(1)/run.log || tail -n 5 $(1)/run.log; \
-	    python3 tools/eco_changed.py $(1)/report.json $$status $(4)
-endef
+compare_netlists = rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/before.v && cp $(3) $(1)/in/after.v \
+    && sed -e "s|@TOP@|$(TOP)|g" -e "s|@THREADS@|$(EQUIV_THREADS)|g" \
+        -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(KIT_LIBERTY),'$(lib)'))|g" $(EQUIV_ECO_JOB) > $(1)/job.yaml \
+    && echo "eco compare: $(notdir $(2)) against $(notdir $(3)), in $(1)" \
+    && { status=0; (cd $(1) && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
+        python3 tools/eco_changed.py $(5) $(1)/report.json $$status $(4); }
