@@ -909,12 +909,19 @@ signoff-command: $(BUILD)/6_final.gds
 	@mkdir -p $(dir $(SIGNOFF_DIR))
 	$(call signoff_run,$(SIGNOFF_DIR),$(SIGNOFF_OPTIONS))
 
+# Checks of the ECO itself: the bounds in its configuration, the REALIGN_COUNT test, and its comparison and
+# patches seen to fail on bad inputs
+ECO_CHECKS := eco-bounds eco-compare-fault eco-patch-fault eco-realign-test
+
+# Release 1.0 is built, signed off and checked first, then the ECO on its database
 signoff: $(BUILD)/6_final.gds
-	$(call run_steps,signoff,signoff-command $(OWN_CHECKS))
+	$(call run_steps,signoff,signoff-command $(OWN_CHECKS) eco-signoff-command $(OWN_CHECKS_ECO) $(ECO_CHECKS))
 
 # Continuous integration
 # Quick and independent steps come first.
-CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-function early
+# The ECO's steps apply its patches, so a patch that no longer applies fails them.
+CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-function early \
+    eco-lint eco-realign-test eco-signoff-function
 
 ci:
 	@passed=0; failed=0; \
@@ -929,4 +936,4 @@ clean:
 	rm -rf $(BUILD)
 
 # Functional ECO of release 1.1
-include eco/function.mk
+include eco/function.mk eco/layout.mk

@@ -138,3 +138,58 @@ All eleven                   64,643  0.99     65,583  1.12
 In the simulator each run takes 0.2 to 0.6 s, most of it to compile, and the
 eleven take about 4 s before the change and after it. The REALIGN_COUNT test
 takes 0.3 s there.
+
+Layout
+------
+
+The layout ECO starts from release 1.0's final database
+(``build/shama_pfb/6_final.odb``) and builds release 1.1 in
+``build/shama_pfb_eco/`` without a new floorplan, placement, clock tree or full
+route. ``make eco-layout`` runs these stages, each redone only when its inputs'
+content changes:
+
+====================  =========================================================
+Target                What it does
+====================  =========================================================
+``eco-synth``         Synthesizes the tree with the release's script and
+                      settings into ``build/eco/synth/``.
+``eco-cone``          Gives the new netlist's registers the release's names
+                      (synthesis names each after the kind of flop that it
+                      inferred), lists the registers and clock gates whose next
+                      state or enable differs by a register-by-register
+                      equivalence check of the two netlists, and writes the
+                      edits (``edits.tcl``) and their report (``cone.txt``).
+``eco-patch``         ``flow/eco_function.tcl``: takes the fill out, makes the
+                      new cells and nets, moves the changed register pins to
+                      them, removes the gates that nothing reads any more,
+                      places the new cells in free sites with every other cell
+                      locked, and routes the changed nets.
+``eco-repair``        ``flow/eco_repair.tcl`` on the patch's extraction:
+                      repairs slew, setup under 6 ps and hold under 6 ps with
+                      only the ECO's cells free, without moving any other cell.
+``eco-finish``        The release's finish stage (fill, final database, DEF
+                      and netlist), then extraction and routed timing of both
+                      modes at SS and FF.
+``eco-gds``           The GDS, and copies of the scan chain reports.
+``eco-bounds``        Holds the goals of ``signoff/shama_pfb_eco.toml`` to the
+                      bounds that ``scripts/eco_bounds.py`` derives from the
+                      cone, and checks that a configuration with one bound too
+                      low is refused.
+====================  =========================================================
+
+A changed register's cone is walked back in the new netlist until it meets a
+net that the release's layout already has: a register or port, a gate output
+with the same gates below it in the release's netlist, or one with the same
+function over 1,024 random patterns. Everything in between is copied as new
+cells named ``eco_1_1_cell_N``. The cone of REALIGN_COUNT and its clock gate
+reuses no release gate that the counter itself feeds, because the repair may
+not resize release cells and that path runs on core_clk.
+
+The ECO's sign-off configuration, ``signoff/shama_pfb_eco.toml``, includes the
+same limits and settings as release 1.0. Its ``[frozen]`` table starts from
+release 1.0's final DEF and keeps the ports, pins, pin order, outline, clock
+tree and placement, except for the release's gates of the old cones, which are
+listed by name. Its goals bound the cells moved (0), added, removed and the
+nets routed again. ``make eco-signoff-command`` runs it. The record of the ECO,
+with the cone, the changes and the timing before and after, is
+``runs/eco_1_1.rst``.

@@ -62,8 +62,8 @@ index 8e165e2..e0d06a4 100644
 +restarts the sequence, and reads REALIGN_COUNT at 0xFFFE. One more frame must
 +give 0xFFFF, and 1,000 more must leave it there. A STATUS clear without
 +bit 16 must keep the count, one with bit 16 must clear it and the flag, and
-+three more restarts must then read 3. It ends with ``REALIGN COUNT PASS`` or
-+``REALIGN COUNT FAIL``::
++three more restarts must then read 3. It ends with ``BENCH PASS`` or
++``BENCH FAIL``::
 +
 +    verilator --binary --timing -Wno-fatal -j 4 --Mdir build/realign_count \
 +        -f tests/realign_count.f --top realign_count_tb -o realign_count
@@ -467,9 +467,9 @@ index 0000000..e2e67f2
 +    expect_count("counting again", 32'h3, 1'b1);
 +
 +    if (errors == 0)
-+      $display("REALIGN COUNT PASS");
++      $display("BENCH PASS");
 +    else begin
-+      $display("REALIGN COUNT FAIL: %0d errors", errors);
++      $display("BENCH FAIL: %0d errors", errors);
 +      $error("realign_count_tb: %0d errors", errors);
 +    end
 +    $finish;
@@ -478,7 +478,7 @@ index 0000000..e2e67f2
 +  // Watchdog
 +  initial begin
 +    #(PERIOD_NS * 80000);
-+    $display("REALIGN COUNT FAIL: watchdog");
++    $display("BENCH FAIL: watchdog");
 +    $error("realign_count_tb: watchdog");
 +    $finish;
 +  end

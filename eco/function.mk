@@ -118,7 +118,7 @@ $(ECO_REALIGN_DIR)/passed: $(STAMPS)/eco_realign.sha
 	@echo "eco realign test: log in $(ECO_REALIGN_DIR)/realign_count.log"
 	@$(call eco_realign_run,$(ECO_REALIGN_DIR)/realign_count.f,$(ECO_REALIGN_DIR)/realign_count.log); \
 	grep '^realign count:' $(ECO_REALIGN_DIR)/realign_count.log || tail -n 20 $(ECO_REALIGN_DIR)/realign_count.log; \
-	if $(call eco_passed,$(ECO_REALIGN_DIR)/realign_count.log,REALIGN COUNT PASS,REALIGN COUNT FAIL); then \
+	if $(call eco_passed,$(ECO_REALIGN_DIR)/realign_count.log,BENCH PASS,BENCH FAIL); then \
 	    echo "eco realign test: pass in $$seconds s"; \
 	else \
 	    echo "eco realign test: FAIL (exit $$status)"; exit 1; \
@@ -130,7 +130,7 @@ $(ECO_REALIGN_DIR)/passed: $(STAMPS)/eco_realign.sha
 	    $(ECO_REALIGN_DIR)/realign_count.f > $(ECO_REALIGN_DIR)/fault_wrap/realign_count.f
 	@$(call eco_realign_run,$(ECO_REALIGN_DIR)/fault_wrap/realign_count.f,$(ECO_REALIGN_DIR)/fault_wrap/realign_count.log); \
 	found=$$(grep -m 1 '^realign count: ERROR: held after 1000 more' $(ECO_REALIGN_DIR)/fault_wrap/realign_count.log); \
-	if ! $(call eco_passed,$(ECO_REALIGN_DIR)/fault_wrap/realign_count.log,REALIGN COUNT PASS,REALIGN COUNT FAIL) \
+	if ! $(call eco_passed,$(ECO_REALIGN_DIR)/fault_wrap/realign_count.log,BENCH PASS,BENCH FAIL) \
 	    && [ -n "$$found" ]; then \
 	    echo "eco realign test: fault wrap fails with \"$${found#realign count: ERROR: }\", as it must"; \
 	else \

@@ -18,6 +18,12 @@ r1, `first <first_pass.rst>`_     5      sign-off   +39.6   0       +7.1    0   
 r2, `pass <signoff_pass.rst>`_    5      sign-off   +18.2   0       +15.2   0         0    54.9%
 r3, `1.2:1 <signoff_r3.rst>`_     5      sign-off   +6.1    0       +9.1    0         0    54.6%
 1.0, `rel <release_1.0.rst>`_     5      sign-off   +6.1    0       +9.1    0         0    54.6%
+e1, `ECO <eco_1_1.rst>`_          5      ECO route  +2.4    0       +9.1    --        0    --
+e2, `ECO <eco_1_1.rst>`_          5      ECO route  -272.8  -3866   +9.1    --        0    --
+e3, `ECO <eco_1_1.rst>`_          5      ECO route  -258.6  -3680   +9.1    --        0    --
+e4, `ECO <eco_1_1.rst>`_          5      sign-off   +5.5    0       +9.1    --        --   --
+e5, `ECO <eco_1_1.rst>`_          5      sign-off   +5.4    0       +9.0    --        --   --
+e6, `ECO <eco_1_1.rst>`_          5      sign-off   +6.2    0       +9.1    0         0    54.6%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -25,7 +31,12 @@ hold are the sign-off command's, on its own extraction, DRC is the count of
 its deck's judged markers, and the overflow is that of global routing.
 
 The release run of 1.0 rebuilt r3's layout byte for byte from a clean
-checkout, with the release bars. Other records: ``outline.rst`` (the die redrawn at 1.2:1 for r3),
+checkout, with the release bars. Runs e1 to e6 are the attempts of the
+functional ECO of release 1.1 on 1.0's layout (``eco_1_1.rst``). Their rows
+up to e5 give the flow's own routed timing on OpenRCX extraction after the
+ECO's repair: e1 to e3 were not signed off, and e4 and e5 failed sign-off's
+equivalence on bits 8 and 9 of the read data. e6 passed, and its row is the
+sign-off command's. Other records: ``outline.rst`` (the die redrawn at 1.2:1 for r3),
 ``hold_eco.rst`` (why sign-off read hold worse than the flow, and the ECO
 stage that replaced the margins), ``reset_sweep.rst`` (the reset sweep of the
 bench) and ``drc_windows.rst`` (further draws of the DRC windows on r3's

@@ -14,3 +14,18 @@ shama_pfb,setup_slack_ns,0.006124
 shama_pfb,synth_cells,42614
 shama_pfb,timed_endpoints,35641
 shama_pfb,wire_length_um,367004
+shama_pfb_eco,bench_cycles,2111
+shama_pfb_eco,bench_frames_per_cycle,1
+shama_pfb_eco,cell_area_um2,7564.21
+shama_pfb_eco,core_area_um2,34646.7
+shama_pfb_eco,die_area_um2,36281.1
+shama_pfb_eco,excepted_endpoints,32
+shama_pfb_eco,exceptions,6
+shama_pfb_eco,hold_slack_ns,0.009109
+shama_pfb_eco,max_delays_ns,10.909
+shama_pfb_eco,period_ns,0.909
+shama_pfb_eco,power_mw,68.9771
+shama_pfb_eco,setup_slack_ns,0.006163
+shama_pfb_eco,synth_cells,42661
+shama_pfb_eco,timed_endpoints,35641
+shama_pfb_eco,wire_length_um,369160
