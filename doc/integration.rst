@@ -4,10 +4,11 @@ Shama-PFB integration notes
 Shama-PFB is delivered as a hardened block, ``shama_pfb``, for placement as a
 macro at the top level of the receive DSP, eight instances to a die. This page
 tells you, as the top-level owner, how to place, supply, clock, reset and test
-it. Figures below come from sign-off run r3 (``runs/signoff_r3.rst``), whose
-layout the release 1.0 run rebuilt byte for byte (``runs/release_1.0.rst``),
-unless a report of the hand-off folder holds them, in which case the report is
-named instead.
+it. Figures below are release 1.0's, from sign-off run r3
+(``runs/signoff_r3.rst``), whose layout the release 1.0 run rebuilt byte for
+byte (``runs/release_1.0.rst``), unless a report of the hand-off folder holds
+them, in which case the report is named instead. Release 1.1's figures that
+differ are given under Changes in release 1.1.
 
 Hand-off files
 --------------
@@ -50,6 +51,36 @@ File                           Contents
 Load the view of the mode and corner that a timing scene analyses. Every view
 holds the one cell ``shama_pfb``, and its library is named after its mode and
 corner (``shama_pfb_shift_FF``).
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is version 0x02 of the block (``doc/interface.rst``, section
+Versions): REALIGN_COUNT stops at 0xFFFF and a STATUS write with bit 16 set
+clears it, and ID bits 15-8 read 0x02. Software that reads the ID can tell
+the two apart. The ports, the register map and the timing constraints are
+unchanged.
+
+The layout is release 1.0's with a functional ECO (``runs/eco_1_1.rst``):
+84 cells were added and 50 removed inside the block, and every other cell,
+the outline, the pins and the clock tree stayed where they were. For you this
+means:
+
+- ``shama_pfb.lef`` and ``scan_chains.txt`` are the same files as 1.0's, so a
+  floorplan and a scan plan made for 1.0 hold for 1.1.
+- ``shama_pfb.gds``, ``shama_pfb.v`` and ``shama_pfb.spef`` are new and must
+  be taken together.
+- In the Liberty views, the range and mean of the out_* and scan_out*
+  clock-to-output arcs that the hand-off check reports moved by at most 0.3 ps
+  (the mean out_* clock-to-output at SS is 359.3 ps against 359.2). Other arcs
+  were not compared one by one.
+  The clock latency moved by up to 1.1 ps (core_clk 281.2 ps at SS against
+  281.0, cfg_clk 272.2 against 271.1). Re-time the top level with 1.1's views
+  all the same.
+- The standalone SDC files carry the same budgets but reference another
+  register of the block, the one that sign-off picks from the new clock
+  arrivals, so take 1.1's files with 1.1's netlist.
+- ``vt_census.txt`` counts 50,694 cells against 50,660, with the same shares.
 
 Outline and pins
 ----------------
