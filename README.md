@@ -22,7 +22,7 @@ There are two releases, both signed off:
 | Release | Commit | Function | Layout | Record |
 |---|---|---|---|---|
 | 1.0 | `a9b3f3c` | version 0x01 | from the RTL, byte for byte run `r3` | `runs/release_1.0.rst` |
-| 1.1 | see `runs/release_1.1.rst` | version 0x02: REALIGN_COUNT stops at 0xFFFF and is cleared with its flag | 1.0's layout with a functional ECO of 84 cells | `runs/release_1.1.rst`, `runs/eco_1_1.rst` |
+| 1.1 | `0384fc7` | version 0x02: REALIGN_COUNT stops at 0xFFFF and is cleared with its flag | 1.0's layout with a functional ECO of 84 cells | `runs/release_1.1.rst`, `runs/eco_1_1.rst` |
 
 Each was built from a clean checkout by `make signoff SIGNOFF_OPTIONS=--release`
 and `make handoff`, and ended in SIGNOFF PASS with every own check passing.
@@ -34,7 +34,7 @@ applies to a copy of the sources.
 
 ## Targets
 
-Every figure is release 1.1's, from its release run (`runs/release_1.1.rst`),
+Every figure is release 1.1's, from its release run of commit `0384fc7` (`runs/release_1.1.rst`),
 which equals ECO run `e6` in runs/. Release 1.0's are in
 `runs/release_1.0.rst`. Every target is met; none stands open in
 `signoff/pending`.
