@@ -24,7 +24,7 @@ e3, `ECO <eco_1_1.rst>`_          5      ECO route  -258.6  -3680   +9.1    --  
 e4, `ECO <eco_1_1.rst>`_          5      sign-off   +5.5    0       +9.1    --        --   --
 e5, `ECO <eco_1_1.rst>`_          5      sign-off   +5.4    0       +9.0    --        --   --
 e6, `ECO <eco_1_1.rst>`_          5      sign-off   +6.2    0       +9.1    0         0    54.6%
-1.1, `rel <release_1.1.rst>`_     5      sign-off   +6.2    0       +9.1    0         0    54.6%
+1.1, `rel <release_1.1.rst>`__    5      sign-off   +6.2    0       +9.1    0         0    54.6%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
