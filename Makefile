@@ -913,15 +913,25 @@ signoff-command: $(BUILD)/6_final.gds
 # patches seen to fail on bad inputs
 ECO_CHECKS := eco-bounds eco-compare-fault eco-patch-fault eco-realign-test
 
-# Release 1.0 is built, signed off and checked first, then the ECO on its database
+# Steps of each release, taken when a rule runs, since the grade's come from its own file
+RELEASE_1.0_STEPS = signoff-command $(OWN_CHECKS)
+RELEASE_1.1_STEPS = eco-signoff-command $(OWN_CHECKS_ECO) $(ECO_CHECKS)
+RELEASE_2.0_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE)
+
+# Release 1.0 is built, signed off and checked first, then the ECO on its database, then the 1.2 GHz grade
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.0
 signoff: $(BUILD)/6_final.gds
-	$(call run_steps,signoff,signoff-command $(OWN_CHECKS) eco-signoff-command $(OWN_CHECKS_ECO) $(ECO_CHECKS))
+	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.0_STEPS))
+
+# One release alone
+signoff-1.0 signoff-1.1 signoff-2.0:
+	$(call run_steps,$@,$(RELEASE_$(@:signoff-%=%)_STEPS))
 
 # Continuous integration
 # Quick and independent steps come first.
-# The ECO's steps apply its patches, so a patch that no longer applies fails them.
+# The ECO's and the grade's steps apply their patches, so a patch that no longer applies fails them.
 CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-function early \
-    eco-lint eco-realign-test eco-signoff-function
+    eco-lint eco-realign-test eco-signoff-function grade-lint grade-signoff-bench grade-early
 
 ci:
 	@passed=0; failed=0; \
@@ -935,5 +945,5 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
-# Functional ECO of release 1.1
-include eco/function.mk eco/layout.mk
+# Functional ECO of release 1.1, and the 1.2 GHz grade
+include eco/function.mk eco/layout.mk grade_1200/grade.mk

@@ -1,5 +1,14 @@
+# Shama-PFB release 1.0
 include = ["signoff/shama_pfb.limits.toml", "signoff/shama_pfb.common.toml"]
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "build/shama_pfb/synth/shama_pfb.v"

@@ -2,6 +2,14 @@
 include = ["signoff/shama_pfb.limits.toml", "signoff/shama_pfb.common.toml"]
 design = "build/eco/design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/shama_pfb_eco/synth_renamed.v"
 def = "build/shama_pfb_eco/6_final.def"

@@ -1,0 +1,91 @@
+# Shama-PFB 1.2 GHz grade
+
+.PHONY: grade-tree grade-latency grade-flow grade-signoff
+
+GRADE_DIR := build/grade_1200
+GRADE_TREE := $(GRADE_DIR)/tree
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_STAMPS := $(GRADE_DIR)/stamps
+GRADE_BUILD := build/shama_pfb_1200
+GRADE_PERIOD_NS := 0.833
+GRADE_PATCHES := $(sort $(wildcard grade_1200/*.patch))
+GRADE_CONFIG := signoff/shama_pfb_1200.toml
+GRADE_SIGNOFF_DIR := build/signoff/shama_pfb_1200
+GRADE_PICTURE := doc/images/shama_pfb_1200_routed.png
+
+# Release 1.0's cell area at its first synthesis, which sized the outline that the grade keeps
+GRADE_OUTLINE_CELL_AREA := 6757.3
+
+# Taken once the tree is there
+GRADE_RTL_FILES = $(sort $(wildcard $(GRADE_TREE)/rtl/*.v))
+
+# A stamp of the grade's own steps: $(call grade_stamp,NAME,FILES,SETTINGS,STAGES)
+grade_stamp = $(subst $(STAMPS),$(GRADE_STAMPS),$(call stamp,$(1),$(2),$(3),$(4)))
+
+# Source tree of the grade
+# The version 0x02 tree of the ECO gets the grade's patches, which must apply exactly where they were made, and
+# the design description is generated from release 1.0's with the grade's period.
+$(eval $(call grade_stamp,grade_tree,$(ECO_SOURCES) $(ECO_PATCHES) eco/tree_design.py $(GRADE_PATCHES) grade_1200/grade_design.py,$(GRADE_PERIOD_NS),$(ECO_DESIGN)))
+
+grade-tree: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(GRADE_STAMPS)/grade_tree.sha
+	@rm -rf $(GRADE_TREE) $@
+	@mkdir -p $(GRADE_TREE)
+	@cp -r $(ECO_TREE)/. $(GRADE_TREE)/
+	@for patch in $(GRADE_PATCHES); do \
+	    log=$(GRADE_DIR)/$$(basename $$patch .patch)_patch.log; \
+	    status=0; \
+	    patch -p1 --batch --forward -F 0 --no-backup-if-mismatch --reject-file=- -d $(GRADE_TREE) -i $(CURDIR)/$$patch \
+	        > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] || grep -q 'offset' $$log; then \
+	        sed 's/^/    /' $$log; \
+	        echo "grade tree: $$patch does not apply cleanly to the version 0x02 sources, so the tree is not made"; \
+	        rm -rf $(GRADE_TREE); exit 1; \
+	    fi; \
+	    echo "grade tree: $$patch:$$(sed -n "s/^patching file / /p" $$log | tr -d "\n")"; \
+	done
+	@python3 grade_1200/grade_design.py $(GRADE_TREE) $(GRADE_PERIOD_NS) $@
+
+# The release flow on the grade's tree, in the grade's build folder
+# Synthesis reads the tree's sources and constraints, and the floorplan keeps release 1.0's outline.
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" \
+    SDC_FUNC=$(GRADE_TREE)/constraints/func.sdc SDC_SHIFT=$(GRADE_TREE)/constraints/shift.sdc \
+    SDC_BRANCH=$(GRADE_TREE)/constraints/pfb_branch.sdc 'synthesize=$$(call synthesize_tree,$$(1),$(GRADE_TREE),$$(SYNTH_DIR))' \
+    FLOORPLAN_CELL_AREA=$(GRADE_OUTLINE_CELL_AREA) LAYOUT_PICTURE=$(GRADE_PICTURE) \
+    SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR)
+
+# Any flow target of the grade, such as grade-place or grade-6_final.gds
+grade-%: $(GRADE_DESIGN)
+	@+$(GRADE_MAKE) $(if $(filter 6_final% 5_% 4_% 3_% 2_%,$*),$(GRADE_BUILD)/$*,$*)
+
+# Latency test of the grade's RTL
+GRADE_LATENCY_DIR := $(GRADE_DIR)/latency
+
+grade-latency: $(GRADE_DESIGN)
+	@mkdir -p $(GRADE_LATENCY_DIR)
+	@sed -E 's|^([A-Za-z_./0-9-]+\.s?v)$$|$(GRADE_TREE)/\1|' $(GRADE_TREE)/tests/latency.f > $(GRADE_LATENCY_DIR)/latency.f
+	@echo "grade latency: $(GRADE_LATENCY_DIR)/latency.f"
+	@$(MAKE) --no-print-directory latency LATENCY_LIST=$(GRADE_LATENCY_DIR)/latency.f LATENCY_DIR=$(GRADE_LATENCY_DIR) \
+	    STAMPS=$(GRADE_STAMPS)
+
+# Own checks of the grade, as release 1.0's, on the grade's RTL and final layout
+OWN_CHECKS_GRADE := grade-latency grade-check-floorplan grade-clock-report-final grade-scan-shift grade-reset-x grade-vt-census
+
+# Lock, design description and bench of the grade's configuration, for CI
+.PHONY: grade-signoff-bench
+GRADE_BENCH_DIR := $(GRADE_DIR)/signoff_bench
+
+grade-signoff-bench: SIGNOFF_CONFIG = $(GRADE_CONFIG)
+grade-signoff-bench: $(GRADE_DESIGN)
+	$(call signoff_run,$(GRADE_BENCH_DIR),--only lock$(comma)design$(comma)bench)
+
+# Worst setup slack of each pipeline stage at SS, on the placement and on the final layout
+.PHONY: grade-stage-slack
+grade_stage_slack = @echo "grade stage slack: $(notdir $(1)), table in $(3)" && INPUT_DB=$(1) SPEF=$(2) SDC=$(4) REPORT_FILE=$(3) \
+    $(call place_and_route,scripts/stage_slack.tcl) > $(basename $(3)).log 2>&1 || { tail -n 20 $(basename $(3)).log; exit 1; }
+
+grade-stage-slack: grade-place grade-finish
+	$(call grade_stage_slack,$(GRADE_BUILD)/3_place.odb,,$(GRADE_BUILD)/stage_slack_place.txt,$(GRADE_TREE)/constraints/func.sdc)
+	$(call grade_stage_slack,$(GRADE_BUILD)/6_final.odb,$(GRADE_BUILD)/6_final.spef,$(GRADE_BUILD)/stage_slack_final.txt,$(GRADE_BUILD)/cts_sdc/func.sdc)
+	@sed -n '4,/^$$/p' $(GRADE_BUILD)/stage_slack_place.txt | cut -c1-46
