@@ -23,6 +23,22 @@ eco_passed = { [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $(1) | tail -n 1)" =
 # Seconds since the time in the shell variable start
 eco_seconds = awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'
 
+# Apply patches to a tree, with their logs beside the rule's target: $(call apply_patches,LABEL,TREE,PATCHES,SOURCES)
+define apply_patches
+	@for patch in $(3); do \
+	    log=$(@D)/$$(basename $$patch .patch)_patch.log; \
+	    status=0; \
+	    patch -p1 --batch --forward -F 0 --no-backup-if-mismatch --reject-file=- -d $(2) -i $(CURDIR)/$$patch \
+	        > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] || grep -q 'offset' $$log; then \
+	        sed 's/^/    /' $$log; \
+	        echo "$(1): $$patch does not apply cleanly to the $(4), so the tree is not made"; \
+	        rm -rf $(2); exit 1; \
+	    fi; \
+	    echo "$(1): $$patch:$$(sed -n "s/^patching file / /p" $$log | tr -d "\n")"; \
+	done
+endef
+
 # Patched tree
 # Each patch must apply exactly where it was made: no fuzz, and no offset either. An include that names a
 # folder is read from the working folder first, so the release's copy of that file must equal the tree's.
@@ -34,18 +50,7 @@ $(ECO_DESIGN): $(STAMPS)/eco_tree.sha
 	@rm -rf $(ECO_TREE) $@
 	@mkdir -p $(ECO_TREE)
 	@cp -r $(ECO_FOLDERS) design.json $(ECO_TREE)/
-	@for patch in $(ECO_PATCHES); do \
-	    log=$(@D)/$$(basename $$patch .patch)_patch.log; \
-	    status=0; \
-	    patch -p1 --batch --forward -F 0 --no-backup-if-mismatch --reject-file=- -d $(ECO_TREE) -i $(CURDIR)/$$patch \
-	        > $$log 2>&1 || status=$$?; \
-	    if [ $$status -ne 0 ] || grep -q 'offset' $$log; then \
-	        sed 's/^/    /' $$log; \
-	        echo "eco tree: $$patch does not apply cleanly to the release sources, so the tree is not made"; \
-	        rm -rf $(ECO_TREE); exit 1; \
-	    fi; \
-	    echo "eco tree: $$patch:$$(sed -n "s/^patching file / /p" $$log | tr -d "\n")"; \
-	done
+	$(call apply_patches,eco tree,$(ECO_TREE),$(ECO_PATCHES),release sources)
 	@grep -rhoE '`include "[^"]+/[^"]+"' $(ECO_TREE) | sed -E 's/.*"(.*)"/\1/' | sort -u | while read -r file; do \
 	    if [ -e "$$file" ] && ! cmp -s "$$file" "$(ECO_TREE)/$$file"; then \
 	        echo "eco tree: an include of $$file reads the release's copy, which the patches change"; exit 1; \

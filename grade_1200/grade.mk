@@ -33,18 +33,7 @@ $(GRADE_DESIGN): $(GRADE_STAMPS)/grade_tree.sha
 	@rm -rf $(GRADE_TREE) $@
 	@mkdir -p $(GRADE_TREE)
 	@cp -r $(ECO_TREE)/. $(GRADE_TREE)/
-	@for patch in $(GRADE_PATCHES); do \
-	    log=$(GRADE_DIR)/$$(basename $$patch .patch)_patch.log; \
-	    status=0; \
-	    patch -p1 --batch --forward -F 0 --no-backup-if-mismatch --reject-file=- -d $(GRADE_TREE) -i $(CURDIR)/$$patch \
-	        > $$log 2>&1 || status=$$?; \
-	    if [ $$status -ne 0 ] || grep -q 'offset' $$log; then \
-	        sed 's/^/    /' $$log; \
-	        echo "grade tree: $$patch does not apply cleanly to the version 0x02 sources, so the tree is not made"; \
-	        rm -rf $(GRADE_TREE); exit 1; \
-	    fi; \
-	    echo "grade tree: $$patch:$$(sed -n "s/^patching file / /p" $$log | tr -d "\n")"; \
-	done
+	$(call apply_patches,grade tree,$(GRADE_TREE),$(GRADE_PATCHES),version 0x02 sources)
 	@python3 grade_1200/grade_design.py $(GRADE_TREE) $(GRADE_PERIOD_NS) $@
 
 # The release flow on the grade's tree, in the grade's build folder
@@ -89,3 +78,29 @@ grade-stage-slack: grade-place grade-finish
 	$(call grade_stage_slack,$(GRADE_BUILD)/3_place.odb,,$(GRADE_BUILD)/stage_slack_place.txt,$(GRADE_TREE)/constraints/func.sdc)
 	$(call grade_stage_slack,$(GRADE_BUILD)/6_final.odb,$(GRADE_BUILD)/6_final.spef,$(GRADE_BUILD)/stage_slack_final.txt,$(GRADE_BUILD)/cts_sdc/func.sdc)
 	@sed -n '4,/^$$/p' $(GRADE_BUILD)/stage_slack_place.txt | cut -c1-46
+
+# Hand-off views of the grade, checked against its own sign-off run
+# Its abstract must then equal release 1.0's in size and pins, so that either grade fits the same slot. The
+# planted fault is a copy of the grade's abstract with the core_clk pin moved by one M7 track, which must fail.
+.PHONY: handoff-2.0
+GRADE_HANDOFF_DIR := $(GRADE_BUILD)/handoff
+GRADE_LEF_CHECK_DIR := $(GRADE_HANDOFF_DIR)/check/lef_1.0
+RELEASE_LEF := $(BUILD)/handoff/$(TOP).lef
+
+handoff-2.0: $(GRADE_DESIGN)
+	@echo "handoff 2.0: views of $(GRADE_BUILD), checked against $(GRADE_SIGNOFF_DIR)/report.json"
+	@+$(GRADE_MAKE) FINAL=$(GRADE_BUILD) FINAL_SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) handoff-views
+	@test -f $(RELEASE_LEF) || { echo "handoff 2.0: no $(RELEASE_LEF) to compare with, make handoff-1.0 first"; exit 1; }
+	@mkdir -p $(GRADE_LEF_CHECK_DIR)
+	@python3 scripts/compare_lef.py $(GRADE_HANDOFF_DIR)/$(TOP).lef $(RELEASE_LEF) > $(GRADE_LEF_CHECK_DIR)/compare.log 2>&1 \
+	    || { cat $(GRADE_LEF_CHECK_DIR)/compare.log; exit 1; }
+	@cat $(GRADE_LEF_CHECK_DIR)/compare.log
+	@awk '/^  PIN core_clk$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 += 0.08; $$4 += 0.08; moved = 1 } /^  END core_clk$$/ { pin = 0 } { print }' \
+	    $(GRADE_HANDOFF_DIR)/$(TOP).lef > $(GRADE_LEF_CHECK_DIR)/fault_pin.lef
+	@status=0; python3 scripts/compare_lef.py $(GRADE_LEF_CHECK_DIR)/fault_pin.lef $(RELEASE_LEF) > $(GRADE_LEF_CHECK_DIR)/fault_pin.log 2>&1 \
+	    || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^compare lef: FAIL, 1 pins differ: core_clk (shapes)' $(GRADE_LEF_CHECK_DIR)/fault_pin.log; then \
+	    echo "handoff 2.0: fault pin fails with \"$$(grep -m 1 FAIL $(GRADE_LEF_CHECK_DIR)/fault_pin.log | sed 's/^compare lef: FAIL, //')\", as it must"; \
+	else \
+	    echo "handoff 2.0: the moved core_clk pin was not caught (exit $$status, see $(GRADE_LEF_CHECK_DIR)/fault_pin.log)"; exit 1; \
+	fi
