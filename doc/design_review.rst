@@ -178,3 +178,89 @@ Second review
        block's end.
      - ``test=apply`` (lane enables changed mid-block)
      - passed (bench)
+
+Review of the 1.2 GHz grade
+---------------------------
+
+These cases came from reading the first plan and limits of the 1.2 GHz grade
+against the sign-off results of releases 1.0 and 1.1. The Status column gives
+each cover's result on the grade's run g1 (``runs/grade_1200.rst``) and on the
+release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - G1
+     - The locked design description (``design.json``) holds the 0.909 ns
+       clock and release 1.0's file list. Taken as the grade's description,
+       it runs the workload 9% slower than the 833 ps constraints, so
+       sign-off's power check fails, and the bench reads the version 0x01
+       RTL.
+     - high
+     - ``design.json`` stays release 1.0's. The grade's description is
+       generated from it (``grade_1200/grade_design.py``) with paths into the
+       grade's tree, the clock at 0.833 ns and ``+period_ns=0.833`` on every
+       bench run. The bench takes its period from that plusarg.
+     - the grade's sign-off run of the lock, design and bench checks in CI
+       (``signoff run --only lock,design,bench``), and its power check at
+       833 ps
+     - passed (CI, and the power check of run g1, whose workload ran
+       core_clk at 0.834 ns against the 0.833 ns signed off)
+   * - G2
+     - The first power goal took the SRAMs as 20 mW of the 69.0 mW and the
+       cells' leakage at the Vt limits as 11 mW. In run r3 the SRAMs take
+       45.1 mW, because the access energy of their Liberty view comes on
+       top of the assumed 2.5 mW each. The cells leak about 0.02 mW at TT
+       today and about 0.2 mW at the Vt limits.
+     - high
+     - The goal is 80 mW: run r3's 69.0 mW scaled to 1.2 GHz (75.3 mW), with
+       5% more switching for sizing and the cells' leakage at the Vt limits.
+       The plan no longer says that the Vt recovery saves power at TT.
+     - sign-off's power figure in the grade's run record, split into
+       switching, internal, leakage and macro power
+     - passed, 75.69 mW (run g1), split in its record
+   * - G3
+     - The closure levers did not reach the worst path. The E6 twiddle
+       product had +30.6 ps at 909 ps with its cone at SLVT, so at 833 ps it
+       lacks about 45 ps even at SLVT. Recoding gains nothing, since 181/256
+       has five nonzero digits in binary and in canonical signed digits
+       alike. The case for SLVT was made for E2, which met 650 ps at LVT in
+       synthesis.
+     - high
+     - The levers are ranked by the deficits that the trial measures:
+       structure first (a parallel-prefix final adder where a stage ends in
+       a wide carry chain, or the E6 product carried in carry-save form into
+       E7), then Vt, useful skew, sizing and placement.
+     - the trial's table of worst slack per stage at 833 ps in its run
+       record, and the record of each change with its path's slack before
+       and after
+     - done: the trial found E7 48.9 ps and E2 8.7 ps short at placement
+       and E6 with +13.5 ps. Prefix adders (run g2) gained 5 ps after
+       repair for 2,844 cells and were not kept. Run g1 met every target
+       with the flow's sizing and Vt swaps
+   * - G4
+     - The plan called 104,000 cells the synthesis ceiling. The setting is
+       the planned size, and sign-off allows 1.5 times it, 156,000 cells.
+     - low
+     - The plan and the comment in the grade's limits give the setting as
+       the planned size, twice the estimate. Both grades carry the same bar.
+     - sign-off's size check
+     - passed, 43,019 cells against 156,000 (run g1)
+   * - G5
+     - The locked pending list of the testbench holds a bare ``*`` row. It
+       matches every configuration, so it would also let releases 1.0 and
+       1.1 list an open item.
+     - low
+     - None in the locked file, since the row only permits. The project
+       keeps no pending list for 1.0 and 1.1, and their release runs allow
+       nothing open.
+     - the release runs of 1.0 and 1.1 with the release bars, in
+       ``make signoff``
+     - open: release run pending

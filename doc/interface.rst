@@ -396,3 +396,107 @@ the flag set. A clear that meets a reset is taken in full or not at all, so
 the count and the flag are cleared together or kept together. A STATUS write
 without bit 16, or with bit 16 in a byte whose strobe is low, leaves the count
 as it is.
+
+Grades
+------
+
+The block comes in two speed grades. The 1.1 GHz grade is releases 1.0 and
+1.1. The 1.2 GHz grade is version 0x02, the function of release 1.1, run at
+833 ps and laid out afresh from the RTL in release 1.0's die, with the same
+ports, pins and pin order, so you can place either grade in the same slot of
+the chip floorplan. The budgets below are the limits of each grade's sign-off
+configuration, and measured figures name the run that gave them.
+
+=================  ========================  ========================
+Clock              1.1 GHz grade             1.2 GHz grade
+=================  ========================  ========================
+``core_clk``       909 ps (1.1 GHz)          833 ps (1.2 GHz)
+``cfg_clk``        1,818 ps (550 MHz)        1,666 ps (600 MHz)
+``cfg_clk_out``    1,818 ps                  1,666 ps
+``scan_clk``       10 ns (100 MHz)           10 ns (100 MHz)
+=================  ========================  ========================
+
+The block takes one frame of eight samples a core_clk cycle, so the 1.1 GHz
+grade serves an 8.8 GSa/s sub-band and the 1.2 GHz grade a 9.6 GSa/s one. The
+subcarriers are spaced at the core_clk frequency. Where this page gives
+1.1 GHz (the ``core_clk`` port and the subcarrier centres), read 1.2 GHz for
+the 1.2 GHz grade. Scan shift runs at 100 MHz through the same 16 chains in
+both grades.
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbours keep the delays they have at 1.1 GHz, so the shorter period
+comes out of the block's share alone. Each budget is counted from the mean
+clock arrival at the port registers (the AXI4-Lite budgets from
+``cfg_clk_out``), and the share inside the block is the period less the
+outside delay and the 27 ps setup uncertainty. Hold is checked with 8 ps of
+uncertainty in both grades.
+
+=====================  ==========================  ==========================
+Interface              1.1 GHz grade               1.2 GHz grade
+=====================  ==========================  ==========================
+``in_*``               410 ps outside, 472 ps      410 ps outside, 396 ps
+                       inside to the port          inside to the port
+                       register                    register
+``out_*``              365 ps outside, 517 ps      365 ps outside, 441 ps
+                       inside from the port        inside from the port
+                       register                    register
+``s_axi_*``            1,000 ps outside, 791 ps    1,000 ps outside, 639 ps
+                       inside, of 1,818 ps         inside, of 1,666 ps
+resets and scan        364 ps outside, 518 ps      333 ps outside, 473 ps
+ports, func            inside (40% of core_clk)    inside (40% of core_clk)
+every port, shift      4 ns of 10 ns               4 ns of 10 ns
+=====================  ==========================  ==========================
+
+The control fabric must close its side of the AXI4-Lite port at 600 MHz
+against ``cfg_clk_out`` for the 1.2 GHz grade.
+
+Power
+~~~~~
+
+=============================  =========================  ==================
+Figure                         1.1 GHz grade              1.2 GHz grade
+=============================  =========================  ==================
+Power on the workload at TT    69.0 mW (run r3)           75.7 mW (run g1),
+                                                          at most 80 mW
+SRAM power assumed             2.5 mW each                2.75 mW each
+Static IR drop per rail        1.35% (run r3), at most    1.14% (run g1), at
+                               2.5%                       most 2.5%
+=============================  =========================  ==================
+
+The SRAMs take 45.1 mW of run r3's 69.0 mW, which is the assumed figure of
+each SRAM plus the access energy of its Liberty view. Both grades' power and
+IR drop therefore rest on the assumed SRAM power. The plan derives the 1.2 GHz
+grade's limit (section The 1.2 GHz grade).
+
+What stays and what differs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Latency, reset minimums and the other delays on this page are counted in
+cycles, so their length in ns scales with the period. The latency of 12
+cycles at phase 0, for example, is 10.9 ns in the 1.1 GHz grade and 10.0 ns
+in the 1.2 GHz grade.
+
+====================  ==============================  ==========================
+Item                  1.1 GHz grade                   1.2 GHz grade
+====================  ==============================  ==========================
+Function              version 0x01 (release 1.0) or   version 0x02, cycle for
+                      0x02 (release 1.1)              cycle
+ID register           0x50460105 or 0x50460205        0x50460205
+Latency               12 cycles at phase 0, 13 for    the same
+                      carried samples
+Throughput            one frame per cycle             the same
+Register map          as above                        the same
+Reset minimums        4 core_clk cycles each          the same
+Ports and pins        names, widths, places, order    the same
+Die                   208.656 by 173.88 um            the same
+Signal layers         M1 to M7, M8 and M9 for supply  the same
+Layout                release 1.0's, with the ECO of  its own placement, macro
+                      release 1.1                     placement and clock tree
+====================  ==============================  ==========================
+
+The ID register does not tell the 1.2 GHz grade from release 1.1, because
+both read version 0x02. The modes, clock names and port names are the same,
+so a testbench written for release 1.1 serves the 1.2 GHz grade once its
+clock runs at 833 ps.

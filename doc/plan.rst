@@ -251,3 +251,101 @@ the core needs the placement grid, so the die was redrawn at 1.2:1 with
 margins that differ by side. The core, the macros and the netlist did not
 change. The floorplan check holds the die to 1.2:1 within 0.1% and the
 starting utilization to 52% within 0.5 points.
+
+The 1.2 GHz grade
+-----------------
+
+A second grade of the block runs core_clk at 833 ps and cfg_clk at 1666 ps,
+for a 9.6 GSa/s sub-band. It is version 0x02's function, cycle for cycle,
+laid out afresh from the RTL rather than as an ECO of release 1.1. TAPS stays
+5, the latency bound stays 13 cycles and no stage is added, so the time that
+the shorter period takes must be found inside the existing stages. The
+grade's sources are the version 0x02 sources with the grade's own patches,
+which today only set the period to 833 ps in the constraints. Its design
+description is generated from release 1.0's with the 833 ps clock, and every
+bench run gets the same period, so the workload that the power figure comes
+from runs at the period of the constraints.
+
+=======================  =====================================================
+Item                     Budget at 833 ps
+=======================  =====================================================
+Setup at SS              833 ps less 27 ps of uncertainty, 806 ps, with the
+                         same derates as at 909 ps
+Hold at FF               8 ps of uncertainty
+A stage's logic          806 ps less about 70 ps for the flops, less 5%,
+                         about 700 ps
+Input ports              410 ps outside, 396 ps inside for the port register
+Output ports             365 ps outside, 441 ps inside from the port register
+AXI4-Lite ports          1000 ps outside on 1666 ps, 639 ps inside
+Insertion delay          350 ps on core_clk, 420 ps on cfg_clk, at SS, TT
+                         and FF
+Skew                     80 ps in each domain
+Vt census                at most 35% SLVT, at least 30% RVT
+Power                    80 mW on the workload at TT, with 2.75 mW per SRAM
+IR drop                  2.5% of VDD per rail
+Cells                    104,000 planned
+=======================  =====================================================
+
+The neighbours keep the delays they have at 1.1 GHz, so the port paths
+inside the block lose the full 76 ps of the period (152 ps on the AXI4-Lite
+port).
+
+The power limit starts from run r3, which measured 69.0 mW on the workload at
+TT, 45.1 mW of it the SRAMs. Nearly all of it scales with frequency, so at
+1.2 GHz it is 69.0 x 909 / 833 = 75.3 mW, and the assumed power of each SRAM
+scales from 2.5 to 2.75 mW. Two items are added: 5% more switching in the
+logic for the sizing that 833 ps needs, and the cells' leakage at the Vt
+limits. In r3 the cells leak about 0.02 mW at TT (the SRAMs take the rest of
+its 1.05 mW), and at 35% SLVT they would leak about 0.2 mW. Together the two
+add about 1.4 mW, which gives about 76.7 mW against the limit of 80 mW. The
+Vt mix thus moves the power figure by a fraction of a milliwatt, and Vt is
+chosen for timing within the census limits.
+
+The cell count carries the same bar as at 1.1 GHz. The specification's
+estimate is about 52,000 placed cells before sizing. The planned size is
+104,000, twice the estimate, because synthesis settings alone can move the
+count by half, and sign-off allows the synthesized netlist 1.5 times the
+planned size (156,000 cells, buffers and ties aside).
+
+The grade keeps release 1.0's die (208.656 by 173.88 um), core, ports, pins
+and pin order, so that either grade fits the same slot of the chip
+floorplan. Sign-off compares the outline, pins and pin order with release
+1.0's final layout. The floorplan step runs again with release 1.0's cell
+area at freeze, so it draws the same outline. The power grid is built by the
+same scripts, with
+signals on M1 to M7 and M8 and M9 for the supply. Scaled from r3's 9.5 mV at
+69.0 mW, the static drop at 80 mW would be about 11 mV against the 17.5 mV
+allowed. The grade measured 8.0 mV (1.14%) at 75.7 mW. Macro placement, cell placement, the
+scan chains, the clock tree and the routing are the grade's own, made from
+its netlist.
+
+Timing is closed from a trial of the grade at 833 ps, whose record gives the
+worst slack of each stage. The levers are used in this order, each only
+where the trial shows a deficit:
+
+1. The structure of a stage's final addition. Where a stage ends in a wide
+   carry chain, its final adder becomes a parallel-prefix adder, or the stage
+   hands its result on in carry-save form and the next stage does the
+   addition. Either is a patch on the version 0x02 sources, and neither adds
+   a cycle.
+2. Vt, within the 35% SLVT cap.
+3. Useful skew, within the 80 ps skew target of each domain.
+4. Sizing and placement.
+
+The flow's setup repair after the clock tree sizes cells and swaps their Vt
+by itself. Each change is recorded with the slack of its path before and
+after it.
+
+At 909 ps the worst path is the E6 twiddle product, which had +30.6 ps in r3
+before the Vt recovery, with its cone at SLVT. Taking the 76 ps off, the plan
+expected it about 45 ps short even at SLVT. Recoding the constant gains
+nothing: 2896/4096 is 181/256, and 181 has five nonzero digits in binary
+(10110101) and in canonical signed digits (256 - 64 - 16 + 4 + 1) alike.
+
+The trial measured otherwise, because the flow repairs each stage to the
+period it is given (``runs/grade_1200.rst``). At placement, before timing
+repair, E7's stage-3 sums were 48.9 ps short, each a ripple of eleven full
+adders, E2 was 8.7 ps short, and E6 had +13.5 ps. Parallel-prefix adders in
+E6 and E7 took them to +44.2 and +75.4 ps, but after the flow's repair they
+gained only 5 ps and cost 2,844 cells. The unchanged version 0x02 sources met
+every target with the flow's sizing and Vt swaps, so the grade keeps them.

@@ -25,6 +25,9 @@ e4, `ECO <eco_1_1.rst>`_          5      sign-off   +5.5    0       +9.1    --  
 e5, `ECO <eco_1_1.rst>`_          5      sign-off   +5.4    0       +9.0    --        --   --
 e6, `ECO <eco_1_1.rst>`_          5      sign-off   +6.2    0       +9.1    0         0    54.6%
 1.1, `rel <release_1.1.rst>`__    5      sign-off   +6.2    0       +9.1    0         0    54.6%
+g1, `1.2 GHz <grade_1200.rst>`_   5      placement  -48.9   -97.7   -10.8   --        --   53.0%
+g1, `1.2 GHz <grade_1200.rst>`__  5      sign-off   +6.1    0       +8.6    0         0    54.7%
+g2, `1.2 GHz <grade_1200.rst>`__  5      ECO route  +6.0    0       +10.8   0         0    --
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -41,4 +44,11 @@ sign-off command's. Other records: ``outline.rst`` (the die redrawn at 1.2:1 for
 ``hold_eco.rst`` (why sign-off read hold worse than the flow, and the ECO
 stage that replaced the margins), ``reset_sweep.rst`` (the reset sweep of the
 bench) and ``drc_windows.rst`` (further draws of the DRC windows on r3's
-GDS). ``signoff.csv`` holds the figures that r3 recorded.
+GDS). ``signoff.csv`` holds the figures that r3, e6 and g1 recorded.
+
+Runs g1 and g2 are the 1.2 GHz grade at 833 ps (``grade_1200.rst``). g1 is
+the trial, version 0x02's sources taken unchanged through the whole flow, and
+its placement row is the trial's table before any timing repair, with hold at
+ideal clocks. Its sign-off row is the grade as signed off. g2 added
+parallel-prefix adders to E6 and E7 and was not kept. Its row is the flow's
+own routed timing after the ECO stage, and it was not signed off.
