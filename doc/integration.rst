@@ -8,23 +8,26 @@ it. Figures below are release 1.0's, from sign-off run r3
 (``runs/signoff_r3.rst``), whose layout the release 1.0 run rebuilt byte for
 byte (``runs/release_1.0.rst``), unless a report of the hand-off folder holds
 them, in which case the report is named instead. Release 1.1's figures that
-differ are given under Changes in release 1.1.
+differ are given under Changes in release 1.1, and the 1.2 GHz grade's
+(release 2.0) under The 1.2 GHz grade.
 
 Hand-off files
 --------------
 
-``make handoff`` builds the views of both releases, each into a folder of its
+``make handoff`` builds the views of every release, each into a folder of its
 own and each checked against its own release's sign-off run.
-``make handoff-1.0`` and ``make handoff-1.1`` build one of them.
+``make handoff-1.0``, ``make handoff-1.1`` and ``make handoff-2.0`` build one
+of them.
 
 ========  ==========================  ==================================
 Release   Layout                      Hand-off folder
 ========  ==========================  ==================================
 1.0       ``build/shama_pfb/``        ``build/shama_pfb/handoff/``
 1.1       ``build/shama_pfb_eco/``    ``build/shama_pfb_eco/handoff/``
+2.0       ``build/shama_pfb_1200/``   ``build/shama_pfb_1200/handoff/``
 ========  ==========================  ==================================
 
-Both folders hold the same files:
+Every folder holds the same files:
 
 =============================  ==============================================
 File                           Contents
@@ -81,6 +84,41 @@ means:
   register of the block, the one that sign-off picks from the new clock
   arrivals, so take 1.1's files with 1.1's netlist.
 - ``vt_census.txt`` counts 50,694 cells against 50,660, with the same shares.
+
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 is the 1.2 GHz grade: version 0x02, the function of release 1.1,
+with core_clk at 833 ps and cfg_clk and ``cfg_clk_out`` at 1,666 ps
+(``doc/interface.rst``, section Grades). It was laid out afresh from the RTL
+in release 1.0's die, with the same ports, pins and pin order, so either grade
+fits the same slot of your floorplan (``runs/grade_1200.rst``). For you this
+means:
+
+- ``shama_pfb.lef`` equals release 1.0's in size and in every pin's name,
+  direction, layer and shape. ``make handoff-2.0`` compares the two. The
+  supply pins are the same M9 straps.
+- ``shama_pfb.gds``, ``shama_pfb.v``, ``shama_pfb.spef`` and the Liberty views
+  are the grade's own and must be taken together. The placement, the macro
+  arrangement and the clock tree are new.
+- ``scan_chains.txt`` is new. There are still 16 chains of 499 or 500 flops
+  with one lockup latch in chain 0, but their flops and order follow the
+  grade's placement, so a scan plan made for 1.0 must read the grade's report.
+- The func views and the standalone SDC time core_clk at 833 ps and cfg_clk
+  and ``cfg_clk_out`` at 1,666 ps. The neighbours' port delays are those of
+  1.1 GHz (410 ps in, 365 ps out, 1,000 ps on AXI4-Lite), so the band
+  splitter, the equalizer and the control fabric must close their own side
+  at 1.2 GHz and 600 MHz. The shift views are unchanged in period (10 ns).
+- The clock tree is a little longer: core_clk's latest arrival is 289.9 ps at
+  SS (1.0: 281.0), its skew 51.8 ps (39.7), and cfg_clk's latest arrival
+  279.3 ps (271.1), from ``clock_latency.txt`` of run g1. Balance the
+  neighbours to the grade's own mean arrivals.
+- The block's own static drop is 1.14% of VDD (8.0 mV) at 75.7 mW on the
+  workload, with 2.75 mW assumed for each SRAM. Held to 2.5% at the cells,
+  the top level's grid may then drop at most 1.36% up to the block's M9 pins.
+- ``vt_census.txt`` counts 50,765 cells, 73.3% RVT, 24.6% LVT and 2.0% SLVT.
+- The ID register reads version 0x02, as release 1.1's does, so software
+  cannot tell the grades apart by it.
 
 Outline and pins
 ----------------
