@@ -13,7 +13,12 @@ with three cores each::
 windows (21 columns by 18 rows) and counts the distinct ones over the runs.
 The windows of one draw were all distinct, and the draws overlap far more
 than random draws would, so the nine runs together judged 217 of the 378
-windows:
+windows. The census then put each window on the neighbouring grid cell with
+the most metal. The script was later changed to take the cell whose zone
+touches the most of the window's shapes, because on release 1.1's draws the
+first rule put 6 of 684 windows one cell off over the SRAMs
+(``drc_windows_eco.rst``). r3's extra run folders are gone, so its count was
+not taken again with the new rule and may be one or two windows off:
 
 ============  =======  ========  =============  ===========  ==============
 Run           Seed     Windows   Not drawn      Judged       Stock markers
