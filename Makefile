@@ -671,10 +671,16 @@ $(VT_CENSUS_DIR)/passed: $(FINAL_STAMPS)/vt_census.sha
 # own. The Liberty views model one mode at one corner each, a session a view, from the mode's constraints
 # without their driving cells. The SDC of each mode and corner is the timer's own copy of the constraints,
 # resolved so that it reads alone. OpenSTA then times the hand-off netlist, SPEF and SDC by themselves at each
-# corner, and the worst slacks must come within 1 ps of the sign-off run's. Five planted faults must each fail
-# their item, for each release, since each release's check reads its own views: a LEF of the wrong height, a func
-# TT view that is a copy of the SS one, an output port without its budget, a shift view that is the func view and
-# a shift view without its scan_in setup arcs.
+# corner, and the worst slacks must come within 1 ps of the sign-off run's.
+# Every arc of every view is compared with its own reference: OpenSTA times the routed layout, its SPEF and the
+# mode's constraints as sign-off does, one mode at one corner a session, and writes each port's setup and hold,
+# clock-to-output delay and transition, the forwarded clock's delay, the clock tree latency, pulse width and
+# least period. The check reads each table at the port's slew and load and allows 1 ps, the table's own
+# interpolation error and, on a transition, 5 % ("Shama-PFB layout scripts", section "Hand-off views").
+# Six planted faults must each fail their item, for each release, since each release's check reads its own
+# views: a LEF of the wrong height, a func TT view that is a copy of the SS one, an output port without its
+# budget, a shift view that is the func view, a shift view without its scan_in setup arcs and a func TT view
+# with one setup table moved by 3 ps.
 .PHONY: handoff handoff-1.0 handoff-1.1 handoff-views
 ECO_SIGNOFF_DIR ?= build/signoff/shama_pfb_eco
 FINAL_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
@@ -686,8 +692,8 @@ HANDOFF_THREADS ?= 4
 HANDOFF_SPEF := $(FINAL)/6_final.spef
 HANDOFF_LAYOUT := $(addprefix $(FINAL)/,6_final.odb 6_final.def 6_final.v 6_final.gds) $(HANDOFF_SPEF) $(FINAL_CHAIN_REPORT)
 HANDOFF_INPUTS := $(HANDOFF_LAYOUT) $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) $(VT_CENSUS_DIR)/census.log \
-    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.tcl rtl/$(TOP).v $$(FINAL_SIGNOFF_DIR)/report.json \
-    scripts/read_liberty_view.tcl scripts/time_standalone.tcl scripts/check_handoff.py scripts/plant_handoff_fault.py
+    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.tcl rtl/$(TOP).v $$(FINAL_SIGNOFF_DIR)/report.json
+HANDOFF_SCRIPTS := scripts/read_liberty_view.tcl scripts/check_handoff.py scripts/plant_handoff_fault.py
 $(eval $(call final_stamp,handoff,$(HANDOFF_INPUTS),HANDOFF_THREADS=$(HANDOFF_THREADS),$(FINAL)/6_final.gds $(FINAL_CLOCK_REPORT_DIR)/passed $(VT_CENSUS_DIR)/passed))
 
 HANDOFF_STEMS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -716,8 +722,9 @@ stem_corner = $(lastword $(subst _, ,$(1)))
 # $(call handoff_copy,SOURCE)
 handoff_copy = @echo "handoff: $(@F), a copy of $(1)" && cp $(1) $@
 
-# Both releases, one after the other, since each may bring release 1.0's layout up to date
-handoff: handoff-1.0 .WAIT handoff-1.1
+# Every release, one after the other, since each may bring release 1.0's layout up to date, and the grade's
+# abstract is compared with 1.0's
+handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.0
 
 handoff-1.0:
 	@echo "handoff 1.0: views of $(BUILD), checked against $(SIGNOFF_DIR)/report.json"
@@ -800,16 +807,40 @@ time_standalone = mkdir -p $(dir $(4)) && $(call handoff_step,$(basename $(4)).l
     LIBERTY='$(call mode_liberty,$(1),$(2))' sta -no_init -exit scripts/time_standalone.tcl) \
     && grep '^standalone timing' $(basename $(4)).log
 
-$(HANDOFF_LOG_DIR)/timing/%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SEQ_LIBERTY)
+$(HANDOFF_LOG_DIR)/timing/%.txt: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_SEQ_LIBERTY) \
+    scripts/time_standalone.tcl
 	@$(call time_standalone,$(call stem_mode,$*),$(call stem_corner,$*),$<,$@)
+
+# Arc reference of one mode at one corner: $(call arc_reference,STAGE,REPORT,STEM)
+# The slews stage times the layout as sign-off does, from the same Liberty, and records the slew that each
+# driving cell gives its port. The arcs stage leaves the driving cells out, as the views do, drives each port by
+# that slew and writes every arc. One corner a session, since a session with several corners mixes them.
+HANDOFF_ARC_DIR := $(HANDOFF_LOG_DIR)/arcs
+HANDOFF_ARCS := $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_ARC_DIR)/$(stem).arcs)
+.SECONDARY: $(HANDOFF_ARCS:.arcs=.slews)
+mode_sdc = $(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_FUNC))
+arc_reference = $(call handoff_step,$(2).log,STAGE=$(1) MODE=$(call stem_mode,$(3)) CORNER=$(call stem_corner,$(3)) \
+    DEF=$(FINAL)/6_final.def SPEF=$(HANDOFF_SPEF) SDC=$(call mode_sdc,$(call stem_mode,$(3))) \
+    SLEWS=$(HANDOFF_ARC_DIR)/$(3).slews REPORT_FILE=$(2) LIBERTY='$(call kit_liberty,$(call stem_corner,$(3)),$(HANDOFF_SEQ_DIR))' \
+    $(call handoff_openroad,scripts/arc_reference.tcl))
+
+$(HANDOFF_ARC_DIR)/%.slews: $(FINAL_STAMPS)/handoff.sha $(HANDOFF_SEQ_LIBERTY) scripts/arc_reference.tcl
+	@mkdir -p $(@D)
+	@echo "handoff: arc reference of $*, port slews"
+	@$(call arc_reference,slews,$@,$*)
+
+$(HANDOFF_ARC_DIR)/%.arcs: $(HANDOFF_ARC_DIR)/%.slews
+	@echo "handoff: arc reference of $*, arcs"
+	@$(call arc_reference,arcs,$@,$*)
+	@grep '^arc reference $(call stem_mode,$*) $(call stem_corner,$*): ' $@.log | tail -n 1
 
 # Planted faults, each a changed copy of one view or report under the same file name
 HANDOFF_FAULT_FILES := $(addprefix $(HANDOFF_LOG_DIR)/,fault_size/$(TOP).lef fault_tt/$(TOP)_func_TT.lib fault_budget/func_SS.txt \
-    fault_mode/$(TOP)_shift_SS.lib fault_scan_setup/$(TOP)_shift_SS.lib)
+    fault_mode/$(TOP)_shift_SS.lib fault_scan_setup/$(TOP)_shift_SS.lib fault_arc/$(TOP)_func_TT.lib)
 
 plant_copy = @mkdir -p $(@D) && cp $< $@ && echo "plant fault: $(@F) is a copy of $(<F)"
 
-$(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef: $(HANDOFF_DIR)/$(TOP).lef
+$(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef: $(HANDOFF_DIR)/$(TOP).lef scripts/plant_handoff_fault.py
 	@mkdir -p $(@D)
 	@python3 scripts/plant_handoff_fault.py size $< $@
 
@@ -819,21 +850,27 @@ $(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_func_TT.lib: $(HANDOFF_DIR)/$(TOP)_func_SS.li
 $(HANDOFF_LOG_DIR)/fault_mode/$(TOP)_shift_SS.lib: $(HANDOFF_DIR)/$(TOP)_func_SS.lib
 	$(plant_copy)
 
-$(HANDOFF_LOG_DIR)/fault_scan_setup/$(TOP)_shift_SS.lib: $(HANDOFF_DIR)/$(TOP)_shift_SS.lib
+$(HANDOFF_LOG_DIR)/fault_scan_setup/$(TOP)_shift_SS.lib: $(HANDOFF_DIR)/$(TOP)_shift_SS.lib scripts/plant_handoff_fault.py
 	@mkdir -p $(@D)
 	@python3 scripts/plant_handoff_fault.py setup $< $@
 
-$(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc: $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
+$(HANDOFF_LOG_DIR)/fault_arc/$(TOP)_func_TT.lib: $(HANDOFF_DIR)/$(TOP)_func_TT.lib scripts/plant_handoff_fault.py
+	@mkdir -p $(@D)
+	@python3 scripts/plant_handoff_fault.py arc $< $@
+
+$(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc: $(HANDOFF_DIR)/$(TOP)_func_SS.sdc scripts/plant_handoff_fault.py
 	@mkdir -p $(@D)
 	@python3 scripts/plant_handoff_fault.py budget $< $@
 
 $(HANDOFF_LOG_DIR)/fault_budget/func_SS.txt: $(HANDOFF_LOG_DIR)/fault_budget/$(TOP)_func_SS.sdc $(HANDOFF_DIR)/$(TOP).v \
-    $(HANDOFF_DIR)/$(TOP).spef
+    $(HANDOFF_DIR)/$(TOP).spef scripts/time_standalone.tcl
 	@$(call time_standalone,func,SS,$<,$@)
 
-# Read back the LEF and the Liberty views and check them with the standalone timing: $(call check_handoff,FOLDER,FILES)
-# FILES holds the LEF, the Liberty views and the timing reports. A view's mode and corner come from its file name.
-HANDOFF_CHECKED := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF_TIMING)
+# Read back the LEF and the Liberty views and check them with the standalone timing and the arc references:
+# $(call check_handoff,FOLDER,FILES)
+# FILES holds the LEF, the Liberty views, the timing reports and the arc references. A view's mode and corner come
+# from its file name, a reference's from its own first lines.
+HANDOFF_CHECKED := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) $(HANDOFF_TIMING) $(HANDOFF_ARCS)
 liberty_stem = $(patsubst $(TOP)_%.lib,%,$(notdir $(1)))
 read_liberty_view = LIBERTY=$(3) CELL=$(TOP) REPORT_FILE=$(1)/pins_$(2).txt sta -no_init -exit scripts/read_liberty_view.tcl \
     > $(1)/read_$(2).log 2>&1
@@ -842,7 +879,7 @@ check_handoff = mkdir -p $(1) \
     $(foreach view,$(filter %.lib,$(2)),&& $(call read_liberty_view,$(1),$(call liberty_stem,$(view)),$(view))) \
     && python3 scripts/check_handoff.py --rtl rtl/$(TOP).v --outline $(HANDOFF_LOG_DIR)/outline.txt --lef-report $(1)/lef_pins.txt \
         $(foreach view,$(filter %.lib,$(2)),--view $(subst _, ,$(call liberty_stem,$(view))) $(view) $(1)/pins_$(call liberty_stem,$(view)).txt) \
-        $(foreach report,$(filter %.txt,$(2)),--timing $(report)) \
+        $(foreach report,$(filter %.txt,$(2)),--timing $(report)) $(foreach reference,$(filter %.arcs,$(2)),--arcs $(reference)) \
         --signoff $(FINAL_SIGNOFF_DIR)/report.json > $(1)/check.log 2>&1
 
 # The checked files with a fault's copy in place of the file of the same name: $(call with_fault,FAULT_FILE)
@@ -859,18 +896,21 @@ define handoff_fault
 	fi
 endef
 
-$(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_FAULT_FILES)
-	@rm -f $@
-	@echo "handoff: checking the views, and the standalone timing against $(FINAL_SIGNOFF_DIR)/report.json"
+# The faults are planted even where the views fail, so that every item is seen to fail once.
+$(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_ARCS) $(HANDOFF_FAULT_FILES) $(HANDOFF_SCRIPTS)
+	@rm -f $@ $(HANDOFF_LOG_DIR)/views/failed
+	@echo "handoff: checking the views, the standalone timing and every arc against $(FINAL_SIGNOFF_DIR)"
 	@status=0; \
 	$(call check_handoff,$(HANDOFF_LOG_DIR)/views,$(HANDOFF_CHECKED)) || status=1; \
 	grep -E '^(pass|FAIL)  |^(check handoff|handoff check)' $(HANDOFF_LOG_DIR)/views/check.log || tail -n 20 $(HANDOFF_LOG_DIR)/views/*.log; \
-	test $$status -eq 0
+	test $$status -eq 0 || touch $(HANDOFF_LOG_DIR)/views/failed
 	$(call handoff_fault,size,lef,size,$(HANDOFF_LOG_DIR)/fault_size/$(TOP).lef)
 	$(call handoff_fault,tt,corners_func,the TT view is the SS view,$(HANDOFF_LOG_DIR)/fault_tt/$(TOP)_func_TT.lib)
 	$(call handoff_fault,budget,sdc_func,unconstrained endpoint,$(HANDOFF_LOG_DIR)/fault_budget/func_SS.txt)
 	$(call handoff_fault,mode,lib_shift_SS,the shift view is the func view,$(HANDOFF_LOG_DIR)/fault_mode/$(TOP)_shift_SS.lib)
 	$(call handoff_fault,scan_setup,lib_shift_SS,scan_in* bits have no setup arc,$(HANDOFF_LOG_DIR)/fault_scan_setup/$(TOP)_shift_SS.lib)
+	$(call handoff_fault,arc,arcs_func_TT,in_data[37] setup_rising rise_constraint,$(HANDOFF_LOG_DIR)/fault_arc/$(TOP)_func_TT.lib)
+	@test ! -f $(HANDOFF_LOG_DIR)/views/failed || { echo "handoff: the views fail their check, see $(HANDOFF_LOG_DIR)/views/check.log"; exit 1; }
 	@for file in $(HANDOFF_DIR)/*; do \
 	    case " $(HANDOFF_VIEWS) $(HANDOFF_DIR)/passed $(HANDOFF_LOG_DIR) " in *" $$file "*) ;; \
 	    *) echo "handoff: $$(basename $$file) is no view of this build, removed"; rm -rf $$file;; esac; \

@@ -2,6 +2,7 @@
 """Hand-off view check."""
 
 import argparse
+import bisect
 import fnmatch
 import json
 import re
@@ -11,8 +12,16 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 SLACK_TOLERANCE_PS = 1.0
 
-# Ports that each mode's view must time: launched from core_clk, captured by core_clk, and the clock period in ps
-MODE_PORTS = {"func": ("out_*", "in_*", 909.0), "shift": ("scan_out*", "scan_in*", 10000.0)}
+# Ports that each mode's view must time: launched from core_clk and captured by core_clk
+MODE_PORTS = {"func": ("out_*", "in_*"), "shift": ("scan_out*", "scan_in*")}
+
+# Arcs against sign-off timing
+# The tolerance is derived in "Shama-PFB layout scripts", section "Hand-off views". A pulse width or least
+# period may stand above sign-off's, never below.
+ARC_ALLOWANCE_PS = 1.0
+SLEW_BEND = 0.05
+LIMIT_TYPES = ("min_pulse_width", "minimum_period")
+
 MODE_HEADER_WORDS = {"func": ("held low",), "shift": ("held high", "without the when condition")}
 
 
@@ -173,7 +182,7 @@ def library_name(path):
     return None
 
 
-def liberty_findings(path, mode, corner, pins_report, expected, buses):
+def liberty_findings(path, mode, corner, pins_report, expected, buses, period):
     faults = []
     header = " ".join(header_of(path).replace("*", " ").split())
     match = re.search(r"\bat (\w+) \([^)]*\), (\w+) mode", header)
@@ -193,7 +202,9 @@ def liberty_findings(path, mode, corner, pins_report, expected, buses):
     pins, unit = liberty_pins(path)
     if unit != "1ps":
         faults.append(f"time unit {unit}, not 1ps")
-    launch, capture, period = MODE_PORTS[mode]
+    launch, capture = MODE_PORTS[mode]
+    if period is None:
+        faults.append("no clock period from the mode's constraints, since the arc reference is missing")
     clock_to_output = []
     setup_missing = []
     for name in sorted(expected):
@@ -202,7 +213,7 @@ def liberty_findings(path, mode, corner, pins_report, expected, buses):
             delays = [rise for related, kind, rise in arcs if related == "core_clk" and kind == "rising_edge" and rise is not None]
             if not delays:
                 faults.append(f"{name} has no clock-to-output arc from core_clk")
-            elif not 30 <= max(delays) <= period:
+            elif period is not None and not 30 <= max(delays) <= period:
                 faults.append(f"{name} clock-to-output {max(delays):.1f} ps is outside 30 to {period:g} ps")
             else:
                 clock_to_output.append(max(delays))
@@ -294,6 +305,302 @@ def timing_findings(mode, reports, figures):
     return faults, summary
 
 
+# Liberty groups, read whole
+LIBERTY_TOKEN = re.compile(r'\s*(?:(/\*.*?\*/)|"((?:[^"\\]|\\.)*)"|([{}();:,])|(\\\n)|([^\s{}();:,"]+))', re.S)
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attributes = {}
+        self.complex = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def liberty_tokens(path):
+    text = open(path).read()
+    position = 0
+    found = []
+    while True:
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match or match.end() == position:
+            if text[position:].strip():
+                line = text.count("\n", 0, position) + 1
+                raise SystemExit(f"check handoff: cannot read {path} at line {line}")
+            return found
+        position = match.end()
+        comment, string, mark, _, word = match.groups()
+        if string is not None:
+            found.append(("string", string))
+        elif mark:
+            found.append(("mark", mark))
+        elif word:
+            found.append(("word", word))
+
+
+def liberty_groups(path):
+    stream = liberty_tokens(path) + [("end", None)]
+    root = Group("root", [])
+    stack = [root]
+    at = 0
+    while stream[at][0] != "end":
+        kind, value = stream[at]
+        if (kind, value) == ("mark", "}") and len(stack) > 1:
+            stack.pop()
+            at += 1
+            continue
+        if kind != "word" or stream[at + 1][1] not in (":", "("):
+            raise SystemExit(f"check handoff: cannot read {path} near {value!r}")
+        if stream[at + 1][1] == ":":
+            at += 2
+            words = []
+            while stream[at][1] != ";" and stream[at][0] != "end":
+                words.append(stream[at][1])
+                at += 1
+            stack[-1].attributes[value] = " ".join(words)
+            at += 1
+            continue
+        at += 2
+        args = []
+        while stream[at][1] != ")" and stream[at][0] != "end":
+            if stream[at][1] != ",":
+                args.append(stream[at][1])
+            at += 1
+        at += 1
+        if stream[at][1] == "{":
+            group = Group(value, args)
+            stack[-1].groups.append(group)
+            stack.append(group)
+            at += 1
+        else:
+            stack[-1].complex.setdefault(value, []).append(args)
+            if stream[at][1] == ";":
+                at += 1
+    if len(stack) != 1:
+        raise SystemExit(f"check handoff: unbalanced braces in {path}")
+    return root
+
+
+def numbers(text):
+    return [float(value) for value in text.replace("\\", " ").split(",") if value.strip()]
+
+
+# Lookup tables, read as OpenSTA reads them
+class Table:
+    def __init__(self, variables, axes, values):
+        self.variables = variables
+        self.axes = axes
+        self.values = values
+
+    def at(self, point):
+        """Value at point, a value per variable, and the bound of the interpolation's error there."""
+        if not self.axes:
+            return self.values[0][0], 0.0
+        if len(self.axes) == 1:
+            values = self.values[0] if len(self.values) == 1 else [row[0] for row in self.values]
+            return line_at(self.axes[0], values, point[0])
+        first, second = self.axes
+        k = segment(first, point[0])
+        rows = [line_at(second, row, point[1]) for row in self.values]
+        value, across = line_at(first, [row_value for row_value, _ in rows], point[0])
+        return value, across + max(rows[k][1], rows[k + 1][1])
+
+
+def segment(axis, x):
+    return max(0, min(len(axis) - 2, bisect.bisect_right(axis, x) - 1))
+
+
+def line_at(axis, values, x):
+    """Linear interpolation and its error bound from the second divided differences next to the segment."""
+    if len(axis) == 1:
+        return values[0], 0.0
+    k = segment(axis, x)
+    x0, x1 = axis[k], axis[k + 1]
+    value = values[k] + (x - x0) * (values[k + 1] - values[k]) / (x1 - x0)
+    curvature = 0.0
+    for j in (k - 1, k):
+        if 0 <= j and j + 2 < len(axis):
+            left = (values[j + 1] - values[j]) / (axis[j + 1] - axis[j])
+            right = (values[j + 2] - values[j + 1]) / (axis[j + 2] - axis[j + 1])
+            curvature = max(curvature, abs(right - left) / (axis[j + 2] - axis[j]))
+    inside = max(0.0, (x - x0) * (x1 - x))
+    return value, curvature * inside
+
+
+# Arcs of a view, by the Liberty variables of their tables
+CLOCK_SLEW = ("input_net_transition", "related_pin_transition")
+EARLY_TYPES = ("hold_rising", "hold_falling", "removal_rising", "removal_falling", "min_clock_tree_path")
+
+
+def view_tables(path):
+    """Return the view's tables by (pin, timing_type, table, side) and each pin's own capacitance."""
+    libraries = liberty_groups(path).find("library")
+    if len(libraries) != 1:
+        raise SystemExit(f"check handoff: {len(libraries)} library groups in {path}")
+    library = libraries[0]
+    templates = {}
+    for template in library.find("lu_table_template"):
+        variables = [template.attributes[f"variable_{n}"] for n in (1, 2, 3) if f"variable_{n}" in template.attributes]
+        axes = [numbers(template.complex[f"index_{n}"][0][0]) for n in range(1, len(variables) + 1)]
+        templates[template.args[0]] = (variables, axes)
+    cells = library.find("cell")
+    if len(cells) != 1:
+        raise SystemExit(f"check handoff: {len(cells)} cells in {path}")
+    pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
+    tables = {}
+    capacitance = {}
+    doubles = []
+    for pin in pins:
+        name = pin.args[0]
+        capacitance[name] = float(pin.attributes.get("capacitance", "0"))
+        for timing in pin.find("timing"):
+            kind = timing.attributes.get("timing_type", "combinational")
+            early = "sdf_cond" in timing.attributes or kind in EARLY_TYPES
+            for table in timing.groups:
+                if table.args[0] == "scalar":
+                    variables, axes = [], []
+                elif table.args[0] in templates:
+                    variables, axes = templates[table.args[0]]
+                    axes = [numbers(table.complex[f"index_{n}"][0][0]) if f"index_{n}" in table.complex else axis
+                            for n, axis in enumerate(axes, 1)]
+                else:
+                    raise SystemExit(f"check handoff: {name} has a table of the unknown template {table.args[0]}")
+                values = [numbers(row) for row in table.complex["values"][0]]
+                key = (name, kind, table.kind, "early" if early else "late")
+                if key in tables:
+                    doubles.append(" ".join(key))
+                tables[key] = Table(variables, axes, values)
+    return tables, capacitance, doubles
+
+
+def read_arc_reference(path):
+    reference = {"arcs": [], "through": [], "clocks": [], "worst": {}}
+    count = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        key = words[0]
+        if key in ("mode", "corner") and len(words) == 2:
+            reference[key] = words[1]
+        elif key == "worst" and len(words) == 6:
+            reference["worst"][words[1]] = (float(words[3]), float(words[5]))
+        elif key == "derate" and len(words) == 5:
+            reference["derate"] = {"early": float(words[2]), "late": float(words[4])}
+        elif key == "clock" and len(words) == 6:
+            reference["clocks"].append((words[1], words[2], float(words[3]), float(words[4])))
+        elif key == "slew" and len(words) == 5:
+            continue
+        elif key == "arc" and len(words) >= 6:
+            point = dict(word.split("=", 1) for word in words[6:])
+            reference["arcs"].append((tuple(words[1:5]), float(words[5]), point))
+        elif key == "through" and len(words) == 3:
+            reference["through"].append((words[1], words[2]))
+        elif key == "end" and len(words) == 2:
+            count = int(words[1])
+        else:
+            raise SystemExit(f"check handoff: unparsed line in {path}: {line.strip()}")
+    for key in ("mode", "corner", "derate"):
+        if key not in reference:
+            raise SystemExit(f"check handoff: no {key} in {path}")
+    if count is None or count != len(reference["arcs"]):
+        raise SystemExit(f"check handoff: {path} ends before its last arc")
+    return reference
+
+
+def master_period(reference):
+    periods = [period for _, kind, period, _ in reference["clocks"] if kind == "master"]
+    return periods[0] if len(periods) == 1 else None
+
+
+def arc_point(table, point, capacitance):
+    """The table's variables at the reference's operating point."""
+    values = []
+    for variable in table.variables:
+        if variable in CLOCK_SLEW:
+            values.append(float(point["clock_slew"]))
+        elif variable == "constrained_pin_transition":
+            values.append(float(point["data_slew"]))
+        elif variable == "total_output_net_capacitance":
+            values.append(float(point["load"]) + capacitance)
+        else:
+            return None
+    return values
+
+
+def arc_findings(view, reference, figures, mode, corner):
+    """Compare every table of a view with the sign-off timing of its own arc."""
+    faults = []
+    if (reference["mode"], reference["corner"]) != (mode, corner):
+        return [f"the arc reference is of {reference['mode']} mode at {reference['corner']}"], ""
+    tables, capacitance, doubles = view_tables(view)
+    faults += [f"two tables {key}" for key in doubles]
+
+    # The reference session must time as sign-off does
+    for kind, index in (("setup", 0), ("hold", 1)):
+        theirs, name = signoff_slack(figures, kind, mode, corner)
+        ours = reference["worst"].get("slews", (None, None))[index]
+        if theirs is None or ours is None:
+            faults.append(f"no worst {kind} slack of the reference session or of the sign-off run ({name})")
+        elif abs(ours - theirs) > SLACK_TOLERANCE_PS:
+            faults.append(f"the reference session's worst {kind} slack is {ours:.3f} ps, sign-off's {theirs:.3f} ps")
+
+    # Compare each arc at its port's slew and load
+    derate = reference["derate"]
+    compared = []
+    limits = []
+    seen = set()
+    for key, ours, point in reference["arcs"]:
+        pin, kind, table_name, side = key
+        seen.add(key)
+        table = tables.get(key)
+        if table is None:
+            faults.append(f"{pin} {kind} {table_name} {side}: missing from the view (sign-off {ours:.2f} ps)")
+            continue
+        at = arc_point(table, point, capacitance.get(pin, 0.0))
+        if at is None:
+            faults.append(f"{pin} {kind} {table_name}: table variables {table.variables} not understood")
+            continue
+        value, bound = table.at(at)
+        scale = derate[side] if table_name.startswith("cell_") else 1.0
+        value *= scale
+        tolerance = ARC_ALLOWANCE_PS + scale * bound
+        if table_name.endswith("_transition"):
+            tolerance += SLEW_BEND * ours
+        gap = value - ours
+        entry = (gap, tolerance, pin, kind, table_name, side, value, ours)
+        if kind in LIMIT_TYPES:
+            limits.append(entry)
+            if gap < -tolerance:
+                faults.append(f"{pin} {kind} {table_name}: {value:.2f} ps, below sign-off's {ours:.2f} ps "
+                              f"by {-gap:.2f} ps (tolerance {tolerance:.2f})")
+        else:
+            compared.append(entry)
+    off = sorted((entry for entry in compared if abs(entry[0]) > entry[1]), key=lambda entry: entry[1] - abs(entry[0]))
+    for gap, tolerance, pin, kind, table_name, side, value, ours in off:
+        faults.append(f"{pin} {kind} {table_name} {side}: {value:.2f} ps, sign-off {ours:.2f} ps, {gap:+.2f} ps apart "
+                      f"(tolerance {tolerance:.2f})")
+    unmatched = sorted(key for key in tables if key not in seen)
+    faults += [f"{' '.join(key)}: no arc of the layout's timing" for key in unmatched]
+    for start, end in reference["through"]:
+        if not any(key[0] == end and key[1] == "combinational" for key in tables):
+            faults.append(f"{start} reaches {end} through logic, and the view has no arc for it")
+    if not compared:
+        faults.append("no arc compared")
+        return faults, ""
+
+    worst = max(compared, key=lambda entry: abs(entry[0]))
+    summary = f"{len(compared) + len(limits)} tables against sign-off timing, {len(off)} off, " \
+        f"worst {worst[0]:+.2f} ps at {worst[2]} {worst[3]} {worst[4]} {worst[5]} (tolerance {worst[1]:.2f})"
+    for gap, tolerance, pin, kind, table_name, side, value, ours in limits:
+        summary += f", {kind} {table_name.split('_')[0]} {value:.1f} ps (sign-off {ours:.1f})"
+    return faults, summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
@@ -302,6 +609,7 @@ def main():
     parser.add_argument("--view", nargs=4, action="append", default=[], metavar=("MODE", "CORNER", "LIBERTY", "PINS"),
                         help="a Liberty view and its read-back report, once a mode and corner")
     parser.add_argument("--timing", action="append", default=[], help="a standalone timing report, once a mode and corner")
+    parser.add_argument("--arcs", action="append", default=[], help="an arc reference, once a mode and corner")
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off run")
     args = parser.parse_args()
 
@@ -312,10 +620,10 @@ def main():
     def record(item, faults, summary):
         if faults:
             failing.append(item)
-            for fault in faults[:10]:
+            for fault in faults[:20]:
                 print(f"FAIL  {item}: {fault}")
-            if len(faults) > 10:
-                print(f"FAIL  {item}: {len(faults) - 10} more")
+            if len(faults) > 20:
+                print(f"FAIL  {item}: {len(faults) - 20} more")
         else:
             print(f"pass  {item}: {summary}")
 
@@ -330,6 +638,14 @@ def main():
             raise SystemExit(f"check handoff: two views of {mode} mode at {corner}")
         views[(mode, corner)] = (liberty, pins)
 
+    references = {}
+    for path in args.arcs:
+        reference = read_arc_reference(path)
+        key = (reference["mode"], reference["corner"])
+        if key in references:
+            raise SystemExit(f"check handoff: two arc references of {key[0]} mode at {key[1]}")
+        references[key] = reference
+
     # Check each view, and that a shift view is no func view
     means = {}
     for mode in MODES:
@@ -340,7 +656,9 @@ def main():
                 means[(mode, corner)] = None
                 continue
             liberty, pins = views[(mode, corner)]
-            faults, summary, mean = liberty_findings(liberty, mode, corner, pins, expected, buses)
+            reference = references.get((mode, corner))
+            period = master_period(reference) if reference else None
+            faults, summary, mean = liberty_findings(liberty, mode, corner, pins, expected, buses, period)
             func_view = views.get(("func", corner))
             if mode == "shift" and func_view and body_of(liberty) == body_of(func_view[0]):
                 faults.append("the shift view is the func view")
@@ -363,12 +681,28 @@ def main():
             f"{corner} {means[(mode, corner)]:.1f} ps" for corner in CORNERS)
         record(f"corners_{mode}", faults, summary)
 
-    # Compare the standalone timing of each mode with the sign-off run
     try:
         figures = json.load(open(args.signoff))["figures"]
     except (OSError, ValueError, KeyError) as error:
         figures = {}
         print(f"check handoff: cannot read the sign-off figures from {args.signoff}: {error}")
+
+    # Compare every arc of each view with the sign-off timing of the routed layout
+    for mode in MODES:
+        for corner in CORNERS:
+            item = f"arcs_{mode}_{corner}"
+            if (mode, corner) not in views:
+                record(item, ["no view given"], "")
+            elif (mode, corner) not in references:
+                record(item, ["no arc reference given"], "")
+            else:
+                faults, summary = arc_findings(views[(mode, corner)][0], references[(mode, corner)], figures, mode,
+                                                  corner)
+                if faults and summary:
+                    print(f"check handoff: {item}: {summary}")
+                record(item, faults, summary)
+
+    # Compare the standalone timing of each mode with the sign-off run
     reports = {}
     for path in args.timing:
         report = read_timing_report(path)

@@ -70,14 +70,47 @@ def drop_setup_arcs(text, prefix):
     return "".join(kept)
 
 
+def closing_brace(text, opening):
+    """Index of the brace that closes the group opened at index opening."""
+    depth = 0
+    for at in range(opening, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[at], 0)
+        if depth == 0:
+            return at
+    raise SystemExit("plant fault: unbalanced braces")
+
+
+def move_arc(text, pin, timing_type, table, step):
+    """Add step ps to every value of one table of one pin's timing group."""
+    start = re.search(rf'^\s*pin\s*\(\s*"?{re.escape(pin)}"?\s*\)\s*\{{', text, re.M)
+    if not start:
+        raise SystemExit(f"plant fault: no pin {pin}")
+    end = closing_brace(text, start.end() - 1)
+    for timing in re.compile(r"timing\s*\(\s*\)\s*\{").finditer(text, start.end(), end):
+        group = text[timing.end():closing_brace(text, timing.end() - 1)]
+        if not re.search(rf"timing_type\s*:\s*{timing_type}\s*;", group):
+            continue
+        values = re.search(rf"{table}\s*\(\w+\)\s*\{{\s*values\s*\((.*?)\);", group, re.S)
+        if not values:
+            raise SystemExit(f"plant fault: no {table} in the {timing_type} arc of {pin}")
+        moved = re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) + step:.6g}",
+                       values.group(1))
+        offset = timing.end() + values.start(1)
+        print(f"plant fault: {pin} {timing_type} {table} moved by {step:+g} ps")
+        return text[:offset] + moved + text[offset + len(values.group(1)):]
+    raise SystemExit(f"plant fault: no {timing_type} arc of {pin}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("size", "budget", "setup"))
+    parser.add_argument("fault", choices=("size", "budget", "setup", "arc"))
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--macro", default="shama_pfb")
     parser.add_argument("--port", default="out_data[0]")
     parser.add_argument("--prefix", default="scan_in")
+    parser.add_argument("--pin", default="in_data[37]")
+    parser.add_argument("--step", type=float, default=3.0, help="ps added to the arc's setup table")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -85,8 +118,10 @@ def main():
         text = shorten_lef(text, args.macro, 5.0)
     elif args.fault == "budget":
         text = drop_budget(text, args.port)
-    else:
+    elif args.fault == "setup":
         text = drop_setup_arcs(text, args.prefix)
+    else:
+        text = move_arc(text, args.pin, "setup_rising", "rise_constraint", args.step)
     with open(args.target, "w") as stream:
         stream.write(text)
     return 0
