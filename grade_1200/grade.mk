@@ -82,6 +82,7 @@ grade-stage-slack: grade-place grade-finish
 # Hand-off views of the grade, checked against its own sign-off run
 # Its abstract must then equal release 1.0's in size and pins, so that either grade fits the same slot. The
 # planted fault is a copy of the grade's abstract with the core_clk pin moved by one M7 track, which must fail.
+# The abstract is compared even when the views fail their check, and the step then fails at its end.
 .PHONY: handoff-2.0
 GRADE_HANDOFF_DIR := $(GRADE_BUILD)/handoff
 GRADE_LEF_CHECK_DIR := $(GRADE_HANDOFF_DIR)/check/lef_1.0
@@ -89,8 +90,11 @@ RELEASE_LEF := $(BUILD)/handoff/$(TOP).lef
 
 handoff-2.0: $(GRADE_DESIGN)
 	@echo "handoff 2.0: views of $(GRADE_BUILD), checked against $(GRADE_SIGNOFF_DIR)/report.json"
-	@+$(GRADE_MAKE) FINAL=$(GRADE_BUILD) FINAL_SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) handoff-views
+	@rm -f $(GRADE_HANDOFF_DIR)/views_failed
+	@+$(GRADE_MAKE) FINAL=$(GRADE_BUILD) FINAL_SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) handoff-views \
+	    || echo "handoff 2.0: the views fail their check, so this step fails after the abstract's comparison" > $(GRADE_HANDOFF_DIR)/views_failed
 	@test -f $(RELEASE_LEF) || { echo "handoff 2.0: no $(RELEASE_LEF) to compare with, make handoff-1.0 first"; exit 1; }
+	@test -f $(GRADE_HANDOFF_DIR)/$(TOP).lef || { echo "handoff 2.0: no abstract of the grade"; exit 1; }
 	@mkdir -p $(GRADE_LEF_CHECK_DIR)
 	@python3 scripts/compare_lef.py $(GRADE_HANDOFF_DIR)/$(TOP).lef $(RELEASE_LEF) > $(GRADE_LEF_CHECK_DIR)/compare.log 2>&1 \
 	    || { cat $(GRADE_LEF_CHECK_DIR)/compare.log; exit 1; }
@@ -104,3 +108,4 @@ handoff-2.0: $(GRADE_DESIGN)
 	else \
 	    echo "handoff 2.0: the moved core_clk pin was not caught (exit $$status, see $(GRADE_LEF_CHECK_DIR)/fault_pin.log)"; exit 1; \
 	fi
+	@if [ -f $(GRADE_HANDOFF_DIR)/views_failed ]; then cat $(GRADE_HANDOFF_DIR)/views_failed; rm -f $(GRADE_HANDOFF_DIR)/views_failed; exit 1; fi
