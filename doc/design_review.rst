@@ -263,4 +263,5 @@ release runs.
        nothing open.
      - the release runs of 1.0 and 1.1 with the release bars, in
        ``make signoff``
-     - open: release run pending
+     - passed: the release 2.0 run signed off 1.0 and 1.1 with the release
+       bars, and the project keeps no testbench pending list

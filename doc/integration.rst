@@ -95,9 +95,12 @@ in release 1.0's die, with the same ports, pins and pin order, so either grade
 fits the same slot of your floorplan (``runs/grade_1200.rst``). For you this
 means:
 
-- ``shama_pfb.lef`` equals release 1.0's in size and in every pin's name,
-  direction, layer and shape. ``make handoff-2.0`` compares the two. The
-  supply pins are the same M9 straps.
+- ``shama_pfb.lef`` equals release 1.0's in size and in every signal pin's
+  name, direction, layer and shape, which ``make handoff-2.0`` compares. The
+  supply pins do not: the grade's M9 straps stand every 21.60 um, 1.0's every
+  23.76 um, because the grid was sized for the grade's higher power. A top
+  level M9 mesh drawn for 1.0's straps must be redrawn for the grade. This
+  stands open (``runs/release_2.0.rst``).
 - ``shama_pfb.gds``, ``shama_pfb.v``, ``shama_pfb.spef`` and the Liberty views
   are the grade's own and must be taken together. The placement, the macro
   arrangement and the clock tree are new.

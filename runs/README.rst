@@ -28,6 +28,7 @@ e6, `ECO <eco_1_1.rst>`_          5      sign-off   +6.2    0       +9.1    0   
 g1, `1.2 GHz <grade_1200.rst>`_   5      placement  -48.9   -97.7   -10.8   --        --   53.0%
 g1, `1.2 GHz <grade_1200.rst>`__  5      sign-off   +6.1    0       +8.6    0         0    54.7%
 g2, `1.2 GHz <grade_1200.rst>`__  5      ECO route  +6.0    0       +10.8   0         0    --
+2.0, `rel <release_2.0.rst>`__    5      sign-off   +6.1    0       +8.6    0         0    54.7%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -51,4 +52,6 @@ the trial, version 0x02's sources taken unchanged through the whole flow, and
 its placement row is the trial's table before any timing repair, with hold at
 ideal clocks. Its sign-off row is the grade as signed off. g2 added
 parallel-prefix adders to E6 and E7 and was not kept. Its row is the flow's
-own routed timing after the ECO stage, and it was not signed off.
+own routed timing after the ECO stage, and it was not signed off. The
+release 2.0 run rebuilt all three releases from a clean checkout and g1's
+layout byte for byte (``release_2.0.rst``).

@@ -179,6 +179,11 @@ runs, one fault caught) and the Vt census (SLVT 2.0%, RVT 73.3%).
 Not checked
 -----------
 
+The power grid step sized the grade's M9 straps for its own power estimate,
+every 21.60 um against release 1.0's 23.76 um, so the grade's supply pins do
+not match 1.0's (``release_2.0.rst``). That miss was found at the hand-off and
+stands open.
+
 The SRAM timing and power rest on a typical-only, abstract model. DRC is
 judged on the sign-off command's sample of windows, see ``drc_windows_1200.rst``.
 No flat timing with a top level exists, and the IR drop is fed from ideal M9

@@ -5,8 +5,9 @@ receive DSP. It takes eight complex 8-bit samples a cycle from the band
 splitter, splits the 8.8 GSa/s sub-band into eight subcarriers with an
 eight-branch polyphase filter of five taps a branch and an 8-point DFT, keeps
 each subcarrier in its own 256x128 SRAM, and sends overlapping 256-sample
-blocks to the equalizer on eight 64-bit lanes. It runs at 1.1 GHz (909 ps) and
-is hardened flat on ASAP7 as one level, `shama_pfb`, with eight
+blocks to the equalizer on eight 64-bit lanes. It runs at 1.1 GHz (909 ps),
+and in a second grade at 1.2 GHz (833 ps) for 9.6 GSa/s sub-bands, and is
+hardened flat on ASAP7 as one level, `shama_pfb`, with eight
 `fakeram_256x128` macros.
 
 ![Routed layout](doc/images/shama_pfb_routed.png)
@@ -16,57 +17,68 @@ the eight SRAMs along the north edge in face-to-face pairs, the logic in the
 strip below them, the sample input on the west edge, the lanes on the east
 edge and AXI4-Lite at the north-west corner. Release 1.1 differs from it by
 the 84 cells of its ECO, which `doc/images/shama_pfb_eco_cells.png` shows.
+The 1.2 GHz grade's own layout, run `g1`, is `doc/images/shama_pfb_1200_routed.png`.
 
-There are two releases, both signed off:
+There are three releases, each signed off:
 
 | Release | Commit | Function | Layout | Record |
 |---|---|---|---|---|
-| 1.0 | `a9b3f3c` | version 0x01 | from the RTL, byte for byte run `r3` | `runs/release_1.0.rst` |
-| 1.1 | `0384fc7` | version 0x02: REALIGN_COUNT stops at 0xFFFF and is cleared with its flag | 1.0's layout with a functional ECO of 84 cells | `runs/release_1.1.rst`, `runs/eco_1_1.rst` |
+| 1.0 | `a9b3f3c` | version 0x01 at 1.1 GHz | from the RTL, byte for byte run `r3` | `runs/release_1.0.rst` |
+| 1.1 | `0384fc7` | version 0x02 at 1.1 GHz: REALIGN_COUNT stops at 0xFFFF and is cleared with its flag | 1.0's layout with a functional ECO of 84 cells | `runs/release_1.1.rst`, `runs/eco_1_1.rst` |
+| 2.0 | `221ecaa` | version 0x02 at 1.2 GHz (833 ps), the 1.2 GHz grade | its own, from the RTL, in 1.0's die, ports, pins and pin order, byte for byte run `g1` | `runs/release_2.0.rst`, `runs/grade_1200.rst` |
 
 Each was built from a clean checkout by `make signoff SIGNOFF_OPTIONS=--release`
-and `make handoff`, and ended in SIGNOFF PASS with every own check passing.
-Release 1.1 keeps 1.0's outline, pins, pin order, clock tree and every placed
-cell of 1.0 but the 50 gates of the changed cones (`eco/README.rst`). The RTL
-is frozen at commit `b164dc9` with TAPS 5, and the outline with it
-(`doc/plan.rst`). Version 0x02 is a set of patches in `eco/`, which make
-applies to a copy of the sources.
+and `make handoff`, and ended in SIGNOFF PASS with every own check of the
+sign-off passing. The hand-off of release 2.0's run left two misses open (Hand-off, below). Release 1.1 keeps 1.0's outline, pins, pin order, clock tree
+and every placed cell of 1.0 but the 50 gates of the changed cones
+(`eco/README.rst`). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
+outline with it (`doc/plan.rst`). Version 0x02 is a set of patches in `eco/`,
+and the 1.2 GHz grade a set of patches on version 0x02 in `grade_1200/` (only
+the period of its constraints), which make applies to copies of the sources.
 
 ## Targets
 
-Every figure is release 1.1's, from its release run of commit `0384fc7` (`runs/release_1.1.rst`),
-which equals ECO run `e6` in runs/. Release 1.0's are in
-`runs/release_1.0.rst`. Every target is met; none stands open in
-`signoff/pending`.
+Release 1.1's figures are from its release run of commit `0384fc7`
+(`runs/release_1.1.rst`), which equals ECO run `e6` in runs/. Release 2.0's,
+the 1.2 GHz grade's, are from run `g1` (`runs/grade_1200.rst`), which the
+release 2.0 run rebuilt (`runs/release_2.0.rst`). Release 1.0's are in
+`runs/release_1.0.rst`. Every target of the sign-off is met. Two misses of
+the hand-off checks stand open in `signoff/pending` (Hand-off, below).
 
-| Target | Specification | Release 1.1 | Source |
-|---|---|---|---|
-| Throughput | 1 frame per cycle, sustained | 1.0 frames per cycle over whole blocks | bench `test=workload` |
-| Ingest latency | at most 13 cycles | 12 at phase 0, 13 for carried samples | `make eco-latency` |
-| Setup | met at SS and FF, func and shift | +6.2 ps at SS (func) | sign-off slack |
-| Hold | met at SS and FF, func and shift | +9.1 ps at FF (func and shift) | sign-off slack |
-| Insertion delay, core_clk | 350 ps | 281.2 ps at SS, 205.9 at TT, 165.9 at FF | own clock report, routed |
-| Insertion delay, cfg_clk | 420 ps | 272.2 ps at SS, 195.6 at TT, 154.4 at FF | own clock report, routed |
-| Skew in a domain | 80 ps | 39.6 ps core_clk, 19.8 ps cfg_clk at SS | own clock report, routed |
-| Placed cells | about 52,000 | 50,694 | sign-off placement |
-| Vt census | SLVT at most 35%, RVT at least 30% | SLVT 0.8%, RVT 78.3%, LVT 20.9% | `make vt-census-eco` |
-| Outline | die 1.2:1 at 52% | die 208.656 x 173.88 um (1.200:1), 51.93%, as 1.0 | sign-off frozen |
-| Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate: the SRAM power is assumed | sign-off ir |
-| DRC | no marker beyond a stock block's | 0 judged, on 76 of 378 windows | sign-off drc |
-| ECO changes | cells moved 0; added, removed and rerouted within the bounds from the cone | moved 0, added 84 (at most 105), removed 50 (63), nets rerouted 221 (294) | sign-off frozen and goals |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, for 1.0 and for 1.1 | `make signoff SIGNOFF_OPTIONS=--release` |
+| Target | Specification | Release 1.1 (1.1 GHz) | Release 2.0 (1.2 GHz) | Source |
+|---|---|---|---|---|
+| Clock | core_clk 909 or 833 ps | 909 ps | 833 ps | sign-off period |
+| Throughput | 1 frame per cycle, sustained | 1.0 frames per cycle over whole blocks | 1.0 | bench `test=workload` |
+| Ingest latency | at most 13 cycles | 12 at phase 0, 13 for carried samples | the same | `make eco-latency`, `make grade-latency` |
+| Setup | met at SS, func and shift | +6.2 ps at SS (func) | +6.1 ps at SS (func) | sign-off slack |
+| Hold | met at FF, func and shift | +9.1 ps at FF (func and shift) | +9.0 ps (func), +8.6 ps (shift) at FF | sign-off slack |
+| Insertion delay, core_clk | 350 ps | 281.2 ps at SS, 205.9 at TT, 165.9 at FF | 289.9 ps at SS, 214.2 at TT, 172.6 at FF | own clock report, routed |
+| Insertion delay, cfg_clk | 420 ps | 272.2 ps at SS, 195.6 at TT, 154.4 at FF | 279.3 ps at SS, 202.8 at TT, 160.7 at FF | own clock report, routed |
+| Skew in a domain | 80 ps | 39.6 ps core_clk, 19.8 ps cfg_clk at SS | 51.8 ps core_clk, 17.5 ps cfg_clk at SS | own clock report, routed |
+| Placed cells | about 52,000 | 50,694 | 50,765 (43,067 synthesized) | sign-off placement |
+| Vt census | SLVT at most 35%, RVT at least 30% | SLVT 0.8%, RVT 78.3%, LVT 20.9% | SLVT 2.0%, RVT 73.3%, LVT 24.6% | `make vt-census-eco`, `make grade-vt-census` |
+| Power, workload at TT | 1.2 GHz grade at most 80 mW | 69.0 mW (1.0's) | 75.7 mW, an estimate | sign-off power |
+| Outline and pins | die 1.2:1 at 52%; the grade keeps 1.0's | 208.656 x 173.88 um (1.200:1), 51.93%, as 1.0 | the same die, ports, pins and pin order; M9 supply straps at 21.60 um, not 1.0's 23.76 um (open) | sign-off frozen, `make handoff-2.0` |
+| Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate | 1.14% (8.0 mV), an estimate | sign-off ir |
+| DRC | no marker beyond a stock block's | 0 judged, on 218 of 378 windows over nine draws | 0 judged on the sign-off draw; see `runs/drc_windows_1200.rst` | sign-off drc |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 499 to 500 flops | the same | `make scan-shift-eco`, `make grade-scan-shift` |
+| ECO changes | 1.1 only: moved 0, the rest within the bounds from the cone | moved 0, added 84 (at most 105), removed 50 (63), nets rerouted 221 (294) | not an ECO | sign-off frozen and goals |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | `make signoff SIGNOFF_OPTIONS=--release` |
 
 The SRAM model has typical-only timing and no layout, so paths through the
 SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
 of the die's windows: 217 of 378 over nine draws on 1.0's layout
-(`runs/drc_windows.rst`), and the sign-off draw on 1.1's.
+(`runs/drc_windows.rst`), 218 on 1.1's (`runs/drc_windows_eco.rst`) and the
+draws of `runs/drc_windows_1200.rst` on the grade's.
 
 ## Hand-off
 
 `make handoff` builds each release's views into its own folder,
-`build/shama_pfb/handoff/` for 1.0 and `build/shama_pfb_eco/handoff/` for 1.1,
-and checks each against its own sign-off run. `doc/integration.rst` tells the
-top-level owner how to use them and what changed between the two:
+`build/shama_pfb/handoff/` for 1.0, `build/shama_pfb_eco/handoff/` for 1.1 and
+`build/shama_pfb_1200/handoff/` for 2.0, and checks each against its own
+sign-off run, every arc of every timing view included. The grade's LEF is
+compared with 1.0's in size and pins. `doc/integration.rst` tells the
+top-level owner how to use them and what differs between the releases:
 
 | File | Contents |
 |---|---|
@@ -77,11 +89,23 @@ top-level owner how to use them and what changed between the two:
 | `shama_pfb_MODE_CORNER.sdc` | standalone constraints of func and shift at SS, TT and FF |
 | `clock_latency.txt`, `vt_census.txt` | clock latency and skew at each corner, Vt census |
 
-Not run for either release: scan capture and ATPG (only the shift was
+The per-arc check fails on a few tables of every release's views, all on
+AXI4-Lite ports: in the func views the setup and hold arcs of `s_axi_bready`
+and `s_axi_rready` are up to 13 ps more pessimistic than sign-off's timing,
+and in the shift views the clock-to-output of the ready outputs is up to
+6.5 ps short. The views are written by the layout tool, whose own timing
+agrees with sign-off on most of these paths, so the error lies in how the
+views are written. The grade's LEF equals 1.0's in size and every signal
+pin, but its M9 supply straps stand every 21.60 um against 1.0's 23.76 um,
+since its grid was sized for its higher power, so a top-level mesh drawn for
+1.0 must be redrawn for it. Both misses stand open in `signoff/pending` with
+their figures (`runs/release_2.0.rst`).
+
+Not run for any release: scan capture and ATPG (only the shift was
 simulated, without timing), DRC on the windows that no draw reached (161 of
-378 on 1.0's layout), any layout of the SRAM (a black box at its LEF pins in
-DRC and LVS), IR drop with the top level's grid, and flat timing at a top
-level.
+378 on 1.0's layout, 160 on 1.1's), any layout of the SRAM (a black box at its
+LEF pins in DRC and LVS), IR drop with the top level's grid, and flat timing
+at a top level.
 
 ## Building
 
@@ -93,12 +117,13 @@ writes no check of its own for what `signoff` checks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, latency, testbench, synthesis, constraint check, equivalence, placement, floorplan and scan check, equivalence of the placed netlist, the sign-off command's function checks and its early run, then the patched copy's lint, the REALIGN_COUNT test and the sign-off command's lock, design and bench checks of release 1.1 |
-| `make signoff` | release 1.0's whole flow to the GDS, its sign-off run and own checks (latency, floorplan and scan, insertion and skew, scan shift, reset from an unknown state, Vt census), then release 1.1's ECO on that database, its sign-off run, the same own checks on its layout and patched RTL, and the ECO's own checks |
-| `make handoff` | the views for chip integration of release 1.0 in `build/shama_pfb/handoff/` and of release 1.1 in `build/shama_pfb_eco/handoff/` (`make handoff-1.0` or `handoff-1.1` for one): GDS, LEF, Liberty of each mode at SS, TT and FF, the netlist with scan chains and its chain report, SPEF, standalone SDC of each mode at each corner, the clock latency report and the Vt census; `doc/integration.rst` tells how to use them |
+| `make ci` | the test command: lint, latency, testbench, synthesis, constraint check, equivalence, placement, floorplan and scan check, equivalence of the placed netlist, the sign-off command's function checks and its early run, then the patched copy's lint, the REALIGN_COUNT test and the sign-off command's lock, design and bench checks of release 1.1, and the 1.2 GHz grade's lint, the sign-off command's lock, design and bench checks of its configuration and its early run on its placement |
+| `make signoff` | release 1.0's whole flow to the GDS, its sign-off run and own checks (latency, floorplan and scan, insertion and skew, scan shift, reset from an unknown state, Vt census), then release 1.1's ECO on that database, its sign-off run, the same own checks on its layout and patched RTL, and the ECO's own checks, then the 1.2 GHz grade's whole flow, sign-off run and own checks; `make signoff-1.0`, `signoff-1.1` or `signoff-2.0` for one release |
+| `make handoff` | the views for chip integration of release 1.0 in `build/shama_pfb/handoff/`, of release 1.1 in `build/shama_pfb_eco/handoff/` and of release 2.0 in `build/shama_pfb_1200/handoff/` (`make handoff-1.0`, `handoff-1.1` or `handoff-2.0` for one): GDS, LEF, Liberty of each mode at SS, TT and FF, the netlist with scan chains and its chain report, SPEF, standalone SDC of each mode at each corner, the clock latency report and the Vt census; `doc/integration.rst` tells how to use them |
 | `make sim` | every testbench run of `design.json` in the simulator |
 | `make place`, `stitch`, `cts`, `route`, `vt`, `eco`, `finish`, `gds` | one stage of release 1.0 and those before it, each into `build/shama_pfb/` |
 | `make eco-layout`, `eco-function` | release 1.1's layout ECO into `build/shama_pfb_eco/`, and the tests of its patched sources (`eco/README.rst`) |
+| `make grade-STAGE` | one stage of the 1.2 GHz grade and those before it, such as `grade-place` or `grade-6_final.gds`, into `build/shama_pfb_1200/` (`flow/README.rst`) |
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is not committed. The documents are in `doc/`: the
