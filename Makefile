@@ -107,7 +107,7 @@ $(SDC_CHECK_DIR)/passed: $(STAMPS)/sdc_check.sha
 
 # Floorplan, power grid and scan flops
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA),$(SYNTH_NETLIST)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) PDN_M9_PITCH=$(PDN_M9_PITCH),$(SYNTH_NETLIST)))
 
 floorplan: $(BUILD)/2_scan.odb
 

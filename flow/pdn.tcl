@@ -105,6 +105,15 @@ set m9_r [strap_resistance M9 $m9_width]
 set m9_for_m8 [expr {sqrt(8 * $m8_share * $budget / ($density * $m8_pitch * $m8_r))}]
 set m9_for_m9 [expr {8 * $m9_share * $budget / ($density * $m9_r * $bump_pitch ** 2)}]
 set m9_pitch [snap_down [expr {min($m9_for_m8, $m9_for_m9, $core_width / 2)}] $grid_step]
+
+# Keep the M9 pitch of another grade when it is given
+# The M9 straps are the block's supply pins, so a grade that must fit another's slot keeps its straps, which the
+# top level's mesh meets. The drop of that pitch is printed below and judged by sign-off.
+set kept_m9_pitch [env_or PDN_M9_PITCH ""]
+if {$kept_m9_pitch ne ""} {
+    puts [format "M9 pitch %.2f um kept, against %.2f um sized for this netlist" $kept_m9_pitch $m9_pitch]
+    set m9_pitch $kept_m9_pitch
+}
 foreach {layer pitch width} [list M8 $m8_pitch $m8_width M9 $m9_pitch $m9_width] {
     if {$pitch < 2 * ($width + 1.0)} {
         error [format "%s straps would need a pitch of %.2f um, under two straps and their 1 um spacing" $layer $pitch]

@@ -16,6 +16,9 @@ GRADE_PICTURE := doc/images/shama_pfb_1200_routed.png
 # Release 1.0's cell area at its first synthesis, which sized the outline that the grade keeps
 GRADE_OUTLINE_CELL_AREA := 6757.3
 
+# Release 1.0's M9 strap pitch, which the grade keeps so that its supply pins meet the same top-level mesh
+GRADE_M9_PITCH := 23.76
+
 # Taken once the tree is there
 GRADE_RTL_FILES = $(sort $(wildcard $(GRADE_TREE)/rtl/*.v))
 
@@ -41,7 +44,7 @@ $(GRADE_DESIGN): $(GRADE_STAMPS)/grade_tree.sha
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" \
     SDC_FUNC=$(GRADE_TREE)/constraints/func.sdc SDC_SHIFT=$(GRADE_TREE)/constraints/shift.sdc \
     SDC_BRANCH=$(GRADE_TREE)/constraints/pfb_branch.sdc 'synthesize=$$(call synthesize_tree,$$(1),$(GRADE_TREE),$$(SYNTH_DIR))' \
-    FLOORPLAN_CELL_AREA=$(GRADE_OUTLINE_CELL_AREA) LAYOUT_PICTURE=$(GRADE_PICTURE) \
+    FLOORPLAN_CELL_AREA=$(GRADE_OUTLINE_CELL_AREA) PDN_M9_PITCH=$(GRADE_M9_PITCH) LAYOUT_PICTURE=$(GRADE_PICTURE) \
     SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR)
 
 # Any flow target of the grade, such as grade-place or grade-6_final.gds
