@@ -102,7 +102,7 @@ handoff-2.0: $(GRADE_DESIGN)
 	@python3 scripts/compare_lef.py $(GRADE_HANDOFF_DIR)/$(TOP).lef $(RELEASE_LEF) > $(GRADE_LEF_CHECK_DIR)/compare.log 2>&1 \
 	    || { cat $(GRADE_LEF_CHECK_DIR)/compare.log; exit 1; }
 	@cat $(GRADE_LEF_CHECK_DIR)/compare.log
-	@awk '/^  PIN core_clk$$/ { pin = 1 } pin && /RECT/ && !moved { $$2 += 0.08; $$4 += 0.08; moved = 1 } /^  END core_clk$$/ { pin = 0 } { print }' \
+	@awk '/^  PIN core_clk$$/ { pin = 1 } pin && /^ *RECT / && !moved { $$2 += 0.08; $$4 += 0.08; moved = 1 } /^  END core_clk$$/ { pin = 0 } { print }' \
 	    $(GRADE_HANDOFF_DIR)/$(TOP).lef > $(GRADE_LEF_CHECK_DIR)/fault_pin.lef
 	@status=0; python3 scripts/compare_lef.py $(GRADE_LEF_CHECK_DIR)/fault_pin.lef $(RELEASE_LEF) > $(GRADE_LEF_CHECK_DIR)/fault_pin.log 2>&1 \
 	    || status=$$?; \
