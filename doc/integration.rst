@@ -95,12 +95,12 @@ in release 1.0's die, with the same ports, pins and pin order, so either grade
 fits the same slot of your floorplan (``runs/grade_1200.rst``). For you this
 means:
 
-- ``shama_pfb.lef`` equals release 1.0's in size and in every signal pin's
-  name, direction, layer and shape, which ``make handoff-2.0`` compares. The
-  supply pins do not: the grade's M9 straps stand every 21.60 um, 1.0's every
-  23.76 um, because the grid was sized for the grade's higher power. A top
-  level M9 mesh drawn for 1.0's straps must be redrawn for the grade. This
-  stands open (``runs/release_2.0.rst``).
+- ``shama_pfb.lef`` equals release 1.0's in size and in every pin's name,
+  direction, layer and shape, the M9 supply straps included, which
+  ``make handoff-2.0`` compares. This holds for the grade as the project now
+  builds it (run g3). Release 2.0 itself (run g1) has M9 straps every
+  21.60 um against 1.0's 23.76 um, so a top-level mesh drawn for 1.0 does not
+  fit release 2.0's GDS unchanged (``runs/release_2.0.rst``).
 - ``shama_pfb.gds``, ``shama_pfb.v``, ``shama_pfb.spef`` and the Liberty views
   are the grade's own and must be taken together. The placement, the macro
   arrangement and the clock tree are new.
@@ -114,11 +114,12 @@ means:
   at 1.2 GHz and 600 MHz. The shift views are unchanged in period (10 ns).
 - The clock tree is a little longer: core_clk's latest arrival is 289.9 ps at
   SS (1.0: 281.0), its skew 51.8 ps (39.7), and cfg_clk's latest arrival
-  279.3 ps (271.1), from ``clock_latency.txt`` of run g1. Balance the
+  279.3 ps (271.1), from ``clock_latency.txt`` of run g1 (g3 within 0.6 ps). Balance the
   neighbours to the grade's own mean arrivals.
-- The block's own static drop is 1.14% of VDD (8.0 mV) at 75.7 mW on the
-  workload, with 2.75 mW assumed for each SRAM. Held to 2.5% at the cells,
-  the top level's grid may then drop at most 1.36% up to the block's M9 pins.
+- The block's own static drop is 1.31% of VDD (9.2 mV, run g3) at 75.7 mW on
+  the workload, with 2.75 mW assumed for each SRAM. Held to 2.5% at the
+  cells, the top level's grid may then drop at most 1.19% up to the block's
+  M9 pins.
 - ``vt_census.txt`` counts 50,765 cells, 73.3% RVT, 24.6% LVT and 2.0% SLVT.
 - The ID register reads version 0x02, as release 1.1's does, so software
   cannot tell the grades apart by it.

@@ -29,6 +29,7 @@ g1, `1.2 GHz <grade_1200.rst>`_   5      placement  -48.9   -97.7   -10.8   --  
 g1, `1.2 GHz <grade_1200.rst>`__  5      sign-off   +6.1    0       +8.6    0         0    54.7%
 g2, `1.2 GHz <grade_1200.rst>`__  5      ECO route  +6.0    0       +10.8   0         0    --
 2.0, `rel <release_2.0.rst>`__    5      sign-off   +6.1    0       +8.6    0         0    54.7%
+g3, `1.2 GHz <grade_1200.rst>`__  5      sign-off   +6.2    0       +7.4    0         0    54.7%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -54,4 +55,6 @@ ideal clocks. Its sign-off row is the grade as signed off. g2 added
 parallel-prefix adders to E6 and E7 and was not kept. Its row is the flow's
 own routed timing after the ECO stage, and it was not signed off. The
 release 2.0 run rebuilt all three releases from a clean checkout and g1's
-layout byte for byte (``release_2.0.rst``).
+layout byte for byte (``release_2.0.rst``). g3 is g1 with release 1.0's M9
+supply straps, which release 2.0's hand-off found missing, and is the grade
+that the project now builds.

@@ -176,13 +176,49 @@ SS, FF and TT, the scan shift through all 16 chains (499 to 500 flops each,
 two faults and a short report caught), the reset from an unknown state (both
 runs, one fault caught) and the Vt census (SLVT 2.0%, RVT 73.3%).
 
+Run g3: release 1.0's supply straps
+------------------------------------
+
+The hand-off of release 2.0 found that g1's M9 supply straps stand every
+21.60 um against release 1.0's 23.76 um (``release_2.0.rst``). The power grid
+step sizes the M9 pitch from an estimate of the power, and the grade's 453
+more cells (at the step's fixed 1.1 GHz) took that estimate over the edge of
+one 2.16 um step. The straps are the block's supply pins, so the grade now
+keeps 1.0's pitch: ``grade_1200/grade.mk`` passes 23.76 um to the grid step
+(``PDN_M9_PITCH``), which prints the pitch that it would have chosen and
+leaves the drop to sign-off. Run g3 is g1 with that change, from the same
+netlist.
+
+==============================  ==============  ==============
+Figure                          g1              g3
+==============================  ==============  ==============
+M9 strap pitch                  21.60 um        23.76 um
+Setup slack, SS                 +6.1 ps         +6.2 ps
+Hold slack, FF (shift)          +8.6 ps         +7.4 ps
+Hold slack, FF (func)           +9.0 ps         +8.9 ps
+Power, workload at TT           75.69 mW        75.69 mW
+Static IR drop, VDD / VSS       1.04 / 1.14%    1.31 / 1.09%
+Placed cells                    50,765          50,765
+Final DEF MD5                   ccb2da67        d44a1eec
+==============================  ==============  ==============
+
+g3's sign-off run (``make grade-signoff-command SIGNOFF_OPTIONS=--record``)
+ended in SIGNOFF PASS with 29 checks and wrote its figures to
+runs/signoff.csv. The drop rose to 1.31% at the east SRAM (9.19 mV at
+``subcarrier[7]``), within 2.5%. Its own checks passed as g1's did, and its
+clock report reads core_clk at 289.3 ps and 51.7 ps of skew at SS.
+``make handoff-2.0`` built g3's views. Its LEF equals 1.0's in size and in
+every pin, the supply straps included, and the moved ``core_clk`` pin failed
+the comparison, as it must. The per-arc check failed 5 to 8 tables a view on
+the AXI4-Lite ports, as g1's did (``release_2.0.rst``).
+
 Not checked
 -----------
 
-The power grid step sized the grade's M9 straps for its own power estimate,
-every 21.60 um against release 1.0's 23.76 um, so the grade's supply pins do
-not match 1.0's (``release_2.0.rst``). That miss was found at the hand-off and
-stands open.
+g3 was signed off in the project's own checkout, not rebuilt from a clean
+clone, so release 2.0 stays run g1 with the miss, and g3 comes with the next
+release of the grade. Its DRC was judged on the sign-off draw alone; the
+extra draws of ``drc_windows_1200.rst`` are g1's.
 
 The SRAM timing and power rest on a typical-only, abstract model. DRC is
 judged on the sign-off command's sample of windows, see ``drc_windows_1200.rst``.

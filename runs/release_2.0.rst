@@ -93,8 +93,8 @@ The check stays as it is, the misses stand in ``signoff/pending``, and the
 views were not changed.
 
 The grade's abstract was then compared with release 1.0's. It equals it in
-size and in every signal pin's direction, layer and shape, and the planted
-fault, the ``core_clk`` pin moved by one track, failed as it must. The supply
+size and in every signal pin's direction, layer and shape, but the supply
+pins differ, and the step stopped there, before its planted fault. The supply
 pins differ: the grade's M9 straps stand every 21.60 um (9 VDD and 10 VSS
 shapes), 1.0's every 23.76 um (8 and 9). The power grid step sizes its straps
 from an estimate of the power, which is higher at 1.2 GHz, so the grade got a
@@ -116,3 +116,17 @@ them. With no lock folder beside that clone, its lock checks read N/A.
 Not run for this release: as for release 1.0 (``README.md``). The DRC deck
 drew its sample of windows on the grade's layout in the sign-off run, and
 more draws are in ``drc_windows_1200.rst``.
+
+After the release
+-----------------
+
+The supply-strap miss was mended at once: the grade now keeps 1.0's M9 pitch
+(run g3, ``grade_1200.rst``), signed off with SIGNOFF PASS in the project's
+own checkout, and its LEF equals 1.0's in every pin. The comparison's planted
+fault then ran for the first time and failed, but on the pin's direction,
+not its shape: its script moved the first line of the pin holding "RECT",
+which was ``DIRECTION``. With the script matching only shape lines, the fault
+failed on the ``core_clk`` pin's shape, as it must. Release 2.0 is not
+rebuilt by that change and keeps the miss. The next release of the grade
+carries g3, and until then ``signoff/pending`` keeps the per-arc miss alone.
+

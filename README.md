@@ -17,7 +17,7 @@ the eight SRAMs along the north edge in face-to-face pairs, the logic in the
 strip below them, the sample input on the west edge, the lanes on the east
 edge and AXI4-Lite at the north-west corner. Release 1.1 differs from it by
 the 84 cells of its ECO, which `doc/images/shama_pfb_eco_cells.png` shows.
-The 1.2 GHz grade's own layout, run `g1`, is `doc/images/shama_pfb_1200_routed.png`.
+The 1.2 GHz grade's own layout, run `g3`, is `doc/images/shama_pfb_1200_routed.png`.
 
 There are three releases, each signed off:
 
@@ -29,7 +29,7 @@ There are three releases, each signed off:
 
 Each was built from a clean checkout by `make signoff SIGNOFF_OPTIONS=--release`
 and `make handoff`, and ended in SIGNOFF PASS with every own check of the
-sign-off passing. The hand-off of release 2.0's run left two misses open (Hand-off, below). Release 1.1 keeps 1.0's outline, pins, pin order, clock tree
+sign-off passing. The hand-off of release 2.0's run left two misses (Hand-off, below). Release 1.1 keeps 1.0's outline, pins, pin order, clock tree
 and every placed cell of 1.0 but the 50 gates of the changed cones
 (`eco/README.rst`). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
 outline with it (`doc/plan.rst`). Version 0x02 is a set of patches in `eco/`,
@@ -42,8 +42,9 @@ Release 1.1's figures are from its release run of commit `0384fc7`
 (`runs/release_1.1.rst`), which equals ECO run `e6` in runs/. Release 2.0's,
 the 1.2 GHz grade's, are from run `g1` (`runs/grade_1200.rst`), which the
 release 2.0 run rebuilt (`runs/release_2.0.rst`). Release 1.0's are in
-`runs/release_1.0.rst`. Every target of the sign-off is met. Two misses of
-the hand-off checks stand open in `signoff/pending` (Hand-off, below).
+`runs/release_1.0.rst`. Every target of the sign-off is met. A miss of the
+hand-off check stands open in `signoff/pending` (Hand-off, below), and
+release 2.0's supply straps differ from 1.0's, which run `g3` mends.
 
 | Target | Specification | Release 1.1 (1.1 GHz) | Release 2.0 (1.2 GHz) | Source |
 |---|---|---|---|---|
@@ -58,18 +59,23 @@ the hand-off checks stand open in `signoff/pending` (Hand-off, below).
 | Placed cells | about 52,000 | 50,694 | 50,765 (43,067 synthesized) | sign-off placement |
 | Vt census | SLVT at most 35%, RVT at least 30% | SLVT 0.8%, RVT 78.3%, LVT 20.9% | SLVT 2.0%, RVT 73.3%, LVT 24.6% | `make vt-census-eco`, `make grade-vt-census` |
 | Power, workload at TT | 1.2 GHz grade at most 80 mW | 69.0 mW (1.0's) | 75.7 mW, an estimate | sign-off power |
-| Outline and pins | die 1.2:1 at 52%; the grade keeps 1.0's | 208.656 x 173.88 um (1.200:1), 51.93%, as 1.0 | the same die, ports, pins and pin order; M9 supply straps at 21.60 um, not 1.0's 23.76 um (open) | sign-off frozen, `make handoff-2.0` |
+| Outline and pins | die 1.2:1 at 52%; the grade keeps 1.0's | 208.656 x 173.88 um (1.200:1), 51.93%, as 1.0 | the same die, ports, pins and pin order; M9 supply straps at 21.60 um, not 1.0's 23.76 um (run `g3` keeps 1.0's) | sign-off frozen, `make handoff-2.0` |
 | Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate | 1.14% (8.0 mV), an estimate | sign-off ir |
-| DRC | no marker beyond a stock block's | 0 judged, on 218 of 378 windows over nine draws | 0 judged on the sign-off draw; see `runs/drc_windows_1200.rst` | sign-off drc |
+| DRC | no marker beyond a stock block's | 0 judged, on 218 of 378 windows over nine draws | 0 judged, on 204 of 378 windows over seven draws | sign-off drc |
 | Scan | 16 chains, shift at 100 MHz | 16 chains of 499 to 500 flops | the same | `make scan-shift-eco`, `make grade-scan-shift` |
 | ECO changes | 1.1 only: moved 0, the rest within the bounds from the cone | moved 0, added 84 (at most 105), removed 50 (63), nets rerouted 221 (294) | not an ECO | sign-off frozen and goals |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | `make signoff SIGNOFF_OPTIONS=--release` |
 
+Run `g3`, the grade as the project now builds it, differs from release 2.0
+only in its M9 straps: setup +6.2 ps, hold +7.4 ps (shift, FF), 75.7 mW and
+1.31% of static drop (`runs/grade_1200.rst`).
+
 The SRAM model has typical-only timing and no layout, so paths through the
 SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
 of the die's windows: 217 of 378 over nine draws on 1.0's layout
-(`runs/drc_windows.rst`), 218 on 1.1's (`runs/drc_windows_eco.rst`) and the
-draws of `runs/drc_windows_1200.rst` on the grade's.
+(`runs/drc_windows.rst`), 218 on 1.1's (`runs/drc_windows_eco.rst`) and 204
+over seven draws on release 2.0's (`runs/drc_windows_1200.rst`). Run `g3` was
+judged on its sign-off draw alone.
 
 ## Hand-off
 
@@ -95,15 +101,16 @@ and `s_axi_rready` are up to 13 ps more pessimistic than sign-off's timing,
 and in the shift views the clock-to-output of the ready outputs is up to
 6.5 ps short. The views are written by the layout tool, whose own timing
 agrees with sign-off on most of these paths, so the error lies in how the
-views are written. The grade's LEF equals 1.0's in size and every signal
-pin, but its M9 supply straps stand every 21.60 um against 1.0's 23.76 um,
-since its grid was sized for its higher power, so a top-level mesh drawn for
-1.0 must be redrawn for it. Both misses stand open in `signoff/pending` with
-their figures (`runs/release_2.0.rst`).
+views are written. This miss stands open in `signoff/pending` with its
+figures (`runs/release_2.0.rst`). Release 2.0's LEF also has its M9 supply
+straps every 21.60 um against 1.0's 23.76 um, since its grid was sized for its
+higher power. The project now builds the grade with 1.0's straps (run `g3`,
+signed off in this checkout, LEF equal to 1.0's in every pin), which the next
+release of the grade carries.
 
 Not run for any release: scan capture and ATPG (only the shift was
 simulated, without timing), DRC on the windows that no draw reached (161 of
-378 on 1.0's layout, 160 on 1.1's), any layout of the SRAM (a black box at its
+378 on 1.0's layout, 160 on 1.1's, 174 on 2.0's), any layout of the SRAM (a black box at its
 LEF pins in DRC and LVS), IR drop with the top level's grid, and flat timing
 at a top level.
 
