@@ -107,7 +107,7 @@ $(SDC_CHECK_DIR)/passed: $(STAMPS)/sdc_check.sha
 
 # Floorplan, power grid and scan flops
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) PDN_M9_PITCH=$(PDN_M9_PITCH),$(SYNTH_NETLIST)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) PDN_M9_PITCH=$(PDN_M9_PITCH) PDN_PERIOD_NS=$(PDN_PERIOD_NS) PDN_SRAM_POWER_MW=$(PDN_SRAM_POWER_MW),$(SYNTH_NETLIST)))
 
 floorplan: $(BUILD)/2_scan.odb
 
@@ -123,8 +123,8 @@ $(BUILD)/2_scan.odb: $(STAMPS)/floorplan.sha
 	    $(call place_and_route,flow/scan_swap.tcl) > $(BUILD)/2_scan.log 2>&1 || { tail -n 20 $(BUILD)/2_scan.log; exit 1; }
 
 # Placement and its timing
-PLACE_INPUTS := $(BUILD)/2_scan.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/place.tcl flow/report_timing.tcl
-$(eval $(call stamp,place,$(PLACE_INPUTS),PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY),$(BUILD)/2_scan.odb))
+PLACE_INPUTS := $(BUILD)/2_scan.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/place.tcl flow/spare_cells.tcl flow/report_timing.tcl
+$(eval $(call stamp,place,$(PLACE_INPUTS),PLACE_DENSITY=$(PLACE_DENSITY) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY) SPARE_CELLS=$(SPARE_CELLS),$(BUILD)/2_scan.odb))
 
 place: $(BUILD)/3_place.odb
 
@@ -314,9 +314,10 @@ $(BUILD)/5_route.spef: $(STAMPS)/route_spef.sha
 VT_SETUP_MARGIN ?= 6
 VT_HOLD_MARGIN ?= 5
 VT_BATCH_SIZE ?= 400
-export VT_SETUP_MARGIN VT_HOLD_MARGIN VT_BATCH_SIZE
+VT_CONTROL_MARGIN ?= $(VT_SETUP_MARGIN)
+export VT_SETUP_MARGIN VT_HOLD_MARGIN VT_BATCH_SIZE VT_CONTROL_MARGIN
 VT_INPUTS := $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/vt_recovery.tcl
-$(eval $(call stamp,vt,$(VT_INPUTS),VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE),$(BUILD)/5_route.spef))
+$(eval $(call stamp,vt,$(VT_INPUTS),VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE) VT_CONTROL_MARGIN=$(VT_CONTROL_MARGIN),$(BUILD)/5_route.spef))
 
 vt: $(BUILD)/5_vt.odb
 
@@ -324,7 +325,7 @@ $(BUILD)/5_vt.odb: $(STAMPS)/vt.sha
 	@echo "vt: 5_vt.odb, log in $(BUILD)/5_vt.log"
 	@INPUT_DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef OUTPUT_DB=$@ \
 	    $(call place_and_route,flow/vt_recovery.tcl) > $(BUILD)/5_vt.log 2>&1 || { tail -n 20 $(BUILD)/5_vt.log; exit 1; }
-	@grep -E '^(Vt census|before|margins|candidates|stage swaps|swaps|refused|after|parasitics read afresh|standard cell leakage|stage vt_recovery)' \
+	@grep -E '^(Vt census|before|margins|control margin|candidates|stage swaps|swaps|refused|after|parasitics read afresh|standard cell leakage|stage vt_recovery)' \
 	    $(BUILD)/5_vt.log
 
 # Timing ECO on the extracted wires
@@ -724,7 +725,7 @@ handoff_copy = @echo "handoff: $(@F), a copy of $(1)" && cp $(1) $@
 
 # Every release, one after the other, since each may bring release 1.0's layout up to date, and the grade's
 # abstract is compared with 1.0's
-handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.0
+handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.1
 
 handoff-1.0:
 	@echo "handoff 1.0: views of $(BUILD), checked against $(SIGNOFF_DIR)/report.json"
@@ -956,22 +957,22 @@ ECO_CHECKS := eco-bounds eco-compare-fault eco-patch-fault eco-realign-test
 # Steps of each release, taken when a rule runs, since the grade's come from its own file
 RELEASE_1.0_STEPS = signoff-command $(OWN_CHECKS)
 RELEASE_1.1_STEPS = eco-signoff-command $(OWN_CHECKS_ECO) $(ECO_CHECKS)
-RELEASE_2.0_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE)
+RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE)
 
 # Release 1.0 is built, signed off and checked first, then the ECO on its database, then the 1.2 GHz grade
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.1
 signoff: $(BUILD)/6_final.gds
-	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.0_STEPS))
+	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.1_STEPS))
 
 # One release alone
-signoff-1.0 signoff-1.1 signoff-2.0:
+signoff-1.0 signoff-1.1 signoff-2.1:
 	$(call run_steps,$@,$(RELEASE_$(@:signoff-%=%)_STEPS))
 
 # Continuous integration
 # Quick and independent steps come first.
 # The ECO's and the grade's steps apply their patches, so a patch that no longer applies fails them.
 CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-function early \
-    eco-lint eco-realign-test eco-signoff-function grade-lint grade-signoff-bench grade-early
+    eco-lint eco-realign-test eco-signoff-function grade-lint grade-signoff-bench grade-early grade-spare-census
 
 ci:
 	@passed=0; failed=0; \

@@ -313,8 +313,9 @@ floorplan. Sign-off compares the outline, pins and pin order with release
 1.0's final layout. The floorplan step runs again with release 1.0's cell
 area at freeze, so it draws the same outline. The power grid is built by the
 same scripts, with
-signals on M1 to M7 and M8 and M9 for the supply. Scaled from r3's 9.5 mV at
-69.0 mW, the static drop at 80 mW would be about 11 mV against the 17.5 mV
+signals on M1 to M7 and M8 and M9 for the supply. Its power estimate is taken
+at 833 ps with 2.75 mW for each SRAM, 70.4 mW against release 1.0's 64.1 mW.
+Scaled from r3's 9.5 mV at 69.0 mW, the static drop at 80 mW would be about 11 mV against the 17.5 mV
 allowed. The grade measured 8.0 mV (1.14%) at 75.7 mW. Macro placement, cell placement, the
 scan chains, the clock tree and the routing are the grade's own, made from
 its netlist.

@@ -90,6 +90,37 @@ proc macro_instances {} {
     return $found
 }
 
+# Return {west east rows_from rows_to} for each channel between a face-to-face pair of SRAMs (MY then R0) that has rows
+# rows_from and rows_to bound the channel's rows in x, in database units.
+proc macro_channels {} {
+    set block [ord::get_db_block]
+    set channels {}
+    foreach east [macro_instances] {
+        if {[$east getOrient] ne "R0"} continue
+        set east_box [$east getBBox]
+        foreach west [macro_instances] {
+            set west_box [$west getBBox]
+            if {[$west getOrient] ne "MY" || [$west_box yMin] != [$east_box yMin]} continue
+            set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+            if {$gap < 2.0 || $gap > 40.0} continue
+            set rows_from [$east_box xMin]
+            set rows_to [$west_box xMax]
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {[$row_box xMin] >= [$west_box xMax] && [$row_box xMax] <= [$east_box xMin]
+                    && [$row_box yMin] >= [$east_box yMin] && [$row_box yMax] <= [$east_box yMax]} {
+                    set rows_from [expr {min($rows_from, [$row_box xMin])}]
+                    set rows_to [expr {max($rows_to, [$row_box xMax])}]
+                }
+            }
+            if {$rows_to > $rows_from} {
+                lappend channels [list $west $east $rows_from $rows_to]
+            }
+        }
+    }
+    return $channels
+}
+
 # Area of a cell, a flop counted as its scan twin
 proc scan_area {master} {
     set db [ord::get_db]
@@ -311,10 +342,11 @@ proc clock_branch_of {inst} {
     return [source_name $driver]
 }
 
+# Spare flops (spare_*) stay off the chains, so that one put to use by a metal change leaves them as they are
 proc scan_flops {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend found $inst
         }
     }

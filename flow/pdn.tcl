@@ -12,11 +12,19 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 
-# Estimate the power at the typical corner (0.7 V, 1.1 GHz)
+# Estimate the power at the typical corner (0.7 V) and the configuration's core_clk period
 # Assumed: every flop costs 2.5 fJ a cycle (clock pin, internal power and its share of the clock tree), every other cell
-# switches at 20% of the cycles with 1.5 fJ a transition, each SRAM takes 2.5 mW, and 20% is added for leakage and glitches.
+# switches at 20% of the cycles with 1.5 fJ a transition, each SRAM takes PDN_SRAM_POWER_MW, and 20% is added for
+# leakage and glitches.
+set period_ns [env_or PDN_PERIOD_NS 0.909]
+set sram_power_mw [env_or PDN_SRAM_POWER_MW 2.5]
+foreach {name value} [list PDN_PERIOD_NS $period_ns PDN_SRAM_POWER_MW $sram_power_mw] {
+    if {![string is double -strict $value] || $value <= 0} {
+        error "$name must be a positive number, not \"$value\""
+    }
+}
 set supply 0.7
-set frequency 1.1e9
+set frequency [expr {1e9 / $period_ns}]
 set flops 0
 set gates 0
 set macros 0
@@ -34,13 +42,14 @@ foreach inst [$block getInsts] {
 }
 set flop_power [expr {$flops * 2.5e-15 * $frequency}]
 set gate_power [expr {$gates * 0.2 * 1.5e-15 * $frequency}]
-set sram_power [expr {$macros * 2.5e-3}]
+set sram_power [expr {$macros * $sram_power_mw * 1e-3}]
 set power [expr {1.2 * ($flop_power + $gate_power + $sram_power)}]
 set current [expr {$power / $supply}]
 set density [expr {$current / $core_area}]
-puts [format "power estimate %.1f mW (flops %d: %.1f mW, other cells %d: %.1f mW, SRAMs %d: %.1f mW, plus 20%%), %.1f mA, %.2f W/mm2" \
-    [expr {$power * 1e3}] $flops [expr {$flop_power * 1e3}] $gates [expr {$gate_power * 1e3}] \
-    $macros [expr {$sram_power * 1e3}] [expr {$current * 1e3}] [expr {$power / $core_area * 1e6}]]
+puts [format "power estimate %.1f mW at %.0f ps and %.2f mW an SRAM (flops %d: %.1f mW, other cells %d: %.1f mW, SRAMs %d: %.1f mW, plus 20%%), %.1f mA, %.2f W/mm2" \
+    [expr {$power * 1e3}] [expr {$period_ns * 1e3}] $sram_power_mw $flops [expr {$flop_power * 1e3}] \
+    $gates [expr {$gate_power * 1e3}] $macros [expr {$sram_power * 1e3}] [expr {$current * 1e3}] \
+    [expr {$power / $core_area * 1e6}]]
 
 # Read the kit's wire and via resistances (kilohm per um at the least width, kilohm a cut)
 set resistance {}
@@ -111,7 +120,7 @@ set m9_pitch [snap_down [expr {min($m9_for_m8, $m9_for_m9, $core_width / 2)}] $g
 # top level's mesh meets. The drop of that pitch is printed below and judged by sign-off.
 set kept_m9_pitch [env_or PDN_M9_PITCH ""]
 if {$kept_m9_pitch ne ""} {
-    puts [format "M9 pitch %.2f um kept, against %.2f um sized for this netlist" $kept_m9_pitch $m9_pitch]
+    puts [format "M9 pitch %.2f um kept, against %.2f um sized for the estimate" $kept_m9_pitch $m9_pitch]
     set m9_pitch $kept_m9_pitch
 }
 foreach {layer pitch width} [list M8 $m8_pitch $m8_width M9 $m9_pitch $m9_width] {

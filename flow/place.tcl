@@ -26,39 +26,24 @@ set density [env_or PLACE_DENSITY 0.60]
 # middle gets a soft blockage, which global placement keeps free and later repairs (the SRAM hold buffers) may fill.
 # Without it the DFT spreads into the channels. A channel without rows is skipped.
 set channels 0
-foreach east [macro_instances] {
-    if {[$east getOrient] ne "R0"} continue
+foreach channel [macro_channels] {
+    lassign $channel west east rows_from rows_to
+    set west_box [$west getBBox]
     set east_box [$east getBBox]
-    foreach west [macro_instances] {
-        set west_box [$west getBBox]
-        if {[$west getOrient] ne "MY" || [$west_box yMin] != [$east_box yMin]} continue
-        set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
-        if {$gap < 2.0 || $gap > 40.0} continue
-        set height [microns [$east_box dy]]
-        set rows_from [$east_box xMin]
-        set rows_to [$west_box xMax]
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            if {[$row_box xMin] >= [$west_box xMax] && [$row_box xMax] <= [$east_box xMin]
-                && [$row_box yMin] >= [$east_box yMin] && [$row_box yMax] <= [$east_box yMax]} {
-                set rows_from [expr {min($rows_from, [$row_box xMin])}]
-                set rows_to [expr {max($rows_to, [$row_box xMax])}]
-            }
-        }
-        if {$rows_to <= $rows_from} continue
-        set west_halo [microns [expr {$rows_from - [$west_box xMax]}]]
-        set east_halo [microns [expr {[$east_box xMin] - $rows_to}]]
-        set west_strip [expr {$west_halo + [subcarrier_cell_area $west] / ($height * $density)}]
-        set east_strip [expr {$east_halo + [subcarrier_cell_area $east] / ($height * $density)}]
-        if {$west_strip + $east_strip >= $gap} continue
-        set blockage [odb::dbBlockage_create $block \
-            [expr {[$west_box xMax] + [dbu $west_strip]}] [$east_box yMin] \
-            [expr {[$east_box xMin] - [dbu $east_strip]}] [$east_box yMax]]
-        $blockage setSoft
-        puts [format "channel %.2f um wide beside %s: strips of %.2f and %.2f um, %.2f um blocked" \
-            $gap [$east getName] $west_strip $east_strip [expr {$gap - $west_strip - $east_strip}]]
-        incr channels
-    }
+    set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+    set height [microns [$east_box dy]]
+    set west_halo [microns [expr {$rows_from - [$west_box xMax]}]]
+    set east_halo [microns [expr {[$east_box xMin] - $rows_to}]]
+    set west_strip [expr {$west_halo + [subcarrier_cell_area $west] / ($height * $density)}]
+    set east_strip [expr {$east_halo + [subcarrier_cell_area $east] / ($height * $density)}]
+    if {$west_strip + $east_strip >= $gap} continue
+    set blockage [odb::dbBlockage_create $block \
+        [expr {[$west_box xMax] + [dbu $west_strip]}] [$east_box yMin] \
+        [expr {[$east_box xMin] - [dbu $east_strip]}] [$east_box yMax]]
+    $blockage setSoft
+    puts [format "channel %.2f um wide beside %s: strips of %.2f and %.2f um, %.2f um blocked" \
+        $gap [$east getName] $west_strip $east_strip [expr {$gap - $west_strip - $east_strip}]]
+    incr channels
 }
 puts "soft blockages in $channels channels"
 
@@ -120,6 +105,13 @@ if {$routability} {
     global_placement -timing_driven -density $density
 }
 stage_done global_placement $place_start
+
+# Add the spare cell groups of a production base
+if {[env_or SPARE_CELLS 0]} {
+    set spare_start [clock milliseconds]
+    source [file join [file dirname [info script]] spare_cells.tcl]
+    stage_done spare_cells $spare_start
+}
 
 # Buffer the ports
 # Sign-off asks for a buffer or an inverter at every port that switches. buffer_ports takes the inputs but leaves out

@@ -123,6 +123,33 @@ puts [format "candidates: %d LVT and SLVT cells, left out %d sequential, %d on t
     and %d dont_touch" [llength $candidates] [dict get $left_out sequential] [dict get $left_out clock] \
     [dict get $left_out port] [dict get $left_out dont_touch]]
 
+# Keep a larger setup margin on the control and register-file logic
+# A metal-only fix there is built from spare cells and can neither resize nor swap a cell, so the cones of the control
+# registers and their clock gates keep VT_CONTROL_MARGIN where the routed block had it. It is off unless set.
+set control_margin [env_or VT_CONTROL_MARGIN $setup_margin]
+set control_cells {}
+if {$control_margin > $setup_margin} {
+    set control_ends {}
+    foreach pattern {u_regs.* u_core_control.* u_block_control.* u_commutator.stage_*} {
+        foreach cell [get_cells -quiet $pattern] {
+            if {![get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} continue
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin lib_pin_name] ne "CLK"} {
+                    lappend control_ends $pin
+                }
+            }
+        }
+    }
+    if {![llength $control_ends]} {
+        error "no control registers found for VT_CONTROL_MARGIN"
+    }
+    foreach cell [get_fanin -to $control_ends -flat -only_cells] {
+        dict set control_cells [get_full_name $cell] 1
+    }
+    puts [format "control margin %.1f ps on %d cells in the fan-in of %d control register and gate pins" \
+        $control_margin [dict size $control_cells] [llength $control_ends]]
+}
+
 # Check that two masters share their layout
 # Width, height, site, every pin's name, direction and shapes and the obstructions must be equal, and so must the
 # Liberty pins and functions at both corners. The Vt implant obstructions are compared by outline, since their layer
@@ -398,7 +425,8 @@ foreach {target sources} {L SL R L} {
                 lassign [cell_slack $cell] setup hold
                 set path [format %.3f $setup]
                 set used [expr {[dict exists $spent $path] ? [dict get $spent $path] : 0.0}]
-                if {$setup - $used - $cost < $setup_margin || $hold < $hold_margin} {
+                set margin [expr {[dict exists $control_cells [get_full_name $cell]] ? $control_margin : $setup_margin}]
+                if {$setup - $used - $cost < $margin || $hold < $hold_margin} {
                     lappend next_pool $cell
                     continue
                 }

@@ -548,14 +548,19 @@ proc net_source {net {through_latches 0}} {
 # Check the scan flops and chains
 # The chains are stitched after the first global placement. Set SCAN_STITCHED to 0 for a database from before that.
 set stitched_expected [env_or SCAN_STITCHED 1]
-# A latch is allowed only as a lockup latch on a chain.
+# A latch is allowed only as a lockup latch on a chain. Spare flops (spare_*) stay off the chains and are only counted.
 set scan_flops {}
 set synchronizers {}
 set latches {}
 set plain {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDF[HL]x\d+_ASAP7} $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        if {[regexp {^(DFF|ASYNC_DFF|SDF)} $master]} {
+            lappend spare_flops $inst
+        }
+    } elseif {[regexp {^SDF[HL]x\d+_ASAP7} $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^DFFASRHQNx1_ASAP7} $master] && [regexp {_sync[./]} [$inst getName]]} {
         lappend synchronizers $inst
@@ -671,6 +676,9 @@ if {[llength $stray_latches]} {
 }
 if {[dict size $lockup_latches]} {
     append chain_detail ", [dict size $lockup_latches] lockup latches"
+}
+if {[llength $spare_flops]} {
+    append chain_detail ", [llength $spare_flops] spare flops (spare_*) left off the chains as spares"
 }
 item scan [expr {[llength $scan_problems] == 0}] [format "%d scan flops with SE from scan_en, %d reset synchronizer flops without scan%s%s" \
     $flop_count [llength $synchronizers] $chain_detail \

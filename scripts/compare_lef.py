@@ -2,8 +2,36 @@
 """Compare a block's abstract with a reference abstract in size and pins."""
 
 import argparse
-import re
+import collections
 import sys
+
+SUPPLY_USES = ("POWER", "GROUND")
+SHOWN_PINS = 5
+DETAILED_PINS = 10
+
+
+def coordinates(path, number, values):
+    try:
+        return tuple(round(float(value), 4) for value in values)
+    except ValueError:
+        raise ValueError(f"{path}:{number}: a coordinate that is not a number in {' '.join(values)}") from None
+
+
+def port_shape(path, number, words, layer):
+    """One geometry statement of a pin's port, as (layer, kind, coordinates)."""
+    keyword = words[0]
+    mask = ""
+    values = words[1:]
+    if values and values[0] == "MASK":
+        mask = f" mask {values[1]}"
+        values = values[2:]
+    if keyword == "VIA":
+        return (f"via {values[-1]}{mask}", keyword, coordinates(path, number, values[:-1]))
+    if layer is None:
+        raise ValueError(f"{path}:{number}: a pin shape before its layer")
+    if keyword == "RECT" and len(values) == 4 or keyword == "POLYGON" and len(values) >= 6 and len(values) % 2 == 0:
+        return (layer + mask, keyword, coordinates(path, number, values))
+    raise ValueError(f"{path}:{number}: a pin geometry that this script does not read: {' '.join(words)}")
 
 
 def read_macro(path):
@@ -13,6 +41,7 @@ def read_macro(path):
     pins = {}
     obstruction_layers = set()
     pin = None
+    in_port = False
     in_obstruction = False
     layer = None
     with open(path) as source:
@@ -21,36 +50,39 @@ def read_macro(path):
             if not line:
                 continue
             words = line.rstrip(";").split()
-            if words[0] == "MACRO":
+            keyword = words[0]
+            if keyword == "MACRO":
                 if macro is not None:
                     raise ValueError(f"{path}:{number}: a second macro {words[1]}")
                 macro = words[1]
-            elif words[0] == "SIZE" and pin is None:
+            elif keyword == "SIZE" and pin is None:
                 size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
+            elif keyword == "PIN":
                 pin = {"direction": None, "use": None, "shapes": []}
                 pins[words[1]] = pin
                 layer = None
-            elif words[0] == "END" and pin is not None and len(words) == 2 and words[1] in pins:
+            elif keyword == "PORT" and pin is not None:
+                in_port = True
+                layer = None
+            elif keyword == "END" and in_port and len(words) == 1:
+                in_port = False
+            elif keyword == "END" and pin is not None and len(words) == 2 and words[1] in pins:
                 pin = None
-            elif words[0] == "OBS":
+            elif keyword == "OBS":
                 in_obstruction = True
                 layer = None
-            elif words[0] == "END" and in_obstruction and len(words) == 1:
+            elif keyword == "END" and in_obstruction and len(words) == 1:
                 in_obstruction = False
-            elif words[0] == "DIRECTION" and pin is not None:
+            elif keyword == "DIRECTION" and pin is not None:
                 pin["direction"] = words[1]
-            elif words[0] == "USE" and pin is not None:
+            elif keyword == "USE" and pin is not None:
                 pin["use"] = words[1]
-            elif words[0] == "LAYER":
+            elif keyword == "LAYER":
                 layer = words[1]
                 if in_obstruction:
                     obstruction_layers.add(layer)
-            elif words[0] == "RECT" and pin is not None:
-                if layer is None:
-                    raise ValueError(f"{path}:{number}: a pin shape before its layer")
-                box = tuple(round(float(value), 4) for value in words[-4:])
-                pin["shapes"].append((layer, box))
+            elif in_port and keyword != "CLASS":
+                pin["shapes"].append(port_shape(path, number, words, layer))
     if macro is None or size is None:
         raise ValueError(f"{path}: no macro with a size")
     if not pins:
@@ -59,7 +91,48 @@ def read_macro(path):
         if not entry["shapes"]:
             raise ValueError(f"{path}: pin {name} has no shape")
         entry["shapes"].sort()
+    for use in SUPPLY_USES:
+        if not any(entry["use"] == use for entry in pins.values()):
+            raise ValueError(f"{path}: no supply pin of use {use}")
     return macro, size, pins, obstruction_layers
+
+
+def is_supply(*entries):
+    return any(entry["use"] in SUPPLY_USES for entry in entries)
+
+
+def name_list(names):
+    shown = ", ".join(names[:SHOWN_PINS])
+    return shown + ", ..." if len(names) > SHOWN_PINS else shown
+
+
+def layer_counts(shapes):
+    counts = collections.Counter(layer for layer, _, _ in shapes)
+    return ", ".join(f"{count} on {layer}" for layer, count in sorted(counts.items()))
+
+
+def shape_text(shape):
+    _, kind, values = shape
+    return f"{kind} {' '.join(f'{value:g}' for value in values)}"
+
+
+def shape_differences(name, ours, theirs):
+    """Lines that tell which shapes of one pin differ, one a layer."""
+    ours = collections.Counter(ours)
+    theirs = collections.Counter(theirs)
+    lines = []
+    for layer in sorted({shape[0] for shape in ours + theirs}):
+        only_ours = sorted(shape for shape in (ours - theirs).elements() if shape[0] == layer)
+        only_theirs = sorted(shape for shape in (theirs - ours).elements() if shape[0] == layer)
+        if not only_ours and not only_theirs:
+            continue
+        parts = [f"{len(only_ours)} not in the reference", f"{len(only_theirs)} only in the reference"]
+        if only_ours:
+            parts[0] += f" (first {shape_text(only_ours[0])})"
+        if only_theirs:
+            parts[1] += f" (first {shape_text(only_theirs[0])})"
+        lines.append(f"compare lef: {name} shapes on {layer}: {', '.join(parts)}")
+    return lines
 
 
 def main():
@@ -76,6 +149,7 @@ def main():
         return 1
     print(f"compare lef: {arguments.lef} against {arguments.reference}")
 
+    # Size and pin names
     faults = []
     if macro != reference_macro:
         faults.append(f"macro {macro}, reference {reference_macro}")
@@ -84,29 +158,42 @@ def main():
     missing = sorted(set(reference_pins) - set(pins))
     extra = sorted(set(pins) - set(reference_pins))
     if missing:
-        faults.append(f"{len(missing)} pins missing: {', '.join(missing[:5])}")
+        faults.append(f"{len(missing)} pins missing: {name_list(missing)}")
     if extra:
-        faults.append(f"{len(extra)} pins not in the reference: {', '.join(extra[:5])}")
-    differing = []
+        faults.append(f"{len(extra)} pins not in the reference: {name_list(extra)}")
+
+    # Direction, use and shapes of every pin, signal and supply pins listed apart
+    differing = {"pins": [], "supply pins": []}
+    details = []
     for name in sorted(set(pins) & set(reference_pins)):
         ours = pins[name]
         theirs = reference_pins[name]
-        for key in ("direction", "use", "shapes"):
-            if ours[key] != theirs[key]:
-                differing.append(f"{name} ({key})")
-                break
-    if differing:
-        faults.append(f"{len(differing)} pins differ: {', '.join(differing[:5])}")
+        kinds = [key for key in ("direction", "use", "shapes") if ours[key] != theirs[key]]
+        if not kinds:
+            continue
+        differing["supply pins" if is_supply(ours, theirs) else "pins"].append(f"{name} ({', '.join(kinds)})")
+        if "shapes" in kinds and len(details) < DETAILED_PINS:
+            details.append(shape_differences(name, ours["shapes"], theirs["shapes"]))
+    for group, entries in differing.items():
+        if entries:
+            faults.append(f"{len(entries)} {group} differ: {name_list(entries)}")
 
+    # Summary
     shapes = sum(len(entry["shapes"]) for entry in pins.values())
     print(f"compare lef: macro {macro}, size {size[0]} x {size[1]} um, {len(pins)} pins with {shapes} shapes")
+    supplies = [f"{name} ({entry['use']}, {entry['direction']}, {layer_counts(entry['shapes'])})"
+                for name, entry in sorted(pins.items()) if is_supply(entry)]
+    print(f"compare lef: supply pins {', '.join(supplies)}")
     if obstructions != reference_obstructions:
         print(f"compare lef: obstruction layers differ (not compared): {sorted(obstructions ^ reference_obstructions)}")
+    for lines in details:
+        for line in lines:
+            print(line)
     if faults:
         for fault in faults:
             print(f"compare lef: FAIL, {fault}")
         return 1
-    print("compare lef: pass, the same size and the same pins, directions, uses, layers and shapes")
+    print("compare lef: pass, the same size and the same pins, directions, uses, layers and shapes, supply pins included")
     return 0
 
 
