@@ -957,7 +957,7 @@ ECO_CHECKS := eco-bounds eco-compare-fault eco-patch-fault eco-realign-test
 # Steps of each release, taken when a rule runs, since the grade's come from its own file
 RELEASE_1.0_STEPS = signoff-command $(OWN_CHECKS)
 RELEASE_1.1_STEPS = eco-signoff-command $(OWN_CHECKS_ECO) $(ECO_CHECKS)
-RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE)
+RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE) grade-spare-picture
 
 # Release 1.0 is built, signed off and checked first, then the ECO on its database, then the 1.2 GHz grade
 .PHONY: signoff-1.0 signoff-1.1 signoff-2.1

@@ -265,3 +265,85 @@ release runs.
        ``make signoff``
      - passed: the release 2.0 run signed off 1.0 and 1.1 with the release
        bars, and the project keeps no testbench pending list
+
+Review of release 2.1
+---------------------
+
+These cases came from reading the plan of release 2.1 (the grade with release
+1.0's supply pins, spare cells and the views' disagreement found at its
+cause) against release 2.0's records and the flow's scripts. The Status
+column gives each cover's result on run h1 (``runs/release_2.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - S0
+     - The grade has no spare cells, so a fix after its base layers are
+       frozen needs a new base, and the spares that a fix needs serve no
+       function today.
+     - medium
+     - 66 spare groups of 14 cells, placed so that every logic cell has a
+       spare of each kind within 20 um. They do not serve the function: they
+       are the price of a metal-only fix, about 1.8% of the cells.
+     - the spare census on the placement (CI) and on the final layout
+     - see the record
+   * - S1
+     - With every input tied, about 90 spare flops would have their clock
+       pin on a tie net. The timer then lists them as unclocked register
+       pins in func and shift, so sign-off's constrained check, the
+       standalone SDC check of the hand-off, CI's early run and the own clock
+       report fail.
+     - high
+     - Only D, SE and SI are tied. The spare flops hang on the ungated
+       core_clk tree as ordinary sinks, are counted in the clock figures and
+       stay off the chains by name.
+     - sign-off's constrained and clocks checks on 2.1, the own clock report,
+       the spare census's clock item and the scan check's list of spares
+     - see the record
+   * - S2
+     - The plan's mend of the timing views changed nothing. The views are
+       already written one mode and one corner a session, and the reference
+       already comes from the routed layout, so 2.1 would ship the same miss
+       while claiming agreement.
+     - high
+     - The cause is found first, from the endpoint and check behind each
+       failing table against the reference's. The views are mended where
+       the cause is in how they are written. Otherwise the miss stays listed
+       with its figures and the integration notes say how to time those
+       ports.
+     - a record of each failing arc with both figures and its cause, and the
+       per-arc check on the views of all three releases
+     - see ``runs/handoff_views.rst``
+   * - S3
+     - A metal-only change would have no setup margin to spend. The Vt
+       recovery leaves every stage between +6.0 and +9.2 ps at SS, and a
+       metal-only change can neither swap Vt nor resize a cell. Release 1.1's
+       REALIGN_COUNT change came in at -84.8 ps at 909 ps and closed only
+       with four Vt swaps and six LVT cells.
+     - high
+     - A third of each group's gates are LVT and its buffers are of larger
+       drive. The Vt recovery keeps 60 ps of setup margin on the fan-in of
+       the control registers, derived from 1.1's patch path. The plan states
+       which changes are expected to be metal-only.
+     - the rehearsal of a metal-only change on 2.1's routed database, and
+       the stage slacks of the control logic in 2.1's record
+     - see ``runs/spare_rehearsal.rst``
+   * - S4
+     - One group in a 17.12 x 84 um channel leaves cells about 40 um from
+       it, and the first channel, which holds the register file, the
+       REALIGN_COUNT logic and most of 1.1's ECO cells, would get 12 spare
+       cells with one buffer.
+     - high
+     - Four groups along each channel, 21 um apart, with two buffers each.
+       The target is 20 um (Manhattan) from any logic cell to a spare of each
+       kind.
+     - the spare census on 2.1's placement, with its distance table
+     - passed, 19.5 um at most on the placement and 19.6 um on the final
+       layout (run h1)

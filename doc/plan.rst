@@ -350,3 +350,98 @@ adders, E2 was 8.7 ps short, and E6 had +13.5 ps. Parallel-prefix adders in
 E6 and E7 took them to +44.2 and +75.4 ps, but after the flow's repair they
 gained only 5 ps and cost 2,844 cells. The unchanged version 0x02 sources met
 every target with the flow's sizing and Vt swaps, so the grade keeps them.
+
+Spare cells of the grade
+------------------------
+
+From release 2.1 the grade is a production base: a small fix after its base
+layers are frozen is made in metal and vias alone, from spare cells that the
+base already holds. The spares belong to the grade only. Releases 1.0 and 1.1
+carry none and rebuild as they were.
+
+A metal-only change is expected in the control and status logic: the
+register file, the block reader, the commutator's control, the counters and
+the sticky flags, up to about 20 gates and two flops at one place. The
+datapath stages E1 to E9, the reset synchronizers and the clock gates are out
+of that scope, since the spares hold no reset flop and no clock gate, and a
+datapath fix would need more cells than a group holds.
+
+The placement stage creates the groups after global placement and before
+port buffering, repair and legalization, so that the legalizer, the clock
+tree and every timing repair see them (``flow/spare_cells.tcl``). The groups
+stand on a grid that leaves no logic cell more than 20 um (Manhattan) from a
+spare of each kind:
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Logic strip              the core south of the macro row, 203.04 x 86.64 um,
+                         in 10 x 5 tiles of 20.30 x 17.33 um, one group at the
+                         centre of each, 19 um from centre to corner
+Macro channels           four groups along each of the four channels, every
+                         21 um, at the centre of the channel's rows
+Groups                   66, named ``spare_g0`` to ``spare_g65``
+Cells                    924, 14 a group, about 1.8% of the placed cells
+Largest distance         19.6 um from a logic cell to a spare of some kind, on
+                         the final layout of run h1
+=======================  =====================================================
+
+Each group holds the cells below. A third of its gates are LVT so that a fix
+on a path with little slack can still close, and the buffers are of larger
+drive for a fix that must carry a signal across the group's reach.
+
+=========  ==================  =====  ===============================================
+Kind       Cell                Count  Use
+=========  ==================  =====  ===============================================
+flop       SDFHx1 (RVT)        2      a register, the kind that scan insertion uses
+nand2      NAND2x1, LVT, RVT   2
+nor2       NOR2x1, LVT, RVT    2
+inv        INVx2, LVT, RVT     2
+buf        BUFx4, LVT, RVT     2
+aoi22      AOI22x1 (RVT)       1
+oai22      OAI22x1 (RVT)       1
+xor2       XOR2x1 (RVT)        1
+tie        TIELOx1 (RVT)       1      holds every input of the group low
+=========  ==================  =====  ===============================================
+
+Every gate input and the flops' D, SE and SI pins are on the group's own tie
+net, and every output is left open, so that a spare switches nothing and a
+fix needs no cut outside its own net. The flops' clock pins hang on the
+ungated core_clk tree as ordinary sinks. A spare flop therefore has its clock
+already balanced, no register pin is unclocked in either mode, and the clock
+figures count the 132 spare flops. The spares stay off the 16 scan chains:
+the stitcher and the chain tracer skip ``spare_*`` by name, and the floorplan
+check lists them. The gates, ties and tie nets are dont_touch, so that no
+repair removes or resizes them. The flops are not, because the tree builder
+stops on a dont_touch sink. The census of spares (``make
+grade-spare-census``) checks every group's cells, ties, open outputs and
+clocks and the distance table on the placement in CI and on the final layout
+before release.
+
+A spare is put to use by metal and vias alone. A gate is joined into a cone
+by moving its inputs from the tie net to the cone's nets and routing its
+output to the load whose pin is moved off the old driver. A spare flop joins
+the function in the same way, with its D from the new logic and its QN to its
+loads. To put it on a chain, its SI is moved to the scan output of a
+neighbouring chain flop and the next flop's SI is moved to the spare's QN.
+The chain grows by one flop, and its report is written again for the shift
+test. Its SE moves to the nearest scan enable net. The ECO stage
+``flow/eco_metal.tcl`` routes such a change incrementally and fails if any
+cell was added, removed, moved or resized.
+
+A metal-only change can neither resize nor swap a cell, so the Vt recovery
+keeps a larger setup margin on the fan-in of the control registers and their
+clock gates than elsewhere: 60 ps against 6 ps. One gate level of release
+1.1's patch took 80 ps at SS on RVT (the mean of the seven gates on its worst
+path, with the fanout and wires such a fix has). An LVT gate is about 1.4
+times as fast, so 60 ps leaves room for one level of LVT spare logic and its
+detour. The recovery cannot add margin where routing left less, so a control
+path that left routing below 60 ps keeps what it had. The stage slacks of
+the control logic are in the release record.
+
+Release 2.1 also keeps release 1.0's supply pins. The slot of the chip
+floorplan fixes the M9 straps as it fixes the signal pins, so the grade keeps
+1.0's M9 pitch, offset and width, and its LEF equals 1.0's in every signal and
+supply pin. The grid step's power estimate, which still sizes M8, is taken at
+833 ps with 2.75 mW for each SRAM, and its log gives the M9 pitch that it
+would have chosen (21.60 um).

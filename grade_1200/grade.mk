@@ -58,6 +58,14 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(GRAD
 grade-%: $(GRADE_DESIGN)
 	@+$(GRADE_MAKE) $(if $(filter 6_final% 5_% 4_% 3_% 2_%,$*),$(GRADE_BUILD)/$*,$*)
 
+# Picture of the spare groups on the final layout
+.PHONY: grade-spare-picture
+GRADE_SPARE_PICTURE := doc/images/shama_pfb_1200_spares.png
+
+grade-spare-picture: grade-6_final.gds
+	@$(PYTHON_EXE) scripts/eco_picture.py --after $(GRADE_BUILD)/6_final.def --lef $(ECO_PICTURE_LEF) --prefix spare_ \
+	    --output $(GRADE_SPARE_PICTURE)
+
 # Latency test of the grade's RTL
 GRADE_LATENCY_DIR := $(GRADE_DIR)/latency
 
@@ -174,3 +182,108 @@ handoff-2.1: $(GRADE_DESIGN)
 	    echo "handoff 2.1: the moved VDD strap was not caught (exit $$status, see $(GRADE_LEF_CHECK_DIR)/fault_strap.log)"; exit 1; \
 	fi
 	@if [ -f $(GRADE_HANDOFF_DIR)/views_failed ]; then cat $(GRADE_HANDOFF_DIR)/views_failed; rm -f $(GRADE_HANDOFF_DIR)/views_failed; exit 1; fi
+
+# Rehearsal of a metal-only change on the grade's final layout
+# An inverter pair of the nearest spare group goes into a register-file net, and the change is routed, extracted,
+# timed and streamed in a folder of its own, then signed off on the checks that a metal-only change can break. The
+# grade's final layout is read as it stands and never rebuilt from here, since its own sign-off reads it.
+.PHONY: grade-rehearsal grade-rehearsal-signoff grade-rehearsal-fault
+REHEARSAL_BUILD := build/shama_pfb_1200_rehearsal
+REHEARSAL_STAMPS := $(REHEARSAL_BUILD)/stamps
+REHEARSAL_START := $(GRADE_BUILD)/6_final
+REHEARSAL_EDITS := eco/spare_rehearsal.tcl
+REHEARSAL_CONFIG := signoff/shama_pfb_1200_rehearsal.toml
+REHEARSAL_SIGNOFF_DIR := build/signoff/shama_pfb_1200_rehearsal
+REHEARSAL_SDC := $(GRADE_TREE)/constraints/func.sdc $(GRADE_TREE)/constraints/shift.sdc
+
+rehearsal_stamp = $(subst $(STAMPS),$(REHEARSAL_STAMPS),$(call stamp,$(1),$(2),$(3),$(4)))
+
+# The change, routed
+$(eval $(call rehearsal_stamp,metal,$(REHEARSAL_START).odb $(REHEARSAL_EDITS) $(FLOW_COMMON) flow/eco_metal.tcl flow/eco_steps.tcl,ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS)))
+
+$(REHEARSAL_BUILD)/6_final.odb: $(REHEARSAL_STAMPS)/metal.sha
+	@test -f $(REHEARSAL_START).odb || { echo "rehearsal: no $(REHEARSAL_START).odb, make grade-6_final.gds first"; exit 1; }
+	@echo "rehearsal: 6_final.odb from $(REHEARSAL_START).odb and $(REHEARSAL_EDITS), log in $(REHEARSAL_BUILD)/6_final.log"
+	@INPUT_DB=$(REHEARSAL_START).odb EDITS=$(REHEARSAL_EDITS) OUTPUT_DB=$@ \
+	    $(call place_and_route,flow/eco_metal.tcl) > $(REHEARSAL_BUILD)/6_final.log 2>&1 || { tail -n 20 $(REHEARSAL_BUILD)/6_final.log; exit 1; }
+	@grep -E '^(rehearsal:|spare:|edit:|eco metal:|nets to route|DRC violations|antenna violations|wiring faults|rerouted nets|changes:|stage eco_metal)' \
+	    $(REHEARSAL_BUILD)/6_final.log
+
+# Netlist, extraction and routed timing, as the release's
+$(eval $(call rehearsal_stamp,netlist,$(REHEARSAL_BUILD)/6_final.odb flow/write_netlist.tcl $(FLOW_COMMON),netlist,$(REHEARSAL_BUILD)/6_final.odb))
+
+$(REHEARSAL_BUILD)/6_final.v: $(REHEARSAL_STAMPS)/netlist.sha
+	@echo "rehearsal: 6_final.v, log in $(REHEARSAL_BUILD)/6_final_netlist.log"
+	@INPUT_DB=$(REHEARSAL_BUILD)/6_final.odb OUTPUT_NETLIST=$@ $(call place_and_route,flow/write_netlist.tcl) \
+	    > $(REHEARSAL_BUILD)/6_final_netlist.log 2>&1 || { tail -n 20 $(REHEARSAL_BUILD)/6_final_netlist.log; exit 1; }
+
+$(eval $(call rehearsal_stamp,final_spef,$(REHEARSAL_BUILD)/6_final.def $(REHEARSAL_SDC) flow/extract.tcl flow/routed_timing.tcl $(FLOW_COMMON),extract,$(REHEARSAL_BUILD)/6_final.odb))
+
+$(REHEARSAL_BUILD)/6_final.spef $(REHEARSAL_BUILD)/changed_paths.txt: SDC_FUNC = $(word 1,$(REHEARSAL_SDC))
+$(REHEARSAL_BUILD)/6_final.spef $(REHEARSAL_BUILD)/changed_paths.txt: SDC_SHIFT = $(word 2,$(REHEARSAL_SDC))
+
+$(REHEARSAL_BUILD)/6_final.spef: $(REHEARSAL_STAMPS)/final_spef.sha
+	$(call extract_def,$(REHEARSAL_BUILD)/6_final.def,$@)
+	$(call routed_timing_set,$(REHEARSAL_BUILD)/6_final.odb,$@,$(REHEARSAL_BUILD)/routed_timing)
+
+# Timing of the changed paths, on the grade's final layout and on the rehearsal's, each mode at SS and FF
+# $(call changed_paths,DB,SPEF,REPORT_PREFIX) appends the summary lines to $@
+define changed_paths
+	@for mode in func shift; do for corner in SS FF; do \
+	    report=$(3)_$${mode}_$$corner; \
+	    MODE=$$mode CORNER=$$corner INPUT_DB=$(1) SPEF=$(2) CHANGES=$(REHEARSAL_BUILD)/6_final_changes.txt REPORT_FILE=$$report.rpt \
+	        $(call place_and_route,flow/eco_paths.tcl) > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
+	    echo "$(notdir $(3)): $$(tail -n 1 $$report.log)" | tee -a $@.part; \
+	done; done
+endef
+
+$(eval $(call rehearsal_stamp,changed_paths,$(REHEARSAL_START).odb $(REHEARSAL_START).spef $(REHEARSAL_BUILD)/6_final.spef $(REHEARSAL_BUILD)/6_final_changes.txt $(REHEARSAL_SDC) flow/eco_paths.tcl $(FLOW_COMMON),paths,$(REHEARSAL_BUILD)/6_final.spef))
+
+$(REHEARSAL_BUILD)/changed_paths.txt: $(REHEARSAL_STAMPS)/changed_paths.sha
+	@rm -f $@.part
+	$(call changed_paths,$(REHEARSAL_START).odb,$(REHEARSAL_START).spef,$(REHEARSAL_BUILD)/paths_before)
+	$(call changed_paths,$(REHEARSAL_BUILD)/6_final.odb,$(REHEARSAL_BUILD)/6_final.spef,$(REHEARSAL_BUILD)/paths_after)
+	@mv $@.part $@
+
+# GDS
+$(eval $(call rehearsal_stamp,gds,$(REHEARSAL_BUILD)/6_final.def flow/gds.py,gds,$(REHEARSAL_BUILD)/6_final.odb))
+
+$(REHEARSAL_BUILD)/6_final.gds: $(REHEARSAL_STAMPS)/gds.sha
+	@echo "rehearsal: 6_final.gds, log in $(REHEARSAL_BUILD)/6_final_gds.log"
+	@DEF=$(REHEARSAL_BUILD)/6_final.def GDS=$@ $(PYTHON_EXE) flow/gds.py > $(REHEARSAL_BUILD)/6_final_gds.log 2>&1 \
+	    || { grep -v 'DEF UNITS' $(REHEARSAL_BUILD)/6_final_gds.log | tail -n 20; exit 1; }
+	@grep '^gds: ' $(REHEARSAL_BUILD)/6_final_gds.log
+
+grade-rehearsal: $(REHEARSAL_BUILD)/6_final.gds $(REHEARSAL_BUILD)/6_final.v $(REHEARSAL_BUILD)/changed_paths.txt
+
+# Sign-off of the rehearsal on the checks of its frozen base, function, routing and timing
+# Its configuration is the grade's with the rehearsal's files and a frozen base. The run's folder is its own,
+# since every run empties the folder that it writes.
+grade-rehearsal-signoff: SIGNOFF_CONFIG = $(REHEARSAL_CONFIG)
+grade-rehearsal-signoff: grade-rehearsal
+	@mkdir -p $(dir $(REHEARSAL_SIGNOFF_DIR))
+	$(call signoff_run,$(REHEARSAL_SIGNOFF_DIR),--only frozen$(comma)equiv$(comma)routing$(comma)timing)
+
+# The ECO stage must refuse edits that are not metal-only, and edits that leave a net without a load
+# The planted edit file makes the rehearsal's change and then resizes or moves the load that it moved, or connects
+# one more spare's output to a new net alone. The stage must stop on each with its own message before it routes.
+REHEARSAL_FAULTS := resize:cells move:cells open_output:nets
+REHEARSAL_FAULT_DIR := $(REHEARSAL_BUILD)/faults
+
+grade-rehearsal-fault:
+	@test -f $(REHEARSAL_START).odb || { echo "rehearsal: no $(REHEARSAL_START).odb, make grade-6_final.gds first"; exit 1; }
+	@mkdir -p $(REHEARSAL_FAULT_DIR)
+	@for case in $(REHEARSAL_FAULTS); do \
+	    fault=$${case%%:*}; item=$${case#*:}; \
+	    rm -f $(REHEARSAL_FAULT_DIR)/$$fault.*; \
+	    status=0; \
+	    FAULT=$$fault INPUT_DB=$(REHEARSAL_START).odb EDITS=tests/cases/metal_faults.tcl OUTPUT_DB=$(REHEARSAL_FAULT_DIR)/$$fault.odb \
+	        $(call place_and_route,flow/eco_metal.tcl) > $(REHEARSAL_FAULT_DIR)/$$fault.log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] && [ ! -f $(REHEARSAL_FAULT_DIR)/$$fault.odb ] \
+	        && grep -q "eco metal: FAIL, 1 $$item .* after the edits" $(REHEARSAL_FAULT_DIR)/$$fault.log; then \
+	        echo "rehearsal: fault $$fault fails with \"$$(grep -m 1 -o 'eco metal: FAIL, .*' $(REHEARSAL_FAULT_DIR)/$$fault.log \
+	            | sed 's/^eco metal: FAIL, //')\", as it must"; \
+	    else \
+	        echo "rehearsal: fault $$fault was not caught (exit $$status, see $(REHEARSAL_FAULT_DIR)/$$fault.log)"; exit 1; \
+	    fi; \
+	done

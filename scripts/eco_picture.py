@@ -42,9 +42,9 @@ def components(path):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--before", required=True, help="DEF of the release layout")
+parser.add_argument("--before", help="DEF of the release layout, which the removed cells are drawn from")
 parser.add_argument("--after", required=True, help="DEF of the layout after the ECO")
-parser.add_argument("--changes", required=True, help="the patch stage's list of added and removed cells")
+parser.add_argument("--changes", help="the patch stage's list of added and removed cells, if any were removed")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--prefix", required=True, help="name prefix of the ECO's cells")
 parser.add_argument("--output", required=True)
@@ -52,10 +52,15 @@ parser.add_argument("--width", type=int, default=700)
 arguments = parser.parse_args()
 
 sizes = cell_sizes(arguments.lef)
-die, before = components(arguments.before)
-_, after = components(arguments.after)
-with open(arguments.changes) as handle:
-    removed = [line.split()[1] for line in handle if line.startswith("removed ")]
+die, after = components(arguments.after)
+removed = []
+before = {}
+if arguments.changes:
+    if not arguments.before:
+        fail("--changes needs --before, the layout that the removed cells come from")
+    _, before = components(arguments.before)
+    with open(arguments.changes) as handle:
+        removed = [line.split()[1] for line in handle if line.startswith("removed ")]
 added = [name for name in after if name.startswith(arguments.prefix)]
 if not added:
     fail(f"no cell named {arguments.prefix}* in {arguments.after}")
