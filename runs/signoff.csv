@@ -16,19 +16,19 @@ shama_pfb,timed_endpoints,35641
 shama_pfb,wire_length_um,367004
 shama_pfb_1200,bench_cycles,2111
 shama_pfb_1200,bench_frames_per_cycle,1
-shama_pfb_1200,cell_area_um2,7602.23
+shama_pfb_1200,cell_area_um2,7753.4
 shama_pfb_1200,core_area_um2,34646.7
 shama_pfb_1200,die_area_um2,36281.1
 shama_pfb_1200,excepted_endpoints,32
 shama_pfb_1200,exceptions,6
-shama_pfb_1200,hold_slack_ns,0.007409
+shama_pfb_1200,hold_slack_ns,0.011964
 shama_pfb_1200,max_delays_ns,10.833
 shama_pfb_1200,period_ns,0.833
-shama_pfb_1200,power_mw,75.6946
-shama_pfb_1200,setup_slack_ns,0.006201
+shama_pfb_1200,power_mw,75.9982
+shama_pfb_1200,setup_slack_ns,0.006207
 shama_pfb_1200,synth_cells,43067
 shama_pfb_1200,timed_endpoints,35641
-shama_pfb_1200,wire_length_um,375930
+shama_pfb_1200,wire_length_um,378020
 shama_pfb_eco,bench_cycles,2111
 shama_pfb_eco,bench_frames_per_cycle,1
 shama_pfb_eco,cell_area_um2,7564.21
