@@ -18,3 +18,11 @@ proc repair_hold_missed {margin} {
 proc repair_setup_in_place {margin} {
     repair_timing -setup -setup_margin $margin -skip_cell_moves -skip_last_gasp -skip_placing_again
 }
+
+# Time each input of a gate on its own
+# The tool times inputs of one gate that carry the same signal as switching together, which sign-off does not.
+# Where one input port reaches several pins of a gate, that made its setup and hold in the timing views up to
+# 13 ps wider than sign-off's.
+proc time_inputs_alone {} {
+    set_joint_inputs 0
+}
