@@ -104,6 +104,23 @@ switch $view {
         set_propagated_clock [all_clocks]
         read_spef $spef
 
+        # Time the inputs of each gate one by one, as sign-off does
+        time_inputs_alone
+
+        # Let scan_mode switch in shift mode, with every path that it holds false
+        # scan_mode holds the reset synchronizers released. The tool then takes no slew from the held nets, where
+        # sign-off takes a gate's slew from every input, held or not, so the AXI handshake gates came out faster.
+        if {$mode eq "shift"} {
+            set second_stages [get_cells *_sync.u_second_stage]
+            if {[llength $second_stages] != 4} {
+                error "expected four reset synchronizers, found [llength $second_stages]"
+            }
+            unset_case_analysis [get_ports scan_mode]
+            set_false_path -from [get_ports scan_mode]
+            set_false_path -through [get_pins -of_objects $second_stages -filter "direction == output"]
+            puts "constraints: scan_mode switches, its paths and those of [llength $second_stages] synchronizers false"
+        }
+
         # List the clocks for the header
         set clocks {}
         foreach clock [all_clocks] {
