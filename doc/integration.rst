@@ -9,14 +9,14 @@ it. Figures below are release 1.0's, from sign-off run r3
 byte (``runs/release_1.0.rst``), unless a report of the hand-off folder holds
 them, in which case the report is named instead. Release 1.1's figures that
 differ are given under Changes in release 1.1, and the 1.2 GHz grade's
-(release 2.0) under The 1.2 GHz grade.
+(release 2.1) under The 1.2 GHz grade.
 
 Hand-off files
 --------------
 
 ``make handoff`` builds the views of every release, each into a folder of its
 own and each checked against its own release's sign-off run.
-``make handoff-1.0``, ``make handoff-1.1`` and ``make handoff-2.0`` build one
+``make handoff-1.0``, ``make handoff-1.1`` and ``make handoff-2.1`` build one
 of them.
 
 ========  ==========================  ==================================
@@ -24,7 +24,7 @@ Release   Layout                      Hand-off folder
 ========  ==========================  ==================================
 1.0       ``build/shama_pfb/``        ``build/shama_pfb/handoff/``
 1.1       ``build/shama_pfb_eco/``    ``build/shama_pfb_eco/handoff/``
-2.0       ``build/shama_pfb_1200/``   ``build/shama_pfb_1200/handoff/``
+2.1       ``build/shama_pfb_1200/``   ``build/shama_pfb_1200/handoff/``
 ========  ==========================  ==================================
 
 Every folder holds the same files:
@@ -88,22 +88,26 @@ means:
 The 1.2 GHz grade
 -----------------
 
-Release 2.0 is the 1.2 GHz grade: version 0x02, the function of release 1.1,
+Release 2.1 is the 1.2 GHz grade: version 0x02, the function of release 1.1,
 with core_clk at 833 ps and cfg_clk and ``cfg_clk_out`` at 1,666 ps
 (``doc/interface.rst``, section Grades). It was laid out afresh from the RTL
 in release 1.0's die, with the same ports, pins and pin order, so either grade
-fits the same slot of your floorplan (``runs/grade_1200.rst``). For you this
-means:
+fits the same slot of your floorplan (``runs/grade_1200_h1.rst``). It replaces
+release 2.0, whose M9 straps stood every 21.60 um. For you this means:
 
 - ``shama_pfb.lef`` equals release 1.0's in size and in every pin's name,
-  direction, layer and shape, the M9 supply straps included, which
-  ``make handoff-2.0`` compares. This holds for the grade as the project now
-  builds it (run g3). Release 2.0 itself (run g1) has M9 straps every
-  21.60 um against 1.0's 23.76 um, so a top-level mesh drawn for 1.0 does not
-  fit release 2.0's GDS unchanged (``runs/release_2.0.rst``).
+  direction, layer and shape, the M9 supply straps of VDD and VSS included,
+  which ``make handoff-2.1`` compares. A top-level mesh drawn for 1.0 meets
+  the grade's supply pins unchanged.
 - ``shama_pfb.gds``, ``shama_pfb.v``, ``shama_pfb.spef`` and the Liberty views
   are the grade's own and must be taken together. The placement, the macro
   arrangement and the clock tree are new.
+- The grade carries 66 groups of spare cells (``spare_g*``, 924 cells), so
+  that a small fix of its control logic after its base layers are frozen is a
+  change of metal and vias only (``doc/plan.rst``, section Spare cells of the
+  grade). They drive nothing. Their 132 flops are clocked by core_clk and
+  are counted in ``clock_latency.txt``, and they are on no scan chain. Keep
+  the block's base layers as delivered if you want such a fix to be cheap.
 - ``scan_chains.txt`` is new. There are still 16 chains of 499 or 500 flops
   with one lockup latch in chain 0, but their flops and order follow the
   grade's placement, so a scan plan made for 1.0 must read the grade's report.
@@ -112,15 +116,17 @@ means:
   1.1 GHz (410 ps in, 365 ps out, 1,000 ps on AXI4-Lite), so the band
   splitter, the equalizer and the control fabric must close their own side
   at 1.2 GHz and 600 MHz. The shift views are unchanged in period (10 ns).
-- The clock tree is a little longer: core_clk's latest arrival is 289.9 ps at
-  SS (1.0: 281.0), its skew 51.8 ps (39.7), and cfg_clk's latest arrival
-  279.3 ps (271.1), from ``clock_latency.txt`` of run g1 (g3 within 0.6 ps). Balance the
-  neighbours to the grade's own mean arrivals.
-- The block's own static drop is 1.31% of VDD (9.2 mV, run g3) at 75.7 mW on
+- The clock tree is a little longer: core_clk's latest arrival is 287.0 ps at
+  SS (1.0: 281.0), its skew 53.2 ps (39.7), and cfg_clk's latest arrival
+  278.3 ps (271.1), from the routed clock report of run h1. Balance the
+  neighbours to the grade's own mean arrivals, which ``clock_latency.txt``
+  gives.
+- The block's own static drop is 1.31% of VDD (9.2 mV, run h1) at 76.0 mW on
   the workload, with 2.75 mW assumed for each SRAM. Held to 2.5% at the
   cells, the top level's grid may then drop at most 1.19% up to the block's
   M9 pins.
-- ``vt_census.txt`` counts 50,765 cells, 73.3% RVT, 24.6% LVT and 2.0% SLVT.
+- ``vt_census.txt`` counts 52,165 cells, 73.6% RVT, 24.2% LVT and 2.2% SLVT,
+  the spares included.
 - The ID register reads version 0x02, as release 1.1's does, so software
   cannot tell the grades apart by it.
 
@@ -209,6 +215,51 @@ no clock through an ICG whose SE is held high while the gate's arc keeps the
 kit's ``when`` condition, so for shift mode it must read the kit's sequential
 Liberty without that condition, as the hand-off check does. The shift views
 were written from the same cells.
+
+Accuracy of the timing views
+----------------------------
+
+``make handoff`` compares every table of each Liberty view with OpenSTA's
+timing of the routed layout, its SPEF and the mode's constraints, taken as
+sign-off takes it, and requires each to agree within 1 ps plus the table's
+interpolation error, with 5% more on a transition. Release 1.0's and 1.1's
+views were issued again with the mended script in their own hand-off folders
+(``runs/handoff_views.rst``, hand-off scripts of commit ``7946aa9``), and none
+of the 5,466 tables of any of their six views is off. You can use these views
+as they are.
+
+The views issued before, release 1.0's and 1.1's as the release 2.0 run built
+them and release 2.0's own, depart from sign-off on a few AXI4-Lite arcs. The
+figures are the largest gaps at SS, TT and FF, from that run's checks
+(``runs/release_2.0.rst``, section Hand-off, and ``runs/handoff_views.rst``).
+A pessimistic arc asks more of your side than the block needs, and an
+optimistic one promises more than it gives.
+
+=========  =====  ===========================================  ===========  =====================
+Release    Mode   Arcs                                         Direction    SS / TT / FF (ps)
+=========  =====  ===========================================  ===========  =====================
+1.0, 1.1   func   setup and hold of ``s_axi_bready`` and       pessimistic  13.0 / 9.3 / 6.9
+                  ``s_axi_rready``
+1.0, 1.1   shift  setup of ``s_axi_bready``                    pessimistic  6.5 / 4.2 / 3.0
+1.0, 1.1   shift  clock to output of ``s_axi_arready``,        optimistic   4.5 / 2.7 / 1.9
+                  ``s_axi_awready``, ``s_axi_wready`` (1.1
+                  also ``s_axi_rvalid`` at SS)
+1.0, 1.1   shift  setup of ``s_axi_arvalid`` and               optimistic   -- / 1.3 / --
+                  ``s_axi_awvalid``
+2.0        func   setup and hold of ``s_axi_bready`` and       pessimistic  12.1 / 8.7 / 6.5
+                  ``s_axi_rready``
+2.0        shift  setup of ``s_axi_bready``                    pessimistic  below 5.2
+2.0        shift  clock to output of the readies               optimistic   5.2 / 3.2 / 2.9
+=========  =====  ===========================================  ===========  =====================
+
+With one of these views, either time the AXI4-Lite ports flat from
+``shama_pfb.v``, ``shama_pfb.spef`` and the mode's ``shama_pfb_MODE_CORNER.sdc``,
+which give sign-off's slack within 1 ps, or keep a margin. The pessimistic
+arcs are safe as they are and cost at most 13 ps of the 1000 ps input
+budget. For the optimistic ones, add 6 ps to the clock to output of every
+AXI4-Lite output and to the setup of every AXI4-Lite input in the shift views
+at every corner. Against the 4 ns output budget of a 10 ns shift period that
+margin is small.
 
 AXI4-Lite and cfg_clk_out
 -------------------------
