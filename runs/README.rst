@@ -30,6 +30,9 @@ g1, `1.2 GHz <grade_1200.rst>`__  5      sign-off   +6.1    0       +8.6    0   
 g2, `1.2 GHz <grade_1200.rst>`__  5      ECO route  +6.0    0       +10.8   0         0    --
 2.0, `rel <release_2.0.rst>`__    5      sign-off   +6.1    0       +8.6    0         0    54.7%
 g3, `1.2 GHz <grade_1200.rst>`__  5      sign-off   +6.2    0       +7.4    0         0    54.7%
+h1, `2.1 <grade_1200_h1.rst>`_    5      placement  -48.9   -98.6   -10.8   --        --   53.6%
+h1, `2.1 <grade_1200_h1.rst>`__   5      sign-off   +6.2    0       +12.0   0         0    55.2%
+rh, `rh <spare_rehearsal.rst>`_   5      ECO route  +6.2    0       +12.0   --        0    --
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -57,4 +60,12 @@ own routed timing after the ECO stage, and it was not signed off. The
 release 2.0 run rebuilt all three releases from a clean checkout and g1's
 layout byte for byte (``release_2.0.rst``). g3 is g1 with release 1.0's M9
 supply straps, which release 2.0's hand-off found missing, and is the grade
-that the project now builds.
+that the project now builds. h1 is the grade as a production base for release 2.1: g3 with
+spare cells, a Vt margin on the control logic and the grid's estimate at the
+grade's own period (``grade_1200_h1.rst``). Its placement row is before any
+timing repair, as g1's. rh is the rehearsal of a metal-only change with two
+of h1's spare inverters (``spare_rehearsal.rst``), signed off only in its
+frozen, equivalence, routing and timing checks. Other records of release
+2.1: ``handoff_views.rst`` (the timing views' disagreement with sign-off
+found at its cause and mended) and ``drc_windows_2_1.rst`` (more DRC draws
+on h1's GDS).

@@ -17,19 +17,25 @@ the eight SRAMs along the north edge in face-to-face pairs, the logic in the
 strip below them, the sample input on the west edge, the lanes on the east
 edge and AXI4-Lite at the north-west corner. Release 1.1 differs from it by
 the 84 cells of its ECO, which `doc/images/shama_pfb_eco_cells.png` shows.
-The 1.2 GHz grade's own layout, run `g3`, is `doc/images/shama_pfb_1200_routed.png`.
+The 1.2 GHz grade's own layout, run `h1` of release 2.1, is
+`doc/images/shama_pfb_1200_routed.png`, and `doc/images/shama_pfb_1200_spares.png`
+marks its 66 spare groups.
 
-There are three releases, each signed off:
+There are four releases, each signed off:
 
 | Release | Commit | Function | Layout | Record |
 |---|---|---|---|---|
 | 1.0 | `a9b3f3c` | version 0x01 at 1.1 GHz | from the RTL, byte for byte run `r3` | `runs/release_1.0.rst` |
 | 1.1 | `0384fc7` | version 0x02 at 1.1 GHz: REALIGN_COUNT stops at 0xFFFF and is cleared with its flag | 1.0's layout with a functional ECO of 84 cells | `runs/release_1.1.rst`, `runs/eco_1_1.rst` |
 | 2.0 | `221ecaa` | version 0x02 at 1.2 GHz (833 ps), the 1.2 GHz grade | its own, from the RTL, in 1.0's die, ports, pins and pin order, byte for byte run `g1` | `runs/release_2.0.rst`, `runs/grade_1200.rst` |
+| 2.1 | `7946aa9` | as 2.0 | 2.0's grade laid out again with 1.0's supply pins, 66 spare groups and a 60 ps Vt margin on the control logic, byte for byte run `h1`; replaces 2.0 | `runs/release_2.1.rst`, `runs/grade_1200_h1.rst` |
 
 Each was built from a clean checkout by `make signoff SIGNOFF_OPTIONS=--release`
 and `make handoff`, and ended in SIGNOFF PASS with every own check of the
-sign-off passing. The hand-off of release 2.0's run left two misses (Hand-off, below). Release 1.1 keeps 1.0's outline, pins, pin order, clock tree
+sign-off passing. Release 2.0's hand-off left two misses, its supply straps
+and its timing views, which release 2.1 mends, and so the release 2.1 run
+built 1.0's and 1.1's views again from their unchanged layouts (Hand-off,
+below). Release 1.1 keeps 1.0's outline, pins, pin order, clock tree
 and every placed cell of 1.0 but the 50 gates of the changed cones
 (`eco/README.rst`). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
 outline with it (`doc/plan.rst`). Version 0x02 is a set of patches in `eco/`,
@@ -39,52 +45,58 @@ the period of its constraints), which make applies to copies of the sources.
 ## Targets
 
 Release 1.1's figures are from its release run of commit `0384fc7`
-(`runs/release_1.1.rst`), which equals ECO run `e6` in runs/. Release 2.0's,
-the 1.2 GHz grade's, are from run `g1` (`runs/grade_1200.rst`), which the
-release 2.0 run rebuilt (`runs/release_2.0.rst`). Release 1.0's are in
-`runs/release_1.0.rst`. Every target of the sign-off is met. A miss of the
-hand-off check stands open in `signoff/pending` (Hand-off, below), and
-release 2.0's supply straps differ from 1.0's, which run `g3` mends.
+(`runs/release_1.1.rst`), which equals ECO run `e6` in runs/. Release 2.1's,
+the 1.2 GHz grade's, are from run `h1` (`runs/grade_1200_h1.rst`), which the
+release 2.1 run rebuilt (`runs/release_2.1.rst`). Release 1.0's are in
+`runs/release_1.0.rst` and release 2.0's in `runs/grade_1200.rst`. Every
+target is met.
 
-| Target | Specification | Release 1.1 (1.1 GHz) | Release 2.0 (1.2 GHz) | Source |
+| Target | Specification | Release 1.1 (1.1 GHz) | Release 2.1 (1.2 GHz) | Source |
 |---|---|---|---|---|
 | Clock | core_clk 909 or 833 ps | 909 ps | 833 ps | sign-off period |
 | Throughput | 1 frame per cycle, sustained | 1.0 frames per cycle over whole blocks | 1.0 | bench `test=workload` |
 | Ingest latency | at most 13 cycles | 12 at phase 0, 13 for carried samples | the same | `make eco-latency`, `make grade-latency` |
-| Setup | met at SS, func and shift | +6.2 ps at SS (func) | +6.1 ps at SS (func) | sign-off slack |
-| Hold | met at FF, func and shift | +9.1 ps at FF (func and shift) | +9.0 ps (func), +8.6 ps (shift) at FF | sign-off slack |
-| Insertion delay, core_clk | 350 ps | 281.2 ps at SS, 205.9 at TT, 165.9 at FF | 289.9 ps at SS, 214.2 at TT, 172.6 at FF | own clock report, routed |
-| Insertion delay, cfg_clk | 420 ps | 272.2 ps at SS, 195.6 at TT, 154.4 at FF | 279.3 ps at SS, 202.8 at TT, 160.7 at FF | own clock report, routed |
-| Skew in a domain | 80 ps | 39.6 ps core_clk, 19.8 ps cfg_clk at SS | 51.8 ps core_clk, 17.5 ps cfg_clk at SS | own clock report, routed |
-| Placed cells | about 52,000 | 50,694 | 50,765 (43,067 synthesized) | sign-off placement |
-| Vt census | SLVT at most 35%, RVT at least 30% | SLVT 0.8%, RVT 78.3%, LVT 20.9% | SLVT 2.0%, RVT 73.3%, LVT 24.6% | `make vt-census-eco`, `make grade-vt-census` |
-| Power, workload at TT | 1.2 GHz grade at most 80 mW | 69.0 mW (1.0's) | 75.7 mW, an estimate | sign-off power |
-| Outline and pins | die 1.2:1 at 52%; the grade keeps 1.0's | 208.656 x 173.88 um (1.200:1), 51.93%, as 1.0 | the same die, ports, pins and pin order; M9 supply straps at 21.60 um, not 1.0's 23.76 um (run `g3` keeps 1.0's) | sign-off frozen, `make handoff-2.0` |
-| Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate | 1.14% (8.0 mV), an estimate | sign-off ir |
-| DRC | no marker beyond a stock block's | 0 judged, on 218 of 378 windows over nine draws | 0 judged, on 204 of 378 windows over seven draws | sign-off drc |
-| Scan | 16 chains, shift at 100 MHz | 16 chains of 499 to 500 flops | the same | `make scan-shift-eco`, `make grade-scan-shift` |
+| Setup | met at SS, func and shift | +6.2 ps at SS (func) | +6.2 ps at SS (func) | sign-off slack |
+| Hold | met at FF, func and shift | +9.1 ps at FF (func and shift) | +12.0 ps at FF (func and shift) | sign-off slack |
+| Insertion delay, core_clk | 350 ps | 281.2 ps at SS, 205.9 at TT, 165.9 at FF | 287.0 ps at SS, 210.1 at TT, 168.7 at FF | own clock report, routed |
+| Insertion delay, cfg_clk | 420 ps | 272.2 ps at SS, 195.6 at TT, 154.4 at FF | 278.3 ps at SS, 199.9 at TT, 157.5 at FF | own clock report, routed |
+| Skew in a domain | 80 ps | 39.6 ps core_clk, 19.8 ps cfg_clk at SS | 53.2 ps core_clk, 17.3 ps cfg_clk at SS | own clock report, routed |
+| Placed cells | about 52,000 | 50,694 | 52,165 with 924 spare cells (43,067 synthesized) | sign-off placement |
+| Vt census | SLVT at most 35%, RVT at least 30% | SLVT 0.8%, RVT 78.3%, LVT 20.9% | SLVT 2.2%, RVT 73.6%, LVT 24.2% | `make vt-census-eco`, `make grade-vt-census` |
+| Power, workload at TT | 1.2 GHz grade at most 80 mW | 69.0 mW (1.0's) | 76.0 mW, an estimate | sign-off power |
+| Outline and pins | die 1.2:1 at 52%; the grade keeps 1.0's | 208.656 x 173.88 um (1.200:1), 51.93%, as 1.0 | the same die, ports, pins and pin order, and 1.0's M9 supply pins | sign-off frozen, `make handoff-2.1` |
+| Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate | 1.31% (9.2 mV), an estimate | sign-off ir |
+| DRC | no marker beyond a stock block's | 0 judged, on 218 of 378 windows over nine draws | 0 judged, on 206 of 378 windows over seven draws | sign-off drc |
+| Scan | 16 chains, shift at 100 MHz | 16 chains of 499 to 500 flops | the same, spares off the chains | `make scan-shift-eco`, `make grade-scan-shift` |
+| Spare cells | 2.1 only: a spare of each kind within about 20 um of every logic cell | none | 66 groups, 924 cells, 19.6 um at most | `make grade-spare-census-final` |
 | ECO changes | 1.1 only: moved 0, the rest within the bounds from the cone | moved 0, added 84 (at most 105), removed 50 (63), nets rerouted 221 (294) | not an ECO | sign-off frozen and goals |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | `make signoff SIGNOFF_OPTIONS=--release` |
 
-Run `g3`, the grade as the project now builds it, differs from release 2.0
-only in its M9 straps: setup +6.2 ps, hold +7.4 ps (shift, FF), 75.7 mW and
-1.31% of static drop (`runs/grade_1200.rst`).
+Release 2.1 changes against 2.0: its M9 supply straps stand every 23.76 um
+as 1.0's do, so its LEF equals 1.0's in every signal and supply pin; it
+carries 66 spare groups for metal-only fixes of its control logic
+(`doc/plan.rst`, section Spare cells of the grade), which a rehearsal on its
+routed database put to use (`runs/spare_rehearsal.rst`); the Vt recovery
+keeps 60 ps of setup on the control logic; and its timing views are written
+so that they agree with sign-off (`runs/handoff_views.rst`). The function,
+period, die, ports, pins and configuration are 2.0's.
 
 The SRAM model has typical-only timing and no layout, so paths through the
 SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
 of the die's windows: 217 of 378 over nine draws on 1.0's layout
-(`runs/drc_windows.rst`), 218 on 1.1's (`runs/drc_windows_eco.rst`) and 204
-over seven draws on release 2.0's (`runs/drc_windows_1200.rst`). Run `g3` was
-judged on its sign-off draw alone.
+(`runs/drc_windows.rst`), 218 on 1.1's (`runs/drc_windows_eco.rst`), 204
+over seven draws on release 2.0's (`runs/drc_windows_1200.rst`) and 206 over
+seven draws on release 2.1's (`runs/drc_windows_2_1.rst`).
 
 ## Hand-off
 
 `make handoff` builds each release's views into its own folder,
 `build/shama_pfb/handoff/` for 1.0, `build/shama_pfb_eco/handoff/` for 1.1 and
-`build/shama_pfb_1200/handoff/` for 2.0, and checks each against its own
+`build/shama_pfb_1200/handoff/` for 2.1, and checks each against its own
 sign-off run, every arc of every timing view included. The grade's LEF is
-compared with 1.0's in size and pins. `doc/integration.rst` tells the
-top-level owner how to use them and what differs between the releases:
+compared with 1.0's in size and in every signal and supply pin.
+`doc/integration.rst` tells the top-level owner how to use them and what
+differs between the releases:
 
 | File | Contents |
 |---|---|
@@ -92,27 +104,24 @@ top-level owner how to use them and what differs between the releases:
 | `shama_pfb_MODE_CORNER.lib` | timing views of func and shift mode at SS, TT and FF |
 | `shama_pfb.v`, `scan_chains.txt` | final netlist with its 16 scan chains, and the chain report |
 | `shama_pfb.spef` | parasitics of the final layout |
-| `shama_pfb_MODE_CORNER.sdc` | standalone constraints of func and shift at SS, TT and FF |
+| `shama_pfb_MODE_CORNER.sdc` | standalone constraints of func and shift mode at SS, TT and FF |
 | `clock_latency.txt`, `vt_census.txt` | clock latency and skew at each corner, Vt census |
 
-The per-arc check fails on a few tables of every release's views, all on
-AXI4-Lite ports: in the func views the setup and hold arcs of `s_axi_bready`
-and `s_axi_rready` are up to 13 ps more pessimistic than sign-off's timing,
-and in the shift views the clock-to-output of the ready outputs is up to
-6.5 ps short. The views are written by the layout tool, whose own timing
-agrees with sign-off on most of these paths, so the error lies in how the
-views are written. This miss stands open in `signoff/pending` with its
-figures (`runs/release_2.0.rst`). Release 2.0's LEF also has its M9 supply
-straps every 21.60 um against 1.0's 23.76 um, since its grid was sized for its
-higher power. The project now builds the grade with 1.0's straps (run `g3`,
-signed off in this checkout, LEF equal to 1.0's in every pin), which the next
-release of the grade carries.
+Every table of every view now agrees with sign-off's timing within the
+check's tolerance. The views that releases 1.0, 1.1 and 2.0 first shipped
+were up to 13 ps pessimistic on two AXI4-Lite inputs and up to 4.5 ps
+optimistic on the ready outputs in shift mode, because the session that
+wrote them timed reconvergent inputs jointly and dropped the slews behind
+`scan_mode`'s constant. The session was mended, 1.0's and 1.1's views were
+issued again from their unchanged databases, and 2.1's were written with the
+mend (`runs/handoff_views.rst`). Release 2.0's views keep the miss, and
+`doc/integration.rst` says how to time them.
 
 Not run for any release: scan capture and ATPG (only the shift was
 simulated, without timing), DRC on the windows that no draw reached (161 of
-378 on 1.0's layout, 160 on 1.1's, 174 on 2.0's), any layout of the SRAM (a black box at its
-LEF pins in DRC and LVS), IR drop with the top level's grid, and flat timing
-at a top level.
+378 on 1.0's layout, 160 on 1.1's, 174 on 2.0's, 172 on 2.1's), any layout of
+the SRAM (a black box at its LEF pins in DRC and LVS), IR drop with the top
+level's grid, and flat timing at a top level.
 
 ## Building
 
@@ -124,13 +133,14 @@ writes no check of its own for what `signoff` checks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, latency, testbench, synthesis, constraint check, equivalence, placement, floorplan and scan check, equivalence of the placed netlist, the sign-off command's function checks and its early run, then the patched copy's lint, the REALIGN_COUNT test and the sign-off command's lock, design and bench checks of release 1.1, and the 1.2 GHz grade's lint, the sign-off command's lock, design and bench checks of its configuration and its early run on its placement |
-| `make signoff` | release 1.0's whole flow to the GDS, its sign-off run and own checks (latency, floorplan and scan, insertion and skew, scan shift, reset from an unknown state, Vt census), then release 1.1's ECO on that database, its sign-off run, the same own checks on its layout and patched RTL, and the ECO's own checks, then the 1.2 GHz grade's whole flow, sign-off run and own checks; `make signoff-1.0`, `signoff-1.1` or `signoff-2.0` for one release |
-| `make handoff` | the views for chip integration of release 1.0 in `build/shama_pfb/handoff/`, of release 1.1 in `build/shama_pfb_eco/handoff/` and of release 2.0 in `build/shama_pfb_1200/handoff/` (`make handoff-1.0`, `handoff-1.1` or `handoff-2.0` for one): GDS, LEF, Liberty of each mode at SS, TT and FF, the netlist with scan chains and its chain report, SPEF, standalone SDC of each mode at each corner, the clock latency report and the Vt census; `doc/integration.rst` tells how to use them |
+| `make ci` | the test command: lint, latency, testbench, synthesis, constraint check, equivalence, placement, floorplan and scan check, equivalence of the placed netlist, the sign-off command's function checks and its early run, then the patched copy's lint, the REALIGN_COUNT test and the sign-off command's lock, design and bench checks of release 1.1, and the 1.2 GHz grade's lint, the sign-off command's lock, design and bench checks of its configuration, its early run and the spare census on its placement |
+| `make signoff` | release 1.0's whole flow to the GDS, its sign-off run and own checks (latency, floorplan and scan, insertion and skew, scan shift, reset from an unknown state, Vt census), then release 1.1's ECO on that database, its sign-off run, the same own checks on its layout and patched RTL, and the ECO's own checks, then the 1.2 GHz grade's whole flow with its spare cells, sign-off run and own checks (the same and the spare census); `make signoff-1.0`, `signoff-1.1` or `signoff-2.1` for one release |
+| `make handoff` | the views for chip integration of release 1.0 in `build/shama_pfb/handoff/`, of release 1.1 in `build/shama_pfb_eco/handoff/` and of release 2.1 in `build/shama_pfb_1200/handoff/` (`make handoff-1.0`, `handoff-1.1` or `handoff-2.1` for one): GDS, LEF, Liberty of each mode at SS, TT and FF, the netlist with scan chains and its chain report, SPEF, standalone SDC of each mode at each corner, the clock latency report and the Vt census; `doc/integration.rst` tells how to use them |
 | `make sim` | every testbench run of `design.json` in the simulator |
 | `make place`, `stitch`, `cts`, `route`, `vt`, `eco`, `finish`, `gds` | one stage of release 1.0 and those before it, each into `build/shama_pfb/` |
 | `make eco-layout`, `eco-function` | release 1.1's layout ECO into `build/shama_pfb_eco/`, and the tests of its patched sources (`eco/README.rst`) |
 | `make grade-STAGE` | one stage of the 1.2 GHz grade and those before it, such as `grade-place` or `grade-6_final.gds`, into `build/shama_pfb_1200/` (`flow/README.rst`) |
+| `make grade-rehearsal`, `grade-rehearsal-signoff` | the rehearsal of a metal-only change with the grade's spare cells, and its sign-off (`runs/spare_rehearsal.rst`) |
 
 Each stage reruns only when the content of its inputs changes. `build/`
 holds every result and is not committed. The documents are in `doc/`: the
