@@ -293,7 +293,8 @@ column gives each cover's result on run h1 (``runs/release_2.1.rst``).
        spare of each kind within 20 um. They do not serve the function: they
        are the price of a metal-only fix, about 1.8% of the cells.
      - the spare census on the placement (CI) and on the final layout
-     - see the record
+     - passed, 66 groups and 924 cells, 1.77% of the placed cells, 19.6 um
+       at most (run h1)
    * - S1
      - With every input tied, about 90 spare flops would have their clock
        pin on a tie net. The timer then lists them as unclocked register
@@ -306,7 +307,9 @@ column gives each cover's result on run h1 (``runs/release_2.1.rst``).
        stay off the chains by name.
      - sign-off's constrained and clocks checks on 2.1, the own clock report,
        the spare census's clock item and the scan check's list of spares
-     - see the record
+     - passed on run h1 and in the release run: 132 spare flops on the tree,
+       7,655 core_clk sinks in the clock report. The first layout had left
+       the flops' clocks open, which the own clock report caught
    * - S2
      - The plan's mend of the timing views changed nothing. The views are
        already written one mode and one corner a session, and the reference
@@ -320,7 +323,9 @@ column gives each cover's result on run h1 (``runs/release_2.1.rst``).
        ports.
      - a record of each failing arc with both figures and its cause, and the
        per-arc check on the views of all three releases
-     - see ``runs/handoff_views.rst``
+     - passed: two causes found in the writing session and mended, every
+       table of every view of 1.0, 1.1 and 2.1 within tolerance
+       (``runs/handoff_views.rst``, ``runs/release_2.1.rst``)
    * - S3
      - A metal-only change would have no setup margin to spend. The Vt
        recovery leaves every stage between +6.0 and +9.2 ps at SS, and a
@@ -334,7 +339,11 @@ column gives each cover's result on run h1 (``runs/release_2.1.rst``).
        which changes are expected to be metal-only.
      - the rehearsal of a metal-only change on 2.1's routed database, and
        the stage slacks of the control logic in 2.1's record
-     - see ``runs/spare_rehearsal.rst``
+     - done: the rehearsal's sign-off passed its frozen, equivalence,
+       routing and timing checks. Its path had 940 ps of slack, so it did
+       not test the margin. The control logic kept +43.4 ps (block control,
+       left so by routing) to +292 ps (``runs/spare_rehearsal.rst``,
+       ``runs/grade_1200_h1.rst``)
    * - S4
      - One group in a 17.12 x 84 um channel leaves cells about 40 um from
        it, and the first channel, which holds the register file, the

@@ -130,3 +130,10 @@ failed on the ``core_clk`` pin's shape, as it must. Release 2.0 is not
 rebuilt by that change and keeps the miss. The next release of the grade
 carries g3, and until then ``signoff/pending`` keeps the per-arc miss alone.
 
+Note added at release 2.1
+-------------------------
+
+The shift views' figure above, up to 6.5 ps short, was the setup table of
+``s_axi_bready``, which lies above sign-off's timing and so is pessimistic.
+The ready outputs' clock-to-output was at most 4.5 ps short. The causes and
+the mend are in ``handoff_views.rst``.
