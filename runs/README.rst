@@ -33,6 +33,7 @@ g3, `1.2 GHz <grade_1200.rst>`__  5      sign-off   +6.2    0       +7.4    0   
 h1, `2.1 <grade_1200_h1.rst>`_    5      placement  -48.9   -98.6   -10.8   --        --   53.6%
 h1, `2.1 <grade_1200_h1.rst>`__   5      sign-off   +6.2    0       +12.0   0         0    55.2%
 rh, `rh <spare_rehearsal.rst>`_   5      ECO route  +6.2    0       +12.0   --        0    --
+2.1, `rel <release_2.1.rst>`__    5      sign-off   +6.2    0       +12.0   0         0    55.2%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -68,4 +69,6 @@ of h1's spare inverters (``spare_rehearsal.rst``), signed off only in its
 frozen, equivalence, routing and timing checks. Other records of release
 2.1: ``handoff_views.rst`` (the timing views' disagreement with sign-off
 found at its cause and mended) and ``drc_windows_2_1.rst`` (more DRC draws
-on h1's GDS).
+on h1's GDS). The release 2.1 run rebuilt all three releases from a clean
+checkout, h1's layout byte for byte, and built every release's views with
+the per-arc check passing (``release_2.1.rst``).
