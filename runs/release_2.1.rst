@@ -107,8 +107,8 @@ Also run at this release
   (``spare_rehearsal.rst``), which is not released.
 - Six more draws of DRC windows on h1's GDS: 206 of 378 windows judged over
   seven draws, 0 judged markers (``drc_windows_2_1.rst``).
-- ``.ci/run`` from a fresh clone of commit ``2614ca9`` with an empty HOME:
-  18 passed, 0 failed, in 6.7 minutes.
+- ``.ci/run`` from fresh clones of commits ``2614ca9`` and ``c5704b4`` with an empty HOME, each:
+  18 passed, 0 failed, in 6.7 and 6.8 minutes.
 
 Not run
 -------
