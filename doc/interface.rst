@@ -294,14 +294,15 @@ Register map
 =========  ==============  ====  =============================================
 Offset     Name            Type  Contents
 =========  ==============  ====  =============================================
-0x000      ID              RO    bits 31-16 0x5046, bits 15-8 version (0x01
-                                 or 0x02, see Versions), bits 7-0 TAPS
+0x000      ID              RO    bits 31-16 0x5046, bits 15-8 version (0x01,
+                                 0x02 or 0x03, see Versions), bits 7-0 TAPS
 0x004      CONTROL         RW    bit 0 ingest enable, bits 10-8 phase,
                                  bits 23-16 lane enables, bit 31 apply
                                  (write 1, reads 0)
 0x008      STATUS          W1C   bits 7-0 branch saturation, bits 15-8
-                                 subcarrier saturation, bit 16 realignment;
-                                 bit 31 (RO) block sequence locked
+                                 subcarrier saturation, bit 16 realignment,
+                                 bit 17 input gap (version 0x03, reads 0
+                                 before); bit 31 (RO) block sequence locked
 0x00C      REALIGN_COUNT   RO    realignments, 16 bits, wraps
 0x010      BLOCK_COUNT     RO    blocks started on the lanes, 32 bits, wraps,
                                  counted on the edge at which a block's first
@@ -349,12 +350,32 @@ branch sat p      clamping in the branch output of branch p for a stream frame
 subcarrier sat k  clamping in the output rounding of a sample of
                   subcarrier k that is written to its buffer
 realignment       a marker that restarts a running sequence
+input gap         an empty slot while the block sequence is locked (version
+                  0x03 only, see below)
 locked            level: the block sequence has found its marker
 ================  ============================================================
 
 With frames back to back, a branch flag is set on the fourth core_clk edge
 after the input port register captures the frame, and a subcarrier flag and
-the realignment flag on the ninth. BLOCK_COUNT counts every block that starts,
+the realignment flag on the ninth. The input gap flag is set on the eighth
+core_clk edge after the input port register captures the empty slot.
+
+Every core_clk cycle brings one frame slot to the input port register, and a
+slot is empty when ``in_valid`` is low on the edge that captures it. Slots are
+judged in stream order, where markers are judged, so a slot is judged against
+the sequence as the frames captured before it left it. An empty slot sets the
+input gap flag only while the sequence is locked. These slots never set it:
+
+- slots before the first marker after a core reset, and every slot of an
+  unlocked sequence before its next marker
+- slots while the applied ingest enable is clear, since the sequence is
+  unlocked then
+- the first slot captured with the settings of an apply that changes the
+  ingest enable (the slot captured on the core_clk edge after A), and every
+  later slot until the next marker
+
+An apply that leaves the ingest enable as it is does not unlock the
+sequence, so gaps around it are flagged as usual. BLOCK_COUNT counts every block that starts,
 whether or not any lane is enabled for it.
 
 Scan
@@ -372,8 +393,9 @@ Versions
 ID bits 15-8 give the version of the block. Version 0x01 is release 1.0, and
 version 0x02 changes REALIGN_COUNT alone, so that the control software can
 judge the band splitter's framing from it without a core reset, which would
-stop the stream. The rest of this page describes version 0x01, and it holds
-for version 0x02 in all but what the table lists.
+stop the stream. Version 0x03 adds the input gap flag to version 0x02. The
+rest of this page describes version 0x01, and it holds for the later
+versions in all but what the tables below list.
 
 ======================  ============================  ============================
 Behaviour               Version 0x01                  Version 0x02
@@ -397,13 +419,39 @@ the count and the flag are cleared together or kept together. A STATUS write
 without bit 16, or with bit 16 in a byte whose strobe is low, leaves the count
 as it is.
 
+Version 0x03 is version 0x02 with STATUS bit 17, the input gap flag, and ID
+bits 15-8 reading 0x03. The equalizer's overlap-save needs an unbroken stream
+of one frame a cycle. A band splitter that drops frames keeps the marker grid,
+because samples are numbered by valid frames, so neither the realignment flag
+nor the locked bit shows the loss. The input gap flag does.
+
+======================  ============================  ============================
+Behaviour               Version 0x02                  Version 0x03
+======================  ============================  ============================
+ID bits 15-8            0x02                          0x03
+STATUS bit 17           reads 0, writes ignored       input gap flag, W1C
+======================  ============================  ============================
+
+The flag follows the rules of the other flags. It is set on the eighth
+core_clk edge after the input port register captures an empty slot that is
+judged while the sequence is locked (see Status flags). A STATUS write with bit
+17 set under ``s_axi_wstrb[2]`` clears it on the core_clk edge after A (see
+Timing of apply and clear), and an empty slot whose set edge is that same edge
+keeps it set. A STATUS write without bit 17, or with bit 17 while
+``s_axi_wstrb[2]`` is low, leaves it as it is. ``core_rst_n`` clears it, and a
+clear that meets a reset is taken in full or not at all. A read returns it as
+of the core_clk edge before the read data is loaded, as for every flag. The
+ports, clocks, modes, register offsets, latency and throughput are those of
+version 0x02.
+
 Grades
 ------
 
 The block comes in two speed grades. The 1.1 GHz grade is releases 1.0 and
 1.1. The 1.2 GHz grade is version 0x02, the function of release 1.1, run at
-833 ps and laid out afresh from the RTL in release 1.0's die, with the same
-ports, pins and pin order, so you can place either grade in the same slot of
+833 ps and laid out afresh from the RTL in release 1.0's die (releases 2.0
+and 2.1), and version 0x03 in release 2.2, which changes release 2.1's metal
+and vias alone. Both grades have the same ports, pins and pin order, so you can place either grade in the same slot of
 the chip floorplan. The budgets below are the limits of each grade's sign-off
 configuration, and measured figures name the run that gave them.
 
@@ -458,10 +506,10 @@ Power
 =============================  =========================  ==================
 Figure                         1.1 GHz grade              1.2 GHz grade
 =============================  =========================  ==================
-Power on the workload at TT    69.0 mW (run r3)           75.7 mW (run g1),
+Power on the workload at TT    69.0 mW (run r3)           76.0 mW (run h1),
                                                           at most 80 mW
 SRAM power assumed             2.5 mW each                2.75 mW each
-Static IR drop per rail        1.35% (run r3), at most    1.14% (run g1), at
+Static IR drop per rail        1.35% (run r3), at most    1.31% (run h1), at
                                2.5%                       most 2.5%
 =============================  =========================  ==================
 
@@ -481,9 +529,10 @@ in the 1.2 GHz grade.
 ====================  ==============================  ==========================
 Item                  1.1 GHz grade                   1.2 GHz grade
 ====================  ==============================  ==========================
-Function              version 0x01 (release 1.0) or   version 0x02, cycle for
-                      0x02 (release 1.1)              cycle
-ID register           0x50460105 or 0x50460205        0x50460205
+Function              version 0x01 (release 1.0) or   version 0x02 (releases 2.0
+                      0x02 (release 1.1)              and 2.1) or 0x03 (release
+                                                      2.2), cycle for cycle
+ID register           0x50460105 or 0x50460205        0x50460205 or 0x50460305
 Latency               12 cycles at phase 0, 13 for    the same
                       carried samples
 Throughput            one frame per cycle             the same
@@ -496,7 +545,7 @@ Layout                release 1.0's, with the ECO of  its own placement, macro
                       release 1.1                     placement and clock tree
 ====================  ==============================  ==========================
 
-The ID register does not tell the 1.2 GHz grade from release 1.1, because
-both read version 0x02. The modes, clock names and port names are the same,
+The ID register does not tell releases 2.0 and 2.1 from release 1.1, because
+all three read version 0x02. The modes, clock names and port names are the same,
 so a testbench written for release 1.1 serves the 1.2 GHz grade once its
 clock runs at 833 ps.
