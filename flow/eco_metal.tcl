@@ -182,6 +182,21 @@ proc take_spare {kind x y} {
     return $name
 }
 
+# Take a spare by name, where the netlist change must use that very cell
+proc use_spare {name} {
+    global taken change_lines
+    set inst [find_cell $name]
+    spare_group $name
+    if {[dict exists $taken $name] || ![is_unused_spare $inst]} {
+        error "spare $name is in use already"
+    }
+    dict set taken $name 1
+    puts [format "spare: %s (%s) at (%.2f, %.2f) um" $name [[$inst getMaster] getName] {*}[center $inst]]
+    lappend change_lines [format "spare %s %s group %s %.3f %.3f named" $name [[$inst getMaster] getName] \
+        [spare_group $name] {*}[center $inst]]
+    return $name
+}
+
 # Move a spare's input from its tie net to a net of the layout
 proc connect_spare_input {spare pin net_name} {
     global touched change_lines
