@@ -4,25 +4,8 @@ source [file join [file dirname [info script]] libraries.tcl]
 set stage_start [clock milliseconds]
 set_thread_count $thread_count
 
-# Time one mode at one corner a session, setup at SS and hold at FF, as the routed timing does
-set mode [need_env MODE]
-set corner [need_env CORNER]
-if {$mode ni {func shift} || $corner ni {SS FF}} {
-    error "MODE is func or shift and CORNER is SS or FF, not $mode and $corner"
-}
-set sdc [need_env [string toupper SDC_$mode]]
-lassign [dict get {SS {max setup} FF {min hold}} $corner] check check_name
-
-# Read the wires before the constraints and again after them
-read_timing_libraries $corner
-set input [need_file [need_env INPUT_DB]]
-read_db $input
-set spef [need_file [env_or SPEF [file rootname $input].spef]]
-set ::clock_tree_built 1
-read_spef $spef
-read_sdc [need_file $sdc]
-set_propagated_clock [all_clocks]
-read_spef $spef
+# Time one mode at one corner a session
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # Take each moved load pin and the driver of the net that it left
 # The changes file names them, and both are in the layouts before and after the change, so either can be timed.

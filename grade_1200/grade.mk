@@ -106,40 +106,40 @@ grade-stage-slack: grade-place grade-finish
 GRADE_SPARE_CENSUS_DIR := $(GRADE_DIR)/spare_census
 GRADE_SPARE_FAULTS := group_removed:reach input_floating:inputs
 
-# $(call grade_spare_census,STAGE) checks $(GRADE_BUILD)/STAGE.odb
-define grade_spare_census
-	@mkdir -p $(GRADE_SPARE_CENSUS_DIR)
-	@rm -f $(GRADE_SPARE_CENSUS_DIR)/$(1).* $(GRADE_SPARE_CENSUS_DIR)/$(1)_*
-	@echo "grade spare census: $(1).odb, report in $(GRADE_SPARE_CENSUS_DIR)/$(1).txt"
+# $(call spare_census,DB,FOLDER,NAME,FAULTS,SETTINGS) checks DB, with its reports as FOLDER/NAME.*
+define spare_census
+	@mkdir -p $(2)
+	@rm -f $(2)/$(3).* $(2)/$(3)_*
+	@echo "spare census: $(1), report in $(2)/$(3).txt"
 	@status=0; \
-	INPUT_DB=$(GRADE_BUILD)/$(1).odb REPORT_FILE=$(GRADE_SPARE_CENSUS_DIR)/$(1).txt \
-	    $(call place_and_route,scripts/spare_census.tcl) > $(GRADE_SPARE_CENSUS_DIR)/$(1).log 2>&1 || status=$$?; \
-	grep -E '^(pass|FAIL)  |^spare census' $(GRADE_SPARE_CENSUS_DIR)/$(1).log || tail -n 20 $(GRADE_SPARE_CENSUS_DIR)/$(1).log; \
+	$(5) INPUT_DB=$(1) REPORT_FILE=$(2)/$(3).txt \
+	    $(call place_and_route,scripts/spare_census.tcl) > $(2)/$(3).log 2>&1 || status=$$?; \
+	grep -E '^(pass|FAIL|note)  |^spare census' $(2)/$(3).log || tail -n 20 $(2)/$(3).log; \
 	test $$status -eq 0
-	@for case in $(GRADE_SPARE_FAULTS); do \
+	@for case in $(4); do \
 	    fault=$${case%%:*}; item=$${case#*:}; \
-	    FAULT=$$fault INPUT_DB=$(GRADE_BUILD)/$(1).odb OUTPUT_DB=$(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.odb \
-	        $(call place_and_route,tests/cases/spare_faults.tcl) > $(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.log 2>&1 \
-	        || { tail -n 20 $(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.log; exit 1; }; \
+	    FAULT=$$fault INPUT_DB=$(1) OUTPUT_DB=$(2)/$(3)_$$fault.odb \
+	        $(call place_and_route,tests/cases/spare_faults.tcl) > $(2)/$(3)_$$fault.log 2>&1 \
+	        || { tail -n 20 $(2)/$(3)_$$fault.log; exit 1; }; \
 	    status=0; \
-	    INPUT_DB=$(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.odb REPORT_FILE=$(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.txt \
-	        $(call place_and_route,scripts/spare_census.tcl) > $(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.check.log 2>&1 || status=$$?; \
-	    rm -f $(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.odb; \
-	    if [ $$status -ne 0 ] && grep -q "^FAIL  $$item:" $(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.check.log \
-	        && grep -q '^spare census: FAIL' $(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.check.log; then \
-	        echo "grade spare census: fault $$fault fails with $$(sed -n 's/^spare census: FAIL, .*failing: //p' $(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.check.log), as it must"; \
+	    $(5) INPUT_DB=$(2)/$(3)_$$fault.odb REPORT_FILE=$(2)/$(3)_$$fault.txt \
+	        $(call place_and_route,scripts/spare_census.tcl) > $(2)/$(3)_$$fault.check.log 2>&1 || status=$$?; \
+	    rm -f $(2)/$(3)_$$fault.odb; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL  $$item:" $(2)/$(3)_$$fault.check.log \
+	        && grep -q '^spare census: FAIL' $(2)/$(3)_$$fault.check.log; then \
+	        echo "spare census: fault $$fault fails with $$(sed -n 's/^spare census: FAIL, .*failing: //p' $(2)/$(3)_$$fault.check.log), as it must"; \
 	    else \
-	        echo "grade spare census: fault $$fault was not caught by item $$item (exit $$status, see $(GRADE_SPARE_CENSUS_DIR)/$(1)_$$fault.check.log)"; \
+	        echo "spare census: fault $$fault was not caught by item $$item (exit $$status, see $(2)/$(3)_$$fault.check.log)"; \
 	        exit 1; \
 	    fi; \
 	done
 endef
 
 grade-spare-census: grade-place
-	$(call grade_spare_census,3_place)
+	$(call spare_census,$(GRADE_BUILD)/3_place.odb,$(GRADE_SPARE_CENSUS_DIR),3_place,$(GRADE_SPARE_FAULTS),)
 
 grade-spare-census-final: grade-finish
-	$(call grade_spare_census,6_final)
+	$(call spare_census,$(GRADE_BUILD)/6_final.odb,$(GRADE_SPARE_CENSUS_DIR),6_final,$(GRADE_SPARE_FAULTS),)
 
 # Hand-off views of the grade, checked against its own sign-off run
 # Its abstract must then equal release 1.0's in size and pins, supply pins included, so that either grade fits the
@@ -237,7 +237,7 @@ define changed_paths
 	done; done
 endef
 
-$(eval $(call rehearsal_stamp,changed_paths,$(REHEARSAL_START).odb $(REHEARSAL_START).spef $(REHEARSAL_BUILD)/6_final.spef $(REHEARSAL_BUILD)/6_final_changes.txt $(REHEARSAL_SDC) flow/eco_paths.tcl $(FLOW_COMMON),paths,$(REHEARSAL_BUILD)/6_final.spef))
+$(eval $(call rehearsal_stamp,changed_paths,$(REHEARSAL_START).odb $(REHEARSAL_START).spef $(REHEARSAL_BUILD)/6_final.spef $(REHEARSAL_BUILD)/6_final_changes.txt $(REHEARSAL_SDC) flow/eco_paths.tcl flow/eco_session.tcl $(FLOW_COMMON),paths,$(REHEARSAL_BUILD)/6_final.spef))
 
 $(REHEARSAL_BUILD)/changed_paths.txt: $(REHEARSAL_STAMPS)/changed_paths.sha
 	@rm -f $@.part

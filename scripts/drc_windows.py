@@ -150,16 +150,22 @@ def lef_sizes(paths):
     return sizes
 
 
-def prefixed_cells(def_path, prefix, sizes):
+def read_def(def_path):
     with open(def_path) as stream:
         text = stream.read()
     units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     area = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
-    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not units or not area or not section:
-        raise CensusError(f"{def_path}: no UNITS, rectangular DIEAREA or COMPONENTS section")
+    if not units or not area:
+        raise CensusError(f"{def_path}: no UNITS or rectangular DIEAREA")
     scale = int(units.group(1))
-    die = db.DBox(*(int(value) / scale for value in area.groups()))
+    return text, scale, db.DBox(*(int(value) / scale for value in area.groups()))
+
+
+def prefixed_cells(def_path, prefix, sizes):
+    text, scale, die = read_def(def_path)
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise CensusError(f"{def_path}: no COMPONENTS section")
 
     # Read every component, so that a line the pattern misses is an error rather than a cell left out
     statements = [statement.strip() for statement in section.group(2).split(";") if statement.strip()]
@@ -188,6 +194,42 @@ def prefixed_cells(def_path, prefix, sizes):
     return die, cells
 
 
+def net_wires(def_path, names_path):
+    with open(names_path) as stream:
+        names = {line.strip() for line in stream if line.strip() and not line.startswith("#")}
+    if not names:
+        raise CensusError(f"{names_path} names no net")
+    text, scale, die = read_def(def_path)
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise CensusError(f"{def_path}: no NETS section")
+
+    # Take each wire of the named nets as the box of its two ends, and each via as a point
+    wires = []
+    found = set()
+    for statement in section.group(1).split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head or head.group(1).replace("\\", "") not in names:
+            continue
+        name = head.group(1).replace("\\", "")
+        found.add(name)
+        for part in re.split(r"\+\s+ROUTED|\bNEW\b", statement)[1:]:
+            points = []
+            for point in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", part):
+                x, y = point.groups()
+                last = points[-1] if points else (None, None)
+                points.append((last[0] if x == "*" else int(x) / scale, last[1] if y == "*" else int(y) / scale))
+            if None in [value for point in points for value in point]:
+                raise CensusError(f"{def_path}: a wire of {name} starts with *")
+            for start, end in zip(points, points[1:] or points):
+                wires.append((name, db.DBox(min(start[0], end[0]), min(start[1], end[1]),
+                                            max(start[0], end[0]) + 1e-3, max(start[1], end[1]) + 1e-3)))
+    missing = sorted(names - found)
+    if missing:
+        raise CensusError(f"{def_path}: no net {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
+    return die, wires
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
@@ -197,6 +239,7 @@ def main():
     parser.add_argument("--gds", help="GDS the runs should have read (default: the configuration's)")
     parser.add_argument("--def", dest="def_file", help="final DEF (default: the configuration's)")
     parser.add_argument("--prefix", help="count the windows that hold cells whose names start with this")
+    parser.add_argument("--nets", help="file of net names; count the windows that hold their wires")
     parser.add_argument("--lef", action="append",
                         help="LEF with the cells' sizes (default: the ASAP7 platform's standard cells)")
     parser.add_argument("--map", action="store_true", help="print the map of windows, north at the top")
@@ -215,8 +258,12 @@ def census(args):
         design, files = read_config(args.config)
     gds = args.gds or files.get("gds")
     def_file = args.def_file or files.get("def")
-    if args.prefix is not None and not def_file:
-        raise CensusError("--prefix needs a DEF, from --def or --config")
+    if (args.prefix is not None or args.nets) and not def_file:
+        raise CensusError("--prefix and --nets need a DEF, from --def or --config")
+    if args.prefix is not None and args.nets:
+        raise CensusError("give --prefix or --nets, not both")
+    what = f"{args.prefix}* cells" if args.prefix is not None else f"wires of the nets in {args.nets}"
+    unit = "cell" if args.prefix is not None else "wire"
     gds_hash = None
     if gds:
         gds_hash = sha256(gds)
@@ -233,6 +280,9 @@ def census(args):
             lefs = sorted(glob.glob(os.path.join(flow_home, "platforms", "asap7", "lef", "asap7sc7p5t_28_*_1x_*.lef")))
         def_die, prefixed = prefixed_cells(def_file, args.prefix, lef_sizes(lefs))
         print(f"drc windows: {len(prefixed)} cells named {args.prefix}* in {def_file}")
+    elif args.nets:
+        def_die, prefixed = net_wires(def_file, args.nets)
+        print(f"drc windows: {len(prefixed)} wires of {len({name for name, _ in prefixed})} nets in {def_file}")
 
     # Place every window of every run
     seen = {}
@@ -331,7 +381,7 @@ def census(args):
             unjudged_cells += not any(cell in seen for cell in spanned)
             for cell in spanned:
                 marked.setdefault(cell, []).append(name)
-        print(f"drc windows: the {args.prefix}* cells lie in {len(marked)} windows ({straddle} cells cross a window edge)")
+        print(f"drc windows: the {what} lie in {len(marked)} windows ({straddle} {unit}s cross a window edge)")
         for cell in sorted(marked, key=lambda item: (-item[1], item[0])):
             column, row = cell
             verdict = f"judged, first by {seen[cell][0]}" if cell in seen else "not judged"
@@ -339,16 +389,16 @@ def census(args):
             bottom = window_die.bottom + row * height
             print(f"drc windows:   column {column:2d} row {row:2d} "
                   f"(x {left:5.1f} to {left + width:5.1f}, y {bottom:5.1f} to {bottom + height:5.1f} um), "
-                  f"{len(marked[cell]):2d} {'cell' if len(marked[cell]) == 1 else 'cells'}: {verdict}")
+                  f"{len(marked[cell]):2d} {unit if len(marked[cell]) == 1 else unit + 's'}: {verdict}")
         judged = [cell for cell in marked if cell in seen]
-        print(f"drc windows: {len(judged)} of the {len(marked)} windows that hold {args.prefix}* cells were judged; "
-              f"{unjudged_cells} of the {len(prefixed)} cells lie only in windows not judged")
+        print(f"drc windows: {len(judged)} of the {len(marked)} windows that hold {what} were judged; "
+              f"{unjudged_cells} of the {len(prefixed)} {unit}s lie only in windows not judged")
 
     # Draw the map
     if args.map:
         legend = "# judged, . not judged"
         if marked:
-            legend += f", E and e the same with {args.prefix}* cells"
+            legend += f", E and e the same with {what}"
         print(f"drc windows: map, north at the top: {legend}")
         for row in reversed(range(rows)):
             marks = []

@@ -7,6 +7,21 @@ set reach [env_or SPARE_REACH_UM 20.0]
 if {![string is double -strict $reach] || $reach <= 0} {
     error "SPARE_REACH_UM is $reach, not a distance in um"
 }
+
+# Read the spare use settings
+# A metal-only change may put spares to use. The reach of the intact spares left is then reported alone unless
+# SPARE_REACH_INTACT=required, because no metal-only change can restore it.
+set use_mode [env_or SPARES_IN_USE forbidden]
+if {$use_mode ni {forbidden allowed}} {
+    error "SPARES_IN_USE is $use_mode, not forbidden or allowed"
+}
+set reach_mode [env_or SPARE_REACH_INTACT [expr {$use_mode eq "allowed" ? "reported" : "required"}]]
+if {$reach_mode ni {required reported}} {
+    error "SPARE_REACH_INTACT is $reach_mode, not required or reported"
+}
+if {$use_mode eq "forbidden" && $reach_mode ne "required"} {
+    error "SPARE_REACH_INTACT=$reach_mode needs SPARES_IN_USE=allowed"
+}
 read_db $input
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -20,6 +35,9 @@ proc say {line} {
     puts $line
 }
 say "spare census of $input"
+if {$use_mode eq "allowed"} {
+    say "spares in use allowed, reach of the intact spares [expr {$reach_mode eq "required" ? "required" : "reported only"}]"
+}
 
 set passed 0
 set failed {}
@@ -315,6 +333,37 @@ proc other_pins {net skipped} {
     return $pins
 }
 
+# Tell whether a spare is in use: an input other than a flop's CLK off the tie net, or an output with a load
+proc spare_in_use {inst kind tie_net} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        switch [pin_kind $iterm] {
+            input {
+                if {[[$iterm getMTerm] getName] eq "CLK" && [string match flop_* $kind]} continue
+                if {$net eq "NULL" || $net ne $tie_net} {
+                    return 1
+                }
+            }
+            output {
+                if {$net ne "NULL" && [llength [other_pins $net $iterm]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc pin_nets {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[pin_kind $iterm] eq "supply"} continue
+        set net [$iterm getNet]
+        lappend pins "[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+    return [join $pins {, }]
+}
+
 # Check the tie nets, the floating inputs and the open outputs
 # Every input but a flop's CLK hangs on the group's own tie net, which its tie cell alone drives and nothing
 # outside the group loads.
@@ -327,6 +376,13 @@ set driven_inputs 0
 set open_outputs 0
 set dangling_outputs 0
 set flop_clocks {}
+set use_counts {}
+set used_spares {}
+set used_rows {}
+set use_problems {}
+set used_inputs 0
+set used_tied_inputs 0
+set complete_spares 0
 foreach group $groups {
     set members [dict get $spares $group]
     set prefix spare_g${group}_
@@ -364,6 +420,16 @@ foreach group $groups {
     }
     dict for {kind inst} $members {
         if {$kind eq "tie_0"} continue
+        set used [expr {$use_mode eq "allowed" && [spare_in_use $inst $kind $tie_net]}]
+        regexp {^([a-z0-9]+)_} $kind -> base_kind
+        dict incr use_counts "$group $base_kind [expr {$used ? "used" : "intact"}]"
+        set problems_before [llength $use_problems]
+        if {$used} {
+            dict set used_spares $inst 1
+            lassign [center $inst] x y
+            lappend used_rows [format "%5d %-8s %-20s %8.2f %8.2f  %s" $group $kind [[$inst getMaster] getName] $x $y \
+                [pin_nets $inst]]
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             switch [pin_kind $iterm] {
@@ -379,11 +445,38 @@ foreach group $groups {
                         lappend flop_clocks $iterm
                     } elseif {$tie_net ne "" && $net eq $tie_net} {
                         incr tied_inputs
+                        if {$used} {
+                            incr used_tied_inputs
+                        }
+                    } elseif {$used} {
+                        if {$net eq "NULL" || ![llength [net_drivers $net]]} {
+                            lappend use_problems "[pin_name $iterm] floating"
+                        } else {
+                            incr used_inputs
+                        }
                     } else {
                         lappend tie_problems "[pin_name $iterm] on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not the tie net"
                     }
                 }
                 output {
+                    if {$used} {
+                        if {$net eq "NULL"} {
+                            lappend use_problems "[pin_name $iterm] on no net"
+                            continue
+                        }
+                        set notes {}
+                        if {![llength [other_pins $net $iterm]]} {
+                            lappend notes "no load"
+                        }
+                        set drivers [net_drivers $net]
+                        if {$drivers ne [list [pin_name $iterm]]} {
+                            lappend notes "driven by [join $drivers {, }]"
+                        }
+                        if {[llength $notes]} {
+                            lappend use_problems "[pin_name $iterm] on [$net getName] with [join $notes {, }]"
+                        }
+                        continue
+                    }
                     if {$net eq "NULL"} {
                         incr open_outputs
                         continue
@@ -397,6 +490,9 @@ foreach group $groups {
                 }
             }
         }
+        if {$used && [llength $use_problems] == $problems_before} {
+            incr complete_spares
+        }
     }
 }
 item ties [expr {[llength $tie_problems] == 0 && $tie_nets == [llength $groups] && $tie_nets > 0}] [format \
@@ -408,6 +504,52 @@ item inputs [expr {[llength $input_problems] == 0 && $driven_inputs > 0}] [forma
 item outputs [expr {[llength $output_problems] == 0 && $open_outputs + $dangling_outputs > 0}] [format \
     "%d outputs open, %d without a net and %d on a net without load%s" \
     [expr {$open_outputs + $dangling_outputs}] $open_outputs $dangling_outputs [problem_note $output_problems]]
+
+# List the spares in use and count the spares of each kind per group
+# An input of a spare in use may stay on the tie net, as an unused input of a gate must. Only a floating input
+# or an output without a load fails.
+if {$use_mode eq "allowed"} {
+    say ""
+    say "spares in use"
+    say [format "%5s %-8s %-20s %8s %8s  %s" group kind cell "x um" "y um" "pins on nets"]
+    foreach row $used_rows {
+        say $row
+    }
+    if {![llength $used_rows]} {
+        say "none"
+    }
+    say ""
+    say "spares in use / intact"
+    set header [format "%5s" group]
+    foreach kind $distance_kinds {
+        append header [format " %7s" $kind]
+    }
+    say $header
+    set totals {}
+    foreach group $groups {
+        set row [format "%5d" $group]
+        foreach kind $distance_kinds {
+            set counts {}
+            foreach state {used intact} {
+                set count [expr {[dict exists $use_counts "$group $kind $state"] ? [dict get $use_counts "$group $kind $state"] : 0}]
+                dict incr totals "$kind $state" $count
+                lappend counts $count
+            }
+            append row [format " %7s" [join $counts /]]
+        }
+        say $row
+    }
+    set row [format "%5s" all]
+    foreach kind $distance_kinds {
+        append row [format " %7s" "[dict get $totals "$kind used"]/[dict get $totals "$kind intact"]"]
+    }
+    say $row
+    say ""
+    item in_use [expr {[llength $use_problems] == 0}] [format \
+        "%d spares in use, %d of them with every input driven and a loaded output, %d inputs off the tie net and %d left on it%s" \
+        [dict size $used_spares] $complete_spares \
+        $used_inputs $used_tied_inputs [problem_note $use_problems]]
+}
 
 # Trace each spare flop's clock back to the core_clk port
 # Before the tree the clock pin is on the port's net, after it on a leaf of the ungated tree. A clock gate on the
@@ -483,7 +625,7 @@ foreach kind $distance_kinds {
     dict set spare_points $kind {}
 }
 foreach inst $spare_cells {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [dict exists $used_spares $inst]} continue
     if {![regexp {^spare_g\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind] || $kind ni $distance_kinds} continue
     lassign [center $inst] x y
     dict lappend spare_points $kind [list $x $y]
@@ -577,13 +719,19 @@ set worst [lindex [lsort -real -index 2 $table] end]
 if {![llength $worst]} {
     set worst {none 0 Inf}
 }
+set spare_words [expr {$use_mode eq "allowed" ? "an intact spare" : "a spare"}]
 if {[dict size $beyond_cells]} {
-    set coverage "[dict size $beyond_cells] of them beyond $reach um of a spare of some kind"
+    set coverage "[dict size $beyond_cells] of them beyond $reach um of $spare_words of some kind"
 } else {
-    set coverage "every one within $reach um of a spare of each of the [llength $distance_kinds] kinds"
+    set coverage "every one within $reach um of $spare_words of each of the [llength $distance_kinds] kinds"
 }
-item reach [expr {[llength $reach_problems] == 0}] [format "%d logic cells, %s, the largest distance %.2f um (%s)%s" \
+set reach_detail [format "%d logic cells, %s, the largest distance %.2f um (%s)%s" \
     [llength $logic_cells] $coverage [lindex $worst 2] [lindex $worst 0] [problem_note $reach_problems]]
+if {$reach_mode eq "required"} {
+    item reach [expr {[llength $reach_problems] == 0}] $reach_detail
+} else {
+    say "note  reach: $reach_detail"
+}
 
 set total [expr {$passed + [llength $failed]}]
 if {[llength $failed]} {
@@ -591,6 +739,6 @@ if {[llength $failed]} {
     close $stream
     exit 1
 }
-say "spare census: pass, $passed of $total items"
+say "spare census: pass, $passed of $total items[expr {$reach_mode eq "required" ? "" : ", reach reported only"}]"
 close $stream
 exit 0

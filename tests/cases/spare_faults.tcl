@@ -70,8 +70,58 @@ switch $fault {
         $net setDoNotTouch 1
         puts "took [$inst getName]/A off [$net getName]"
     }
+    output_unloaded {
+        # Take the loads off the output of a spare in use
+        # The spare chosen is the first by name whose output drives logic cells alone, so that no other spare is
+        # touched. Its loads are left unconnected.
+        set chosen ""
+        set names {}
+        foreach inst [$block getInsts] {
+            if {[string match spare_g* [$inst getName]]} {
+                lappend names [$inst getName]
+            }
+        }
+        foreach name [lsort $names] {
+            set inst [$block findInst $name]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} continue
+                set loads {}
+                set spare_loads 0
+                foreach other [$net getITerms] {
+                    if {$other eq $iterm} continue
+                    lappend loads $other
+                    if {[string match spare_* [[$other getInst] getName]]} {
+                        incr spare_loads
+                    }
+                }
+                if {[llength $loads] && !$spare_loads} {
+                    set chosen $iterm
+                    break
+                }
+            }
+            if {$chosen ne ""} break
+        }
+        if {$chosen eq ""} {
+            error "no spare in use whose output drives logic cells alone"
+        }
+        set chosen_name "[[$chosen getInst] getName]/[[$chosen getMTerm] getName]"
+        set net [$chosen getNet]
+        set net_kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach load $loads {
+            set load_inst [$load getInst]
+            set inst_kept [$load_inst isDoNotTouch]
+            $load_inst setDoNotTouch 0
+            $load disconnect
+            $load_inst setDoNotTouch $inst_kept
+            puts "took [$load_inst getName]/[[$load getMTerm] getName] off [$net getName]"
+        }
+        $net setDoNotTouch $net_kept
+        puts "left $chosen_name on [$net getName] without a load"
+    }
     default {
-        error "FAULT is group_removed or input_floating, not $fault"
+        error "FAULT is group_removed, input_floating or output_unloaded, not $fault"
     }
 }
 
