@@ -356,3 +356,91 @@ column gives each cover's result on run h1 (``runs/release_2.1.rst``).
      - the spare census on 2.1's placement, with its distance table
      - passed, 19.5 um at most on the placement and 19.6 um on the final
        layout (run h1)
+
+Review of release 2.2
+---------------------
+
+These cases came from reading the plan of release 2.2 (version 0x03 made by
+metal and vias alone on release 2.1's layout) against the specification, the
+register file, core and block control RTL, and the records of run h1 and of
+the metal-only rehearsal. The Status column gives each cover's result on the
+change's layout, run v1 (``runs/metal_eco_2_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - T1
+     - The chains hold 499 and 500 flops and the chain tracer fails when
+       they differ by more than one, so the flag on its nearest chain (500
+       to 501) leaves no scan report and no shift simulation. Near the
+       register file the nearest chain flops are the cfg_clk flops of chain
+       0, and a core_clk flop between two of them crosses domains twice
+       without a lockup latch.
+     - high
+     - The flag joins a 499-flop chain between two core_clk flops and takes
+       over that hop with its hold buffer. The hop's hold is timed at FF in
+       func and shift.
+     - the chain tracer and scan report on 2.2's layout, the shift
+       simulation through all 16 chains, and sign-off's hold in both modes
+     - passed: the flag is in chain 5 (now 500 flops) between two core_clk
+       flops, the shift passed on all 16 chains, the new hop has +16.0 ps of
+       hold at FF in func and shift, and sign-off's hold is +12.0 ps (run v1)
+   * - T2
+     - ``valid_e7``, ``locked_state`` and ``unlock_delay[6]`` feed the
+       block control's worst paths and are all inputs of the set term. The
+       rehearsal's tap from about 5 um cost the tapped net's loads 14.6 ps,
+       so three taps from 15 to 20 um could use up the slack.
+     - medium
+     - The taps are timed before a spare group is chosen. The set term taps
+       the release's own ``running`` net (``locked_state`` and not
+       ``unlock_delay[6]``, +144 ps) and the QN of ``valid_e7``, from the
+       group 12 um away, and leaves ``locked_state``'s own net, which carries
+       the +43.4 ps path, alone.
+     - sign-off timing of 2.2 and the table of every endpoint that a tapped
+       net feeds, before and after
+     - passed: 223 endpoints through 13 nets, the worst at SS +64.5 ps
+       (+87.3 before), the block control's worst path +43.3 ps (+43.4), sign-off
+       setup +6.2 ps (run v1)
+   * - T3
+     - The lowest routing layer is M2, so every newly connected spare pin
+       gets a V1 cut, and a comparison of every layer below the lowest
+       routing layer reports a difference on a correct change.
+     - medium
+     - The layers that must be equal are those below M1, the cell layers
+       through V0. The comparison names the metal and via layers that
+       differ, and its planted fault is on a base layer.
+     - the comparison of 2.1's and 2.2's GDS, and its planted faults
+     - passed: 19 base layers equal, M2 to M7 and V1 to V6 differ, and a
+       gate shape and a moved cell each fail (run v1)
+   * - T4
+     - The flag is a ``spare_*`` instance in the layout, and renaming it
+       there counts as a cell removed and one added, while resynthesis names
+       it after its RTL register. The spare flop has only a QN output, so
+       storing the complement would invert its next state.
+     - medium
+     - The synthesized 0x03 netlist names the register after the spare
+       that holds it, and the flop stores the flag true.
+     - sign-off's equivalence check on 2.2
+     - passed: 6 of 6 items, ``spare_g57_flop_0`` paired with
+       ``u_core_control.input_gap`` (run v1)
+   * - T5
+     - A set term without the unlock term would set the flag on the first
+       empty slot after an apply that disables ingest, and a model and bench
+       written from the netlist change would pass it.
+     - medium
+     - The specification, with the set edge, comes first, then the model
+       patch, then the bench patch, each written from the specification
+       apart from the netlist change, and only then the RTL patch and the
+       netlist change.
+     - bench cases for empty slots before the first marker, behind an
+       unlock by apply, with ingest disabled, and on the clearing edge
+     - passed: the model and bench patches were committed before the RTL
+       patch, the twelve runs pass on the 0x03 RTL and the new one fails on
+       0x02's, and sign-off's mutants passed (run v1)

@@ -8,24 +8,25 @@ it. Figures below are release 1.0's, from sign-off run r3
 (``runs/signoff_r3.rst``), whose layout the release 1.0 run rebuilt byte for
 byte (``runs/release_1.0.rst``), unless a report of the hand-off folder holds
 them, in which case the report is named instead. Release 1.1's figures that
-differ are given under Changes in release 1.1, and the 1.2 GHz grade's
-(release 2.1) under The 1.2 GHz grade.
+differ are given under Changes in release 1.1, the 1.2 GHz grade's (release
+2.1) under The 1.2 GHz grade, and release 2.2's under Changes in release 2.2.
 
 Hand-off files
 --------------
 
 ``make handoff`` builds the views of every release, each into a folder of its
 own and each checked against its own release's sign-off run.
-``make handoff-1.0``, ``make handoff-1.1`` and ``make handoff-2.1`` build one
-of them.
+``make handoff-1.0``, ``make handoff-1.1``, ``make handoff-2.1`` and
+``make handoff-2.2`` build one of them.
 
-========  ==========================  ==================================
-Release   Layout                      Hand-off folder
-========  ==========================  ==================================
-1.0       ``build/shama_pfb/``        ``build/shama_pfb/handoff/``
-1.1       ``build/shama_pfb_eco/``    ``build/shama_pfb_eco/handoff/``
-2.1       ``build/shama_pfb_1200/``   ``build/shama_pfb_1200/handoff/``
-========  ==========================  ==================================
+========  ==============================  ======================================
+Release   Layout                          Hand-off folder
+========  ==============================  ======================================
+1.0       ``build/shama_pfb/``            ``build/shama_pfb/handoff/``
+1.1       ``build/shama_pfb_eco/``        ``build/shama_pfb_eco/handoff/``
+2.1       ``build/shama_pfb_1200/``       ``build/shama_pfb_1200/handoff/``
+2.2       ``build/shama_pfb_1200_eco/``   ``build/shama_pfb_1200_eco/handoff/``
+========  ==============================  ======================================
 
 Every folder holds the same files:
 
@@ -129,6 +130,39 @@ release 2.0, whose M9 straps stood every 21.60 um. For you this means:
   the spares included.
 - The ID register reads version 0x02, as release 1.1's does, so software
   cannot tell the grades apart by it.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 is version 0x03 of the 1.2 GHz grade (``doc/interface.rst``,
+section Versions): STATUS bit 17 flags an empty input slot while the block
+sequence is locked, and ID bits 15-8 read 0x03. The ports, clocks, modes,
+constraints, register offsets, latency and throughput are those of release
+2.1.
+
+The change was made on release 2.1's layout in metal and vias alone, from 13
+of its spare cells (``runs/metal_eco_2_2.rst``). No cell was added, removed,
+moved or resized, so 2.1's base layers serve 2.2 as they are. For you this
+means:
+
+- ``shama_pfb.lef`` is release 2.1's file byte for byte (and so equals 1.0's
+  in size, pins and supply pins), which ``make handoff-2.2`` compares. A
+  floorplan, a mesh and a pin plan made for 2.1 hold for 2.2.
+- ``shama_pfb.gds`` equals 2.1's on every layer below M1 (the cell layers
+  through V0), which ``make signoff-2.2`` compares. It differs on M2 to M7
+  and V1 to V6, where 29 nets were routed again. M1, M8 and M9 are equal.
+- ``shama_pfb.v``, ``shama_pfb.spef``, the Liberty views and the standalone
+  SDC files are new and must be taken together with the GDS.
+- ``scan_chains.txt`` is new. The flag's flop, ``spare_g57_flop_0``, is in
+  chain 5, which now holds 500 flops and no longer inverts. The other 15
+  chains are as in 2.1, so the chains hold 499 or 500 flops as before.
+- The clock tree is 2.1's, and ``clock_latency.txt`` gives the same
+  figures within 0.1 ps. The Vt census is 2.1's (52,165 cells, 73.6% RVT,
+  24.2% LVT, 2.2% SLVT), since the spares were placed and counted in 2.1.
+- The power on the workload and the static drop are 2.1's within the
+  figures' rounding (76.0 mW, 1.31% of VDD).
+- 911 spare cells are left intact. The spare census of 2.2 counts them by
+  kind and lists those in use.
 
 Outline and pins
 ----------------

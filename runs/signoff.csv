@@ -29,6 +29,21 @@ shama_pfb_1200,setup_slack_ns,0.006207
 shama_pfb_1200,synth_cells,43067
 shama_pfb_1200,timed_endpoints,35641
 shama_pfb_1200,wire_length_um,378020
+shama_pfb_1200_eco,bench_cycles,2111
+shama_pfb_1200_eco,bench_frames_per_cycle,1
+shama_pfb_1200_eco,cell_area_um2,7753.4
+shama_pfb_1200_eco,core_area_um2,34646.7
+shama_pfb_1200_eco,die_area_um2,36281.1
+shama_pfb_1200_eco,excepted_endpoints,32
+shama_pfb_1200_eco,exceptions,6
+shama_pfb_1200_eco,hold_slack_ns,0.011964
+shama_pfb_1200_eco,max_delays_ns,10.833
+shama_pfb_1200_eco,period_ns,0.833
+shama_pfb_1200_eco,power_mw,75.998
+shama_pfb_1200_eco,setup_slack_ns,0.006207
+shama_pfb_1200_eco,synth_cells,43087
+shama_pfb_1200_eco,timed_endpoints,35645
+shama_pfb_1200_eco,wire_length_um,378363
 shama_pfb_eco,bench_cycles,2111
 shama_pfb_eco,bench_frames_per_cycle,1
 shama_pfb_eco,cell_area_um2,7564.21
