@@ -429,6 +429,14 @@ test. Its SE moves to the nearest scan enable net. The ECO stage
 ``flow/eco_metal.tcl`` routes such a change incrementally and fails if any
 cell was added, removed, moved or resized.
 
+Release 2.2 is the first such change: version 0x03's input gap flag in 13
+spares of groups 57, 51 and 50, with the flag in ``spare_g57_flop_0`` on
+chain 5 (``eco/version_03/README.rst``). A chain must stay within one flop of
+the others, so a spare flop joins a chain of 499 flops, between two flops of
+its own clock domain. The spare census then lists the spares in use and
+counts the intact ones of each kind, and reports their reach without judging
+it, since no metal-only change can restore it.
+
 A metal-only change can neither resize nor swap a cell, so the Vt recovery
 keeps a larger setup margin on the fan-in of the control registers and their
 clock gates than elsewhere: 60 ps against 6 ps. One gate level of release
