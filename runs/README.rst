@@ -35,6 +35,7 @@ h1, `2.1 <grade_1200_h1.rst>`__   5      sign-off   +6.2    0       +12.0   0   
 rh, `rh <spare_rehearsal.rst>`_   5      ECO route  +6.2    0       +12.0   --        0    --
 2.1, `rel <release_2.1.rst>`__    5      sign-off   +6.2    0       +12.0   0         0    55.2%
 v1, `2.2 <metal_eco_2_2.rst>`_    5      sign-off   +6.2    0       +12.0   --        0    55.2%
+2.2, `rel <release_2.2.rst>`__    5      sign-off   +6.2    0       +12.0   --        0    55.2%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -79,4 +80,6 @@ vias alone, with 13 of its spare cells (``metal_eco_2_2.rst``). Its row is the
 sign-off command's. No cell moved, so its utilization is h1's. The incremental
 global route of the change reports no overflow figure. ``drc_windows_2_2.rst``
 counts the DRC windows judged on its GDS and those that hold the change's
-wires.
+wires. The release 2.2 run rebuilt all four releases from a clean checkout,
+v1's layout byte for byte, and built every release's views
+(``release_2.2.rst``).
