@@ -100,8 +100,8 @@ Also run at this release
 - Nine draws of DRC windows on v1's GDS: 221 of 378 windows judged, 22 of
   the 32 that hold the change's wires, 0 judged markers
   (``drc_windows_2_2.rst``).
-- ``.ci/run`` from a fresh clone of commit ``14346f1`` with an empty HOME:
-  20 passed, 0 failed, in 6.2 minutes.
+- ``.ci/run`` from fresh clones of commits ``14346f1`` and ``a3c0e44`` with an
+  empty HOME, each: 20 passed, 0 failed, in 6.2 and 5.9 minutes.
 - ``make grade-rehearsal`` in the project's checkout, since the ECO stage
   gained a procedure, with the same two spares and 4 nets rerouted. Its
   sign-off was not run again.
