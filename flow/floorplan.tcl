@@ -116,25 +116,30 @@ set macros [lsort -command {apply {{a b} {
     expr {[subcarrier_index [$a getName]] - [subcarrier_index [$b getName]]}
 }}} $macros]
 
+# Keep a channel's rows at least this wide
+# A compact outline may take narrower channels, whose rows still get a tap cell at each end, so that every cell
+# stays well within reach of a tap.
+set channel_row_min [env_or FLOORPLAN_CHANNEL_ROW_MIN $tap_row_min]
+
 # Size a channel between facing pin edges for the cells of the subcarriers whose macros line it
 # Two sites are added to the rows because they start and end on sites.
 proc channel_width {macros_beside} {
-    global sram_height utilization hold_area pin_halo tap_row_min
+    global sram_height utilization hold_area pin_halo channel_row_min
     set area 0.0
     foreach macro $macros_beside {
         set area [expr {$area + [subcarrier_cell_area $macro] + $hold_area}]
     }
     set height [expr {$sram_height * [llength $macros_beside] / 2}]
-    set rows [expr {max($tap_row_min + 2 * 0.054, $area / ($height * $utilization))}]
+    set rows [expr {max($channel_row_min + 2 * 0.054, $area / ($height * $utilization))}]
     puts [format "  channel beside %s: %.1f um2 of cells and hold buffers, %.2f um of rows" \
         [join [lmap macro $macros_beside {$macro getName}] ", "] $area $rows]
     return [expr {ceil((2 * $pin_halo + $rows) / 0.054) * 0.054}]
 }
 
-# Size the core at 52% utilization and 1.2:1, in steps of 2.16 um
+# Size the core at the starting utilization (52%, or the compact outline's 65%) and 1.2:1, in steps of 2.16 um
 # 2.16 um is the common step of the rows (0.27), the sites (0.054), M1 to M3 (0.036) and M4 and M5 (0.048), so the core
 # edges and the macros flush with them all fall on every grid.
-set utilization 0.52
+set utilization [env_or FLOORPLAN_UTILIZATION 0.52]
 set aspect 1.2
 set grid_step 2.16
 set core_margin $grid_step
@@ -233,12 +238,28 @@ if {$arrangement eq "row"} {
     # Give a strip too narrow for tapped rows to the channels, less the gaps between backs and what snapping the
     # macros to tracks may take
     set snapping [expr {3 * $back_gap + 8 * [lindex $m5_columns 1]}]
-    if {$spare < $tap_row_min + $side_halo && $spare > $snapping} {
-        set channel [expr {$channel + floor(($spare - $snapping) / 4 / 0.054) * 0.054}]
+    set shares [env_or FLOORPLAN_CHANNEL_SHARES ""]
+    if {$shares ne ""} {
+
+        # Share the whole spare width between the channels, west to east
+        # A compact outline leaves no strip beside the row, and a channel with more logic than its subcarriers' may
+        # take a larger share.
+        if {[llength $shares] != 4} {
+            error "FLOORPLAN_CHANNEL_SHARES needs four shares, west to east, not \"$shares\""
+        }
+        set free [expr {$spare - $snapping}]
+        set total [tcl::mathop::+ {*}$shares]
+        set channels [lmap share $shares {expr {$channel + floor($free * $share / $total / 0.054) * 0.054}}]
+    } else {
+        if {$spare < $tap_row_min + $side_halo && $spare > $snapping} {
+            set channel [expr {$channel + floor(($spare - $snapping) / 4 / 0.054) * 0.054}]
+        }
+        set channels [lrepeat 4 $channel]
     }
     set y [snap_to_track [expr {$core_top - $sram_height}] $pin_offset_y $m4_rows down]
     set east $core_right
     foreach pair {3 2 1 0} {
+        set channel [lindex $channels $pair]
         set x_r0 [snap_to_track [expr {$east - $sram_width}] $pin_offset_x $m5_columns down]
         set x_my [snap_to_track [expr {$x_r0 - $channel - $sram_width}] [expr {$sram_width - $pin_offset_x}] $m5_columns down]
         lappend placements [lindex $macros [expr {2 * $pair + 1}]] $x_r0 $y R0
@@ -258,9 +279,11 @@ if {$arrangement eq "row"} {
         lappend placements [lindex $macros [expr {$first_south + 3}]] $x_r0 $y_north R0
         set east [expr {$x_my - $back_gap}]
     }
+    set channels [list $channel $channel]
 }
-puts [format "macros in %s arrangement, channels %.3f um wide, backs %.3f um apart or more, pin halo %.2f um,\
- hold buffer room %.1f um2 a macro" $arrangement $channel $back_gap $pin_halo $hold_area]
+puts [format "macros in %s arrangement, channels %s um wide west to east, backs %.3f um apart or more, pin halo %.2f um,\
+ hold buffer room %.1f um2 a macro" $arrangement [join [lmap width $channels {format %.3f $width}] ", "] $back_gap \
+    $pin_halo $hold_area]
 
 # Place the macros
 foreach {macro x y orientation} $placements {
@@ -276,7 +299,7 @@ tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R \
     -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $pin_halo -halo_width_y $side_halo \
-    -row_min_width $tap_row_min
+    -row_min_width [expr {min($tap_row_min, $channel_row_min)}]
 
 # Check that every channel kept its rows
 foreach {macro x y orientation} $placements {
@@ -389,7 +412,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend east_ports "out_valid\[$lane\]" "out_sob\[$lane\]"
 }
 lassign [free_stretch east] east_from east_to
-set east_needed [expr {[llength $east_ports] * 0.15}]
+# Take the stretch beside no macro when it gives each pin an M6 track, which leaves the pins on each of the two layers
+# two tracks apart or more, and the whole edge otherwise
+set east_needed [expr {[llength $east_ports] * [layer_pitch M6]}]
 if {$east_to - $east_from < $east_needed} {
     set east_from $core_bottom
     set east_to $core_top

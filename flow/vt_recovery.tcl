@@ -150,6 +150,22 @@ if {$control_margin > $setup_margin} {
         $control_margin [dict size $control_cells] [llength $control_ends]]
 }
 
+# Hold the control paths themselves at the margin where VT_CONTROL_PATHS is set
+# The margin above is judged cell by cell before a batch, so the cells of one control path swapped in one batch can
+# still take the path under it. A batch is then also undone where the worst setup slack at the control register and
+# gate pins falls under the margin, or under the routed block's own slack there if that was lower.
+proc worst_control_setup {} {
+    global control_ends
+    set worst 1e9
+    foreach pin $control_ends {
+        set value [get_property $pin slack_max]
+        if {[is_timed $value] && $value < $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
 # Check that two masters share their layout
 # Width, height, site, every pin's name, direction and shapes and the obstructions must be equal, and so must the
 # Liberty pins and functions at both corners. The Vt implant obstructions are compared by outline, since their layer
@@ -300,8 +316,9 @@ proc swap_cells {moves direction} {
 }
 
 proc batch_fails {} {
-    global setup_floor hold_floor limits_before
-    return [expr {[worst_setup] < $setup_floor || [worst_hold] < $hold_floor || [limit_violations] > $limits_before}]
+    global setup_floor hold_floor limits_before control_floor
+    return [expr {[worst_setup] < $setup_floor || [worst_hold] < $hold_floor || [limit_violations] > $limits_before
+        || ($control_floor ne "" && [worst_control_setup] < $control_floor)}]
 }
 
 # Return {setup hold} of the worst paths beside a cell
@@ -337,12 +354,16 @@ proc neighbour_slack {cell} {
 
 # Split moves into {failing kept} by a slack procedure
 proc split_moves {moves slack_proc} {
-    global setup_floor hold_floor
+    global setup_floor hold_floor control_floor control_cells
     set failing {}
     set kept {}
     foreach move $moves {
         lassign [$slack_proc [lindex $move 0]] setup hold
-        if {$setup < $setup_floor || $hold < $hold_floor} {
+        set floor $setup_floor
+        if {$control_floor ne "" && [dict exists $control_cells [get_full_name [lindex $move 0]]]} {
+            set floor [expr {max($setup_floor, $control_floor)}]
+        }
+        if {$setup < $floor || $hold < $hold_floor} {
             lappend failing $move
         } else {
             lappend kept $move
@@ -377,6 +398,14 @@ proc undo_worst {moves} {
         set moves [concat $kept [lrange $failing $count end]]
     }
     return $undone
+}
+
+# Set the floor of the control paths
+set control_floor ""
+if {[env_or VT_CONTROL_PATHS 0] && [dict size $control_cells]} {
+    set control_before [worst_control_setup]
+    set control_floor [expr {min($control_margin, $control_before)}]
+    puts [format "control paths: worst %.1f ps before, floor %.1f ps" $control_before $control_floor]
 }
 
 # Swap in batches, in order of slack
@@ -491,6 +520,12 @@ if {[worst_setup] < $setup_floor || [worst_hold] < $hold_floor} {
 }
 if {[limit_violations] > $limits_before} {
     error "[limit_violations] slew and capacitance violations after the swaps, $limits_before before"
+}
+if {$control_floor ne ""} {
+    puts [format "control paths: worst %.1f ps after, floor %.1f ps" [worst_control_setup] $control_floor]
+    if {[worst_control_setup] < $control_floor} {
+        error "the control paths end under their floor after the swaps"
+    }
 }
 
 # Write the database and the list of swaps

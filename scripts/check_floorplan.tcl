@@ -16,7 +16,7 @@ puts "floorplan check of $input"
 # Plan values
 set aspect_target 1.2
 set aspect_tolerance 0.001
-set utilization_target 52.0
+set utilization_target [expr {100.0 * [env_or FLOORPLAN_UTILIZATION 0.52]}]
 set utilization_tolerance 0.5
 set pin_halo 1.08
 set side_halo 0.54
@@ -176,6 +176,20 @@ if {![dict exists $netlist_cells $design_top]} {
         [expr {$core_width * $core_height}]]
     if {[llength $unknown]} {
         append detail ", masters without a LEF view: [lrange $unknown 0 9]"
+    }
+
+    # Report the spare cells beside it, since they come after the outline is fixed
+    set spare_count 0
+    set spare_area 0.0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set master [$inst getMaster]
+        incr spare_count
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    if {$spare_count} {
+        append detail [format ", %d spare cells of %.1f um2 (%.2f points) not counted" $spare_count $spare_area \
+            [expr {100.0 * $spare_area / ($core_width * $core_height)}]]
     }
     item utilization $ok $detail
 }
