@@ -48,11 +48,7 @@ v03-lint: v03-tree
 V03_LATENCY_DIR := $(V03_DIR)/latency
 
 v03-latency: v03-tree
-	@mkdir -p $(V03_LATENCY_DIR)
-	@sed -E 's|^([A-Za-z_./0-9-]+\.s?v)$$|$(V03_TREE)/\1|' $(V03_TREE)/tests/latency.f > $(V03_LATENCY_DIR)/latency.f
-	@echo "v03 latency: $(V03_LATENCY_DIR)/latency.f"
-	@$(MAKE) --no-print-directory latency LATENCY_LIST=$(V03_LATENCY_DIR)/latency.f LATENCY_DIR=$(V03_LATENCY_DIR) \
-	    STAMPS=$(V03_STAMPS)
+	$(call tree_latency,v03,$(V03_TREE),$(V03_LATENCY_DIR),$(V03_STAMPS))
 
 # Lock, design description and bench of version 0x03's configuration, for CI
 V03_BENCH_DIR := $(V03_DIR)/signoff_bench

@@ -69,12 +69,17 @@ grade-spare-picture: grade-6_final.gds
 # Latency test of the grade's RTL
 GRADE_LATENCY_DIR := $(GRADE_DIR)/latency
 
+# Latency test of a source tree's RTL: $(call tree_latency,LABEL,TREE,FOLDER,STAMPS)
+# The tree's file list names its files from the tree's root, so each gets the tree's path first.
+define tree_latency
+	@mkdir -p $(3)
+	@sed -E 's|^([A-Za-z_./0-9-]+\.s?v)$$|$(2)/\1|' $(2)/tests/latency.f > $(3)/latency.f
+	@echo "$(1) latency: $(3)/latency.f"
+	@$(MAKE) --no-print-directory latency LATENCY_LIST=$(3)/latency.f LATENCY_DIR=$(3) STAMPS=$(4)
+endef
+
 grade-latency: $(GRADE_DESIGN)
-	@mkdir -p $(GRADE_LATENCY_DIR)
-	@sed -E 's|^([A-Za-z_./0-9-]+\.s?v)$$|$(GRADE_TREE)/\1|' $(GRADE_TREE)/tests/latency.f > $(GRADE_LATENCY_DIR)/latency.f
-	@echo "grade latency: $(GRADE_LATENCY_DIR)/latency.f"
-	@$(MAKE) --no-print-directory latency LATENCY_LIST=$(GRADE_LATENCY_DIR)/latency.f LATENCY_DIR=$(GRADE_LATENCY_DIR) \
-	    STAMPS=$(GRADE_STAMPS)
+	$(call tree_latency,grade,$(GRADE_TREE),$(GRADE_LATENCY_DIR),$(GRADE_STAMPS))
 
 # Own checks of the grade, as release 1.0's, on the grade's RTL and final layout
 OWN_CHECKS_GRADE := grade-latency grade-check-floorplan grade-clock-report-final grade-scan-shift grade-reset-x grade-vt-census \
