@@ -120,8 +120,30 @@ switch $fault {
         $net setDoNotTouch $net_kept
         puts "left $chosen_name on [$net getName] without a load"
     }
+    register_renamed {
+        # Give a register of the design a spare's name, as a metal-only change names the register that a spare holds
+        set register [need_env REGISTER]
+        set new_name [need_env NEW_NAME]
+        set matches {}
+        foreach inst [$block getInsts] {
+            set plain [string map {\\ {}} [$inst getName]]
+            if {$plain eq $register || [string first "$register\$_" $plain] == 0} {
+                lappend matches $inst
+            }
+        }
+        if {[llength $matches] != 1} {
+            error "[llength $matches] instances named $register, not one"
+        }
+        if {[$block findInst $new_name] ne "NULL"} {
+            error "$new_name is in the layout already"
+        }
+        set inst [lindex $matches 0]
+        set old_name [$inst getName]
+        $inst rename $new_name
+        puts "renamed $old_name ([[$inst getMaster] getName]) to $new_name"
+    }
     default {
-        error "FAULT is group_removed, input_floating or output_unloaded, not $fault"
+        error "FAULT is group_removed, input_floating, output_unloaded or register_renamed, not $fault"
     }
 }
 
