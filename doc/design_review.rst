@@ -444,3 +444,100 @@ change's layout, run v1 (``runs/metal_eco_2_2.rst``).
      - passed: the model and bench patches were committed before the RTL
        patch, the twelve runs pass on the 0x03 RTL and the new one fails on
        0x02's, and sign-off's mutants passed (run v1)
+
+Review of release 3.0
+---------------------
+
+These cases came from reading the plan of release 3.0 (version 0x03 of the
+1.2 GHz grade, laid out afresh in a die about a fifth smaller at 65% starting
+utilization) against the specification, the derivative's limits and the
+records of the earlier releases. The Status column gives each cover's result
+on run c1, the trial and first full pass, or on run c2, the pass that was
+signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - U1
+     - Re-pitching the M9 straps to the die puts eight straps about 23.4 um
+       apart over a die of about 188 um, and the seventh lands about 2.7 um
+       from where the chip's 23.76 um mesh expects it. Release 2.0 failed
+       this way, with straps every 21.60 um against 23.76 um.
+     - high
+     - The M9 straps keep release 1.0's pitch, width and offset from the
+       die's corner, and only their number follows the die. M8 and the
+       layers below are sized for the derivative.
+     - the project's own check of the LEF's M9 supply pins against release
+       1.0's (``make compact-supply-straps``), with a planted fault that
+       moves one strap by 0.08 um
+     - passed on run c2: 7 VDD and 8 VSS straps on release 1.0's grid,
+       and the moved strap fails
+   * - U2
+     - Built as release 2.2's equivalence builds them, the flag register
+       takes a spare's name. The stitcher and the chain tracer then skip it,
+       it lands on no chain, and the block is no longer full scan while the
+       scan check passes. Named after its RTL register instead, it leaves
+       the ``spare_*`` register of a 2.2 reference paired with nothing.
+     - high
+     - The derivative synthesizes the version 0x03 sources with its own step
+       and renames nothing. The equivalence reference is the 0x03 RTL.
+     - the project's own check that no register outside the spare groups
+       carries a ``spare_`` name and that the flag is on a chain (``make
+       compact-spare-names``, with the flag renamed ``spare_g57_flop_9`` as
+       its planted fault), the chain report, and sign-off's equivalence
+       check
+     - passed on run c2: the flag is on chain 2, every ``spare_``
+       register was placed by the spare stage, the renamed flag fails,
+       and sign-off's equivalence passed
+   * - U3
+     - Equal channels of about 12 um leave the westmost one overfull. The
+       core width moves in 2.16 um steps, and that channel also holds the
+       register file beside the AXI pins (about 500 cfg_clk flops,
+       182 um2). That puts about 614 um2 of cells in 1,001 um2 of rows
+       (61%) against 43% in release 2.1, with 107 AXI pins at its north end
+       and 360 coefficient bits leaving through its south end.
+     - medium
+     - Unequal channels, or the register file in the north-west corner of
+       the logic strip, chosen at the trial placement from density and
+       overflow.
+     - the trial placement's density and global-route overflow per channel
+       (``scripts/channel_report.tcl``)
+     - done: the channels hold 35.0%, 34.3%, 36.9% and 32.6% west to east
+       and the logic strip 49.9%, with no congested gcell in a channel, so
+       the channels stay equal. Placement put 106 register-file flops in the
+       westmost channel and 371 in the strip (run c1)
+   * - U4
+     - Spares are placed after global placement, where CI's floorplan check
+       runs, so counting them in the utilization makes CI and sign-off
+       disagree by about 0.45 points. At release 2.1's fixed margins no
+       outline meets 65% and 1.2:1 together. The die-area band holds only
+       for 6,500 to 7,350 um2 of cells, which synthesis has not yet given
+       when the band is set.
+     - medium
+     - The utilization counts no spares, and the spares are reported beside
+       it. The east and north margins float. A first synthesis outside the
+       band lists the die-area goal as pending.
+     - the floorplan check in CI and on the final layout, and the trial's
+       record of the synthesized area
+     - passed on the placement: 6,808.1 um2 of cells with scan flops, a die
+       of 29,124.6 um2 inside the band, 65.00% with the 728 spares
+       (0.36 points) left out (run c1)
+   * - U5
+     - The level's name lists dropped ``scan_clk`` and two prefixes, which
+       leaves shift mode without ``scan_clk`` and 36 ports
+       (``cfg_clk_out``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in`` and ``scan_out``) matching no prefix.
+     - medium
+     - The derivative uses the clock names and port prefixes of the other
+       levels.
+     - sign-off's timing in shift mode and its port checks on
+       ``shama_pfb_1200_compact``
+     - passed on run c2: sign-off timed shift mode on ``scan_clk`` and
+       judged every port under its prefix

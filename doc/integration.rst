@@ -9,24 +9,26 @@ it. Figures below are release 1.0's, from sign-off run r3
 byte (``runs/release_1.0.rst``), unless a report of the hand-off folder holds
 them, in which case the report is named instead. Release 1.1's figures that
 differ are given under Changes in release 1.1, the 1.2 GHz grade's (release
-2.1) under The 1.2 GHz grade, and release 2.2's under Changes in release 2.2.
+2.1) under The 1.2 GHz grade, release 2.2's under Changes in release 2.2, and
+the compact derivative's (release 3.0) under The compact derivative.
 
 Hand-off files
 --------------
 
 ``make handoff`` builds the views of every release, each into a folder of its
 own and each checked against its own release's sign-off run.
-``make handoff-1.0``, ``make handoff-1.1``, ``make handoff-2.1`` and
-``make handoff-2.2`` build one of them.
+``make handoff-1.0``, ``make handoff-1.1``, ``make handoff-2.1``,
+``make handoff-2.2`` and ``make handoff-3.0`` build one of them.
 
-========  ==============================  ======================================
-Release   Layout                          Hand-off folder
-========  ==============================  ======================================
-1.0       ``build/shama_pfb/``            ``build/shama_pfb/handoff/``
-1.1       ``build/shama_pfb_eco/``        ``build/shama_pfb_eco/handoff/``
-2.1       ``build/shama_pfb_1200/``       ``build/shama_pfb_1200/handoff/``
-2.2       ``build/shama_pfb_1200_eco/``   ``build/shama_pfb_1200_eco/handoff/``
-========  ==============================  ======================================
+========  ====================================  ============================================
+Release   Layout                                Hand-off folder
+========  ====================================  ============================================
+1.0       ``build/shama_pfb/``                  ``build/shama_pfb/handoff/``
+1.1       ``build/shama_pfb_eco/``              ``build/shama_pfb_eco/handoff/``
+2.1       ``build/shama_pfb_1200/``             ``build/shama_pfb_1200/handoff/``
+2.2       ``build/shama_pfb_1200_eco/``         ``build/shama_pfb_1200_eco/handoff/``
+3.0       ``build/shama_pfb_1200_compact/``     ``build/shama_pfb_1200_compact/handoff/``
+========  ====================================  ============================================
 
 Every folder holds the same files:
 
@@ -163,6 +165,47 @@ means:
   figures' rounding (76.0 mW, 1.31% of VDD).
 - 911 spare cells are left intact. The spare census of 2.2 counts them by
   kind and lists those in use.
+
+The compact derivative
+----------------------
+
+Release 3.0 is version 0x03, the function of release 2.2, with the 1.2 GHz
+grade's clocks and port budgets, laid out afresh in a die about a fifth
+smaller for a smaller slot of your floorplan (``runs/compact_1200.rst``, run
+c2). It is a separate block for a separate slot: it does not replace 2.1 or
+2.2 where their slot stays. For you this means:
+
+- The die is 186.948 by 155.790 um (29,124.6 um2, 1.2:1), against 208.656 by
+  173.880 um. Resize the slot and move the neighbours' facing edges.
+- Every port keeps its name, edge and order along the edge, but the pins
+  move closer together (``doc/interface.rst``, section Release 3.0, the
+  compact derivative). The ``in_*`` and ``out_*`` pins lie from 2.2 to
+  68.3 um along the west and east edges, ``out_*`` at 0.125 um a pin on M4
+  and M6 alternately. The band splitter and the equalizer must place their
+  facing pins at the new pitch, in the same order. The AXI4-Lite pins stay
+  where they were, and the south pins keep their pitch and centre under the
+  new core's centre (94.0 um). ``make handoff-3.0`` holds the abstract's pin
+  order to release 2.1's.
+- The M9 supply straps keep release 1.0's pitch (23.76 um), width (1.6 um)
+  and offset from the die's south-west corner, so the chip's mesh meets them
+  where it met 1.0's. Only their number follows the narrower die: 7 VDD and
+  8 VSS straps. ``make handoff-3.0`` holds the abstract's straps to 1.0's.
+- The block's own static drop is 1.40% of VDD (9.8 mV) at 76.2 mW on the
+  workload, with 2.75 mW assumed for each SRAM, so the top level's grid may
+  drop at most 1.10% up to the M9 pins. The current density is higher than
+  the grade's (2.53 against 2.03 W/mm2 estimated), so feed the straps at least
+  as densely as for 2.1.
+- core_clk's latest arrival is 273.2 ps at SS and its skew 45.0 ps;
+  cfg_clk's latest arrival is 262.4 ps. Balance the neighbours to the mean
+  arrivals in ``clock_latency.txt``.
+- The block carries 52 spare groups (728 cells), placed by release 2.1's
+  rule. The flag register of version 0x03 is an ordinary scan flop, in
+  chain 2 of ``scan_chains.txt``; the chains hold 499 or 500 flops.
+- ``vt_census.txt`` counts 53,135 cells, 74.1% RVT, 24.0% LVT and 1.9% SLVT.
+- The same layout also times at 909 ps with release 1.0's constraints
+  (+82.1 ps of setup at SS and +10.9 ps of hold at FF in the project's own
+  routed timing session, not in sign-off), so it can serve the 1.1 GHz
+  product in the smaller slot. Its views are written at 833 ps.
 
 Outline and pins
 ----------------

@@ -549,3 +549,33 @@ The ID register does not tell releases 2.0 and 2.1 from release 1.1, because
 all three read version 0x02. The modes, clock names and port names are the same,
 so a testbench written for release 1.1 serves the 1.2 GHz grade once its
 clock runs at 833 ps.
+
+Release 3.0, the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is the 1.2 GHz grade in a die about a fifth smaller, 186.948 by
+155.790 um (1.2:1). It is version 0x03 (ID 0x50460305) with the 1.2 GHz
+grade's clocks and port budgets. Its ports keep release 2.1's names, widths,
+directions and edges, and their order along each edge, so only the pin
+positions and pitch change. Positions below are measured along the edge from
+the die's south-west corner, and the pitch is the mean step between
+neighbouring pins, which alternate between the two layers given.
+
+=====  ======================  ======  ====================  ====================
+Edge   Ports                   Layers  Release 2.1           Release 3.0
+=====  ======================  ======  ====================  ====================
+West   ``in_*`` (130)          M4, M6  2.2 to 87.7 um,       2.2 to 68.3 um,
+                                       0.658 um a pin        0.508 um a pin
+East   ``out_*`` (528)         M4, M6  2.2 to 87.7 um,       2.2 to 68.3 um,
+                                       0.162 um a pin        0.125 um a pin
+North  ``s_axi_*`` and         M5, M7  2.2 to 22.7 um,       the same
+       ``cfg_clk_out`` (107)           0.192 um a pin
+South  clocks, resets and      M5, M7  centred on 103.7 um,  centred on 94.0 um,
+       scan (37)                       0.576 um a pin        0.576 um a pin
+=====  ======================  ======  ====================  ====================
+
+On the east edge, pins of one layer stand 0.25 um apart (0.32 um in release
+2.1). The M9 supply pins keep release 1.0's pitch (23.76 um), width and
+offset from the die's south-west corner, and the smaller die holds 15 of
+them instead of 17. A mesh that you draw for release 1.0 therefore meets
+release 3.0's straps as well.

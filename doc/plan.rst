@@ -453,3 +453,205 @@ floorplan fixes the M9 straps as it fixes the signal pins, so the grade keeps
 supply pin. The grid step's power estimate, which still sizes M8, is taken at
 833 ps with 2.75 mW for each SRAM, and its log gives the M9 pitch that it
 would have chosen (21.60 um).
+
+The compact derivative
+----------------------
+
+Release 3.0 is the 1.2 GHz grade for a slot of the chip floorplan about a
+fifth smaller. It runs version 0x03, the function of release 2.2 (STATUS bit
+17 is the input gap flag and ID bits 15-8 read 0x03), with core_clk at 833 ps
+and cfg_clk at 1,666 ps. It is laid out afresh from the RTL as a production
+block with spare cells. The level and its sign-off configuration are named
+``shama_pfb_1200_compact``, and its modes, clocks and port prefixes are those
+of every other level. Releases 1.0, 1.1, 2.1 and 2.2 do not change.
+
+The sources are the grade's version 0x02 tree with version 0x03's model,
+bench and RTL patches, at TAPS 5. The derivative has its own synthesis step,
+which renames nothing, so the flag register keeps its RTL name
+``u_core_control.input_gap`` and is an ordinary scan flop (on chain 2 in run
+c1). The name ``spare_g57_flop_0`` belongs to release 2.2's metal-only change
+alone. You run any flow target on the derivative as ``make compact-<target>``
+(``make compact-place``, ``make compact-6_final.gds``), and its layout is
+built in ``build/shama_pfb_1200_compact``. Figures in this section are from
+run c1, the trial placement and first full pass of the flow, or from run c2,
+the layout signed off (``runs/compact_1200.rst``).
+
+Outline
+~~~~~~~
+
+The grade's die is set by 52% starting utilization, although the macros
+take 62% of the placed area and need none of the room that placement leaves
+for cells. The derivative starts at 65%.
+
+The first synthesis at 833 ps gave 43,087 cells, 7,989 flops and 147 clock
+gates. The standard cells take 6,225.7 um2, or 6,808.1 um2 with every flop
+counted as its scan flop, and the eight macros 8 x 1,404.5 = 11,235.8 um2.
+The specification's die-area band of 28,900 to 29,900 um2 holds for about
+6,500 to 7,350 um2 of cells at 65%, so this area is inside it and the
+die-area goal is not pending. The outline is frozen from this synthesis
+(``COMPACT_OUTLINE_CELL_AREA`` is 6808.1), as the grade's is frozen from
+release 1.0's.
+
+At 65% the cells and macros ask for a core of 27,760 um2. On the 2.16 um
+placement grid the core is 85 by 70 steps, and the die is 19.7% smaller than
+the grade's:
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Core                   183.60 x 151.20 um, 1.214:1
+Starting utilization   65.00%, cells with scan flops and macros over the
+                       core
+Die                    186.948 x 155.790 um, 1.2000:1, 29,124.6 um2, 577
+                       rows high
+Margins                west 2.160, south 2.160, east 1.188, north 2.430 um
+Grade's die            208.656 x 173.880 um, 36,281.1 um2
+=====================  ======================================================
+
+The west and south margins are one grid step, so the core and the supply
+straps keep release 1.0's offset from the die corner. The east and north
+margins float, so that the die is exactly 1.2:1 and a whole number of rows
+high. With release 2.1's fixed margins no outline meets 65% and 1.2:1
+together. The spare cells are not counted in the utilization, because they
+are added after global placement and the floorplan check takes its cell area
+from the synthesized netlist. On the placement of run c1 the 728 spares take
+99.3 um2, 0.36 points of the core.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core is less than two macro heights (168 um) high, so the macros stand
+in one row, flush with the core's north edge (y = 69.36 um, top at
+153.36 um). They form four face-to-face pairs, MY then R0, west to east:
+
+==========  =======  ===========  ==========  =======  ===========
+Subcarrier  x (um)   Orientation  Subcarrier  x (um)   Orientation
+==========  =======  ===========  ==========  =======  ===========
+0           2.648    MY           4           94.232   MY
+1           31.632   R0           5           123.216  R0
+2           48.440   MY           6           140.024  MY
+3           77.424   R0           7           169.008  R0
+==========  =======  ===========  ==========  =======  ===========
+
+The row holds 133.76 um of macros in a 183.60 um core, which leaves 49.0 um
+for the four channels (68.5 um in release 2.1). The channels take equal
+shares of it (``FLOORPLAN_CHANNEL_SHARES`` is "1 1 1 1"), 12.26 um between
+facing pin edges. After the 1.08 um pin halo on each side, a channel's rows
+are 10.1 um wide with a tap cell at each end. Release 2.1 required rows of
+14 um, but the derivative allows 6 um (``FLOORPLAN_CHANNEL_ROW_MIN``),
+because sign-off only needs every cell within 30 um of a tap. The backs of
+neighbouring pairs stand 0.088 um apart.
+
+The design review (Review of release 3.0, U3) expected the westmost channel
+to be overfull, since it would also hold the register file beside the AXI
+pins. The trial placement, before the clock tree, measured each region with
+``scripts/channel_report.tcl`` (cells, spares and taps over row area):
+
+=================  =======  ===================
+Region             Density  Register-file flops
+=================  =======  ===================
+channel 0-1        35.0%    106
+channel 2-3        34.3%    0
+channel 4-5        36.9%    0
+channel 6-7        32.6%    0
+logic strip        49.9%    371
+=================  =======  ===================
+
+A global route with the routing stage's 25% layer adjustments and no rip-up
+found 110 congested gcells, none at the macro pin edges (3 um strips) or
+elsewhere in the channels, 103 in the logic strip and 7 elsewhere. The full
+global route of the placement ended with no overflow. The channels therefore
+stay equal and the register file is left to placement. Placement kept its
+AXI side (106 flops) in the westmost channel under the AXI pins and took the
+360 coefficient registers into the west half of the logic strip, among the
+branch filters. Setup at placement, with ideal clocks at SS, was -19.5 ps on
+core_clk (11 of 9,247 endpoints), against -48.9 ps in release 2.1's trial
+(run h1).
+
+Pins
+~~~~
+
+Every port keeps release 2.1's name, edge and order along its edge, and only
+the positions and pitch change. The ``in_*`` and ``out_*`` pins fit below
+the macro row, from 2.2 to 68.3 um, on M4 and M6 alternately. The 528
+``out_*`` pins stand 0.125 um apart, so pins of one layer are 0.25 um apart,
+which is more than five M4 tracks (0.048 um) and nearly four M6 tracks
+(0.064 um). The AXI4-Lite pins and ``cfg_clk_out`` stay where they were on
+the north edge, and the 37 clock, reset and scan pins are centred under the
+core's centre (94.0 um) at the grade's pitch. The interface page gives each
+edge beside release 2.1's.
+
+Power grid
+~~~~~~~~~~
+
+The M9 straps keep release 1.0's pitch (23.76 um), width (1.6 um) and offset
+from the die's corner, so they meet the chip's mesh (design review, U1).
+Only their number follows the die, 15 straps against 17. M8 is sized for the
+derivative's current density, with 0.8 um straps every 8.64 um (10.80 um in
+release 2.1), and M5 keeps 0.12 um straps every 6.48 um over the rows and the
+macros. The estimate is 70.4 mW at 833 ps with 2.75 mW for each SRAM, which
+is 2.53 W/mm2 against 2.03 W/mm2 in release 2.1. The grid step of run c1
+reports:
+
+=============  ===========================  ==============
+Grid           Straps                       Estimated drop
+=============  ===========================  ==============
+M1/M2 rails    0.018 um                     0.14 mV
+M5             0.120 um every 6.48 um       0.85 mV
+M8             0.800 um every 8.64 um       0.93 mV
+M9             1.600 um every 23.76 um      5.98 mV
+Vias                                        1.22 mV
+Total                                       9.11 mV (1.30%)
+=============  ===========================  ==============
+
+The limit is 17.5 mV per rail. Sized for the estimate alone, M9 would have
+stood every 17.28 um.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative keeps release 2.1's rule. Every logic cell has a spare of
+each kind within about 20 um, groups stand only where logic is, the spares
+stay off the chains, and the spare flops hang on the ungated core_clk tree.
+The logic strip below the macro row (183.60 x 67.20 um) is cut into 9 x 4
+tiles of 20.40 x 16.80 um with one group in each, and each channel holds
+four groups. That gives 52 groups, 36 in the strip and 16 along the
+channels, and 728 cells.
+
+Clock tree and Vt
+~~~~~~~~~~~~~~~~~
+
+The clock tree has the grade's structure, one tree from the south-centre
+root with cfg_clk behind its gate and the SRAM clock pins on the register
+tree. Its limits are 350 ps of insertion on core_clk and 420 ps on cfg_clk,
+and 80 ps of skew in each domain.
+
+The Vt census must stay at most 35% SLVT and at least 30% RVT. The Vt
+recovery keeps release 2.1's 60 ps setup margin on the fan-in of the control
+registers and their clock gates (3,262 cells), so that a metal-only fix still
+has room. In the derivative it also holds the control paths as a whole at
+that margin after each batch (``VT_CONTROL_PATHS``), because in run c1 one
+batch took the block control from +177 to +33 ps while every cell in it
+looked at the path's full slack. After the recovery, run c2 counts 74.1% RVT,
+24.0% LVT and 1.9% SLVT of 53,135 cells, and the control registers keep at
+least 60.9 ps. Sign-off of c2 read +6.1 ps of setup at SS and +10.9 ps of
+hold at FF in func and shift.
+
+Budgets
+~~~~~~~
+
+The timing, port, power, IR drop and Vt budgets are the grade's at 833 ps.
+The derivative adds these:
+
+=======================  =====================================================
+Item                     Budget
+=======================  =====================================================
+Die area                 28,900 to 29,900 um2
+Die aspect               1.2:1 within 0.1%
+Starting utilization     65% within 0.5 point, spares not counted
+Channel rows             at least 6 um wide, a tap cell at each end
+Spare reach              a spare of each kind within about 20 um of every
+                         logic cell
+Control-logic margin     60 ps of setup at SS after the Vt recovery, where
+                         routing left it
+=======================  =====================================================
