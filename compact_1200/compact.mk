@@ -93,9 +93,10 @@ compact-stage-slack: compact-place compact-finish
 # Picture of the placement, for the record of the trial
 COMPACT_PLACE_PICTURE := doc/images/shama_pfb_1200_compact_place.png
 
-compact-place-picture: compact-picture
-	@cp $(COMPACT_BUILD)/3_place.png $(COMPACT_PLACE_PICTURE)
+compact-place-picture: compact-place
 	@echo "compact: placement picture $(COMPACT_PLACE_PICTURE)"
+	@DEF=$(COMPACT_BUILD)/3_place.def IMAGE=$(COMPACT_PLACE_PICTURE) $(call draw,flow/picture.tcl) \
+	    > $(COMPACT_BUILD)/3_place_picture.log 2>&1 || { tail -n 20 $(COMPACT_BUILD)/3_place_picture.log; exit 1; }
 
 # Spare cell census of the derivative, on the placement for CI and on the final layout for the release, with the
 # grade's planted faults

@@ -36,6 +36,9 @@ rh, `rh <spare_rehearsal.rst>`_   5      ECO route  +6.2    0       +12.0   --  
 2.1, `rel <release_2.1.rst>`__    5      sign-off   +6.2    0       +12.0   0         0    55.2%
 v1, `2.2 <metal_eco_2_2.rst>`_    5      sign-off   +6.2    0       +12.0   --        0    55.2%
 2.2, `rel <release_2.2.rst>`__    5      sign-off   +6.2    0       +12.0   --        0    55.2%
+c1, `3.0 <compact_1200.rst>`_     5      placement  -19.5   -63.0   -10.9   0.099     --   67%
+c1, `3.0 <compact_1200.rst>`__    5      routed     +6.1    0       +10.9   0         0    --
+c2, `3.0 <compact_1200.rst>`__    5      sign-off   +6.1    0       +10.9   0         0    69.1%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -83,3 +86,14 @@ counts the DRC windows judged on its GDS and those that hold the change's
 wires. The release 2.2 run rebuilt all four releases from a clean checkout,
 v1's layout byte for byte, and built every release's views
 (``release_2.2.rst``).
+
+c1 and c2 are the compact derivative of release 3.0, version 0x03 laid out
+afresh in a die of 29,124.6 um2 at 65% starting utilization
+(``compact_1200.rst``). c1 is the trial and first full pass: its placement
+row is before any timing repair, with ideal clocks, and its routed row is the
+flow's own timing, since its sign-off stopped only on the missing record and
+its Vt recovery had taken the control logic under its margin. c2 holds the
+control paths at the margin, and its row is the sign-off command's.
+``drc_windows_3_0.rst`` counts the DRC windows judged on c2's GDS. The
+rehearsal's sign-off was run again on the ECO stage with ``use_spare``
+(``spare_rehearsal.rst``).

@@ -29,6 +29,21 @@ shama_pfb_1200,setup_slack_ns,0.006207
 shama_pfb_1200,synth_cells,43067
 shama_pfb_1200,timed_endpoints,35641
 shama_pfb_1200,wire_length_um,378020
+shama_pfb_1200_compact,bench_cycles,2111
+shama_pfb_1200_compact,bench_frames_per_cycle,1
+shama_pfb_1200_compact,cell_area_um2,7836.08
+shama_pfb_1200_compact,core_area_um2,27760.3
+shama_pfb_1200_compact,die_area_um2,29124.6
+shama_pfb_1200_compact,excepted_endpoints,32
+shama_pfb_1200_compact,exceptions,6
+shama_pfb_1200_compact,hold_slack_ns,0.010929
+shama_pfb_1200_compact,max_delays_ns,10.833
+shama_pfb_1200_compact,period_ns,0.833
+shama_pfb_1200_compact,power_mw,76.1576
+shama_pfb_1200_compact,setup_slack_ns,0.006127
+shama_pfb_1200_compact,synth_cells,43087
+shama_pfb_1200_compact,timed_endpoints,35645
+shama_pfb_1200_compact,wire_length_um,366308
 shama_pfb_1200_eco,bench_cycles,2111
 shama_pfb_1200_eco,bench_frames_per_cycle,1
 shama_pfb_1200_eco,cell_area_um2,7753.4

@@ -202,6 +202,26 @@ back as it found it. The DEF that it writes now is the one that sign-off
 read, byte for byte (SHA-256 ``bab94c39...``, as in the run's
 ``report.json``).
 
+Sign-off after the stage gained ``use_spare``
+---------------------------------------------
+
+Release 2.2 gave the ECO stage ``use_spare`` (commit ``45d1b20``), after the
+run above. ``make grade-rehearsal-signoff SIGNOFF_THREADS=4`` ran again at
+commit ``1706674``, on h1's final DEF (SHA-256 ``677b0470``). The stage
+wrote the same DEF as before, byte for byte (SHA-256 ``bab94c39``), and the
+sign-off run passed the same 11 checks in 436 s::
+
+   PASS  frozen       5 of 5 items passed, 76 s
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  slack        42 of 42 items passed, 218 s
+   PASS  routing      6 of 6 items passed, 297 s
+   SIGNOFF PARTIAL shama_pfb_1200_rehearsal (not signed off): 11 passed; not run: lock, design, bench, ...
+
+``frozen`` found 0 changes in base_layers, ports, pins, pin_order and
+outline, ``nets_rerouted`` was 4, and the worst slacks were h1's
+(``setup_slack_ns=0.006207 hold_slack_ns=0.011964``). The configuration
+stays, since it still passes.
+
 Changes that are not metal-only
 -------------------------------
 
