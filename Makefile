@@ -694,7 +694,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_SPEF := $(FINAL)/6_final.spef
 HANDOFF_LAYOUT := $(addprefix $(FINAL)/,6_final.odb 6_final.def 6_final.v 6_final.gds) $(HANDOFF_SPEF) $(FINAL_CHAIN_REPORT)
 HANDOFF_INPUTS := $(HANDOFF_LAYOUT) $(foreach corner,SS FF TT,$(FINAL_CLOCK_REPORT_DIR)/$(corner).txt) $(VT_CENSUS_DIR)/census.log \
-    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl flow/handoff_sdc.tcl rtl/$(TOP).v $$(FINAL_SIGNOFF_DIR)/report.json
+    $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/handoff.tcl flow/late_tables.py flow/handoff_sdc.tcl rtl/$(TOP).v $$(FINAL_SIGNOFF_DIR)/report.json
 HANDOFF_SCRIPTS := scripts/read_liberty_view.tcl scripts/check_handoff.py scripts/plant_handoff_fault.py
 $(eval $(call final_stamp,handoff,$(HANDOFF_INPUTS),HANDOFF_THREADS=$(HANDOFF_THREADS),$(FINAL)/6_final.gds $(FINAL_CLOCK_REPORT_DIR)/passed $(VT_CENSUS_DIR)/passed))
 

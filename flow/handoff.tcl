@@ -107,10 +107,18 @@ switch $view {
         # Time the inputs of each gate one by one, as sign-off does
         time_inputs_alone
 
-        # Let scan_mode switch in shift mode, with every path that it holds false
-        # scan_mode holds the reset synchronizers released. The tool then takes no slew from the held nets, where
-        # sign-off takes a gate's slew from every input, held or not, so the AXI handshake gates came out faster.
+        # List the clocks for the header
+        set clocks {}
+        foreach clock [all_clocks] {
+            lappend clocks [format "%s %g ps" [get_name $clock] [get_property $clock period]]
+        }
+        set library_name ${design_top}_${mode}_$corner
+
         if {$mode eq "shift"} {
+
+            # Let scan_mode switch in shift mode, with every path that it holds false
+            # scan_mode holds the reset synchronizers released. The tool then takes no slew from the held nets, where
+            # sign-off takes a gate's slew from every input, held or not, so the AXI handshake gates came out faster.
             set second_stages [get_cells *_sync.u_second_stage]
             if {[llength $second_stages] != 4} {
                 error "expected four reset synchronizers, found [llength $second_stages]"
@@ -119,16 +127,25 @@ switch $view {
             set_false_path -from [get_ports scan_mode]
             set_false_path -through [get_pins -of_objects $second_stages -filter "direction == output"]
             puts "constraints: scan_mode switches, its paths and those of [llength $second_stages] synchronizers false"
-        }
 
-        # List the clocks for the header
-        set clocks {}
-        foreach clock [all_clocks] {
-            lappend clocks [format "%s %g ps" [get_name $clock] [get_property $clock period]]
-        }
+            # Write the timing model
+            write_timing_model -library_name $library_name -cell_name $design_top $output
+        } else {
 
-        # Write the timing model
-        write_timing_model -library_name ${design_top}_${mode}_$corner -cell_name $design_top $output
+            # Write the early tables with scan_mode held and the late ones with it switching
+            # Sign-off takes the arc that scan_mode's value selects in each gate, and a gate's slew from every input,
+            # held or not. The tool does only one of the two in a session. Held, a NOR2 of the cfg reset synchronizer
+            # before the AXI readies took no slew from scan_mode's net and its late delay came out 8 ps short at SS
+            # in release 3.0. Switching, an AO21 before the AXI valids took its fastest arc and its early delay came
+            # out 2.7 ps short.
+            write_timing_model -library_name $library_name -cell_name $design_top $output.held
+            unset_case_analysis [get_ports scan_mode]
+            set_false_path -from [get_ports scan_mode]
+            puts "constraints: scan_mode switches for the late tables, its paths false"
+            write_timing_model -library_name $library_name -cell_name $design_top $output.switching
+            puts [exec python3 [file join [file dirname [info script]] late_tables.py] $output.held $output.switching $output]
+            file delete $output.held $output.switching
+        }
         puts "wrote $output"
 
         # Put the view's scope and estimates into its header

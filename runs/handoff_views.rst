@@ -213,3 +213,54 @@ Not run
   change the next make of any stage lays the block out again. At a fixed
   thread count that gives the same databases, which was not checked here.
 - The 1.1 reference was not timed afresh in the study, only by the make run.
+
+Release 3.0: func mode
+----------------------
+
+The first hand-off of release 3.0 (run c2, with the scripts of commit
+``4cd0855``) failed 6 of 5,466 tables in each func view and none in shift,
+all of them the late clock-to-output of the AXI readies, short of sign-off:
+
+=================================  ===============  ===============  ===============
+Table (func, late, ps)             SS view / ref    TT view / ref    FF view / ref
+=================================  ===============  ===============  ===============
+``s_axi_arready`` clock, rise      669.81 / 677.97  461.03 / 465.40  344.91 / 347.42
+``s_axi_awready`` clock, rise      667.75 / 675.89  459.86 / 464.25  344.01 / 346.68
+``s_axi_wready`` clock, rise       660.58 / 668.47  454.95 / 459.20  340.41 / 342.94
+=================================  ===============  ===============  ===============
+
+The falls were short by 7.1 to 7.4 ps at SS. Traced as before, in the writer's
+session and the reference's, the worst path runs from the cfg reset
+synchronizer's second stage through a NOR2 (``_20163_``) whose other input is
+the buffered ``scan_mode``, held low in func mode. The NOR2's output slew is
+21.22 ps in the writer's session and 44.47 ps in the reference's, which is
+cause B of release 1.0's shift views, here in func mode: the tool drops the
+held input from the gate's slew, and sign-off does not. The readies of
+releases 1.0 to 2.2 passed their func tables, so no such gate decided their
+worst paths.
+
+Attempts:
+
+1. Let ``scan_mode`` switch in func mode too, with its paths false. The
+   readies then passed at every corner, and TT and FF passed whole, but at SS
+   two early tables fell short: ``s_axi_bvalid`` and ``s_axi_rvalid`` clock
+   to rise, 421.34 against 424.02 ps (tolerance 2.33) and 2.57 ps short
+   (2.26). Their path passes an AO21 (``_20161_``) whose A1 is the inverted
+   ``scan_mode``. Held, sign-off takes the B to Y arc of A1 high (40.26 ps);
+   switching, the tool takes the fastest of the arc's conditions (38.19 ps).
+2. Write each func view twice in one session, with ``scan_mode`` held and
+   then switching, and take the early groups (those with an ``sdf_cond``)
+   from the first and the late groups from the second
+   (``flow/late_tables.py``). Every table of the six views passed.
+
+A view written by OpenROAD's own model writer from the DEF, in the
+reference's session, was tried for func SS on the way: it lacked the arcs of
+the bus bits (1,689 of 2,762 tables missing or off), and was not pursued.
+
+The second attempt changes only the func views, so every release's func views
+are issued again from its unchanged database by the release 3.0 run; its
+shift views stay as they were. On release 1.0's layout the func SS view
+written by the mended script passed the check against 1.0's own reference with
+0 tables off (worst -2.68 ps at ``out_data[81]``), and its ``s_axi_arready``
+clock tables rose by 0.5 ps towards sign-off's. Neither the check's
+tolerance nor its reference was changed.
