@@ -305,6 +305,14 @@ views were issued again with the mended script in their own hand-off folders
 of the 5,466 tables of any of their six views is off. You can use these views
 as they are.
 
+The release 3.0 run issued the func views of every release once more. Release
+3.0's layout put a gate behind ``scan_mode`` on the path to the AXI readies,
+and the first func views of 3.0 were up to 8.2 ps short of sign-off on the
+readies' clock to output at SS. Each func view now takes its late tables from
+a session in which ``scan_mode`` switches and its early ones from a session in
+which it is held (``runs/handoff_views.rst``, section Release 3.0: func mode).
+The shift views are written as before.
+
 The views issued before, release 1.0's and 1.1's as the release 2.0 run built
 them and release 2.0's own, depart from sign-off on a few AXI4-Lite arcs. The
 figures are the largest gaps at SS, TT and FF, from that run's checks

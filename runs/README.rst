@@ -39,6 +39,7 @@ v1, `2.2 <metal_eco_2_2.rst>`_    5      sign-off   +6.2    0       +12.0   --  
 c1, `3.0 <compact_1200.rst>`_     5      placement  -19.5   -63.0   -10.9   0.099     --   67%
 c1, `3.0 <compact_1200.rst>`__    5      routed     +6.1    0       +10.9   0         0    --
 c2, `3.0 <compact_1200.rst>`__    5      sign-off   +6.1    0       +10.9   0         0    69.1%
+3.0, `rel <release_3.0.rst>`__    5      sign-off   +6.1    0       +10.9   0         0    69.1%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -96,4 +97,7 @@ its Vt recovery had taken the control logic under its margin. c2 holds the
 control paths at the margin, and its row is the sign-off command's.
 ``drc_windows_3_0.rst`` counts the DRC windows judged on c2's GDS. The
 rehearsal's sign-off was run again on the ECO stage with ``use_spare``
-(``spare_rehearsal.rst``).
+(``spare_rehearsal.rst``). The release 3.0 run rebuilt all five releases from a clean
+checkout, c2's layout byte for byte, and built every release's views, the
+func views of 1.0 to 2.2 issued again by the mended writer
+(``release_3.0.rst``).

@@ -26,7 +26,7 @@ use and the wires of the nets that it changed (run `v1`). The compact
 derivative of release 3.0, run `c2`, is `doc/images/shama_pfb_1200_compact_routed.png`,
 and its trial placement `doc/images/shama_pfb_1200_compact_place.png`.
 
-There are five releases, each signed off:
+There are six releases, each signed off:
 
 | Release | Commit | Function | Layout | Record |
 |---|---|---|---|---|---|
@@ -35,12 +35,9 @@ There are five releases, each signed off:
 | 2.0 | `221ecaa` | version 0x02 at 1.2 GHz (833 ps), the 1.2 GHz grade | its own, from the RTL, in 1.0's die, ports, pins and pin order, byte for byte run `g1` | `runs/release_2.0.rst`, `runs/grade_1200.rst` |
 | 2.1 | `7946aa9` | as 2.0 | 2.0's grade laid out again with 1.0's supply pins, 66 spare groups and a 60 ps Vt margin on the control logic, byte for byte run `h1`; replaces 2.0 | `runs/release_2.1.rst`, `runs/grade_1200_h1.rst` |
 | 2.2 | `14346f1` | version 0x03 at 1.2 GHz: STATUS bit 17, the input gap flag | 2.1's layout with a metal-only change in 13 of its spare cells, byte for byte run `v1`; 2.1's base layers and LEF | `runs/release_2.2.rst`, `runs/metal_eco_2_2.rst` |
+| 3.0 | `fc6a020` | version 0x03 at 1.2 GHz, the compact derivative | its own, from the RTL, in a die of 186.948 x 155.790 um at 65% with 2.1's pin order and 1.0's M9 straps, byte for byte run `c2` | `runs/release_3.0.rst`, `runs/compact_1200.rst` |
 
-Release 3.0, the compact derivative of the grade (run `c2`,
-`runs/compact_1200.rst`), has passed sign-off in the working build and has
-not yet had its release run from a clean checkout.
-
-Each release above was built from a clean checkout by `make signoff SIGNOFF_OPTIONS=--release`
+Each release was built from a clean checkout by `make signoff SIGNOFF_OPTIONS=--release`
 and `make handoff`, and ended in SIGNOFF PASS with every own check of the
 sign-off passing. Release 2.0's hand-off left two misses, its supply straps
 and its timing views, which release 2.1 mends, and so the release 2.1 run
@@ -64,11 +61,12 @@ Release 1.1's figures are from its release run of commit `0384fc7`
 the 1.2 GHz grade's, are from run `h1` (`runs/grade_1200_h1.rst`), which the
 release 2.1 run rebuilt (`runs/release_2.1.rst`). Release 2.2's are from run
 `v1` (`runs/metal_eco_2_2.rst`), which the release 2.2 run rebuilt
-(`runs/release_2.2.rst`). The compact derivative's are from run `c2`
-(`runs/compact_1200.rst`). Release 1.0's are in `runs/release_1.0.rst` and
+(`runs/release_2.2.rst`). Release 3.0's, the compact derivative's, are from
+run `c2` (`runs/compact_1200.rst`), which the release 3.0 run rebuilt
+(`runs/release_3.0.rst`). Release 1.0's are in `runs/release_1.0.rst` and
 release 2.0's in `runs/grade_1200.rst`. Every target is met.
 
-| Target | Specification | Release 1.1 (1.1 GHz) | Release 2.1 (1.2 GHz) | Release 2.2 (1.2 GHz) | Compact 3.0 (1.2 GHz) | Source |
+| Target | Specification | Release 1.1 (1.1 GHz) | Release 2.1 (1.2 GHz) | Release 2.2 (1.2 GHz) | Release 3.0 (1.2 GHz, compact) | Source |
 |---|---|---|---|---|---|---|
 | Clock | core_clk 909 or 833 ps | 909 ps | 833 ps | 833 ps | 833 ps | sign-off period |
 | Throughput | 1 frame per cycle, sustained | 1.0 frames per cycle over whole blocks | 1.0 | 1.0 | 1.0 | bench `test=workload` |
@@ -88,7 +86,7 @@ release 2.0's in `runs/grade_1200.rst`. Every target is met.
 | Spare cells | 2.1 and 3.0: a spare of each kind within about 20 um of every logic cell; 2.2: those in use counted | none | 66 groups, 924 cells, 19.6 um at most | 911 intact, 13 in use, `make v03-spare-census` | 52 groups, 728 cells, 19.4 um at most | `make grade-spare-census-final` |
 | ECO changes | 1.1: moved 0, the rest within the bounds from the cone; 2.2: metal only, nets within the bound from the edits | moved 0, added 84 (at most 105), removed 50 (63), nets rerouted 221 (294) | not an ECO | moved, added, removed and resized 0, nets rerouted 29 (at most 35) | not an ECO | sign-off frozen and goals |
 | Base masks | 2.2 only: 2.1's layers below M1 | -- | -- | 19 layers below M1 equal, M2 to M7 and V1 to V6 changed | -- | `make v03-base-layers` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS (run c2) | `make signoff SIGNOFF_OPTIONS=--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | `make signoff SIGNOFF_OPTIONS=--release` |
 
 Release 2.1 changes against 2.0: its M9 supply straps stand every 23.76 um
 as 1.0's do, so its LEF equals 1.0's in every signal and supply pin; it
@@ -161,7 +159,10 @@ optimistic on the ready outputs in shift mode, because the session that
 wrote them timed reconvergent inputs jointly and dropped the slews behind
 `scan_mode`'s constant. The session was mended, 1.0's and 1.1's views were
 issued again from their unchanged databases, and 2.1's were written with the
-mend (`runs/handoff_views.rst`). Release 2.0's views keep the miss, and
+mend (`runs/handoff_views.rst`). Release 3.0's layout showed the same kind
+of miss in func mode, so every func view now takes its late tables from a
+session in which `scan_mode` switches, and the release 3.0 run issued the
+func views of every release again. Release 2.0's views keep the miss, and
 `doc/integration.rst` says how to time them.
 
 Not run for any release: scan capture and ATPG (only the shift was
