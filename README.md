@@ -29,7 +29,7 @@ and its trial placement `doc/images/shama_pfb_1200_compact_place.png`.
 There are six releases, each signed off:
 
 | Release | Commit | Function | Layout | Record |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | `a9b3f3c` | version 0x01 at 1.1 GHz | from the RTL, byte for byte run `r3` | `runs/release_1.0.rst` |
 | 1.1 | `0384fc7` | version 0x02 at 1.1 GHz: REALIGN_COUNT stops at 0xFFFF and is cleared with its flag | 1.0's layout with a functional ECO of 84 cells | `runs/release_1.1.rst`, `runs/eco_1_1.rst` |
 | 2.0 | `221ecaa` | version 0x02 at 1.2 GHz (833 ps), the 1.2 GHz grade | its own, from the RTL, in 1.0's die, ports, pins and pin order, byte for byte run `g1` | `runs/release_2.0.rst`, `runs/grade_1200.rst` |
