@@ -22,10 +22,12 @@ set threads [env_or THREADS 8]
 set effort [env_or SYNTH_EFFORT medium]
 set branch_flavours [env_or BRANCH_VT SLVT]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set sram_master [env_or SRAM_MASTER fakeram_256x128]
+set sram_count [env_or SRAM_COUNT 8]
 set part_dir $synth_dir/$part
 file mkdir $part_dir
 set_thread_count $threads
-puts "synthesis part $part, TAPS $taps, branch logic $branch_flavours, $threads threads, effort $effort"
+puts "synthesis part $part, TAPS $taps, branch logic $branch_flavours, SRAM $sram_master, $threads threads, effort $effort"
 
 # Read the slow-corner libraries
 # A run bars cells for the whole design, so the branch filter is built in a run of its own with its
@@ -49,13 +51,13 @@ switch $part {
     top {
         read_logic RVT
         read_logic LVT
-        read_liberty $lib_dir/fakeram_256x128.lib
+        read_liberty $lib_dir/$sram_master.lib
     }
     join {
         read_logic RVT
         read_logic LVT
         read_logic SLVT
-        read_liberty $lib_dir/fakeram_256x128.lib
+        read_liberty $lib_dir/$sram_master.lib
     }
 }
 
@@ -103,7 +105,7 @@ if {$part eq "join"} {
     set foreign {}
     foreach cell [get_cells -hierarchical *] {
         set master [get_property $cell ref_name]
-        if {[string match fakeram_* $master]} {
+        if {$master eq $sram_master} {
             incr macros
             continue
         }
@@ -207,8 +209,8 @@ if {$part eq "join"} {
     if {$synchronizer_flops != 8} {
         error "expected the 8 flops of four reset synchronizers, found $synchronizer_flops"
     }
-    if {$macros != 8} {
-        error "expected 8 SRAM macros, found $macros"
+    if {$macros != $sram_count} {
+        error "expected $sram_count SRAM macros, found $macros"
     }
     puts [format "synthesis part join done in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
     exit 0

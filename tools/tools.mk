@@ -13,7 +13,7 @@ TOOL_VERSIONS := $(shell for tool in gatesyn laypnr poppy eqcheck; do $$tool --v
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_LIBERTY := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
     $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib.gz))) \
-    $(KIT_LIB_DIR)/fakeram_256x128.lib
+    $(KIT_LIB_DIR)/$(SRAM_MASTER).lib
 
 # Lint: $(call lint_rtl,CELL_STUBS)
 lint_rtl = gatesyn lint --rules chip --top $(TOP) --ours $(1) --empty-blackboxes $(RTL_FILES)
