@@ -25,6 +25,11 @@ SDC_SHIFT := constraints/shift.sdc
 SDC_BRANCH := constraints/pfb_branch.sdc
 FLOW_COMMON := flow/libraries.tcl tools/layout_hooks.tcl
 
+# SRAM macro of the level and how many it places
+SRAM_MASTER ?= fakeram_256x128
+SRAM_COUNT ?= 8
+export SRAM_MASTER SRAM_COUNT
+
 include tools/tools.mk
 
 # The flow scripts read these
@@ -70,7 +75,7 @@ $(LINT_DIR)/passed: $(STAMPS)/lint.sha
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SDC_BRANCH) tools/synth.tcl tools/tools.mk
-$(eval $(call stamp,$(SYNTH_NAME),$(SYNTH_INPUTS),TAPS=$(TAPS) BRANCH_VT=$(BRANCH_VT)))
+$(eval $(call stamp,$(SYNTH_NAME),$(SYNTH_INPUTS),TAPS=$(TAPS) BRANCH_VT=$(BRANCH_VT) SRAM_MASTER=$(SRAM_MASTER) SRAM_COUNT=$(SRAM_COUNT)))
 
 synth: $(SYNTH_NETLIST)
 
@@ -106,8 +111,8 @@ $(SDC_CHECK_DIR)/passed: $(STAMPS)/sdc_check.sha
 	@touch $@
 
 # Floorplan, power grid and scan flops
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FLOORPLAN_CHANNEL_ROW_MIN=$(FLOORPLAN_CHANNEL_ROW_MIN) FLOORPLAN_CHANNEL_SHARES=$(FLOORPLAN_CHANNEL_SHARES) PDN_M9_PITCH=$(PDN_M9_PITCH) PDN_PERIOD_NS=$(PDN_PERIOD_NS) PDN_SRAM_POWER_MW=$(PDN_SRAM_POWER_MW),$(SYNTH_NETLIST)))
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOORPLAN_SLOT_DEF)
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FLOORPLAN_CHANNEL_ROW_MIN=$(FLOORPLAN_CHANNEL_ROW_MIN) FLOORPLAN_CHANNEL_SHARES=$(FLOORPLAN_CHANNEL_SHARES) FLOORPLAN_FACING=$(FLOORPLAN_FACING) FLOORPLAN_SLOT_DEF=$(FLOORPLAN_SLOT_DEF) SRAM_MASTER=$(SRAM_MASTER) SRAM_COUNT=$(SRAM_COUNT) PDN_M9_PITCH=$(PDN_M9_PITCH) PDN_PERIOD_NS=$(PDN_PERIOD_NS) PDN_SRAM_POWER_MW=$(PDN_SRAM_POWER_MW),$(SYNTH_NETLIST)))
 
 floorplan: $(BUILD)/2_scan.odb
 
@@ -366,7 +371,7 @@ $(BUILD)/6_final.spef: $(STAMPS)/final_spef.sha
 	$(call extract_def,$(BUILD)/6_final.def,$@)
 	$(call routed_timing_set,$(BUILD)/6_final.odb,$@,$(BUILD)/routed_timing)
 
-$(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py flow/picture.tcl,gds,$(BUILD)/6_final.odb))
+$(eval $(call stamp,gds,$(BUILD)/6_final.def flow/gds.py flow/picture.tcl,gds SRAM_MASTER=$(SRAM_MASTER),$(BUILD)/6_final.odb))
 
 gds: $(BUILD)/6_final.gds
 
@@ -453,8 +458,8 @@ $(EQUIV_PLACE_DIR)/passed: $(STAMPS)/equiv_place.sha
 CHECK_FLOORPLAN_DIR := $(BUILD)/check_floorplan
 FLOORPLAN_FAULTS := pin:pins macro:macros halo:halo flop:scan outline:outline
 CHECK_FLOORPLAN_INPUTS := $(BUILD)/3_place.odb $(SYNTH_NETLIST) $(sort $(wildcard flow/*.tcl)) \
-    scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl
-$(eval $(call stamp,check_floorplan,$(CHECK_FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION),$(BUILD)/3_place.odb))
+    scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl $(FLOORPLAN_SLOT_DEF)
+$(eval $(call stamp,check_floorplan,$(CHECK_FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FLOORPLAN_FACING=$(FLOORPLAN_FACING) FLOORPLAN_SLOT_DEF=$(FLOORPLAN_SLOT_DEF) SRAM_COUNT=$(SRAM_COUNT),$(BUILD)/3_place.odb))
 
 check-floorplan: $(CHECK_FLOORPLAN_DIR)/passed
 
@@ -515,7 +520,7 @@ $(LATENCY_DIR)/passed: $(STAMPS)/latency.sha
 NETLIST_SIM_NETLIST := $(FINAL)/6_final.v
 NETLIST_SIM_STAGE := $(FINAL)/6_final.odb
 KIT_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-SRAM_MODEL := tb/models/fakeram_256x128.v
+SRAM_MODEL ?= tb/models/$(SRAM_MASTER).v
 
 # File list of a netlist run, without the netlist and bench: $(call netlist_sim_list,FOLDER)
 netlist_sim_list = printf '%s\n' '--timescale 1ns/1ps' '+incdir+$(1)' $(KIT_CELL_MODELS) \
@@ -709,7 +714,7 @@ HANDOFF_SEQ_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(foreach flavour,RVT
 # Kit Liberty of one corner, with the sequential cells from FOLDER: $(call kit_liberty,CORNER,FOLDER)
 kit_liberty = $(foreach flavour,RVT LVT SLVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_,AO_$(flavour)_$(1)_nldm_211120.lib.gz \
     INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz OA_$(flavour)_$(1)_nldm_211120.lib.gz SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz) \
-    $(2)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(KIT_LIB_DIR)/fakeram_256x128.lib
+    $(2)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib) $(KIT_LIB_DIR)/$(SRAM_MASTER).lib
 
 # Kit Liberty of a mode, shift mode with the repaired clock gates: $(call mode_liberty,MODE,CORNER)
 mode_liberty = $(call kit_liberty,$(2),$(if $(filter shift,$(1)),$(HANDOFF_SEQ_DIR),$(KIT_LIB_DIR)))

@@ -212,7 +212,7 @@ foreach library [get_libs *] {
     }
 }
 set_mode shift
-define_scene shift_FF -mode shift -liberty [concat $ff_libraries fakeram_256x128]
+define_scene shift_FF -mode shift -liberty [concat $ff_libraries $sram_master]
 read_sdc -mode shift [need_file [need_env SDC_SHIFT]]
 set_propagated_clock [all_clocks]
 set_mode func

@@ -39,8 +39,8 @@ puts [format "cell area %.1f um2 measured (%d flops as scan flops), %.1f um2 use
     $measured_cell_area $swapped_flops $cell_area $macro_area]
 
 set macros [macro_instances]
-if {[llength $macros] != 8} {
-    error "expected eight SRAM macros, found [llength $macros]"
+if {[llength $macros] != $sram_count} {
+    error "expected $sram_count SRAM macros, found [llength $macros]"
 }
 
 # Read the macro's pin edge from its LEF
@@ -129,7 +129,7 @@ proc channel_width {macros_beside} {
     foreach macro $macros_beside {
         set area [expr {$area + [subcarrier_cell_area $macro] + $hold_area}]
     }
-    set height [expr {$sram_height * [llength $macros_beside] / 2}]
+    set height $sram_height
     set rows [expr {max($channel_row_min + 2 * 0.054, $area / ($height * $utilization))}]
     puts [format "  channel beside %s: %.1f um2 of cells and hold buffers, %.2f um of rows" \
         [join [lmap macro $macros_beside {$macro getName}] ", "] $area $rows]
@@ -147,23 +147,84 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect) / $grid_step) * $grid_step}]
 set core_width [expr {round($core_area / $core_height / $grid_step) * $grid_step}]
 
+# Take the die, the core and the signal pins of an earlier final layout, for a level that drops into its slot
+# The core is the extent of that layout's rows. The utilization is then what the netlist gives.
+set slot_def [env_or FLOORPLAN_SLOT_DEF ""]
+if {$slot_def ne ""} {
+    set stream [open [need_file $slot_def]]
+    set slot_text [read $stream]
+    close $stream
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $slot_text -> slot_units]
+        || ![regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;} $slot_text -> die_x0 die_y0 die_x1 die_y1]} {
+        error "no units or die area in $slot_def"
+    }
+    set slot_rows [regexp -all -inline -line {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;$} $slot_text]
+    if {![llength $slot_rows]} {
+        error "no rows in $slot_def"
+    }
+    set row_dbu [expr {round(0.27 * $slot_units)}]
+    set slot_core {}
+    foreach {line x y count step} $slot_rows {
+        set box [list $x $y [expr {$x + $count * $step}] [expr {$y + $row_dbu}]]
+        if {$slot_core eq ""} {
+            set slot_core $box
+        } else {
+            set slot_core [list [expr {min([lindex $slot_core 0], $x)}] [expr {min([lindex $slot_core 1], $y)}] \
+                [expr {max([lindex $slot_core 2], [lindex $box 2])}] [expr {max([lindex $slot_core 3], [lindex $box 3])}]]
+        }
+    }
+    lassign [lmap value $slot_core {expr {double($value) / $slot_units}}] core_margin core_bottom_slot core_right_slot core_top_slot
+    if {abs($core_margin - $core_bottom_slot) > 1e-6} {
+        error "the core of $slot_def has margins of $core_margin and $core_bottom_slot um"
+    }
+    set core_width [expr {$core_right_slot - $core_margin}]
+    set core_height [expr {$core_top_slot - $core_bottom_slot}]
+    puts [format "slot of %s: die %.3f x %.3f um, core %.2f x %.2f um from (%.2f, %.2f)" $slot_def \
+        [expr {double($die_x1 - $die_x0) / $slot_units}] [expr {double($die_y1 - $die_y0) / $slot_units}] \
+        $core_width $core_height $core_margin $core_bottom_slot]
+}
+
 # Arrange the macros by the core height
-# Below 185 um they form one row under the north edge, in face-to-face pairs (MY then R0) from the east edge westward.
-# From 185 um they form four columns of two at the east, flush with the north and south edges.
+# Below 185 um they form one row under the north edge, in face-to-face pairs (MY then R0) from the east edge westward,
+# or with every pin edge facing west (R0), each macro with a channel of its own. From 185 um they form four columns
+# of two at the east, flush with the north and south edges.
+set facing [env_or FLOORPLAN_FACING pairs]
+if {$facing ni {pairs west}} {
+    error "FLOORPLAN_FACING must be pairs or west, not \"$facing\""
+}
+if {$facing eq "pairs"} {
+    set channel_count [expr {$sram_count / 2}]
+    set channel_macros {}
+    for {set pair 0} {$pair < $channel_count} {incr pair} {
+        lappend channel_macros [lrange $macros [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    }
+    set back_gaps [expr {$channel_count - 1}]
+} else {
+    set channel_count $sram_count
+    set channel_macros [lmap macro $macros {list $macro}]
+    set back_gaps 0
+}
 if {$core_height < 185.0} {
     set arrangement row
     set channel 0.0
-    foreach pair {0 1 2 3} {
-        set channel [expr {max($channel, [channel_width [lrange $macros [expr {2 * $pair}] [expr {2 * $pair + 1}]]])}]
+    foreach beside $channel_macros {
+        set channel [expr {max($channel, [channel_width $beside])}]
     }
 
     # Widen the core where the row would not fit, keeping the height, with a track a macro for snapping
-    set row_width [expr {8 * $sram_width + 4 * $channel + 3 * $back_gap + 8 * [layer_pitch M5]}]
+    set row_width [expr {$sram_count * $sram_width + $channel_count * $channel + $back_gaps * $back_gap \
+        + $sram_count * [layer_pitch M5]}]
+    if {$slot_def ne "" && $row_width > $core_width} {
+        error [format "the macro row of %.2f um does not fit the slot's core of %.2f um" $row_width $core_width]
+    }
     if {$row_width > $core_width} {
         puts [format "core widened from %.2f um to hold the macro row of %.2f um" $core_width $row_width]
         set core_width [expr {ceil($row_width / $grid_step) * $grid_step}]
     }
 } else {
+    if {$sram_count != 8 || $facing ne "pairs"} {
+        error "the column arrangement takes eight macros in pairs"
+    }
     set arrangement columns
     set channel [expr {max([channel_width [lrange $macros 0 3]], [channel_width [lrange $macros 4 7]])}]
 }
@@ -192,6 +253,12 @@ set die_margin_min [expr {$grid_step / 2}]
 set die_rows [expr {int(ceil(max($core_top + $die_margin_min, ($core_right + $die_margin_min) / $aspect) / $row_height - 1e-6))}]
 set die_height [expr {round($die_rows * $row_height * 1000) / 1000.0}]
 set die_width [expr {round($aspect * $die_height * 1000) / 1000.0}]
+if {$slot_def ne ""} {
+    set core_bottom $core_bottom_slot
+    set core_top $core_top_slot
+    set die_width [expr {double($die_x1 - $die_x0) / $slot_units}]
+    set die_height [expr {double($die_y1 - $die_y0) / $slot_units}]
+}
 puts [format "core %.2f x %.2f um (%.3f:1), utilization %.2f%%" \
     $core_width $core_height [expr {$core_width / $core_height}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -232,39 +299,46 @@ set m5_columns [track_pattern M5 x]
 # Lay out the macros, pin edges on the M5 track grid and M4 pins on M4 tracks
 set placements {}
 if {$arrangement eq "row"} {
-    set row_width [expr {8 * $sram_width + 4 * $channel}]
+    set row_width [expr {$sram_count * $sram_width + $channel_count * $channel}]
     set spare [expr {$core_width - $row_width}]
 
     # Give a strip too narrow for tapped rows to the channels, less the gaps between backs and what snapping the
     # macros to tracks may take
-    set snapping [expr {3 * $back_gap + 8 * [lindex $m5_columns 1]}]
+    set snapping [expr {$back_gaps * $back_gap + $sram_count * [lindex $m5_columns 1]}]
     set shares [env_or FLOORPLAN_CHANNEL_SHARES ""]
     if {$shares ne ""} {
 
         # Share the whole spare width between the channels, west to east
         # A compact outline leaves no strip beside the row, and a channel with more logic than its subcarriers' may
         # take a larger share.
-        if {[llength $shares] != 4} {
-            error "FLOORPLAN_CHANNEL_SHARES needs four shares, west to east, not \"$shares\""
+        if {[llength $shares] != $channel_count} {
+            error "FLOORPLAN_CHANNEL_SHARES needs $channel_count shares, west to east, not \"$shares\""
         }
         set free [expr {$spare - $snapping}]
         set total [tcl::mathop::+ {*}$shares]
         set channels [lmap share $shares {expr {$channel + floor($free * $share / $total / 0.054) * 0.054}}]
     } else {
         if {$spare < $tap_row_min + $side_halo && $spare > $snapping} {
-            set channel [expr {$channel + floor(($spare - $snapping) / 4 / 0.054) * 0.054}]
+            set channel [expr {$channel + floor(($spare - $snapping) / $channel_count / 0.054) * 0.054}]
         }
-        set channels [lrepeat 4 $channel]
+        set channels [lrepeat $channel_count $channel]
     }
     set y [snap_to_track [expr {$core_top - $sram_height}] $pin_offset_y $m4_rows down]
     set east $core_right
-    foreach pair {3 2 1 0} {
-        set channel [lindex $channels $pair]
+    for {set index [expr {$channel_count - 1}]} {$index >= 0} {incr index -1} {
+        set channel [lindex $channels $index]
         set x_r0 [snap_to_track [expr {$east - $sram_width}] $pin_offset_x $m5_columns down]
-        set x_my [snap_to_track [expr {$x_r0 - $channel - $sram_width}] [expr {$sram_width - $pin_offset_x}] $m5_columns down]
-        lappend placements [lindex $macros [expr {2 * $pair + 1}]] $x_r0 $y R0
-        lappend placements [lindex $macros [expr {2 * $pair}]] $x_my $y MY
-        set east [expr {$x_my - $back_gap}]
+        if {$facing eq "pairs"} {
+            set x_my [snap_to_track [expr {$x_r0 - $channel - $sram_width}] [expr {$sram_width - $pin_offset_x}] $m5_columns down]
+            lappend placements [lindex $macros [expr {2 * $index + 1}]] $x_r0 $y R0
+            lappend placements [lindex $macros [expr {2 * $index}]] $x_my $y MY
+            set east [expr {$x_my - $back_gap}]
+        } else {
+
+            # Leave the channel west of the pin edge, and let the next macro's back close it
+            lappend placements [lindex $macros $index] $x_r0 $y R0
+            set east [expr {$x_r0 - $channel}]
+        }
     }
 } else {
     set y_north [snap_to_track [expr {$core_top - $sram_height}] $pin_offset_y $m4_rows down]
@@ -301,21 +375,11 @@ tapcell -distance 25 \
     -halo_width_x $pin_halo -halo_width_y $side_halo \
     -row_min_width [expr {min($tap_row_min, $channel_row_min)}]
 
-# Check that every channel kept its rows
-foreach {macro x y orientation} $placements {
-    if {$orientation ne "R0"} continue
-    set east_box [$macro getBBox]
-    set rows_inside 0
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box xMax] <= [$east_box xMin] && [$box xMin] >= [$east_box xMin] - [dbu $channel]
-            && [$box yMin] >= [$east_box yMin] && [$box yMax] <= [$east_box yMax]} {
-            incr rows_inside
-        }
-    }
-    if {$rows_inside == 0} {
-        error "the channel west of [$macro getName] has no rows"
-    }
+# Check that every channel, west of each pin edge that faces west, kept its rows
+set facing_west [llength [lsearch -all [lmap {macro x y orientation} $placements {set orientation}] R0]]
+set kept [llength [macro_channels]]
+if {$kept != $facing_west} {
+    error "only $kept of the $facing_west channels west of a pin edge have rows"
 }
 
 # Find the stretch of a core edge that no macro stands beside
@@ -393,57 +457,88 @@ proc bus_ports {pattern} {
     return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
 }
 
-suppress_message PPL 70
-
-# West: the samples in order from the south, valid and marker between samples 3 and 4
-set samples [bus_ports in_data]
-set half [expr {[llength $samples] / 2}]
-set west_ports [concat [lrange $samples 0 [expr {$half - 1}]] in_valid in_mark [lrange $samples $half end]]
-lassign [free_stretch west] west_from west_to
-place_pin_line $west_ports west {M4 M6} $west_from $west_to
-
-# East: lane by lane from the south, each lane's data with its valid and start of block
-set east_ports {}
-set lane_data [bus_ports out_data]
-set lanes [llength [bus_ports out_valid]]
-set lane_bits [expr {[llength $lane_data] / $lanes}]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    lappend east_ports {*}[lrange $lane_data [expr {$lane * $lane_bits}] [expr {($lane + 1) * $lane_bits - 1}]]
-    lappend east_ports "out_valid\[$lane\]" "out_sob\[$lane\]"
-}
-lassign [free_stretch east] east_from east_to
-# Take the stretch beside no macro when it gives each pin an M6 track, which leaves the pins on each of the two layers
-# two tracks apart or more, and the whole edge otherwise
-set east_needed [expr {[llength $east_ports] * [layer_pitch M6]}]
-if {$east_to - $east_from < $east_needed} {
-    set east_from $core_bottom
-    set east_to $core_top
-}
-place_pin_line $east_ports east {M4 M6} $east_from $east_to
-
-# North: the AXI4-Lite port and its forwarded clock, packed from the west end of the free stretch or of the edge
-# Signals on M5 and M7 pass over the macros, so the pins may stand above one.
-set axi_ports [list cfg_clk_out]
-foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
-    if {[string match s_axi_* $bterm]} {
-        lappend axi_ports $bterm
+# Copy the slot's signal pins, each with its layer and shape
+proc copy_slot_pins {slot_text} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set copied 0
+    set pattern {^    - (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\n      \+ PORT\n        \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n        \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$}
+    foreach {line name layer_name x0 y0 x1 y1 status x y} [regexp -all -inline -line -linestop $pattern $slot_text] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "the slot has a pin $name that this netlist lacks"
+        }
+        set layer [$tech findLayer $layer_name]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+        incr copied
     }
+    return $copied
 }
-set axi_pitch 0.192
-set axi_span [expr {[llength $axi_ports] * $axi_pitch}]
-lassign [free_stretch north] north_from north_to
-if {$north_to - $north_from < $axi_span} {
-    set north_from $core_left
-}
-set north_to [expr {$north_from + $axi_span}]
-place_pin_line $axi_ports north {M5 M7} $north_from $north_to
 
-# South centre: clock in the middle, resets and scan around it
-set south_ports [concat [bus_ports scan_in] scan_en scan_mode core_rst_n core_clk cfg_rst_n [bus_ports scan_out]]
-set south_pitch 0.576
-set centre [expr {($core_left + $core_right) / 2}]
-set south_span [expr {[llength $south_ports] * $south_pitch}]
-place_pin_line $south_ports south {M5 M7} [expr {$centre - $south_span / 2}] [expr {$centre + $south_span / 2}]
+if {$slot_def ne ""} {
+    set copied [copy_slot_pins $slot_text]
+    set listed [llength [regexp -all -inline -line {^    - \S+ \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL$} $slot_text]]
+    if {$copied != $listed} {
+        error "copied $copied of the $listed signal pins of $slot_def"
+    }
+    puts "pins: $copied signal pins copied from $slot_def"
+} else {
+    suppress_message PPL 70
+
+    # West: the samples in order from the south, valid and marker between samples 3 and 4
+    set samples [bus_ports in_data]
+    set half [expr {[llength $samples] / 2}]
+    set west_ports [concat [lrange $samples 0 [expr {$half - 1}]] in_valid in_mark [lrange $samples $half end]]
+    lassign [free_stretch west] west_from west_to
+    place_pin_line $west_ports west {M4 M6} $west_from $west_to
+
+    # East: lane by lane from the south, each lane's data with its valid and start of block
+    set east_ports {}
+    set lane_data [bus_ports out_data]
+    set lanes [llength [bus_ports out_valid]]
+    set lane_bits [expr {[llength $lane_data] / $lanes}]
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend east_ports {*}[lrange $lane_data [expr {$lane * $lane_bits}] [expr {($lane + 1) * $lane_bits - 1}]]
+        lappend east_ports "out_valid\[$lane\]" "out_sob\[$lane\]"
+    }
+    lassign [free_stretch east] east_from east_to
+    # Take the stretch beside no macro when it gives each pin an M6 track, which leaves the pins on each of the two layers
+    # two tracks apart or more, and the whole edge otherwise
+    set east_needed [expr {[llength $east_ports] * [layer_pitch M6]}]
+    if {$east_to - $east_from < $east_needed} {
+        set east_from $core_bottom
+        set east_to $core_top
+    }
+    place_pin_line $east_ports east {M4 M6} $east_from $east_to
+
+    # North: the AXI4-Lite port and its forwarded clock, packed from the west end of the free stretch or of the edge
+    # Signals on M5 and M7 pass over the macros, so the pins may stand above one.
+    set axi_ports [list cfg_clk_out]
+    foreach bterm [lsort -dictionary [lmap b [$block getBTerms] {$b getName}]] {
+        if {[string match s_axi_* $bterm]} {
+            lappend axi_ports $bterm
+        }
+    }
+    set axi_pitch 0.192
+    set axi_span [expr {[llength $axi_ports] * $axi_pitch}]
+    lassign [free_stretch north] north_from north_to
+    if {$north_to - $north_from < $axi_span} {
+        set north_from $core_left
+    }
+    set north_to [expr {$north_from + $axi_span}]
+    place_pin_line $axi_ports north {M5 M7} $north_from $north_to
+
+    # South centre: clock in the middle, resets and scan around it
+    set south_ports [concat [bus_ports scan_in] scan_en scan_mode core_rst_n core_clk cfg_rst_n [bus_ports scan_out]]
+    set south_pitch 0.576
+    set centre [expr {($core_left + $core_right) / 2}]
+    set south_span [expr {[llength $south_ports] * $south_pitch}]
+    place_pin_line $south_ports south {M5 M7} [expr {$centre - $south_span / 2}] [expr {$centre + $south_span / 2}]
+    puts [format "pins: west %.1f-%.1f, east %.1f-%.1f, north %.1f-%.1f, south centre %.1f" \
+        $west_from $west_to $east_from $east_to $north_from $north_to $centre]
+}
 
 # Check that every port has a place
 set unplaced {}
@@ -461,8 +556,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     error "ports without a place: [lrange $unplaced 0 9]"
 }
-puts [format "pins: west %.1f-%.1f, east %.1f-%.1f, north %.1f-%.1f, south centre %.1f" \
-    $west_from $west_to $east_from $east_to $north_from $north_to $centre]
 
 # Report rows and taps
 set rows [llength [$block getRows]]

@@ -31,7 +31,7 @@ flavours = ("R", "L", "SL")
 # reader can't find is dropped with only a warning.
 lef_files = [need_file(os.path.join(kit_dir, "lef", "asap7_tech_1x_201209.lef"))]
 lef_files += [need_file(os.path.join(kit_dir, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef")) for tag in flavours]
-lef_files.append(need_file(os.path.join(kit_dir, "lef", "fakeram_256x128.lef")))
+lef_files.append(need_file(os.path.join(kit_dir, "lef", os.environ.get("SRAM_MASTER", "fakeram_256x128") + ".lef")))
 cell_gds = [need_file(os.path.join(kit_dir, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds")) for tag in flavours]
 
 technology = pya.Technology()

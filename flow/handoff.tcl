@@ -169,7 +169,7 @@ switch $view {
             " * Clocks: [join $clocks {, }]." \
             " * Left out: $other mode, which has a view of its own, ${design_top}_${other}_$corner.lib." \
             {*}$gates \
-            " * Estimated: the SRAM (fakeram_256x128) has a typical view only, so its own delays here are the" \
+            " * Estimated: the SRAM ($::sram_master) has a typical view only, so its own delays here are the" \
             " * typical ones at every corner, widened by the SRAM derate of the $mode constraints." \
             " */" ""] "\n"]
         set stream [open $output w]

@@ -31,18 +31,22 @@ proc need_file {path} {
 set build_dir [env_or BUILD_DIR build/shama_pfb]
 set thread_count [env_or THREADS 8]
 
+# SRAM macro of the level and how many it places
+set sram_master [env_or SRAM_MASTER fakeram_256x128]
+set sram_count [env_or SRAM_COUNT 8]
+
 proc read_layout_libraries {} {
-    global kit_dir vt_tags
+    global kit_dir vt_tags sram_master
     read_lef [need_file $kit_dir/lef/asap7_tech_1x_201209.lef]
     foreach tag $vt_tags {
         read_lef [need_file $kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef]
     }
-    read_lef [need_file $kit_dir/lef/fakeram_256x128.lef]
+    read_lef [need_file $kit_dir/lef/$sram_master.lef]
 }
 
 # Read one corner: SS (0.63 V, 100 C) or FF
 proc read_timing_libraries {corner} {
-    global kit_lib_dir vt_names
+    global kit_lib_dir vt_names sram_master
     foreach vt $vt_names {
         foreach name [list \
             AO_${vt}_${corner}_nldm_211120.lib.gz \
@@ -53,7 +57,7 @@ proc read_timing_libraries {corner} {
             read_liberty [need_file $kit_lib_dir/asap7sc7p5t_$name]
         }
     }
-    read_liberty [need_file $kit_lib_dir/fakeram_256x128.lib]
+    read_liberty [need_file $kit_lib_dir/$sram_master.lib]
 }
 
 # Return {scan_master needs_inverter} for a flop that has a scan twin, or {} for any other master.
@@ -90,32 +94,42 @@ proc macro_instances {} {
     return $found
 }
 
-# Return {west east rows_from rows_to} for each channel between a face-to-face pair of SRAMs (MY then R0) that has rows
-# rows_from and rows_to bound the channel's rows in x, in database units.
+# Return {west east rows_from rows_to west_faces} for each channel west of an SRAM's pin edge (R0) that has rows
+# The channel is closed on the west by the nearest macro in the row, facing it (MY) or turning its back on it (R0),
+# or by the core's edge, in which case west is empty. rows_from and rows_to bound the channel's rows in x, in database
+# units. Only a facing west macro has its pins in the channel.
 proc macro_channels {} {
     set block [ord::get_db_block]
+    set core_box [$block getCoreArea]
     set channels {}
     foreach east [macro_instances] {
         if {[$east getOrient] ne "R0"} continue
         set east_box [$east getBBox]
-        foreach west [macro_instances] {
-            set west_box [$west getBBox]
-            if {[$west getOrient] ne "MY" || [$west_box yMin] != [$east_box yMin]} continue
-            set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
-            if {$gap < 2.0 || $gap > 40.0} continue
-            set rows_from [$east_box xMin]
-            set rows_to [$west_box xMax]
-            foreach row [$block getRows] {
-                set row_box [$row getBBox]
-                if {[$row_box xMin] >= [$west_box xMax] && [$row_box xMax] <= [$east_box xMin]
-                    && [$row_box yMin] >= [$east_box yMin] && [$row_box yMax] <= [$east_box yMax]} {
-                    set rows_from [expr {min($rows_from, [$row_box xMin])}]
-                    set rows_to [expr {max($rows_to, [$row_box xMax])}]
-                }
+        set west ""
+        set west_x [$core_box xMin]
+        foreach other [macro_instances] {
+            set other_box [$other getBBox]
+            if {[$other_box yMin] != [$east_box yMin] || [$other_box xMax] > [$east_box xMin]} continue
+            if {[$other_box xMax] >= $west_x} {
+                set west $other
+                set west_x [$other_box xMax]
             }
-            if {$rows_to > $rows_from} {
-                lappend channels [list $west $east $rows_from $rows_to]
+        }
+        set west_faces [expr {$west ne "" && [$west getOrient] eq "MY"}]
+        set gap [microns [expr {[$east_box xMin] - $west_x}]]
+        if {$gap < 2.0 || $gap > 40.0} continue
+        set rows_from [$east_box xMin]
+        set rows_to $west_x
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box xMin] >= $west_x && [$row_box xMax] <= [$east_box xMin]
+                && [$row_box yMin] >= [$east_box yMin] && [$row_box yMax] <= [$east_box yMax]} {
+                set rows_from [expr {min($rows_from, [$row_box xMin])}]
+                set rows_to [expr {max($rows_to, [$row_box xMax])}]
             }
+        }
+        if {$rows_to > $rows_from} {
+            lappend channels [list $west $east $rows_from $rows_to $west_faces]
         }
     }
     return $channels
@@ -141,10 +155,34 @@ proc scan_area {master} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
+# Subcarriers whose words a macro holds, read from its hierarchical name
+proc macro_subcarriers {macro} {
+    set name [$macro getName]
+    if {[regexp {^sram_pair\\?\[(\d+)\\?\]} $name -> pair]} {
+        return [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+    }
+    if {[regexp {subcarrier\\?\[(\d+)\\?\]} $name -> index]} {
+        return [list $index]
+    }
+    error "cannot read a subcarrier number from $name"
+}
+
 # Area of the cells that belong to a macro's subcarrier, read from the hierarchical names
 # The macro sits two levels under its subcarrier (the SRAM wrapper, then the macro).
+# A macro of a pair wrapper (sram_pair[k]) holds subcarriers 2k and 2k+1, whose units lie beside it in the hierarchy.
 proc subcarrier_cell_area {macro} {
     set name [$macro getName]
+    if {[regexp {^sram_pair\\?\[(\d+)\\?\]} $name -> pair]} {
+        set subcarriers [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+        set area 0.0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^subcarrier\\?\[(\d+)\\?\][./]} [$inst getName] -> index] || $index ni $subcarriers} continue
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set area [expr {$area + [scan_area $master]}]
+        }
+        return $area
+    }
     if {![regsub {[./][^./]+[./][^./]+$} $name "" prefix]} {
         return 0.0
     }
@@ -166,7 +204,7 @@ proc stage_done {name start} {
 
 # Read SS and FF as the two corners of one session, for repairs that weigh setup and hold together
 proc read_timing_corners {} {
-    global kit_lib_dir vt_names
+    global kit_lib_dir vt_names sram_master
     define_corners SS FF
     foreach corner {SS FF} {
         foreach vt $vt_names {
@@ -179,12 +217,13 @@ proc read_timing_corners {} {
                 read_liberty -corner $corner [need_file $kit_lib_dir/asap7sc7p5t_$name]
             }
         }
-        read_liberty -corner $corner [need_file $kit_lib_dir/fakeram_256x128.lib]
+        read_liberty -corner $corner [need_file $kit_lib_dir/$sram_master.lib]
     }
 }
 
 # Add a shift scene for each corner given, beside the func scenes of read_timing_corners
 proc define_shift_scenes {corners} {
+    global sram_master
     set_mode func
     set libraries {}
     foreach lib [get_libs *] {
@@ -197,7 +236,7 @@ proc define_shift_scenes {corners} {
     }
     set_mode shift
     foreach corner $corners {
-        define_scene shift_$corner -mode shift -liberty [concat [dict get $libraries $corner] fakeram_256x128]
+        define_scene shift_$corner -mode shift -liberty [concat [dict get $libraries $corner] $sram_master]
     }
     set_mode func
 }

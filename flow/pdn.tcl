@@ -203,7 +203,8 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_pitch -max_rows $st
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: the core's M5 straps cross their M4 supply pins
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+set sram_masters [lsort -unique [lmap macro [macro_instances] {[$macro getMaster] getName}]]
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -27,18 +27,19 @@ set density [env_or PLACE_DENSITY 0.60]
 # Without it the DFT spreads into the channels. A channel without rows is skipped.
 set channels 0
 foreach channel [macro_channels] {
-    lassign $channel west east rows_from rows_to
-    set west_box [$west getBBox]
+    lassign $channel west east rows_from rows_to west_faces
+    set west_edge [expr {$west eq "" ? [[$block getCoreArea] xMin] : [[$west getBBox] xMax]}]
     set east_box [$east getBBox]
-    set gap [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+    set gap [microns [expr {[$east_box xMin] - $west_edge}]]
     set height [microns [$east_box dy]]
-    set west_halo [microns [expr {$rows_from - [$west_box xMax]}]]
+    set west_halo [microns [expr {$rows_from - $west_edge}]]
     set east_halo [microns [expr {[$east_box xMin] - $rows_to}]]
-    set west_strip [expr {$west_halo + [subcarrier_cell_area $west] / ($height * $density)}]
+    set west_cells [expr {$west_faces ? [subcarrier_cell_area $west] : 0.0}]
+    set west_strip [expr {$west_halo + $west_cells / ($height * $density)}]
     set east_strip [expr {$east_halo + [subcarrier_cell_area $east] / ($height * $density)}]
     if {$west_strip + $east_strip >= $gap} continue
     set blockage [odb::dbBlockage_create $block \
-        [expr {[$west_box xMax] + [dbu $west_strip]}] [$east_box yMin] \
+        [expr {$west_edge + [dbu $west_strip]}] [$east_box yMin] \
         [expr {[$east_box xMin] - [dbu $east_strip]}] [$east_box yMax]]
     $blockage setSoft
     puts [format "channel %.2f um wide beside %s: strips of %.2f and %.2f um, %.2f um blocked" \

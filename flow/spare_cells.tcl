@@ -94,18 +94,29 @@ for {set row 0} {$row < $rows} {incr row} {
 puts [format "spare strip %.2f x %.2f um: %d x %d tiles of %.2f x %.2f um" $strip_width $strip_height \
     $columns $rows $tile_width $tile_height]
 
-# Add groups along each channel between a face-to-face pair of SRAMs, at the centre of its rows
+# Add groups along each macro channel, in one column at the centre of its rows
+# Rows wider than SPARE_CHANNEL_COLUMN get two columns at their quarter points, since one column at the centre would
+# leave the rows beside the pin edges beyond the reach.
+set spare_channel_column [env_or SPARE_CHANNEL_COLUMN 20.0]
 set channel_groups 0
 foreach channel [macro_channels] {
     lassign $channel west east rows_from rows_to
     set east_box [$east getBBox]
-    set centre_x [microns [expr {($rows_from + $rows_to) / 2}]]
+    set rows_width [microns [expr {$rows_to - $rows_from}]]
+    if {$rows_width > $spare_channel_column} {
+        set columns_x [list [microns [expr {$rows_from + ($rows_to - $rows_from) / 4}]] \
+            [microns [expr {$rows_from + 3 * ($rows_to - $rows_from) / 4}]]]
+    } else {
+        set columns_x [list [microns [expr {($rows_from + $rows_to) / 2}]]]
+    }
     set height [microns [$east_box dy]]
     set count [expr {max(1, int(ceil($height / $spare_channel_step)))}]
-    for {set index 0} {$index < $count} {incr index} {
-        lappend sites [list $centre_x [expr {[microns [$east_box yMin]] + ($index + 0.5) * $height / $count}]]
+    foreach centre_x $columns_x {
+        for {set index 0} {$index < $count} {incr index} {
+            lappend sites [list $centre_x [expr {[microns [$east_box yMin]] + ($index + 0.5) * $height / $count}]]
+        }
+        incr channel_groups $count
     }
-    incr channel_groups $count
 }
 puts "spare groups: [expr {[llength $sites] - $channel_groups}] in the strip, $channel_groups along the channels"
 

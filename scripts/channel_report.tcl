@@ -22,17 +22,20 @@ proc box_microns {box} {
 set regions {}
 set macro_bottom ""
 foreach channel [macro_channels] {
-    lassign $channel west east rows_from rows_to
+    lassign $channel west east rows_from rows_to west_faces
     lassign [box_microns [$east getBBox]] x0 y0 x1 y1
     set from [microns $rows_from]
     set to [microns $rows_to]
-    regexp {subcarrier\\?\[(\d+)\\?\]} [$west getName] -> first
-    regexp {subcarrier\\?\[(\d+)\\?\]} [$east getName] -> second
-    dict set regions "channel $first-$second" [list $from $y0 $to $y1]
+    set subcarriers [macro_subcarriers $east]
+    if {$west_faces} {
+        set subcarriers [concat [macro_subcarriers $west] $subcarriers]
+    }
+    set subcarriers [lsort -integer $subcarriers]
+    dict set regions "channel [lindex $subcarriers 0]-[lindex $subcarriers end]" [list $from $y0 $to $y1]
     set macro_bottom [expr {$macro_bottom eq "" ? $y0 : min($macro_bottom, $y0)}]
 }
-if {[dict size $regions] != 4} {
-    error "found [dict size $regions] channels, not 4"
+if {[dict size $regions] == 0} {
+    error "found no macro channels"
 }
 lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 dict set regions "logic strip" [list $core_x0 $core_y0 $core_x1 [expr {$macro_bottom - 0.54}]]
@@ -93,9 +96,11 @@ file delete -force $congestion_file
 global_route -congestion_iterations 0 -allow_congestion -congestion_report_file $congestion_file
 set edge_strips {}
 foreach channel [macro_channels] {
-    lassign $channel west east
-    lassign [box_microns [$west getBBox]] x0 y0 x1 y1
-    lappend edge_strips [list $x1 $y0 [expr {$x1 + 3.0}] $y1]
+    lassign $channel west east rows_from rows_to west_faces
+    if {$west_faces} {
+        lassign [box_microns [$west getBBox]] x0 y0 x1 y1
+        lappend edge_strips [list $x1 $y0 [expr {$x1 + 3.0}] $y1]
+    }
     lassign [box_microns [$east getBBox]] x0 y0 x1 y1
     lappend edge_strips [list [expr {$x0 - 3.0}] $y0 $x0 $y1]
 }

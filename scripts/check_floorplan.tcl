@@ -25,6 +25,30 @@ set flush_tolerance 0.048
 set scan_chains 16
 set synchronizer_flops 8
 set top_signal_level 7
+set facing [env_or FLOORPLAN_FACING pairs]
+set expected_channels [expr {$facing eq "pairs" ? $sram_count / 2 : $sram_count}]
+
+# Read the core of the slot that the level keeps, the extent of that layout's rows
+set slot_def [env_or FLOORPLAN_SLOT_DEF ""]
+set slot_core ""
+if {$slot_def ne ""} {
+    set stream [open [need_file $slot_def]]
+    set slot_text [read $stream]
+    close $stream
+    regexp {UNITS DISTANCE MICRONS (\d+) ;} $slot_text -> slot_units
+    foreach {line x y count step} [regexp -all -inline -line {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;$} $slot_text] {
+        set box [list [expr {double($x) / $slot_units}] [expr {double($y) / $slot_units}] \
+            [expr {double($x + $count * $step) / $slot_units}] [expr {$y / double($slot_units) + 0.27}]]
+        if {$slot_core eq ""} {
+            set slot_core $box
+        }
+        set slot_core [list [expr {min([lindex $slot_core 0], [lindex $box 0])}] [expr {min([lindex $slot_core 1], [lindex $box 1])}] \
+            [expr {max([lindex $slot_core 2], [lindex $box 2])}] [expr {max([lindex $slot_core 3], [lindex $box 3])}]]
+    }
+    if {$slot_core eq ""} {
+        error "no rows in $slot_def"
+    }
+}
 
 set passed 0
 set failed {}
@@ -169,11 +193,21 @@ if {![dict exists $netlist_cells $design_top]} {
         set note [format ", outline held to %.1f um2 by FLOORPLAN_CELL_AREA" $used_area]
     }
     set utilization [expr {100.0 * ($used_area + $macro_area) / ($core_width * $core_height)}]
-    set ok [expr {[llength $unknown] == 0 && $macro_count == 8 && $netlist_count > 0
+    set ok [expr {[llength $unknown] == 0 && $macro_count == $sram_count && $netlist_count > 0
         && abs($utilization - $utilization_target) <= $utilization_tolerance}]
     set detail [format "%.2f%% (plan %.0f%% within %.1f point): %d cells of %.1f um2 with scan flops%s, %d macros of %.1f um2, core %.1f um2" \
         $utilization $utilization_target $utilization_tolerance $netlist_count $cell_area $note $macro_count $macro_area \
         [expr {$core_width * $core_height}]]
+
+    # A level in an earlier layout's slot keeps that core, and its utilization is only reported
+    if {$slot_core ne ""} {
+        set ok [expr {[llength $unknown] == 0 && $macro_count == $sram_count && $netlist_count > 0
+            && abs($core_left - [lindex $slot_core 0]) < 1e-3 && abs($core_bottom - [lindex $slot_core 1]) < 1e-3
+            && abs($core_right - [lindex $slot_core 2]) < 1e-3 && abs($core_top - [lindex $slot_core 3]) < 1e-3}]
+        set detail [format "%.2f%% in the slot's core of %.2f x %.2f um from %s: %d cells of %.1f um2 with scan flops, %d macros of %.1f um2" \
+            $utilization [expr {[lindex $slot_core 2] - [lindex $slot_core 0]}] [expr {[lindex $slot_core 3] - [lindex $slot_core 1]}] \
+            $slot_def $netlist_count $cell_area $macro_count $macro_area]
+    }
     if {[llength $unknown]} {
         append detail ", masters without a LEF view: [lrange $unknown 0 9]"
     }
@@ -227,7 +261,7 @@ proc pin_edge {macro} {
 }
 set macro_info {}
 foreach macro $macros {
-    if {![regexp {subcarrier\D*(\d+)} [$macro getName] -> index]} {
+    if {![regexp {(?:subcarrier|sram_pair)\D*(\d+)} [$macro getName] -> index]} {
         set index -1
     }
     dict set macro_info $macro [list $index [$macro getOrient] [pin_edge $macro] [box_microns [$macro getBBox]]]
@@ -266,22 +300,30 @@ foreach macro $macros {
 }
 set channel_blockages 0
 set channels 0
-foreach west_macro $macros {
-    lassign [dict get $macro_info $west_macro] west_index west_orientation west_edge west_box
-    if {$west_edge ne "east"} continue
-    set east_macro ""
-    foreach other $macros {
-        set other_box [lindex [dict get $macro_info $other] 3]
-        if {abs([lindex $other_box 1] - [lindex $west_box 1]) > 1e-3 || [lindex $other_box 0] < [lindex $west_box 2]} continue
-        if {$east_macro eq "" || [lindex $other_box 0] < [lindex [dict get $macro_info $east_macro] 3 0]} {
-            set east_macro $other
-        }
-    }
-    if {$east_macro eq ""} continue
+foreach east_macro $macros {
     lassign [dict get $macro_info $east_macro] east_index east_orientation east_edge east_box
     if {$east_edge ne "west"} continue
+
+    # Close the channel with the nearest macro to the west, or with the core's edge when every pin edge faces west
+    set west_macro ""
+    foreach other $macros {
+        set other_box [lindex [dict get $macro_info $other] 3]
+        if {abs([lindex $other_box 1] - [lindex $east_box 1]) > 1e-3 || [lindex $other_box 2] > [lindex $east_box 0]} continue
+        if {$west_macro eq "" || [lindex $other_box 2] > [lindex [dict get $macro_info $west_macro] 3 2]} {
+            set west_macro $other
+        }
+    }
+    if {$west_macro ne ""} {
+        lassign [dict get $macro_info $west_macro] west_index west_orientation west_edge west_box
+        if {$west_edge ne "east" && $facing eq "pairs"} continue
+        set west_x [lindex $west_box 2]
+    } elseif {$facing eq "west"} {
+        set west_x $core_left
+    } else {
+        continue
+    }
     incr channels
-    set open_from [expr {[lindex $west_box 2] + $pin_halo}]
+    set open_from [expr {$west_x + $pin_halo}]
     set open_to [expr {[lindex $east_box 0] - $pin_halo}]
     set found 0
     foreach blockage [$block getBlockages] {
@@ -297,9 +339,10 @@ foreach west_macro $macros {
         lappend halo_problems "$found soft blockages in the channel west of [$east_macro getName]"
     }
 }
-set ok [expr {$halo_cells == 0 && $halo_rows == 0 && $channels == 4 && $channel_blockages == 4 && [llength $macros] > 0}]
-item halo $ok [format "pin edge %.2f um, other edges %.2f um: %d cells and %d rows inside, soft blockages in %d of %d channels (4 in the plan)%s" \
-    $pin_halo $side_halo $halo_cells $halo_rows $channel_blockages $channels \
+set ok [expr {$halo_cells == 0 && $halo_rows == 0 && $channels == $expected_channels && $channel_blockages == $expected_channels
+    && [llength $macros] > 0}]
+item halo $ok [format "pin edge %.2f um, other edges %.2f um: %d cells and %d rows inside, soft blockages in %d of %d channels (%d in the plan)%s" \
+    $pin_halo $side_halo $halo_cells $halo_rows $channel_blockages $channels $expected_channels \
     [expr {[llength $halo_problems] ? " ([join $halo_problems {; }])" : ""}]]
 
 # Check the sides and order of the pins
@@ -435,38 +478,56 @@ item pins $ok [format "west %d, east %d (%d lanes), north %d, south %d centred a
     [expr {[llength $pin_problems] ? ", problems ([llength $pin_problems]): [join [lrange $pin_problems 0 4] {; }]" : ""}]]
 
 # Check the macro arrangement
-# Pairs hold subcarriers 2i (MY, pins east) and 2i+1 (R0, pins west) side by side, pin edges facing across a channel.
+# Pairs hold macros 2i (MY, pins east) and 2i+1 (R0, pins west) side by side, pin edges facing across a channel. With
+# every pin edge facing west, the macros stand R0 in order from the west, each with its channel west of it.
 set macro_problems {}
-if {[llength $macros] != 8} {
-    lappend macro_problems "[llength $macros] macros, not 8"
+if {[llength $macros] != $sram_count} {
+    lappend macro_problems "[llength $macros] macros, not $sram_count"
 }
 set by_index {}
 dict for {macro info} $macro_info {
     dict set by_index [lindex $info 0] $macro
 }
-for {set pair 0} {$pair < 4} {incr pair} {
+if {$facing eq "west"} {
+    set previous_east ""
+    for {set index 0} {$index < $sram_count} {incr index} {
+        if {![dict exists $by_index $index]} {
+            lappend macro_problems "no macro $index"
+            continue
+        }
+        lassign [dict get $macro_info [dict get $by_index $index]] - orientation edge box
+        if {$orientation ne "R0" || $edge ne "west"} {
+            lappend macro_problems "macro $index stands $orientation with its pins $edge, not R0 with its pins west"
+        }
+        if {$previous_east ne "" && [lindex $box 0] <= $previous_east} {
+            lappend macro_problems "macro $index is not east of macro [expr {$index - 1}]"
+        }
+        set previous_east [lindex $box 2]
+    }
+}
+for {set pair 0} {$facing eq "pairs" && $pair < $sram_count / 2} {incr pair} {
     set even [expr {2 * $pair}]
     set odd [expr {2 * $pair + 1}]
     if {![dict exists $by_index $even] || ![dict exists $by_index $odd]} {
-        lappend macro_problems "no macro for subcarrier $even or $odd"
+        lappend macro_problems "no macro $even or $odd"
         continue
     }
     lassign [dict get $macro_info [dict get $by_index $even]] - west_orientation west_edge west_box
     lassign [dict get $macro_info [dict get $by_index $odd]] - east_orientation east_edge east_box
     if {$west_orientation ne "MY" || $east_orientation ne "R0"} {
-        lappend macro_problems "subcarriers $even and $odd stand $west_orientation and $east_orientation, not MY and R0"
+        lappend macro_problems "macros $even and $odd stand $west_orientation and $east_orientation, not MY and R0"
     }
     if {$west_edge ne "east" || $east_edge ne "west"} {
-        lappend macro_problems "pin edges of subcarriers $even and $odd face $west_edge and $east_edge"
+        lappend macro_problems "pin edges of macros $even and $odd face $west_edge and $east_edge"
     }
     if {abs([lindex $west_box 1] - [lindex $east_box 1]) > 1e-3 || [lindex $east_box 0] <= [lindex $west_box 2]} {
-        lappend macro_problems "subcarrier $odd is not east of subcarrier $even in the same row"
+        lappend macro_problems "macro $odd is not east of macro $even in the same row"
     }
     foreach other $macros {
         set other_box [lindex [dict get $macro_info $other] 3]
         if {[lindex $other_box 0] >= [lindex $west_box 2] && [lindex $other_box 2] <= [lindex $east_box 0]
             && [overlaps [list [lindex $west_box 2] [lindex $west_box 1] [lindex $east_box 0] [lindex $west_box 3]] $other_box]} {
-            lappend macro_problems "[$other getName] stands in the channel of subcarriers $even and $odd"
+            lappend macro_problems "[$other getName] stands in the channel of macros $even and $odd"
         }
     }
 }
@@ -506,8 +567,9 @@ if {$core_height < $column_height_limit} {
 if {$east_end eq "" || $core_right - $east_end > $flush_tolerance || $east_end > $core_right + 1e-6} {
     lappend macro_problems "the macros end [expr {$east_end eq "" ? "nowhere" : [format "%.3f um short of" [expr {$core_right - $east_end}]]}] the east core edge"
 }
-item macros [expr {[llength $macro_problems] == 0}] [format "%d macros in the %s arrangement (core height %.2f um), face-to-face pairs MY then R0, flush within %.3f um%s" \
-    [llength $macros] $arrangement $core_height $flush_tolerance \
+item macros [expr {[llength $macro_problems] == 0}] [format "%d macros in the %s arrangement (core height %.2f um), %s, flush within %.3f um%s" \
+    [llength $macros] $arrangement $core_height \
+    [expr {$facing eq "pairs" ? "face-to-face pairs MY then R0" : "every pin edge facing west (R0)"}] $flush_tolerance \
     [expr {[llength $macro_problems] ? ", problems: [join [lrange $macro_problems 0 4] {; }]" : ""}]]
 
 # Trace a net back through buffers and inverters to what drives it

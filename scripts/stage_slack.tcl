@@ -82,7 +82,7 @@ foreach path_end $ends {
 }
 
 # Time the SRAM read paths from the macros' outputs
-set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram_*"] -filter "direction == output"]
+set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "direction == output"]
 if {![llength $sram_outputs]} {
     error "no SRAM output pins in $input"
 }

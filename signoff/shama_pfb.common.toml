@@ -1,8 +1,5 @@
 # Shama-PFB sign-off settings shared by every release
 
-[[macro]]
-name = "fakeram_256x128"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,6 +10,9 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[macro]]
+name = "fakeram_256x128"
+
 [files]
 synth = "build/shama_pfb/synth/shama_pfb.v"
 def = "build/shama_pfb/6_final.def"

@@ -10,6 +10,9 @@ sdc = ["build/compact_1200/tree/constraints/func.sdc"]
 name = "shift"
 sdc = ["build/compact_1200/tree/constraints/shift.sdc"]
 
+[[macro]]
+name = "fakeram_256x128"
+
 [files]
 synth = "build/shama_pfb_1200_compact/synth/shama_pfb.v"
 def = "build/shama_pfb_1200_compact/6_final.def"

@@ -10,6 +10,9 @@ sdc = ["build/grade_1200_v03/tree/constraints/func.sdc"]
 name = "shift"
 sdc = ["build/grade_1200_v03/tree/constraints/shift.sdc"]
 
+[[macro]]
+name = "fakeram_256x128"
+
 [files]
 synth = "build/shama_pfb_1200_eco/synth_renamed.v"
 def = "build/shama_pfb_1200_eco/6_final.def"

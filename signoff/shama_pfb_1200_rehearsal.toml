@@ -11,6 +11,9 @@ sdc = ["build/grade_1200/tree/constraints/func.sdc"]
 name = "shift"
 sdc = ["build/grade_1200/tree/constraints/shift.sdc"]
 
+[[macro]]
+name = "fakeram_256x128"
+
 [files]
 synth = "build/shama_pfb_1200/synth/shama_pfb.v"
 def = "build/shama_pfb_1200_rehearsal/6_final.def"

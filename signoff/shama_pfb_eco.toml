@@ -10,6 +10,9 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[macro]]
+name = "fakeram_256x128"
+
 [files]
 synth = "build/shama_pfb_eco/synth_renamed.v"
 def = "build/shama_pfb_eco/6_final.def"

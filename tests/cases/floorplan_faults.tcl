@@ -7,12 +7,14 @@ set block [ord::get_db_block]
 set fault [need_env FAULT]
 set die [$block getDieArea]
 
-proc find_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "no instance $name"
+# Find the SRAM of a subcarrier, or of a pair of subcarriers
+proc find_macro {index} {
+    foreach macro [macro_instances] {
+        if {[regexp {(?:subcarrier|sram_pair)\D*(\d+)} [$macro getName] -> found] && $found == $index} {
+            return $macro
+        }
     }
-    return $inst
+    error "no SRAM macro $index"
 }
 
 switch $fault {
@@ -25,8 +27,8 @@ switch $fault {
         puts "moved in_data\[0\] to the east edge"
     }
     macro {
-        # Turn subcarrier 1's SRAM from R0 to MY, so that its pins face away from its channel
-        set macro [find_inst {subcarrier[1].u_subcarrier.u_sram.u_macro}]
+        # Turn the second SRAM from R0 to MY, so that its pins face away from its channel
+        set macro [find_macro 1]
         set location [$macro getLocation]
         $macro setPlacementStatus PLACED
         $macro setOrient MY
@@ -35,8 +37,8 @@ switch $fault {
         puts "turned [$macro getName] to [$macro getOrient]"
     }
     halo {
-        # Put one cell against the pin edge of subcarrier 0's SRAM, inside its halo
-        set macro [find_inst {subcarrier[0].u_subcarrier.u_sram.u_macro}]
+        # Put one cell against the east edge of the first SRAM, inside its halo
+        set macro [find_macro 0]
         set target ""
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] eq "INVx1_ASAP7_75t_R" && [$inst getPlacementStatus] eq "PLACED"} {
