@@ -1,104 +1,13 @@
 #!/usr/bin/env python3
 """Compare a block's abstract with a reference abstract in size and pins."""
 
-import argparse
 import collections
 import sys
 
-SUPPLY_USES = ("POWER", "GROUND")
+from lef_abstract import is_supply, read_abstracts, read_macro
+
 SHOWN_PINS = 5
 DETAILED_PINS = 10
-
-
-def coordinates(path, number, values):
-    try:
-        return tuple(round(float(value), 4) for value in values)
-    except ValueError:
-        raise ValueError(f"{path}:{number}: a coordinate that is not a number in {' '.join(values)}") from None
-
-
-def port_shape(path, number, words, layer):
-    """One geometry statement of a pin's port, as (layer, kind, coordinates)."""
-    keyword = words[0]
-    mask = ""
-    values = words[1:]
-    if values and values[0] == "MASK":
-        mask = f" mask {values[1]}"
-        values = values[2:]
-    if keyword == "VIA":
-        return (f"via {values[-1]}{mask}", keyword, coordinates(path, number, values[:-1]))
-    if layer is None:
-        raise ValueError(f"{path}:{number}: a pin shape before its layer")
-    if keyword == "RECT" and len(values) == 4 or keyword == "POLYGON" and len(values) >= 6 and len(values) % 2 == 0:
-        return (layer + mask, keyword, coordinates(path, number, values))
-    raise ValueError(f"{path}:{number}: a pin geometry that this script does not read: {' '.join(words)}")
-
-
-def read_macro(path):
-    """Size, pins and obstruction layers of the one macro in a LEF."""
-    macro = None
-    size = None
-    pins = {}
-    obstruction_layers = set()
-    pin = None
-    in_port = False
-    in_obstruction = False
-    layer = None
-    with open(path) as source:
-        for number, raw in enumerate(source, 1):
-            line = raw.split("#", 1)[0].strip()
-            if not line:
-                continue
-            words = line.rstrip(";").split()
-            keyword = words[0]
-            if keyword == "MACRO":
-                if macro is not None:
-                    raise ValueError(f"{path}:{number}: a second macro {words[1]}")
-                macro = words[1]
-            elif keyword == "SIZE" and pin is None:
-                size = (float(words[1]), float(words[3]))
-            elif keyword == "PIN":
-                pin = {"direction": None, "use": None, "shapes": []}
-                pins[words[1]] = pin
-                layer = None
-            elif keyword == "PORT" and pin is not None:
-                in_port = True
-                layer = None
-            elif keyword == "END" and in_port and len(words) == 1:
-                in_port = False
-            elif keyword == "END" and pin is not None and len(words) == 2 and words[1] in pins:
-                pin = None
-            elif keyword == "OBS":
-                in_obstruction = True
-                layer = None
-            elif keyword == "END" and in_obstruction and len(words) == 1:
-                in_obstruction = False
-            elif keyword == "DIRECTION" and pin is not None:
-                pin["direction"] = words[1]
-            elif keyword == "USE" and pin is not None:
-                pin["use"] = words[1]
-            elif keyword == "LAYER":
-                layer = words[1]
-                if in_obstruction:
-                    obstruction_layers.add(layer)
-            elif in_port and keyword != "CLASS":
-                pin["shapes"].append(port_shape(path, number, words, layer))
-    if macro is None or size is None:
-        raise ValueError(f"{path}: no macro with a size")
-    if not pins:
-        raise ValueError(f"{path}: the macro has no pins")
-    for name, entry in pins.items():
-        if not entry["shapes"]:
-            raise ValueError(f"{path}: pin {name} has no shape")
-        entry["shapes"].sort()
-    for use in SUPPLY_USES:
-        if not any(entry["use"] == use for entry in pins.values()):
-            raise ValueError(f"{path}: no supply pin of use {use}")
-    return macro, size, pins, obstruction_layers
-
-
-def is_supply(*entries):
-    return any(entry["use"] in SUPPLY_USES for entry in entries)
 
 
 def name_list(names):
@@ -136,17 +45,9 @@ def shape_differences(name, ours, theirs):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lef", help="abstract to check")
-    parser.add_argument("reference", help="abstract that it must equal in size and pins")
-    arguments = parser.parse_args()
-
-    try:
-        macro, size, pins, obstructions = read_macro(arguments.lef)
-        reference_macro, reference_size, reference_pins, reference_obstructions = read_macro(arguments.reference)
-    except (OSError, ValueError, IndexError) as error:
-        print(f"compare lef: FAIL, {error}")
-        return 1
+    arguments, ours, theirs = read_abstracts("compare lef", __doc__, "abstract that it must equal in size and pins", read_macro)
+    macro, size, pins, obstructions = ours
+    reference_macro, reference_size, reference_pins, reference_obstructions = theirs
     print(f"compare lef: {arguments.lef} against {arguments.reference}")
 
     # Size and pin names

@@ -1,32 +1,15 @@
 #!/usr/bin/env python3
 """Pin order along the edges of a block's abstract, against a reference abstract."""
 
-import argparse
 import sys
 
-from compare_lef import is_supply, read_macro
+from lef_abstract import is_supply, read_abstracts
 
 EDGES = ("west", "east", "north", "south")
 SHOWN_PINS = 5
 
 # Coordinates are read to 0.1 nm, so a shape on the boundary lies within this of it
 BOUNDARY_TOLERANCE = 0.0005
-
-
-def read_block(path):
-    """Size and pins of the one macro in a LEF, whose lower-left corner must be its origin."""
-    macro, size, pins, _ = read_macro(path)
-    with open(path) as source:
-        for number, raw in enumerate(source, 1):
-            words = raw.split("#", 1)[0].replace(";", " ").split()
-            if words and words[0] == "ORIGIN":
-                try:
-                    origin = (float(words[1]), float(words[2]))
-                except (IndexError, ValueError):
-                    raise ValueError(f"{path}:{number}: an ORIGIN that this script does not read") from None
-                if origin != (0.0, 0.0):
-                    raise ValueError(f"{path}:{number}: the origin is at {origin[0]:g} {origin[1]:g}, not the lower-left corner")
-    return macro, size, pins
 
 
 def touched_edges(shape, size):
@@ -106,17 +89,9 @@ def edge_figures(entries):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lef", help="abstract to check")
-    parser.add_argument("reference", help="abstract whose pin order it must keep")
-    arguments = parser.parse_args()
-
-    try:
-        macro, size, pins = read_block(arguments.lef)
-        reference_macro, reference_size, reference_pins = read_block(arguments.reference)
-    except (OSError, ValueError, IndexError) as error:
-        print(f"pin order: FAIL, {error}")
-        return 1
+    arguments, ours, theirs = read_abstracts("pin order", __doc__, "abstract whose pin order it must keep")
+    macro, size, pins = ours
+    reference_macro, reference_size, reference_pins = theirs
     print(f"pin order: {arguments.lef} ({macro}, {size[0]:g} x {size[1]:g} um) against {arguments.reference} "
           f"({reference_macro}, {reference_size[0]:g} x {reference_size[1]:g} um)")
 

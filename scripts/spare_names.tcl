@@ -1,6 +1,7 @@
 # Spare register names
 
 source [file join [file dirname [info script]] .. flow libraries.tcl]
+source [file join [file dirname [info script]] register_names.tcl]
 
 # The check runs twice: on the placement, which lists the spare registers that the spare stage created, and on
 # the final layout against that list. A later stage can rename a cell, so the list must come from the placement.
@@ -198,13 +199,7 @@ puts "spare registers of the final layout: $checked, of [dict size $placed] that
 
 # Find the flag register under its own name, as synthesis wrote it
 set flag [need_env FLAG_REGISTER]
-set matches {}
-foreach inst [$block getInsts] {
-    set plain [string map {\\ {}} [$inst getName]]
-    if {$plain eq $flag || [string first "$flag\$_" $plain] == 0} {
-        lappend matches $inst
-    }
-}
+set matches [instances_of_register $block $flag]
 if {[llength $matches] != 1} {
     lappend faults "[llength $matches] instances named $flag in the layout, not one"
 } else {

@@ -1,11 +1,9 @@
 #!/usr/bin/env python3
 """M9 supply straps of a block's abstract, against the grid of a reference abstract."""
 
-import argparse
 import sys
 
-from compare_lef import is_supply
-from pin_order import read_block
+from lef_abstract import READ_ERRORS, fail, is_supply, read_abstracts
 
 STRAP_LAYER = "M9"
 TOLERANCE_UM = 0.001
@@ -93,19 +91,14 @@ def figures(straps):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lef", help="abstract to check")
-    parser.add_argument("reference", help="abstract whose strap grid it must keep")
-    arguments = parser.parse_args()
-
+    arguments, ours, theirs = read_abstracts("supply straps", __doc__, "abstract whose strap grid it must keep")
+    _, size, pins = ours
+    _, reference_size, reference_pins = theirs
     try:
-        _, size, pins = read_block(arguments.lef)
-        _, reference_size, reference_pins = read_block(arguments.reference)
         straps = supply_straps(arguments.lef, pins)
         reference_straps = supply_straps(arguments.reference, reference_pins)
-    except (OSError, ValueError, IndexError) as error:
-        print(f"supply straps: FAIL, {error}")
-        return 1
+    except READ_ERRORS as error:
+        fail("supply straps", error)
     print(f"supply straps: {arguments.lef} ({size[0]:g} x {size[1]:g} um) against {arguments.reference} "
           f"({reference_size[0]:g} x {reference_size[1]:g} um), {STRAP_LAYER}, offsets from the lower-left corner")
 

@@ -1,6 +1,7 @@
 # Faulty copies of a layout with spare cells
 
 source [file join [file dirname [info script]] .. .. flow libraries.tcl]
+source [file join [file dirname [info script]] .. .. scripts register_names.tcl]
 
 read_db [need_file [need_env INPUT_DB]]
 set block [ord::get_db_block]
@@ -124,13 +125,7 @@ switch $fault {
         # Give a register of the design a spare's name, as a metal-only change names the register that a spare holds
         set register [need_env REGISTER]
         set new_name [need_env NEW_NAME]
-        set matches {}
-        foreach inst [$block getInsts] {
-            set plain [string map {\\ {}} [$inst getName]]
-            if {$plain eq $register || [string first "$register\$_" $plain] == 0} {
-                lappend matches $inst
-            }
-        }
+        set matches [instances_of_register $block $register]
         if {[llength $matches] != 1} {
             error "[llength $matches] instances named $register, not one"
         }
