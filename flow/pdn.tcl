@@ -92,6 +92,15 @@ set row_height 0.27
 # M5: at least two straps of each net cross every SRAM to tie its M4 supply pins
 set sram_width [microns [[[lindex [macro_instances] 0] getMaster] getWidth]]
 set m5_pitch [snap_down [expr {$sram_width / 2}] $grid_step]
+
+# Keep the M5 pitch of another grade when it is given
+# A wider macro spaces the straps by its own width, and then the rows of a channel between macros stand up to a pitch
+# from the nearest strap and are fed from one end only.
+set kept_m5_pitch [env_or PDN_M5_PITCH ""]
+if {$kept_m5_pitch ne ""} {
+    puts [format "M5 pitch %.2f um kept, against %.2f um from the SRAM's width" $kept_m5_pitch $m5_pitch]
+    set m5_pitch $kept_m5_pitch
+}
 set m5_width 0.12
 set m5_r [strap_resistance M5 $m5_width]
 set rail_drop [expr {$density * $row_height * $rail_r * $m5_pitch ** 2 / 8}]

@@ -316,14 +316,13 @@ foreach east_macro $macros {
     if {$west_macro ne ""} {
         lassign [dict get $macro_info $west_macro] west_index west_orientation west_edge west_box
         if {$west_edge ne "east" && $facing eq "pairs"} continue
-        set west_x [lindex $west_box 2]
+        set open_from [expr {[lindex $west_box 2] + $pin_halo}]
     } elseif {$facing eq "west"} {
-        set west_x $core_left
+        set open_from $core_left
     } else {
         continue
     }
     incr channels
-    set open_from [expr {$west_x + $pin_halo}]
     set open_to [expr {[lindex $east_box 0] - $pin_halo}]
     set found 0
     foreach blockage [$block getBlockages] {
