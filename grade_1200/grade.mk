@@ -104,12 +104,12 @@ grade-stage-slack: grade-place grade-finish
 	@sed -n '4,/^$$/p' $(GRADE_BUILD)/stage_slack_place.txt | cut -c1-46
 
 # Spare cell census of the grade, on the placement for CI and on the final layout for the release
-# Two planted faults on a copy of the same layout must then each fail their item: the group nearest the middle of
-# the core's south edge removed, which leaves the cells below it beyond the reach, and one spare input taken off its
-# tie net.
+# Three planted faults on a copy of the same layout must then each fail their item: the group nearest the middle of
+# the core's south edge removed, which leaves the cells below it beyond the reach, one spare input taken off its
+# tie net, and one spare turned upside down on its row.
 .PHONY: grade-spare-census grade-spare-census-final
 GRADE_SPARE_CENSUS_DIR := $(GRADE_DIR)/spare_census
-GRADE_SPARE_FAULTS := group_removed:reach input_floating:inputs
+GRADE_SPARE_FAULTS := group_removed:reach input_floating:inputs spare_turned:placement
 
 # $(call spare_census,DB,FOLDER,NAME,FAULTS,SETTINGS) checks DB, with its reports as FOLDER/NAME.*
 define spare_census

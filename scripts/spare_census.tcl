@@ -191,7 +191,8 @@ item groups [expr {[llength $group_problems] == 0}] [format "%d groups of %d cel
     [llength $groups] [dict size $group_masters] [expr {[dict size $group_masters] - 1}] [llength $spare_cells] $share \
     $standard_cells [expr {$unplaced_cells ? ", $unplaced_cells other cells unplaced" : ""}] [problem_note $group_problems]]
 
-# Check that each spare cell is placed on a row, on the site grid, in the row's orientation and on no other cell
+# Check that each spare cell is placed on a row, on the site grid, in the row's orientation or its mirror image about
+# the row's vertical axis where the cell allows it, and on no other cell
 # Cells are binned by their boxes, so that each spare cell meets only its neighbours.
 set core [$block getCoreArea]
 set rows {}
@@ -263,7 +264,8 @@ foreach inst $spare_cells {
         if {($x0 - $row_x0) % $site_width} {
             lappend notes "off the site grid"
         }
-        if {[$inst getOrient] ne $orient} {
+        set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+        if {[$inst getOrient] ne $orient && !([$inst getOrient] eq $flipped && [[$inst getMaster] getSymmetryY])} {
             lappend notes "[$inst getOrient] on a row of $orient"
         }
     }

@@ -71,6 +71,18 @@ switch $fault {
         $net setDoNotTouch 1
         puts "took [$inst getName]/A off [$net getName]"
     }
+    spare_turned {
+        # Turn group 0's first NAND2 upside down on its row, which no row orientation allows
+        set inst [$block findInst spare_g0_nand2_0]
+        if {$inst eq "NULL"} {
+            error "no spare_g0_nand2_0"
+        }
+        set turned [dict get {R0 MX MY R180 MX R0 R180 MY} [$inst getOrient]]
+        set location [$inst getLocation]
+        $inst setOrient $turned
+        $inst setLocation {*}$location
+        puts "turned [$inst getName] to $turned"
+    }
     output_unloaded {
         # Take the loads off the output of a spare in use
         # The spare chosen is the first by name whose output drives logic cells alone, so that no other spare is
@@ -138,7 +150,7 @@ switch $fault {
         puts "renamed $old_name ([[$inst getMaster] getName]) to $new_name"
     }
     default {
-        error "FAULT is group_removed, input_floating, output_unloaded or register_renamed, not $fault"
+        error "FAULT is group_removed, input_floating, spare_turned, output_unloaded or register_renamed, not $fault"
     }
 }
 
