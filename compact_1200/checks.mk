@@ -66,29 +66,33 @@ compact-supply-straps: compact-6_final.gds
 # one of them, still tied and off the chains, and the flag register must keep its RTL name and sit on a chain. The
 # flag register renamed spare_g57_flop_9 in a copy of the final layout must fail, as a register that the spare
 # stage did not place.
-COMPACT_SPARE_LIST := $(COMPACT_SPARE_NAMES_DIR)/placed_spares.txt
-COMPACT_SPARE_FAULT_DB := $(COMPACT_SPARE_NAMES_DIR)/fault_flag_renamed.odb
-COMPACT_SPARE_FAULT_WORDS := spare_g57_flop_9 \([A-Za-z0-9_]+\) was not placed by the spare stage
-compact_spare_names = STEP=final SPARE_LIST=$(COMPACT_SPARE_LIST) INPUT_DB=$(1) FLAG_REGISTER=$(V03_FLAG_REGISTER) \
-    SCAN_ORDER=$(COMPACT_BUILD)/scan_chains_order.txt $(call place_and_route,scripts/spare_names.tcl)
+# $(call spare_names_run,BUILD,FOLDER,DATABASE) checks the final registers of DATABASE
+spare_names_run = STEP=final SPARE_LIST=$(2)/placed_spares.txt INPUT_DB=$(3) FLAG_REGISTER=$(V03_FLAG_REGISTER) \
+    SCAN_ORDER=$(1)/scan_chains_order.txt $(call place_and_route,scripts/spare_names.tcl)
+
+# $(call spare_names_check,BUILD,FOLDER) runs the check on BUILD's placement and final layout, then on the fault
+define spare_names_check
+	@test -f $(1)/scan_chains_order.txt || { echo "spare names: no $(1)/scan_chains_order.txt"; exit 1; }
+	@mkdir -p $(2)
+	@echo "spare names: $(1)/3_place.odb, log in $(2)/placement.log"
+	@status=0; STEP=placement INPUT_DB=$(1)/3_place.odb SYNTH_NETLIST=$(1)/synth/$(TOP).v \
+	    SPARE_LIST=$(2)/placed_spares.txt $(call place_and_route,scripts/spare_names.tcl) \
+	    > $(2)/placement.log 2>&1 || status=$$?; \
+	grep -E '^(synthesized netlist|spare registers|spare names)' $(2)/placement.log \
+	    || tail -n 20 $(2)/placement.log; \
+	test $$status -eq 0
+	@echo "spare names: $(1)/6_final.odb, log in $(2)/final.log"
+	@status=0; $(call spare_names_run,$(1),$(2),$(1)/6_final.odb) > $(2)/final.log 2>&1 || status=$$?; \
+	grep -E '^(chain order|spare registers|flag register|spare names)' $(2)/final.log \
+	    || tail -n 20 $(2)/final.log; \
+	test $$status -eq 0
+	@FAULT=register_renamed REGISTER=$(V03_FLAG_REGISTER) NEW_NAME=spare_g57_flop_9 INPUT_DB=$(1)/6_final.odb \
+	    OUTPUT_DB=$(2)/fault_flag_renamed.odb $(call place_and_route,tests/cases/spare_faults.tcl) \
+	    > $(2)/fault_flag_renamed.log 2>&1 || { tail -n 20 $(2)/fault_flag_renamed.log; exit 1; }
+	$(call compact_fault,spare names,flag_renamed,$(call spare_names_run,$(1),$(2),$(2)/fault_flag_renamed.odb),$(2)/fault_flag_renamed.check.log,$(SPARE_NAMES_FAULT_WORDS))
+	@rm -f $(2)/fault_flag_renamed.odb
+endef
+SPARE_NAMES_FAULT_WORDS := spare_g57_flop_9 \([A-Za-z0-9_]+\) was not placed by the spare stage
 
 compact-spare-names: compact-6_final.gds
-	@test -f $(COMPACT_BUILD)/scan_chains_order.txt || { echo "spare names: no $(COMPACT_BUILD)/scan_chains_order.txt"; exit 1; }
-	@mkdir -p $(COMPACT_SPARE_NAMES_DIR)
-	@echo "spare names: $(COMPACT_BUILD)/3_place.odb, log in $(COMPACT_SPARE_NAMES_DIR)/placement.log"
-	@status=0; STEP=placement INPUT_DB=$(COMPACT_BUILD)/3_place.odb SYNTH_NETLIST=$(COMPACT_BUILD)/synth/$(TOP).v \
-	    SPARE_LIST=$(COMPACT_SPARE_LIST) $(call place_and_route,scripts/spare_names.tcl) \
-	    > $(COMPACT_SPARE_NAMES_DIR)/placement.log 2>&1 || status=$$?; \
-	grep -E '^(synthesized netlist|spare registers|spare names)' $(COMPACT_SPARE_NAMES_DIR)/placement.log \
-	    || tail -n 20 $(COMPACT_SPARE_NAMES_DIR)/placement.log; \
-	test $$status -eq 0
-	@echo "spare names: $(COMPACT_BUILD)/6_final.odb, log in $(COMPACT_SPARE_NAMES_DIR)/final.log"
-	@status=0; $(call compact_spare_names,$(COMPACT_BUILD)/6_final.odb) > $(COMPACT_SPARE_NAMES_DIR)/final.log 2>&1 || status=$$?; \
-	grep -E '^(chain order|spare registers|flag register|spare names)' $(COMPACT_SPARE_NAMES_DIR)/final.log \
-	    || tail -n 20 $(COMPACT_SPARE_NAMES_DIR)/final.log; \
-	test $$status -eq 0
-	@FAULT=register_renamed REGISTER=$(V03_FLAG_REGISTER) NEW_NAME=spare_g57_flop_9 INPUT_DB=$(COMPACT_BUILD)/6_final.odb \
-	    OUTPUT_DB=$(COMPACT_SPARE_FAULT_DB) $(call place_and_route,tests/cases/spare_faults.tcl) \
-	    > $(COMPACT_SPARE_NAMES_DIR)/fault_flag_renamed.log 2>&1 || { tail -n 20 $(COMPACT_SPARE_NAMES_DIR)/fault_flag_renamed.log; exit 1; }
-	$(call compact_fault,spare names,flag_renamed,$(call compact_spare_names,$(COMPACT_SPARE_FAULT_DB)),$(COMPACT_SPARE_NAMES_DIR)/fault_flag_renamed.check.log,$(COMPACT_SPARE_FAULT_WORDS))
-	@rm -f $(COMPACT_SPARE_FAULT_DB)
+	$(call spare_names_check,$(COMPACT_BUILD),$(COMPACT_SPARE_NAMES_DIR))

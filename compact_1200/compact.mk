@@ -74,29 +74,39 @@ compact-signoff-bench: SIGNOFF_CONFIG = $(COMPACT_CONFIG)
 compact-signoff-bench: $(COMPACT_DESIGN)
 	$(call signoff_run,$(COMPACT_BENCH_DIR),--only lock$(comma)design$(comma)bench)
 
-# Density of each channel and of the logic strip, and the congestion of the first global routes, on the placement
+# Reports of a derivative's placement and final layout: channel densities and the congestion of the first global
+# routes, the worst setup slack of each pipeline stage at SS, and a picture of the placement
+# $(call channel_report,LABEL,BUILD) $(call stage_slacks,BUILD,TREE) $(call place_picture,LABEL,BUILD,IMAGE)
+define channel_report
+	@echo "$(1) channel report: $(2)/channel_report.txt"
+	@INPUT_DB=$(2)/3_place.odb REPORT_FILE=$(2)/channel_report.txt $(call place_and_route,scripts/channel_report.tcl) \
+	    > $(2)/channel_report.log 2>&1 || { tail -n 20 $(2)/channel_report.log; exit 1; }
+	@cat $(2)/channel_report.txt
+endef
+
+define stage_slacks
+	$(call grade_stage_slack,$(1)/3_place.odb,,$(1)/stage_slack_place.txt,$(2)/constraints/func.sdc)
+	$(call grade_stage_slack,$(1)/6_final.odb,$(1)/6_final.spef,$(1)/stage_slack_final.txt,$(1)/cts_sdc/func.sdc)
+	@sed -n '4,/^$$/p' $(1)/stage_slack_place.txt | cut -c1-46
+endef
+
+define place_picture
+	@echo "$(1): placement picture $(3)"
+	@DEF=$(2)/3_place.def IMAGE=$(3) $(call draw,flow/picture.tcl) \
+	    > $(2)/3_place_picture.log 2>&1 || { tail -n 20 $(2)/3_place_picture.log; exit 1; }
+endef
+
 .PHONY: compact-channel-report compact-stage-slack compact-place-picture
-COMPACT_CHANNEL_REPORT := $(COMPACT_BUILD)/channel_report.txt
-
-compact-channel-report: compact-place
-	@echo "compact channel report: $(COMPACT_CHANNEL_REPORT)"
-	@INPUT_DB=$(COMPACT_BUILD)/3_place.odb REPORT_FILE=$(COMPACT_CHANNEL_REPORT) $(call place_and_route,scripts/channel_report.tcl) \
-	    > $(COMPACT_BUILD)/channel_report.log 2>&1 || { tail -n 20 $(COMPACT_BUILD)/channel_report.log; exit 1; }
-	@cat $(COMPACT_CHANNEL_REPORT)
-
-# Worst setup slack of each pipeline stage at SS, on the placement and on the final layout
-compact-stage-slack: compact-place compact-finish
-	$(call grade_stage_slack,$(COMPACT_BUILD)/3_place.odb,,$(COMPACT_BUILD)/stage_slack_place.txt,$(COMPACT_TREE)/constraints/func.sdc)
-	$(call grade_stage_slack,$(COMPACT_BUILD)/6_final.odb,$(COMPACT_BUILD)/6_final.spef,$(COMPACT_BUILD)/stage_slack_final.txt,$(COMPACT_BUILD)/cts_sdc/func.sdc)
-	@sed -n '4,/^$$/p' $(COMPACT_BUILD)/stage_slack_place.txt | cut -c1-46
-
-# Picture of the placement, for the record of the trial
 COMPACT_PLACE_PICTURE := doc/images/shama_pfb_1200_compact_place.png
 
+compact-channel-report: compact-place
+	$(call channel_report,compact,$(COMPACT_BUILD))
+
+compact-stage-slack: compact-place compact-finish
+	$(call stage_slacks,$(COMPACT_BUILD),$(COMPACT_TREE))
+
 compact-place-picture: compact-place
-	@echo "compact: placement picture $(COMPACT_PLACE_PICTURE)"
-	@DEF=$(COMPACT_BUILD)/3_place.def IMAGE=$(COMPACT_PLACE_PICTURE) $(call draw,flow/picture.tcl) \
-	    > $(COMPACT_BUILD)/3_place_picture.log 2>&1 || { tail -n 20 $(COMPACT_BUILD)/3_place_picture.log; exit 1; }
+	$(call place_picture,compact,$(COMPACT_BUILD),$(COMPACT_PLACE_PICTURE))
 
 # Spare cell census of the derivative, on the placement for CI and on the final layout for the release, with the
 # grade's planted faults
