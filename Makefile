@@ -731,7 +731,7 @@ handoff_copy = @echo "handoff: $(@F), a copy of $(1)" && cp $(1) $@
 
 # Every release, one after the other, since each may bring release 1.0's layout up to date, and the grade's
 # abstract is compared with 1.0's
-handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.1 .WAIT handoff-2.2 .WAIT handoff-3.0
+handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.1 .WAIT handoff-2.2 .WAIT handoff-3.0 .WAIT handoff-4.0
 
 handoff-1.0:
 	@echo "handoff 1.0: views of $(BUILD), checked against $(SIGNOFF_DIR)/report.json"
@@ -966,16 +966,18 @@ RELEASE_1.1_STEPS = eco-signoff-command $(OWN_CHECKS_ECO) $(ECO_CHECKS)
 RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE) grade-spare-picture
 RELEASE_2.2_STEPS = v03-signoff-command $(OWN_CHECKS_V03) v03-picture v03-paths
 RELEASE_3.0_STEPS = compact-signoff-command $(OWN_CHECKS_COMPACT) compact-place-picture compact-timing-909
+RELEASE_4.0_STEPS = w256-signoff-command $(OWN_CHECKS_W256) w256-place-picture
 
 # Release 1.0 is built, signed off and checked first, then the ECO on its database, then the 1.2 GHz grade, then
 # the metal-only change on the grade's database, then the compact derivative, whose checks read the abstracts of
-# 1.0 and 2.1
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0
+# 1.0 and 2.1, then the four-macro derivative in 2.1's slot
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0
 signoff: $(BUILD)/6_final.gds
-	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.1_STEPS) $(RELEASE_2.2_STEPS) $(RELEASE_3.0_STEPS))
+	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.1_STEPS) $(RELEASE_2.2_STEPS) $(RELEASE_3.0_STEPS) \
+	    $(RELEASE_4.0_STEPS))
 
 # One release alone
-signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0:
+signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0:
 	$(call run_steps,$@,$(RELEASE_$(@:signoff-%=%)_STEPS))
 
 # Continuous integration
@@ -983,7 +985,8 @@ signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0:
 # The ECO's and the grade's steps apply their patches, so a patch that no longer applies fails them.
 CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-function early \
     eco-lint eco-realign-test eco-signoff-function grade-lint grade-signoff-bench grade-early grade-spare-census \
-    v03-lint v03-signoff-bench compact-lint compact-signoff-bench compact-check-floorplan compact-early
+    v03-lint v03-signoff-bench compact-lint compact-signoff-bench compact-check-floorplan compact-early \
+    w256-lint w256-signoff-bench w256-check-floorplan w256-early
 
 ci:
 	@passed=0; failed=0; \
@@ -1002,3 +1005,6 @@ include eco/function.mk eco/layout.mk grade_1200/grade.mk eco/version_03.mk
 
 # Compact derivative of the grade
 include compact_1200/compact.mk
+
+# Derivative of the grade with four 256x256 SRAMs
+include w256_1200/w256.mk w256_1200/faults.mk

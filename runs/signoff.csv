@@ -59,6 +59,21 @@ shama_pfb_1200_eco,setup_slack_ns,0.006207
 shama_pfb_1200_eco,synth_cells,43087
 shama_pfb_1200_eco,timed_endpoints,35645
 shama_pfb_1200_eco,wire_length_um,378363
+shama_pfb_1200_w256,bench_cycles,2111
+shama_pfb_1200_w256,bench_frames_per_cycle,1
+shama_pfb_1200_w256,cell_area_um2,7833
+shama_pfb_1200_w256,core_area_um2,34646.7
+shama_pfb_1200_w256,die_area_um2,36281.1
+shama_pfb_1200_w256,excepted_endpoints,32
+shama_pfb_1200_w256,exceptions,6
+shama_pfb_1200_w256,hold_slack_ns,0.00676
+shama_pfb_1200_w256,max_delays_ns,10.833
+shama_pfb_1200_w256,period_ns,0.833
+shama_pfb_1200_w256,power_mw,75.9753
+shama_pfb_1200_w256,setup_slack_ns,0.00619
+shama_pfb_1200_w256,synth_cells,43198
+shama_pfb_1200_w256,timed_endpoints,35565
+shama_pfb_1200_w256,wire_length_um,363413
 shama_pfb_eco,bench_cycles,2111
 shama_pfb_eco,bench_frames_per_cycle,1
 shama_pfb_eco,cell_area_um2,7564.21
