@@ -541,3 +541,110 @@ signed off.
        ``shama_pfb_1200_compact``
      - passed on run c2: sign-off timed shift mode on ``scan_clk`` and
        judged every port under its prefix
+
+Review of release 4.0
+---------------------
+
+These cases came from reading the plan of release 4.0 (version 0x03 of the
+1.2 GHz grade with four ``fakeram7_256x256`` in release 2.1's die and pins)
+against the specification, the derivative's limits, the kit's abstracts,
+Liberty and models of both macros, and the project's RTL, flow and records.
+The Status column gives each cover's result on run w1, the trial of both
+arrangements, or on run w2, the first full pass of the chosen one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - W1
+     - The flow knows only eight ``fakeram_256x128``. Synthesis reads only
+       its views, so the netlist does not link. The floorplan stops at its
+       count of eight and sizes the row as eight of its width. The grid
+       joins M4 to M5 on that master alone, so the new macros' supply pins
+       reach nothing. The constraints derate ``*/fakeram_256x128``, which
+       matches nothing, and deleting the line drops the 10% derate (22 ps
+       on the 218 ps read arc). The floorplan check wants eight macros, and
+       the pin placer moves the AXI pins about 34 um east into a channel.
+       The same files build releases 1.0 to 3.0.
+     - high
+     - The macro master, count and arrangement are settings of the level
+       (``SRAM_MASTER``, ``SRAM_COUNT``, ``FLOORPLAN_FACING``). The grid's
+       macro connection follows the masters that the netlist places, and
+       the constraints derate every SRAM master. The pins come from release
+       2.1's final layout (``FLOORPLAN_SLOT_DEF``), held by a ``[frozen]``
+       table that starts from it.
+     - sign-off's frozen, macros and grid checks on the derivative, and the
+       final DEFs of releases 1.0 to 3.0 rebuilt with the changed scripts
+     - passed: the five final DEFs came out byte for byte r3's, e6's,
+       h1's, v1's and c2's, 802 signal pins were copied from 2.1, and
+       sign-off's frozen (4 of 4), macros (7 of 7) and grid (7 of 7)
+       checks passed on run w2
+   * - W2
+     - Each ``pfb_subcarrier`` instantiates its own ``sram_256x128`` from its
+       own packed word, so a pair wrapper placed there still gives eight
+       macros, 266 um of macros in a 203 um core. The path
+       ``subcarrier[k].u_subcarrier.u_sram.u_macro`` is used by the latency
+       test, the floorplan's queries and the stage report.
+     - medium
+     - The subcarrier unit sends its packed word out and takes its read
+       word in, and the top holds four pair wrappers. The interface page
+       gives the word layout and the instance names
+       (``sram_pair[k].u_sram.u_macro``), which the tests and the flow
+       follow.
+     - sign-off's equivalence with the derivative's RTL, the bench, and the
+       latency test on the pairs
+     - passed: the bench's twelve runs, the odd-lanes run and the
+       REALIGN_COUNT run pass, the latency test reads 12 and 13 edges
+       with every half write holding its own subcarrier's word, and
+       sign-off's equivalence with the derivative's RTL passed (run w2)
+   * - W3
+     - The spare stage puts one column of groups at the centre of each
+       channel that it finds, and it finds a channel only where a mirrored
+       macro stands west of an unmirrored one. With two 35 um channels the
+       pin-edge rows are about 26.9 um from a group against 20 um. With four
+       macros facing one way no channel is found at all.
+     - medium
+     - The channel finder takes a channel west of every pin edge that faces
+       west, closed by a facing macro, a macro's back or the core's edge.
+       Rows wider than 20 um get two columns of groups at their quarter
+       points.
+     - the spare census with its planted faults on the derivative
+     - passed: the face-to-face trial placed two columns of four groups in
+       each 35 um channel, and the chosen layout one column in each of its
+       four channels, every logic cell within 19.74 um of each kind, and
+       the three planted faults fail (runs w1 and w2)
+   * - W4
+     - Sign-off adds ``power.macro_mw`` to each macro's Liberty power, and
+       the 256x256's Liberty states the 256x128's clock energy and leakage,
+       about 3.4 mW at 833 ps. With 5.5 mW a macro, four macros give
+       35.7 mW against the grade's 49.3 mW, a saving that comes from the
+       abstract and not from the memory.
+     - medium
+     - The locked limit is 8.9 mW for each 256x256, so that each counts as
+       two 256x128s (12.3 mW against 6.17 mW). No saving is claimed.
+     - sign-off's power on the derivative, compared with release 2.1's
+       macro share in the record
+     - passed on run w2: the four macros take 49.4 mW of 76.0 mW on the
+       workload, against 49.3 of 76.0 mW in release 2.1 (run h1)
+   * - W5
+     - Swapping the halves on both the write and the read side changes
+       nothing at any port, so no bench catches it, and a pair that reads
+       only for its even lane has no counterpart while reads do not depend
+       on the lane enables.
+     - medium
+     - The planted faults are a swap on the write side alone, one half
+       written from the other subcarrier, and a read gated by the even
+       lane's enable, run with only the odd lanes enabled. The latency test
+       ties each subcarrier to its half of the word.
+     - the bench on each planted fault (sign-off's faults check), and the
+       latency test
+     - passed: the two write faults fail all thirteen runs and the latency
+       test, the even-lane read fails the odd-lanes run (out_data unknown
+       from cycle 623), and sign-off's faults check caught all three
+       (run w2)

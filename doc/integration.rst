@@ -207,6 +207,39 @@ c2). It is a separate block for a separate slot: it does not replace 2.1 or
   routed timing session, not in sign-off), so it can serve the 1.1 GHz
   product in the smaller slot. Its views are written at 833 ps.
 
+The four-macro derivative
+-------------------------
+
+Release 4.0 is version 0x03 with the 1.2 GHz grade's clocks and port budgets,
+laid out afresh with four ``fakeram7_256x256`` in place of the eight
+``fakeram_256x128`` (``runs/w256_1200.rst``, run w2). It drops into the slot
+of releases 2.1 and 2.2. For you this means:
+
+- Nothing changes at the pins. The die, every signal pin's name, layer,
+  position and shape, and the M9 supply straps are release 2.1's, and
+  ``make handoff-4.0`` holds the abstract to 2.1's in size and in every
+  signal and supply pin. The obstructions differ.
+- The chip's memory test and power plan see four macros, instances
+  ``sram_pair[0..3].u_sram.u_macro``, each holding two subcarriers
+  (``doc/interface.rst``, section Release 4.0, the four-macro derivative).
+  A memory test that walks the macros must address 256 words of 256 bits.
+- Each macro counts as two 256x128s in the power figures, 12.3 mW at 833 ps
+  (3.4 mW from its Liberty and 8.9 mW added), so the four take
+  49.4 mW of the block's 76.0 mW on the workload, against 49.3 of
+  76.0 mW in release 2.1. No saving is claimed for the shared periphery.
+- The block's own static drop is 1.04% of VDD (7.3 mV), against 1.31% in
+  release 2.1, so the top level's grid may drop at most 1.46% up to the M9
+  pins. The grid keeps the grade's M5 pitch over the wider macros, since the
+  first pass, with straps at the macro's half width, read 2.27%.
+- core_clk's latest arrival is 295.3 ps at SS and its skew 38.1 ps;
+  cfg_clk's latest arrival is 286.5 ps. Balance the neighbours to the
+  mean arrivals in ``clock_latency.txt``.
+- The block carries 66 spare groups (924 cells), one column of four in each
+  macro channel. The flag register of version 0x03 is an ordinary scan flop
+  on a chain, and the chains hold 499 or 500 flops.
+- ``vt_census.txt`` counts 52,940 cells, 72.5% RVT, 24.8% LVT and 2.7%
+  SLVT.
+
 Outline and pins
 ----------------
 

@@ -181,6 +181,11 @@ Each subcarrier's SRAM holds four samples a word, the earliest in bits 31 to
 0. A word is written when its fourth sample arrives. Only core reset sets the
 write address to zero.
 
+In release 4.0 two subcarriers share one 256-word by 256-bit SRAM. SRAM k
+holds subcarrier 2k's word in bits 127 to 0 and subcarrier 2k+1's word in bits
+255 to 128, each laid out as above. Both halves are written on the same edge
+at the same address, and both are read together, whatever the lane enables.
+
 Lane output
 -----------
 
@@ -579,3 +584,26 @@ On the east edge, pins of one layer stand 0.25 um apart (0.32 um in release
 offset from the die's south-west corner, and the smaller die holds 15 of
 them instead of 17. A mesh that you draw for release 1.0 therefore meets
 release 3.0's straps as well.
+
+Release 4.0, the four-macro derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is the 1.2 GHz grade with four ``fakeram7_256x256`` SRAMs in
+place of the eight ``fakeram_256x128``. It is version 0x03 (ID 0x50460305)
+with the 1.2 GHz grade's clocks and port budgets, and every port keeps
+release 2.1's name, layer, position and shape, so nothing differs at the
+pins. The word layout is given under Block sequence. The SRAMs are these
+instances, which the latency test and the flow find by name:
+
+====================================  ===========  ==========================
+Instance                              Macro        Subcarriers, bits
+====================================  ===========  ==========================
+``sram_pair[0].u_sram.u_macro``       SRAM 0       0 in 127-0, 1 in 255-128
+``sram_pair[1].u_sram.u_macro``       SRAM 1       2 in 127-0, 3 in 255-128
+``sram_pair[2].u_sram.u_macro``       SRAM 2       4 in 127-0, 5 in 255-128
+``sram_pair[3].u_sram.u_macro``       SRAM 3       6 in 127-0, 7 in 255-128
+====================================  ===========  ==========================
+
+All four take one chip enable, write strobe and address, from the block
+control. The latency, lane output and status behaviour is that of version
+0x03.

@@ -655,3 +655,170 @@ Spare reach              a spare of each kind within about 20 um of every
 Control-logic margin     60 ps of setup at SS after the Vt recovery, where
                          routing left it
 =======================  =====================================================
+
+The four-macro derivative
+-------------------------
+
+Release 4.0 is the 1.2 GHz grade with the kit's 256-word by 256-bit macro,
+``fakeram7_256x256``, in place of each two 256x128 macros. It runs version
+0x03, the function of releases 2.2 and 3.0, cycle for cycle, with core_clk at
+833 ps and cfg_clk at 1,666 ps. It is laid out afresh from the RTL in release
+2.1's die with 2.1's ports, pins, pin order and supply pins, so it drops into
+the slot of releases 2.1 and 2.2 and the chip changes nothing at the pins. The
+level and its sign-off configuration are named ``shama_pfb_1200_w256``, and
+its modes, clocks and port prefixes are those of every other level. Releases
+1.0, 1.1, 2.1, 2.2 and 3.0 do not change and rebuild byte for byte.
+
+You run any flow target on the derivative as ``make w256-<target>`` (``make
+w256-place``, ``make w256-6_final.gds``), and its layout is built in
+``build/shama_pfb_1200_w256``. Figures in this section come from run w1, the
+trial of both arrangements, or from the runs that follow it in
+``runs/w256_1200.rst``.
+
+Pairs of subcarriers
+~~~~~~~~~~~~~~~~~~~~
+
+All eight subcarriers number their samples together, write their words on the
+same edge at the same address, and start their blocks on the same cycle, and
+one enable, write strobe and address from the block control already reach all
+eight buffers. Reads do not depend on the lane enables. Subcarriers 2k and
+2k+1 therefore share macro k, with one address, one write strobe and one chip
+enable for the pair, and no write mask, since both halves are always written
+together. The subcarrier unit no longer holds its SRAM. It sends its packed
+word out and takes its read word in, and the top holds four pair wrappers
+(``sram_256x256_pair``). The interface page gives the word layout and the
+instance names.
+
+The sources are the grade's version 0x02 tree with version 0x03's patches and
+then the pairing patches (``w256_1200/rtl.patch`` and
+``w256_1200/bench.patch``), at TAPS 5. The bench patch adds a 256x256 twin of
+the bench's SRAM model, because the kit's model ORs a write into the word, and
+a ``+lanes`` plusarg for the workload, which runs once more with the odd lanes
+alone.
+
+The macro and its pin edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``fakeram7_256x256`` is 33.25 um wide and 84 um tall. All 523 signal pins
+are on its west edge in M4, 0.144 um apart (``rd_out`` at the bottom,
+``wd_in`` above it, address and controls at the top), which is every third M4
+track and twice the density of the 256x128's 267 pins at 0.288 um. Its LEF
+allows X, Y and R90. R90 would put 523 pins on a 33 um edge, so the macros
+stand R0 or MY. The four macros take 133.0 um of the row against 133.8 um for
+eight 256x128s, and the first synthesis gives 51.91% utilization in release
+2.1's core (6,813.6 um2 of cells with scan flops and 11,172.0 um2 of macros
+over 34,646.1 um2). The utilization is reported, not re-derived.
+
+Arrangement and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is 170.64 um high, under two macro heights, so the macros stay in one
+row flush with the core's north edge. Two arrangements keep release 2.1's
+wires per micron of channel:
+
+- Two face-to-face pairs, MY then R0, with two channels of about 35 um. Each
+  channel faces 2 x 523 pins and holds four subcarriers.
+- Four macros facing west (R0), each with a channel of about 17.5 um west of
+  its pin edge and closed by the next macro's back or by the core's west edge.
+  Each channel faces 523 pins and holds two subcarriers, as in release 2.1.
+
+The trial (run w1) placed both, routed both globally and then through
+detailed routing, and measured each channel with
+``scripts/channel_report.tcl``:
+
+=================================  ===================  ====================
+Figure                             Pairs (w1a)          Facing west (w1b)
+=================================  ===================  ====================
+Channels between pin edge and      34.92, 34.92 um      17.57, 17.49, 17.49,
+back or pin edge                                        17.49 um
+Channel density at placement       17.5%, 18.8%         19.8%, 20.9%,
+                                                        23.1%, 19.3%
+Logic strip density                36.0%                35.8%
+Congested gcells, first routes     34 (2 at pin edges)  30 (2 at pin edges)
+Setup at placement, SS             -22.3 ps             +7.0 ps
+Setup after global route           +20.2 ps             +22.0 ps
+Detailed route, first iteration    2,464 violations     2,396 violations
+Detailed route, last iteration     0                    0
+=================================  ===================  ====================
+
+The global route left the choice open, since both arrangements had two
+congested gcells in the 3 um strips beside the pin edges and none elsewhere in
+the channels, and the detailed route of both ended clean. The pairs put four
+subcarriers into each channel, so the DFT's outputs run further to the pack
+registers of the outer subcarriers (``u_dft8.x1_e7`` to subcarrier 3 at
+-15.6 ps at placement) and the channel faces two pin edges. The derivative
+therefore stands with every pin edge facing west (``FLOORPLAN_FACING`` is
+``west``), with equal shares of the free width (``FLOORPLAN_CHANNEL_SHARES``
+is "1 1 1 1"):
+
+=====  ===========  ========  ===========  ========================
+Macro  Subcarriers  x (um)    Orientation  Channel west of its pins
+=====  ===========  ========  ===========  ========================
+0      0 and 1      19.728    R0           2.16 to 19.73 um
+1      2 and 3      70.464    R0           52.98 to 70.46 um
+2      4 and 5      121.200   R0           103.71 to 121.20 um
+3      6 and 7      171.936   R0           154.45 to 171.94 um
+=====  ===========  ========  ===========  ========================
+
+Placement keeps a soft blockage in the middle of each channel, beyond the
+strip that the east macro's two subcarriers need at the placement density. A
+channel closed by a macro's back takes no cells for that macro. The register
+file stays at the north-west, where the westmost channel lies under the AXI
+pins.
+
+Pins
+~~~~
+
+The floorplan takes the die, the core and all 802 signal pins from release
+2.1's final layout (``FLOORPLAN_SLOT_DEF``), each with its name, layer,
+position and shape, in place of the pin placer. The core is the extent of
+that layout's rows, 203.04 x 170.64 um from (2.16, 2.16). The M9 supply pins
+are the grid's own straps at release 1.0's pitch, width and offset in the same
+die, so they equal 2.1's. Sign-off's ``[frozen]`` table holds the ports, pins,
+pin order and outline to 2.1's final layout, and the project's own check
+compares the derivative's LEF with 2.1's in size and in every signal and
+supply pin.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the grade's, with M5 straps every 6.48 um over the rows and the
+macros, M8 every 10.80 um and M9 at 23.76 um. The macros' M4 supply rails
+cross their whole width, and the grid's macro connection joins M4 to M5 on
+the master that the netlist places. Each 256x256 draws about twice the
+current of a 256x128 at one place, and the grid step's estimate counts 5.5 mW
+for each (two 256x128s at 2.75 mW).
+
+The grid step sets the M5 pitch to half the macro's width, rounded down to
+the 2.16 um grid, so that two straps of each net cross every macro. For the
+256x256 that is 15.12 um, and the first full pass (run w1b) read 2.27% of
+static drop against the limit of 2.5%, worst at the west end of the channel
+rows beside a macro's back (105.5, 98.0 um), which the nearest M5 strap fed
+from one side about 15 um away. The derivative therefore keeps the grade's
+6.48 um (``PDN_M5_PITCH``), which puts five straps of each net across every
+macro, and sign-off then read 1.04% (run w2). The estimate of the grid step:
+
+=============  ===========================  ==============
+Grid           Straps                       Estimated drop
+=============  ===========================  ==============
+M1/M2 rails    0.018 um                     0.11 mV
+M5             0.120 um every 6.48 um       1.06 mV
+M8             0.800 um every 10.80 um      0.93 mV
+M9             1.600 um every 23.76 um      4.80 mV
+Vias           35 stacks of each net over   1.18 mV
+               a macro
+Total                                       8.08 mV (1.15%)
+=============  ===========================  ==============
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative keeps release 2.1's rule. The logic strip under the macro row
+(203.04 x 86.64 um) is cut into 10 x 5 tiles of 20.30 x 17.33 um with one
+group in each, and each channel holds four groups in one column at the centre
+of its rows. The channel finder takes a channel west of every pin edge that
+faces west, closed by a facing macro, by a macro's back or by the core's
+edge. Rows wider than 20 um get two columns at their quarter points, since one
+column at the centre of a 35 um channel would leave the rows beside its pin
+edges about 27 um from a group (design review, W3). The face-to-face trial
+placed 16 groups in its two channels that way.
