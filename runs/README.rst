@@ -40,6 +40,10 @@ c1, `3.0 <compact_1200.rst>`_     5      placement  -19.5   -63.0   -10.9   0.09
 c1, `3.0 <compact_1200.rst>`__    5      routed     +6.1    0       +10.9   0         0    --
 c2, `3.0 <compact_1200.rst>`__    5      sign-off   +6.1    0       +10.9   0         0    69.1%
 3.0, `rel <release_3.0.rst>`__    5      sign-off   +6.1    0       +10.9   0         0    69.1%
+w1a, `4.0 <w256_1200.rst>`_       5      placement  -22.3   -212.5  -10.8   0.100     --   53%
+w1b, `4.0 <w256_1200.rst>`__      5      placement  +7.0    0       -10.8   0.099     --   53%
+w1b, `4.0 <w256_1200.rst>`__      5      sign-off   +6.0    0       +6.6    0         0    55.2%
+w2, `4.0 <w256_1200.rst>`__       5      sign-off   +6.2    0       +6.8    0         0    55.2%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -101,3 +105,11 @@ rehearsal's sign-off was run again on the ECO stage with ``use_spare``
 checkout, c2's layout byte for byte, and built every release's views, the
 func views of 1.0 to 2.2 issued again by the mended writer
 (``release_3.0.rst``).
+
+w1a, w1b and w2 are the derivative of release 4.0, version 0x03 with four
+256x256 SRAMs in release 2.1's die and pins (``w256_1200.rst``). w1a and w1b
+are the trial of its two arrangements, two face-to-face pairs and four
+macros facing west, both taken through the flow; w1b, the one chosen, went
+through sign-off, which failed only its ``[frozen]`` reading of 2.1's layout
+and the missing record, and read 2.27% of static drop. w2 keeps the grade's
+M5 strap pitch, and its row is the sign-off command's.
