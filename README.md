@@ -119,7 +119,9 @@ and the Vt recovery holds the control paths at 60 ps as a whole. It is
 signed off as `shama_pfb_1200_compact` with its own locked limits, and the
 same layout times at 909 ps with release 1.0's constraints (+82.1 ps of
 setup, in the project's own timing session), so it serves the 1.1 GHz
-product too (`doc/integration.rst`, section The compact derivative).
+product too (`doc/integration.rst`, section The compact derivative). The
+sign-off command was not run at 909 ps; release 3.0 is signed off at 833 ps
+only.
 
 The SRAM model has typical-only timing and no layout, so paths through the
 SRAMs, the power and the IR drop are estimates. The DRC deck judged a sample
