@@ -83,15 +83,17 @@ W256_MAKE = $(MAKE) --no-print-directory BUILD=$(W256_BUILD) RTL_FILES="$(W256_R
     SIGNOFF_CONFIG=$(W256_CONFIG) SIGNOFF_DIR=$(W256_SIGNOFF_DIR)
 
 # Release 2.1's final layout, whose slot the derivative takes
+# The grade's final stage writes its DEF beside its database.
 .PHONY: w256-slot
 w256-slot:
-	@+$(MAKE) --no-print-directory grade-6_final.def
+	@+$(MAKE) --no-print-directory grade-6_final.odb
 
 # The slot as sign-off's [frozen] table starts from it: 2.1's final layout without its eight SRAMs, since this level
 # loads no view of their macro
 W256_FROZEN_START := $(W256_DIR)/slot.def
+$(eval $(call w256_stamp,w256_slot,$(W256_SLOT_DEF) scripts/slot_def.py,fakeram_256x128,w256-slot))
 
-$(W256_FROZEN_START): $(W256_SLOT_DEF) scripts/slot_def.py | w256-slot
+$(W256_FROZEN_START): $(W256_STAMPS)/w256_slot.sha
 	@mkdir -p $(@D)
 	@python3 scripts/slot_def.py $(W256_SLOT_DEF) $@ fakeram_256x128
 
