@@ -264,3 +264,22 @@ written by the mended script passed the check against 1.0's own reference with
 0 tables off (worst -2.68 ps at ``out_data[81]``), and its ``s_axi_arready``
 clock tables rose by 0.5 ps towards sign-off's. Neither the check's
 tolerance nor its reference was changed.
+
+Release 4.0
+-----------
+
+The views of release 4.0 (run w2) were written by the same scripts, with the
+256x256's typical-only Liberty as the SRAM view, and ``make handoff-4.0`` in
+the project's checkout passed on the first attempt: every view's 5,466 tables
+against w2's sign-off run with 0 off, the worst gap -2.87 ps at SS
+(``out_data[95]`` clock to fall, late, tolerance 4.77 ps), -1.62 ps at TT and
+-1.33 ps at FF in func and in shift. The six planted faults of the views each
+failed as they must, and the abstract equals release 2.1's hand-off abstract
+in size and in every signal and supply pin::
+
+    compare lef: macro shama_pfb, size 208.656 x 173.88 um, 804 pins with 819 shapes
+    compare lef: pass, the same size and the same pins, directions, uses, layers and shapes, supply pins included
+
+The pairing changes no port's timing path in kind: the SRAM sits between
+internal registers, and the ports' first and last registers are those of
+release 2.2.
