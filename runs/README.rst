@@ -44,6 +44,7 @@ w1a, `4.0 <w256_1200.rst>`_       5      placement  -22.3   -212.5  -10.8   0.10
 w1b, `4.0 <w256_1200.rst>`__      5      placement  +7.0    0       -10.8   0.099     --   53%
 w1b, `4.0 <w256_1200.rst>`__      5      sign-off   +6.0    0       +6.6    0         0    55.2%
 w2, `4.0 <w256_1200.rst>`__       5      sign-off   +6.2    0       +6.8    0         0    55.2%
+4.0, `rel <release_4.0.rst>`__    5      sign-off   +6.2    0       +6.8    0         0    55.2%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -112,4 +113,8 @@ are the trial of its two arrangements, two face-to-face pairs and four
 macros facing west, both taken through the flow; w1b, the one chosen, went
 through sign-off, which failed only its ``[frozen]`` reading of 2.1's layout
 and the missing record, and read 2.27% of static drop. w2 keeps the grade's
-M5 strap pitch, and its row is the sign-off command's.
+M5 strap pitch, and its row is the sign-off command's. The release 4.0 run
+rebuilt all six releases from one clean checkout at the release commit,
+w2's layout byte for byte, signed each off with the release bars and built
+every release's views (``release_4.0.rst``); ``drc_windows_4_0.rst`` counts the
+DRC windows judged on w2's GDS.

@@ -25,7 +25,13 @@ copied all 802 signal pins from 2.1's final layout::
     core 203.04 x 170.64 um (1.190:1), utilization 51.91%
     pins: 802 signal pins copied from build/shama_pfb_1200/6_final.def
 
-Both arrangements were placed, measured with ``make w256-channel-report``
+Both arrangements ran from the same make file, the pairs with the settings
+given on the command line, and both at the M5 pitch of the grid step's own
+rule (15.12 um), since ``W256_M5_PITCH`` came with w2. This repeats w1a::
+
+    make w256-6_final.gds W256_BUILD=build/shama_pfb_1200_w256_pairs W256_FACING=pairs W256_CHANNEL_SHARES="1 1" W256_M5_PITCH=
+
+Both were placed, measured with ``make w256-channel-report``
 (cells, spares and taps over the rows of each region, then a global route
 with the routing stage's 0.25 layer adjustments and no rip-up), and routed
 to the GDS:
