@@ -172,7 +172,11 @@ $(BUILD)/3_stitch.odb: $(STAMPS)/stitch.sha
 	@grep -E '^[0-9]+ chains of' $(BUILD)/scan_chains.txt
 
 CTS_INPUTS := $(BUILD)/3_stitch.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/cts.tcl flow/report_timing.tcl
-$(eval $(call stamp,cts,$(CTS_INPUTS),cts,$(BUILD)/3_stitch.odb))
+SRAM_CLOCK_GATE ?=
+POWER_RECOVERY ?=
+POWER_RECOVERY_MARGIN ?= 10
+export SRAM_CLOCK_GATE POWER_RECOVERY POWER_RECOVERY_MARGIN
+$(eval $(call stamp,cts,$(CTS_INPUTS),cts$(if $(SRAM_CLOCK_GATE), SRAM_CLOCK_GATE=$(SRAM_CLOCK_GATE))$(if $(POWER_RECOVERY), POWER_RECOVERY=$(POWER_RECOVERY) POWER_RECOVERY_MARGIN=$(POWER_RECOVERY_MARGIN)),$(BUILD)/3_stitch.odb))
 
 cts: $(BUILD)/4_cts.odb
 
@@ -182,7 +186,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 	@echo "cts: 4_cts.odb, log in $(BUILD)/4_cts.log"
 	@INPUT_DB=$(BUILD)/3_stitch.odb OUTPUT_DB=$@ OUTPUT_DEF=$(BUILD)/4_cts.def SCAN_REPORT=$(BUILD)/scan_chains.txt \
 	    $(call place_and_route,flow/cts.tcl) > $(BUILD)/4_cts.log 2>&1 || { tail -n 20 $(BUILD)/4_cts.log; exit 1; }
-	@grep -a -E '^(stage |cfg_clk_out:|after |repeaters:|Vt census|scan chains as stitched)' $(BUILD)/4_cts.log
+	@grep -a -E '^(stage |cfg_clk_out:|after |repeaters:|Vt census|scan chains as stitched|SRAM clocks:|[0-9]+ SRAM clock gates|power recovery:)' $(BUILD)/4_cts.log
 	@mkdir -p $(CTS_SDC_DIR)
 	@printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC_FUNC) > $(CTS_SDC_DIR)/func.sdc
 	@printf 'set ::clock_tree_built 1\nsource %s\n' $(SDC_SHIFT) > $(CTS_SDC_DIR)/shift.sdc
@@ -198,7 +202,7 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 
 # Insertion delay and skew of the tree, one corner a session
 CLOCK_REPORT_INPUTS := $(BUILD)/4_cts.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) scripts/clock_report.tcl
-$(eval $(call stamp,clock_report,$(CLOCK_REPORT_INPUTS),clock_report,$(BUILD)/4_cts.odb))
+$(eval $(call stamp,clock_report,$(CLOCK_REPORT_INPUTS),clock_report$(if $(SRAM_CLOCK_GATE), SRAM_CLOCK_GATE=$(SRAM_CLOCK_GATE)),$(BUILD)/4_cts.odb))
 
 # One corner of the report: $(call clock_report,DATABASE,SPEF)
 # A corner that misses a limit still writes its report and lets the next corner run, so that the verdict
@@ -254,7 +258,7 @@ on_eco_layout = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_LAYOUT)) FINA
 final_stamp = $(subst $(STAMPS),$(FINAL_STAMPS),$(call stamp,$(1),$(2),$(3),$(4)))
 
 FINAL_CLOCK_REPORT_DIR := $(FINAL)/clock_report_final
-$(eval $(call final_stamp,clock_report_final,$(FINAL)/6_final.odb $(FINAL)/6_final.spef $(SDC_FUNC) $(FLOW_COMMON) scripts/clock_report.tcl,clock_report_final,$(FINAL)/6_final.spef))
+$(eval $(call final_stamp,clock_report_final,$(FINAL)/6_final.odb $(FINAL)/6_final.spef $(SDC_FUNC) $(FLOW_COMMON) scripts/clock_report.tcl,clock_report_final$(if $(SRAM_CLOCK_GATE), SRAM_CLOCK_GATE=$(SRAM_CLOCK_GATE)),$(FINAL)/6_final.spef))
 
 .PHONY: clock-report-final
 clock-report-final: $(FINAL_CLOCK_REPORT_DIR)/passed
@@ -321,9 +325,10 @@ VT_HOLD_MARGIN ?= 5
 VT_BATCH_SIZE ?= 400
 VT_CONTROL_MARGIN ?= $(VT_SETUP_MARGIN)
 VT_CONTROL_PATHS ?= 0
-export VT_SETUP_MARGIN VT_HOLD_MARGIN VT_BATCH_SIZE VT_CONTROL_MARGIN VT_CONTROL_PATHS
+VT_CONTROL_GATES ?=
+export VT_SETUP_MARGIN VT_HOLD_MARGIN VT_BATCH_SIZE VT_CONTROL_MARGIN VT_CONTROL_PATHS VT_CONTROL_GATES
 VT_INPUTS := $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/vt_recovery.tcl
-$(eval $(call stamp,vt,$(VT_INPUTS),VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE) VT_CONTROL_MARGIN=$(VT_CONTROL_MARGIN) VT_CONTROL_PATHS=$(VT_CONTROL_PATHS),$(BUILD)/5_route.spef))
+$(eval $(call stamp,vt,$(VT_INPUTS),VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE) VT_CONTROL_MARGIN=$(VT_CONTROL_MARGIN) VT_CONTROL_PATHS=$(VT_CONTROL_PATHS)$(if $(VT_CONTROL_GATES), VT_CONTROL_GATES=$(VT_CONTROL_GATES)),$(BUILD)/5_route.spef))
 
 vt: $(BUILD)/5_vt.odb
 
@@ -342,7 +347,7 @@ ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 6
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 ECO_INPUTS := $(BUILD)/5_vt.odb $(BUILD)/5_route.spef $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_COMMON) flow/eco.tcl flow/routed_timing.tcl
-$(eval $(call stamp,eco,$(ECO_INPUTS),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),$(BUILD)/5_vt.odb))
+$(eval $(call stamp,eco,$(ECO_INPUTS),ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)$(if $(POWER_RECOVERY), POWER_RECOVERY=$(POWER_RECOVERY) POWER_RECOVERY_MARGIN=$(POWER_RECOVERY_MARGIN)),$(BUILD)/5_vt.odb))
 
 eco: $(BUILD)/5_eco.odb
 
@@ -731,7 +736,7 @@ handoff_copy = @echo "handoff: $(@F), a copy of $(1)" && cp $(1) $@
 
 # Every release, one after the other, since each may bring release 1.0's layout up to date, and the grade's
 # abstract is compared with 1.0's
-handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.1 .WAIT handoff-2.2 .WAIT handoff-3.0 .WAIT handoff-4.0
+handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.1 .WAIT handoff-2.2 .WAIT handoff-3.0 .WAIT handoff-4.0 .WAIT handoff-5.0
 
 handoff-1.0:
 	@echo "handoff 1.0: views of $(BUILD), checked against $(SIGNOFF_DIR)/report.json"
@@ -967,17 +972,18 @@ RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE) grade-spare-pictur
 RELEASE_2.2_STEPS = v03-signoff-command $(OWN_CHECKS_V03) v03-picture v03-paths
 RELEASE_3.0_STEPS = compact-signoff-command $(OWN_CHECKS_COMPACT) compact-place-picture compact-timing-909
 RELEASE_4.0_STEPS = w256-signoff-command $(OWN_CHECKS_W256) w256-place-picture
+RELEASE_5.0_STEPS = lp-signoff-command $(OWN_CHECKS_LP) lp-place-picture
 
 # Release 1.0 is built, signed off and checked first, then the ECO on its database, then the 1.2 GHz grade, then
 # the metal-only change on the grade's database, then the compact derivative, whose checks read the abstracts of
-# 1.0 and 2.1, then the four-macro derivative in 2.1's slot
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0
+# 1.0 and 2.1, then the four-macro derivative and the power-recovery respin, both in 2.1's slot
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0 signoff-5.0
 signoff: $(BUILD)/6_final.gds
 	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.1_STEPS) $(RELEASE_2.2_STEPS) $(RELEASE_3.0_STEPS) \
-	    $(RELEASE_4.0_STEPS))
+	    $(RELEASE_4.0_STEPS) $(RELEASE_5.0_STEPS))
 
 # One release alone
-signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0:
+signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0 signoff-5.0:
 	$(call run_steps,$@,$(RELEASE_$(@:signoff-%=%)_STEPS))
 
 # Continuous integration
@@ -986,7 +992,7 @@ signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0:
 CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-function early \
     eco-lint eco-realign-test eco-signoff-function grade-lint grade-signoff-bench grade-early grade-spare-census \
     v03-lint v03-signoff-bench compact-lint compact-signoff-bench compact-check-floorplan compact-early \
-    w256-lint w256-signoff-bench w256-check-floorplan w256-early
+    w256-lint w256-signoff-bench w256-check-floorplan w256-early lp-lint lp-signoff-bench lp-check-floorplan lp-early
 
 ci:
 	@passed=0; failed=0; \
@@ -1008,3 +1014,6 @@ include compact_1200/compact.mk
 
 # Derivative of the grade with four 256x256 SRAMs
 include w256_1200/w256.mk w256_1200/faults.mk
+
+# Power-recovery respin of the grade, and the power reports of the grade's layouts
+include lp_1200/lp.mk power.mk

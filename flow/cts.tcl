@@ -146,15 +146,65 @@ proc hang_on_tree {iterm pin clock target scene} {
 # tree instead, so that its clock comes ahead of the register mean at SS by the advance, within the skew limit.
 # The SRAM's read and write paths have the setup slack to spare.
 set sram_advance [env_or SRAM_CLOCK_ADVANCE 30.0]
+set sram_gate [env_or SRAM_CLOCK_GATE ""]
+
+# Give each SRAM's clock gate one leaf buffer at its macro's clock pin, where the macros have gates of their own
+# The builder leaves one buffer of the root's size on a gate's net with the macro as its only sink, or none. That
+# buffer takes the leaf's cell and name, or a new one is put in, and both it and the gate go beside the clock pin. The step
+# below then moves the gate's clock input, so that the pin still lands ahead of the registers through its gate.
+if {$sram_gate ne ""} {
+    set leaf_master [$db findMaster [env_or SRAM_LEAF_BUFFER BUFx6f_ASAP7_75t_L]]
+    set index 0
+    foreach macro [macro_instances] {
+        set gate [sram_gate_of $macro $sram_gate]
+        set clock_iterm [$macro findITerm clk]
+        set net [$clock_iterm getNet]
+        set driver [net_driver $net]
+        if {$driver ne "" && [$driver getInst] eq $gate && [llength [$net getITerms]] == 2} {
+            set buffer [odb::dbInst_create $block $leaf_master sram_clock_leaf_$index]
+            set leaf_net [odb::dbNet_create $block sram_clock_leaf_net_$index]
+            $leaf_net setSigType CLOCK
+            $clock_iterm disconnect
+            $clock_iterm connect $leaf_net
+            [$buffer findITerm Y] connect $leaf_net
+            [$buffer findITerm A] connect $net
+        } elseif {$driver ne "" && [is_repeater [$driver getInst]] && ![is_inverter [$driver getInst]]
+            && [llength [$net getITerms]] == 2} {
+            set buffer [$driver getInst]
+            $buffer swapMaster $leaf_master
+            $buffer rename sram_clock_leaf_$index
+        } else {
+            error "the clock of [$macro getName] is neither driven by its gate alone nor by one buffer of its own"
+        }
+        set pin_box [$clock_iterm getBBox]
+        set pin_location [list [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+            [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+        place_near $buffer $pin_location
+        place_near $gate $pin_location
+        incr index
+    }
+    check_sram_clock_gates $sram_gate
+    estimate_parasitics -placement
+    puts "$index SRAM clock gates, each with a [$leaf_master getName] leaf buffer at its macro's clock pin"
+}
+
 set core_mean [mean_arrival core_clk SS]
 foreach macro [macro_instances] {
     set clock_pin [get_pins [$macro getName]/clk]
-    set leaf [net_driver [[$macro findITerm clk] getNet]]
-    if {$leaf eq "" || ![is_repeater [$leaf getInst]] || [llength [[$leaf getNet] getITerms]] != 2} {
-        error "the clock of [$macro getName] is not on a leaf buffer of its own"
+    if {$sram_gate ne ""} {
+        set moved [[sram_gate_of $macro $sram_gate] findITerm CLK]
+    } else {
+        set leaf [net_driver [[$macro findITerm clk] getNet]]
+        if {$leaf eq "" || ![is_repeater [$leaf getInst]] || [llength [[$leaf getNet] getITerms]] != 2} {
+            error "the clock of [$macro getName] is not on a leaf buffer of its own"
+        }
+        set moved [input_iterm [$leaf getInst]]
     }
-    set reached [hang_on_tree [input_iterm [$leaf getInst]] $clock_pin core_clk [expr {$core_mean - $sram_advance}] SS]
+    set reached [hang_on_tree $moved $clock_pin core_clk [expr {$core_mean - $sram_advance}] SS]
     puts [format "%s clock at %.1f ps against the register mean of %.1f ps at SS" [$macro getName] $reached $core_mean]
+}
+if {$sram_gate ne ""} {
+    puts "SRAM clocks: [llength [check_sram_clock_gates $sram_gate]] macros clocked through their own gates"
 }
 
 # Balance the forwarded clock against the cfg_clk registers
@@ -236,6 +286,14 @@ repair_timing -hold -hold_margin [env_or CTS_HOLD_MARGIN 15]
 stage_done repair_hold $hold_start
 set repeaters_hold [count_repeaters]
 report_slack "after hold repair"
+
+# Downsize cells on paths with slack where POWER_RECOVERY is tree
+if {[env_or POWER_RECOVERY ""] eq "tree"} {
+    set recovery_start [clock milliseconds]
+    recover_power [env_or POWER_RECOVERY_MARGIN 10]
+    stage_done power_recovery $recovery_start
+    report_slack "after power recovery"
+}
 
 # Legalize
 set legal_start [clock milliseconds]

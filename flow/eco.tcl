@@ -56,6 +56,12 @@ if {[worst_slack -max] < $setup_margin} {
 } else {
     puts "setup met on the extracted wires, no setup repair"
 }
+
+# Downsize cells on paths with slack where POWER_RECOVERY is routed, after the Vt recovery
+if {[env_or POWER_RECOVERY ""] eq "routed"} {
+    recover_power [env_or POWER_RECOVERY_MARGIN 10]
+    report_slack "after power recovery, changed nets estimated"
+}
 set_dont_use [get_lib_cells {BUF*_L INV*_L HB*_L}]
 repair_hold_missed $hold_margin
 detailed_placement

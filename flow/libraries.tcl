@@ -566,6 +566,112 @@ proc report_vt_census {} {
     return $shares
 }
 
+# Return the data and enable pins of the control registers and clock gates
+# These are the register file, the core and block control and the commutator's stages, and the gates named by
+# VT_CONTROL_GATES, such as the SRAM clock gates, which take their enable from the block control.
+proc control_ends {} {
+    set ends {}
+    foreach pattern [concat {u_regs.* u_core_control.* u_block_control.* u_commutator.stage_*} [env_or VT_CONTROL_GATES ""]] {
+        foreach cell [get_cells -quiet $pattern] {
+            if {![get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} continue
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin lib_pin_name] ne "CLK"} {
+                    lappend ends $pin
+                }
+            }
+        }
+    }
+    if {![llength $ends]} {
+        error "no control registers found"
+    }
+    return $ends
+}
+
+# Read a layout's extraction, or estimate its wires from the placement without one, and say which
+proc read_parasitics {spef} {
+    global kit_dir
+    if {$spef ne ""} {
+        read_spef [need_file $spef]
+        return "extracted ([file tail $spef])"
+    }
+    source $kit_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_wire_rc -signal -layers {M4 M5}
+    estimate_parasitics -placement
+    return "placement estimate"
+}
+
+# Spend the slack above a setup margin for power and area
+# Setup repair then resizes cells both ways, down where a path has slack and up where that costs less elsewhere.
+# Only the slack above each path's own floor is spent: the control cones keep theirs for metal-only changes, and the
+# spare cells stay as placed, so both are dont_touch for the step. Vt is left to the recovery after routing.
+proc recover_power {margin} {
+    set block [ord::get_db_block]
+    set kept {}
+    foreach cell [concat [get_fanin -to [control_ends] -flat -only_cells] [get_cells -quiet spare_*]] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+            dict set kept [$inst getName] $inst
+        }
+    }
+    dict for {name inst} $kept {
+        $inst setDoNotTouch 1
+    }
+    report_design_area
+    set_opt_config -spend_slack 1
+    repair_timing -setup -setup_margin $margin -skip_vt_swap
+    set_opt_config -spend_slack 0
+    dict for {name inst} $kept {
+        $inst setDoNotTouch 0
+    }
+    puts "power recovery: slack above $margin ps spent for power, [dict size $kept] control and spare cells kept"
+    report_design_area
+}
+
+# Return a macro's own clock gate, the instance at path in the macro's wrapper
+proc sram_gate_of {macro path} {
+    set name [regsub {[^.]+$} [$macro getName] $path]
+    set gate [[ord::get_db_block] findInst $name]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$macro getName] has no clock gate $name"
+    }
+    return $gate
+}
+
+# Check that each macro's clock comes from its own gate through one leaf buffer of its own
+# The gate's output must drive that buffer alone, and the gate's clock must come from the core_clk port through
+# repeaters only, so that no macro is clocked past its gate. Returns the leaf buffers.
+proc check_sram_clock_gates {path} {
+    set leaves {}
+    foreach macro [macro_instances] {
+        set gate [sram_gate_of $macro $path]
+        set name [$macro getName]
+        set net [[$macro findITerm clk] getNet]
+        set leaf [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+        if {$leaf eq "" || ![is_repeater [$leaf getInst]] || [is_inverter [$leaf getInst]]
+            || [llength [$net getITerms]] != 2} {
+            error "the clock of $name is not on a leaf buffer of its own"
+        }
+        set gated [[input_iterm [$leaf getInst]] getNet]
+        set driver [expr {$gated eq "NULL" ? "" : [net_driver $gated]}]
+        if {$driver eq "" || [$driver getInst] ne $gate || [[$driver getMTerm] getName] ne "GCLK"} {
+            error "the clock of $name does not pass through its own gate [$gate getName]"
+        }
+        if {[llength [$gated getITerms]] != 2} {
+            error "the gate [$gate getName] of $name drives more than its leaf buffer"
+        }
+        lassign [source_of [[$gate findITerm CLK] getNet]] source inversions
+        if {![is_port_source $source core_clk] || $inversions % 2} {
+            error "the gate [$gate getName] of $name is clocked from [source_name $source]"
+        }
+        lappend leaves [$leaf getInst]
+    }
+    if {![llength $leaves]} {
+        error "no macro found to check its clock gate"
+    }
+    return $leaves
+}
+
 # List the nets of the clock network from the core_clk port, through repeaters and clock gates
 # Returns {net has_sinks} pairs. A net with sinks drives a register, latch or SRAM clock pin.
 proc clock_network {} {

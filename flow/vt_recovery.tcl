@@ -129,20 +129,7 @@ puts [format "candidates: %d LVT and SLVT cells, left out %d sequential, %d on t
 set control_margin [env_or VT_CONTROL_MARGIN $setup_margin]
 set control_cells {}
 if {$control_margin > $setup_margin} {
-    set control_ends {}
-    foreach pattern {u_regs.* u_core_control.* u_block_control.* u_commutator.stage_*} {
-        foreach cell [get_cells -quiet $pattern] {
-            if {![get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} continue
-            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-                if {[get_property $pin lib_pin_name] ne "CLK"} {
-                    lappend control_ends $pin
-                }
-            }
-        }
-    }
-    if {![llength $control_ends]} {
-        error "no control registers found for VT_CONTROL_MARGIN"
-    }
+    set control_ends [control_ends]
     foreach cell [get_fanin -to $control_ends -flat -only_cells] {
         dict set control_cells [get_full_name $cell] 1
     }

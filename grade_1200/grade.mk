@@ -58,6 +58,12 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(GRAD
 grade-%: $(GRADE_DESIGN)
 	@+$(GRADE_MAKE) $(if $(filter 6_final% 5_% 4_% 3_% 2_%,$*),$(GRADE_BUILD)/$*,$*)
 
+# Release 2.1's final layout, whose slot the later releases of the grade take
+# The grade's final stage writes its DEF beside its database.
+.PHONY: grade-slot
+grade-slot:
+	@+$(MAKE) --no-print-directory grade-6_final.odb
+
 # Picture of the spare groups on the final layout
 .PHONY: grade-spare-picture
 GRADE_SPARE_PICTURE := doc/images/shama_pfb_1200_spares.png

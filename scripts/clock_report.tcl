@@ -109,6 +109,15 @@ foreach item [dict get $arrivals core_clk] {
     }
 }
 
+# Check that each SRAM is clocked through its own gate where the macros have gates
+if {[env_or SRAM_CLOCK_GATE ""] ne ""} {
+    if {[catch {check_sram_clock_gates $::env(SRAM_CLOCK_GATE)} result]} {
+        lappend failures $result
+    } else {
+        say "[llength $result] SRAM clock pins, each through its own gate and leaf buffer"
+    }
+}
+
 # Load shift mode beside func, for the slew limits of each mode
 set libraries [lmap library [get_libs *] { get_name $library }]
 set_mode shift

@@ -8,17 +8,7 @@ read_timing_libraries SS
 set input [need_file [need_env INPUT_DB]]
 read_db $input
 read_sdc [need_file [need_env SDC]]
-set spef [env_or SPEF ""]
-if {$spef ne ""} {
-    read_spef [need_file $spef]
-    set parasitics "extracted ([file tail $spef])"
-} else {
-    source $kit_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
-    set_wire_rc -signal -layers {M4 M5}
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-}
+set parasitics [read_parasitics [env_or SPEF ""]]
 
 # Stages by capturing register, first match wins
 # A port or an SRAM input at either end decides the class before the registers do. The read buffer's worst

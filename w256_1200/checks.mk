@@ -8,26 +8,27 @@ W256_SPARE_NAMES_DIR := $(W256_DIR)/spare_names
 
 w256-lef w256-spare-census w256-spare-census-final w256-spare-names: SRAM_MASTER = $(W256_SRAM)
 
-# Abstract against release 2.1's
-# The derivative drops into 2.1's slot, so its abstract must equal 2.1's in size and in every signal and supply pin,
-# while the obstructions differ. Copies with the core_clk pin moved by one M7 track and with one M9 strap of VDD moved
-# by 0.08 um must each fail.
-W256_LEF_PIN_FAULT := python3 scripts/compare_lef.py $(W256_LEF_DIR)/fault_pin.lef $(W256_LEF_DIR)/release_2.1.lef
-W256_LEF_STRAP_FAULT := python3 scripts/compare_lef.py $(W256_LEF_DIR)/fault_strap.lef $(W256_LEF_DIR)/release_2.1.lef
+# Abstract against release 2.1's: $(call slot_lef_check,LABEL,BUILD,FOLDER)
+# A layout in 2.1's slot must have an abstract equal to 2.1's in size and in every signal and supply pin, while the
+# obstructions differ. Copies with the core_clk pin moved by one M7 track and with one M9 strap of VDD moved by
+# 0.08 um must each fail.
+define slot_lef_check
+	$(call compact_abstract,compare lef,$(2)/6_final.odb,$(3)/$(1).lef,make $(1)-6_final.gds first)
+	$(call compact_abstract,compare lef,$(GRADE_BUILD)/6_final.odb,$(3)/release_2.1.lef,make grade-6_final.gds first)
+	@python3 scripts/compare_lef.py $(3)/$(1).lef $(3)/release_2.1.lef > $(3)/check.log 2>&1 \
+	    || { cat $(3)/check.log; exit 1; }
+	@cat $(3)/check.log
+	@awk '/^  PIN core_clk$$/ { pin = 1 } pin && /^ *RECT / && !moved { $$2 += 0.08; $$4 += 0.08; moved = 1 } /^  END core_clk$$/ { pin = 0 } { print }' \
+	    $(3)/$(1).lef > $(3)/fault_pin.lef
+	$(call compact_fault,compare lef,pin_moved,python3 scripts/compare_lef.py $(3)/fault_pin.lef $(3)/release_2.1.lef,$(3)/fault_pin.check.log,1 pins differ: core_clk \(shapes\))
+	@awk '/^  PIN VDD$$/ { pin = 1 } pin && /^ *LAYER / { layer = $$2 } pin && layer == "M9" && /^ *RECT / && !moved { $$2 += 0.08; $$4 += 0.08; moved = 1 } /^  END VDD$$/ { pin = 0 } { print } END { exit !moved }' \
+	    $(3)/$(1).lef > $(3)/fault_strap.lef \
+	    || { echo "compare lef: the abstract of $(2) has no M9 shape of VDD to move"; exit 1; }
+	$(call compact_fault,compare lef,strap_moved,python3 scripts/compare_lef.py $(3)/fault_strap.lef $(3)/release_2.1.lef,$(3)/fault_strap.check.log,1 supply pins differ: VDD \(shapes\))
+endef
 
 w256-lef: w256-6_final.gds
-	$(call compact_abstract,compare lef,$(W256_BUILD)/6_final.odb,$(W256_LEF_DIR)/w256.lef,make w256-6_final.gds first)
-	$(call compact_abstract,compare lef,$(GRADE_BUILD)/6_final.odb,$(W256_LEF_DIR)/release_2.1.lef,make grade-6_final.gds first)
-	@python3 scripts/compare_lef.py $(W256_LEF_DIR)/w256.lef $(W256_LEF_DIR)/release_2.1.lef > $(W256_LEF_DIR)/check.log 2>&1 \
-	    || { cat $(W256_LEF_DIR)/check.log; exit 1; }
-	@cat $(W256_LEF_DIR)/check.log
-	@awk '/^  PIN core_clk$$/ { pin = 1 } pin && /^ *RECT / && !moved { $$2 += 0.08; $$4 += 0.08; moved = 1 } /^  END core_clk$$/ { pin = 0 } { print }' \
-	    $(W256_LEF_DIR)/w256.lef > $(W256_LEF_DIR)/fault_pin.lef
-	$(call compact_fault,compare lef,pin_moved,$(W256_LEF_PIN_FAULT),$(W256_LEF_DIR)/fault_pin.check.log,1 pins differ: core_clk \(shapes\))
-	@awk '/^  PIN VDD$$/ { pin = 1 } pin && /^ *LAYER / { layer = $$2 } pin && layer == "M9" && /^ *RECT / && !moved { $$2 += 0.08; $$4 += 0.08; moved = 1 } /^  END VDD$$/ { pin = 0 } { print } END { exit !moved }' \
-	    $(W256_LEF_DIR)/w256.lef > $(W256_LEF_DIR)/fault_strap.lef \
-	    || { echo "compare lef: the derivative's abstract has no M9 shape of VDD to move"; exit 1; }
-	$(call compact_fault,compare lef,strap_moved,$(W256_LEF_STRAP_FAULT),$(W256_LEF_DIR)/fault_strap.check.log,1 supply pins differ: VDD \(shapes\))
+	$(call slot_lef_check,w256,$(W256_BUILD),$(W256_LEF_DIR))
 
 # Spare cell census, on the placement for CI and on the final layout for the release, with the grade's planted faults
 w256-spare-census: w256-place

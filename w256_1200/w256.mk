@@ -82,23 +82,17 @@ W256_MAKE = $(MAKE) --no-print-directory BUILD=$(W256_BUILD) RTL_FILES="$(W256_R
     PDN_SRAM_POWER_MW=$(W256_SRAM_POWER_MW) SPARE_CELLS=1 VT_CONTROL_MARGIN=$(GRADE_VT_CONTROL_MARGIN) VT_CONTROL_PATHS=1 \
     SIGNOFF_CONFIG=$(W256_CONFIG) SIGNOFF_DIR=$(W256_SIGNOFF_DIR)
 
-# Release 2.1's final layout, whose slot the derivative takes
-# The grade's final stage writes its DEF beside its database.
-.PHONY: w256-slot
-w256-slot:
-	@+$(MAKE) --no-print-directory grade-6_final.odb
-
 # The slot as sign-off's [frozen] table starts from it: 2.1's final layout without its eight SRAMs, since this level
 # loads no view of their macro
 W256_FROZEN_START := $(W256_DIR)/slot.def
-$(eval $(call w256_stamp,w256_slot,$(W256_SLOT_DEF) scripts/slot_def.py,fakeram_256x128,w256-slot))
+$(eval $(call w256_stamp,w256_slot,$(W256_SLOT_DEF) scripts/slot_def.py,fakeram_256x128,grade-slot))
 
 $(W256_FROZEN_START): $(W256_STAMPS)/w256_slot.sha
 	@mkdir -p $(@D)
 	@python3 scripts/slot_def.py $(W256_SLOT_DEF) $@ fakeram_256x128
 
 # Any flow target of the derivative, such as w256-place or w256-6_final.gds
-w256-%: $(W256_DESIGN) w256-slot $(W256_FROZEN_START)
+w256-%: $(W256_DESIGN) grade-slot $(W256_FROZEN_START)
 	@+$(W256_MAKE) $(if $(filter 6_final% 5_% 4_% 3_% 2_%,$*),$(W256_BUILD)/$*,$*)
 
 # Reports of the placement and the final layout, and a picture of the placement for the record of the trial
@@ -122,23 +116,27 @@ OWN_CHECKS_W256 := w256-latency w256-check-floorplan w256-clock-report-final w25
 
 include w256_1200/checks.mk
 
-# Hand-off views of the derivative, checked against its own sign-off run
+# Hand-off views of a release in 2.1's slot, checked against its own sign-off run:
+# $(call slot_handoff,RELEASE,MAKE,BUILD,SIGNOFF_FOLDER)
 # Its abstract must equal release 2.1's hand-off abstract in size and in every signal and supply pin, so that it
 # drops into 2.1's slot. The abstract is compared even when the views fail their check, and the step then fails at
 # its end.
-.PHONY: handoff-4.0
-W256_HANDOFF_DIR := $(W256_BUILD)/handoff
+define slot_handoff
+	@echo "handoff $(1): views of $(3), checked against $(4)/report.json"
+	@rm -f $(3)/handoff/views_failed
+	@+$(2) FINAL=$(3) FINAL_SIGNOFF_DIR=$(4) handoff-views \
+	    || { mkdir -p $(3)/handoff; echo "handoff $(1): the views fail their check, so this step fails after the abstract's comparison" \
+	        > $(3)/handoff/views_failed; }
+	@test -f $(GRADE_LEF) || { echo "handoff $(1): no $(GRADE_LEF), make handoff-2.1 first"; exit 1; }
+	@test -f $(3)/handoff/$(TOP).lef || { echo "handoff $(1): no abstract of release $(1)"; exit 1; }
+	@mkdir -p $(3)/handoff/check/lef_2.1
+	@python3 scripts/compare_lef.py $(3)/handoff/$(TOP).lef $(GRADE_LEF) > $(3)/handoff/check/lef_2.1/compare.log 2>&1 \
+	    || { cat $(3)/handoff/check/lef_2.1/compare.log; exit 1; }
+	@cat $(3)/handoff/check/lef_2.1/compare.log
+	@if [ -f $(3)/handoff/views_failed ]; then cat $(3)/handoff/views_failed; rm -f $(3)/handoff/views_failed; exit 1; fi
+endef
 
-handoff-4.0: $(W256_DESIGN) w256-slot
-	@echo "handoff 4.0: views of $(W256_BUILD), checked against $(W256_SIGNOFF_DIR)/report.json"
-	@rm -f $(W256_HANDOFF_DIR)/views_failed
-	@+$(W256_MAKE) FINAL=$(W256_BUILD) FINAL_SIGNOFF_DIR=$(W256_SIGNOFF_DIR) handoff-views \
-	    || { mkdir -p $(W256_HANDOFF_DIR); echo "handoff 4.0: the views fail their check, so this step fails after the abstract's comparison" \
-	        > $(W256_HANDOFF_DIR)/views_failed; }
-	@test -f $(GRADE_LEF) || { echo "handoff 4.0: no $(GRADE_LEF), make handoff-2.1 first"; exit 1; }
-	@test -f $(W256_HANDOFF_DIR)/$(TOP).lef || { echo "handoff 4.0: no abstract of release 4.0"; exit 1; }
-	@mkdir -p $(W256_HANDOFF_DIR)/check/lef_2.1
-	@python3 scripts/compare_lef.py $(W256_HANDOFF_DIR)/$(TOP).lef $(GRADE_LEF) > $(W256_HANDOFF_DIR)/check/lef_2.1/compare.log 2>&1 \
-	    || { cat $(W256_HANDOFF_DIR)/check/lef_2.1/compare.log; exit 1; }
-	@cat $(W256_HANDOFF_DIR)/check/lef_2.1/compare.log
-	@if [ -f $(W256_HANDOFF_DIR)/views_failed ]; then cat $(W256_HANDOFF_DIR)/views_failed; rm -f $(W256_HANDOFF_DIR)/views_failed; exit 1; fi
+.PHONY: handoff-4.0
+
+handoff-4.0: $(W256_DESIGN) grade-slot
+	$(call slot_handoff,4.0,$(W256_MAKE),$(W256_BUILD),$(W256_SIGNOFF_DIR))

@@ -1,0 +1,42 @@
+# Shama-PFB release 5.0: version 0x03 of the 1.2 GHz grade with gated SRAM clocks, in release 2.1's die and pins
+include = ["signoff/shama_pfb_1200_lp.limits.toml", "signoff/shama_pfb.common.toml"]
+design = "build/lp_1200/design.json"
+
+[[mode]]
+name = "func"
+sdc = ["build/lp_1200/tree/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/lp_1200/tree/constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[files]
+synth = "build/shama_pfb_1200_lp/synth/shama_pfb.v"
+def = "build/shama_pfb_1200_lp/6_final.def"
+gds = "build/shama_pfb_1200_lp/6_final.gds"
+
+[frozen]
+start = "build/shama_pfb_1200/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the respin drops into release 2.1's slot of the chip floorplan, so it keeps 2.1's die, ports, pins and pin order, while its placement and clock tree are its own"
+
+# The top of REALIGN_COUNT takes 66,800 cycles, past the bench's watchdog, so its test is a bench of its own
+[[extra_bench]]
+top = "realign_count_tb"
+files = ["build/lp_1200/tree/tests/realign_count_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
+# Planted faults of the gating, each on the tree that the gating patch leaves
+[[fault]]
+name = "gate_write_strobe"
+build = "make lp-fault FAULT=gate_write_strobe"
+fails = "bench"
+
+[[fault]]
+name = "gate_enable_late"
+build = "make lp-fault FAULT=gate_enable_late"
+fails = "bench"
