@@ -26,3 +26,12 @@ proc repair_setup_in_place {margin} {
 proc time_inputs_alone {} {
     set_joint_inputs 0
 }
+
+# Repair setup to a margin and give the slack beyond it to power and area
+# The tool's setup repair then also sizes cells down on paths with slack, and up where that costs less elsewhere,
+# keeping each cell's Vt. The setting is stored in the design, so it is taken off again at once.
+proc repair_setup_for_power {margin} {
+    set_opt_config -spend_slack 1
+    repair_timing -setup -setup_margin $margin -skip_vt_swap
+    set_opt_config -spend_slack 0
+}
