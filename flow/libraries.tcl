@@ -618,9 +618,7 @@ proc recover_power {margin} {
         $inst setDoNotTouch 1
     }
     report_design_area
-    set_opt_config -spend_slack 1
-    repair_timing -setup -setup_margin $margin -skip_vt_swap
-    set_opt_config -spend_slack 0
+    repair_setup_for_power $margin
     dict for {name inst} $kept {
         $inst setDoNotTouch 0
     }
