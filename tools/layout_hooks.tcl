@@ -35,3 +35,9 @@ proc repair_setup_for_power {margin} {
     repair_timing -setup -setup_margin $margin -skip_vt_swap
     set_opt_config -spend_slack 0
 }
+
+# Read a dump of the design's nets alone, and give each net's signal to every pin on it
+# The dump leaves out the cells' own scopes, so the pins take their activity from the net they sit on.
+proc read_net_dump {scope dump} {
+    read_vcd -scope $scope -nets $dump
+}
