@@ -83,7 +83,7 @@ set window_from [expr {$first * $scale}]
 set window_to [expr {$last * $scale}]
 
 # Read the activity
-read_vcd -scope $scope -nets $activity
+read_net_dump $scope $activity
 step_done "activity ([file tail $activity])" $step_start
 
 # Count the pins and nets by the source of their activity
