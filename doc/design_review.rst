@@ -648,3 +648,91 @@ arrangements, or on run w2, the first full pass of the chosen one.
        test, the even-lane read fails the odd-lanes run (out_data unknown
        from cycle 623), and sign-off's faults check caught all three
        (run w2)
+
+Review of release 5.0's plan
+----------------------------
+
+These cases came from reading the plan of release 5.0 (version 0x03 of the
+1.2 GHz grade with a clock gate in front of each of release 2.1's eight
+``fakeram_256x128``, in 2.1's die and pins) against the specification, the
+respin's limits, the Liberty of the SRAM and of the kit's clock gates, the
+project's RTL, tree, Vt recovery and synthesis scripts, and the records of
+runs h1 and w2. The gating was found to keep the function cycle for cycle,
+and the power arithmetic to hold (2 x 1.345 pJ / 0.833 ns = 3.23 mW a macro,
+idle on 80 of 192 cycles, 10.8 mW for eight). The Status column gives each
+cover's result on the runs of ``runs/lp_1200.rst``: l1, the first full pass,
+l2 to l4, the trials of the cell power recovery, and l5, the layout signed
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - P1
+     - Nothing in the flow can drive the macro's clock pin through the
+       gate. The wrapper's gate is an ICGx1, which synthesis and every
+       later stage keep from resizing, and its only load is the macro's
+       25 fF clock pin: about 184 ps with a 357 ps transition at SS, over
+       the 320 ps limit, and near 444 ps of insertion with the gate's clock
+       at the register level. The tree stage's SRAM clock step stops, since
+       the macro's clock is not on a leaf buffer of its own, and a buffer
+       added behind the gate would have its input moved to an ungated net,
+       bypassing the gate silently. The plan's "balanced with the register
+       sinks" also misstated the tree, which brings the SRAM pins 30 ps
+       ahead of the registers to hold 1,104 SRAM inputs.
+     - high
+     - Each gate drives one LVT leaf buffer at its macro's clock pin. The
+       SRAM clock step moves the gate's clock input, so that the pin lands
+       30 ps ahead of the register mean at SS with the gate and buffer
+       counted, and fails when a macro's clock does not pass through its own
+       gate. It is a setting of the level (``SRAM_CLOCK_GATE``), so releases
+       1.0 to 4.0 rebuild byte for byte.
+     - the tree stage's check on planted layouts (``make lp-gate-faults``),
+       sign-off's slew, insertion and hold at the SRAM inputs at FF in both
+       modes, equivalence, and the final DEFs of releases 1.0 to 4.0
+     - passed on run l5: the tree builder left one BUFx16f on each gate's
+       net, which the stage turned into a ``BUFx6f_ASAP7_75t_L`` at the
+       pin. The check fails on a leaf buffer fed past its gate and on a
+       macro driven by its gate alone. The SRAM pins arrive 0.6 to 35.6 ps
+       ahead of the register mean at SS (270.1 ps), the largest clock slew
+       is 84.8 ps at a gate's clock input, core_clk insertion is 289.4 ps,
+       hold at the SRAM inputs is +6.4 ps at FF in both modes (13.9 ps in
+       h1), and sign-off's equivalence, slew and clocks checks passed. The
+       six final DEFs came out byte for byte.
+   * - P2
+     - The 60 ps control floor does not cover the gates' enable. The Vt
+       recovery finds its control endpoints by instance name (register
+       file, core and block control, commutator stages), and the gates stand
+       in the SRAM wrappers under each subcarrier, so the path from
+       ``sram_enable`` to their enable pins is spent to the ordinary margin
+       unseen by release 3.0's per-batch check.
+     - low
+     - The gates' enable pins join the control endpoints
+       (``VT_CONTROL_GATES``).
+     - release 3.0's per-batch check of the control paths on the respin
+     - passed on run l5: the recovery counted 2,112 control register and
+       gate pins and held their worst slack at 63.5 ps after every batch.
+       The gates' enable path has 226.2 ps at SS on the final layout,
+       against 382.1 ps on ``ce_in`` in h1, and did not call for a clone of
+       the enable register.
+   * - P3
+     - The slack quoted as h1's was release 4.0's: the register file over
+       260 ps and the commutator at about 76 ps. h1's final table gives
+       292.2, 382.1 (SRAM write), 443.6 (SRAM read) and 62.8 ps
+       (commutator), so downsizing can take 2.8 ps from the commutator's
+       control endpoints under the 60 ps floor, not 16.
+     - low
+     - The plan quotes h1's table and counts only the slack above each
+       path's own floor.
+     - the stage table before and after the power recovery in the run
+       record
+     - passed: the plan quotes h1's table, and the record gives the stage
+       tables of h1, of l5 at placement and after the Vt recovery, and the
+       power of each trial of the downsizing (runs l2 to l4), none of which
+       was kept

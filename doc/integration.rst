@@ -240,6 +240,44 @@ of releases 2.1 and 2.2. For you this means:
 - ``vt_census.txt`` counts 52,940 cells, 72.5% RVT, 24.8% LVT and 2.7%
   SLVT.
 
+The power-recovery respin
+-------------------------
+
+Release 5.0 is version 0x03 with the 1.2 GHz grade's clocks and port budgets,
+laid out afresh with release 2.1's eight ``fakeram_256x128``, each clocked
+through a clock gate in its wrapper (``runs/lp_1200.rst``, run l5). It drops
+into the slot of releases 2.1, 2.2 and 4.0. For you this means:
+
+- Nothing changes at the pins. The die, every signal pin's name, layer,
+  position and shape, and the M9 supply straps are release 2.1's, and
+  ``make handoff-5.0`` holds the abstract to 2.1's in size and in every
+  signal and supply pin. The obstructions differ.
+- The block takes 61.0 mW on the workload at TT, against 76.0 mW in
+  release 2.1, and you can plan the chip's supply for that figure. Of it,
+  34.6 mW are the SRAMs (12.6 mW from their Liberty and 22.0 mW added, the
+  assumed 2.75 mW a macro), against 49.3 mW in release 2.1. The saving at
+  the SRAMs rests on the kit's typical-only abstract, which charges the
+  clock energy on every edge that reaches the pin. A compiler macro that
+  stops its own clock on a low chip enable saves less, so treat the figure
+  as an estimate until the real macro's Liberty is in.
+- A memory test through the wrapper must raise the wrapper's chip enable on
+  every cycle that it accesses the macro, since the same enable opens the
+  clock gate. An edge with the enable low never reaches the macro, and in
+  shift mode ``scan_en`` opens every gate. The gates and their leaf buffers
+  are ``subcarrier[k].u_subcarrier.u_sram.u_clock_gate.u_cell`` and
+  ``sram_clock_leaf_k`` (``doc/interface.rst``, section Release 5.0, the
+  power-recovery respin).
+- The block's own static drop is 0.93% of VDD (6.5 mV) and 0.97% of VSS,
+  against 1.31% in release 2.1.
+- core_clk's latest arrival is 289.4 ps at SS and its skew 54.9 ps;
+  cfg_clk's latest arrival is 276.3 ps. Balance the neighbours to the mean
+  arrivals in ``clock_latency.txt``.
+- The block carries 66 spare groups (924 cells), as release 2.1. The flag
+  register of version 0x03 is an ordinary scan flop on a chain, and the
+  chains hold 499 or 500 flops.
+- ``vt_census.txt`` counts 53,031 cells, 73.9% RVT, 24.5% LVT and 1.5%
+  SLVT.
+
 Outline and pins
 ----------------
 

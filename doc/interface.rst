@@ -607,3 +607,31 @@ Instance                              Macro        Subcarriers, bits
 All four take one chip enable, write strobe and address, from the block
 control. The latency, lane output and status behaviour is that of version
 0x03.
+
+Release 5.0, the power-recovery respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0 is the 1.2 GHz grade with release 2.1's eight
+``fakeram_256x128`` SRAMs, each clocked through a clock gate of its own. It
+is version 0x03 (ID 0x50460305) with the 1.2 GHz grade's clocks and port
+budgets. Nothing changes at the ports: every port keeps release 2.1's name,
+layer, position and shape, and the function is that of version 0x03 cycle for
+cycle.
+
+The gate stands in the SRAM wrapper. It is enabled by the wrapper's chip
+enable, the registered ``sram_enable`` of the block control that the macro's
+``ce_in`` also takes, so an edge reaches the macro only when the macro is
+enabled on that edge. ``scan_en`` is its test enable and opens it in shift
+mode. The flow finds the gates and their leaf buffers by these names:
+
+===========================================================  ========================
+Instance                                                     Cell
+===========================================================  ========================
+``subcarrier[k].u_subcarrier.u_sram.u_macro``                the SRAM, as before
+``subcarrier[k].u_subcarrier.u_sram.u_clock_gate.u_cell``    ``ICGx1_ASAP7_75t_R``
+``sram_clock_leaf_k``                                        the leaf buffer between
+                                                             gate and macro
+===========================================================  ========================
+
+The leaf buffers are numbered in the order of the macros in the layout, which
+is the order of k.

@@ -822,3 +822,171 @@ edge. Rows wider than 20 um get two columns at their quarter points, since one
 column at the centre of a 35 um channel would leave the rows beside its pin
 edges about 27 um from a group (design review, W3). The face-to-face trial
 placed 16 groups in its two channels that way.
+
+The power-recovery respin
+-------------------------
+
+Release 5.0 is the 1.2 GHz grade with its power cut where it is spent. It
+runs version 0x03, the function of releases 2.2, 3.0 and 4.0, cycle for cycle
+and with the same ID, with core_clk at 833 ps and cfg_clk at 1,666 ps, and it
+keeps release 2.1's eight ``fakeram_256x128``. It is laid out afresh from the
+RTL in release 2.1's die with 2.1's core, ports, pins, pin order and supply
+pins, so it drops into the slot of releases 2.1, 2.2 and 4.0 and the chip
+changes nothing at the pins. Each SRAM is clocked through a clock gate in its
+wrapper. The level and its sign-off configuration are named
+``shama_pfb_1200_lp``, with the modes, clocks and port prefixes of every
+other level, and the power goal is at most 68 mW on the workload at TT.
+Releases 1.0 to 4.0 do not change and rebuild byte for byte.
+
+You run any flow target on the respin as ``make lp-<target>`` (``make
+lp-place``, ``make lp-6_final.gds``), and its layout is built in
+``build/shama_pfb_1200_lp``. The sources are the grade's version 0x02 tree
+with version 0x03's patches and then the gating patch
+(``lp_1200/rtl.patch``). The bench is the locked one with version 0x02's and
+0x03's patches, unchanged. Figures in this section name their run, and the
+runs are recorded in ``runs/lp_1200.rst``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The project's own power report (``make grade-power-report``) runs the
+workload on a netlist of the layout in the simulator, dumps the design's nets
+from the release of the first core reset to the end of the run, and reads
+the dump with the layout's extracted wires in a timing session at TT. It
+splits the power by unit, from the instance names, and by class. Cells
+without a unit in their name (synthesis's unnamed gates, repair and hold
+buffers) take the unit of most of their loads. The report is a reading for
+the design, and the figure that counts is sign-off's. On release 2.1's final
+layout (run h1) it gives this:
+
+=====================  ========  =========  =========  ========  ========
+Unit                   Internal  Switching  Leakage    Total     Share
+                       (mW)      (mW)       (mW)       (mW)
+=====================  ========  =========  =========  ========  ========
+Branch filters         6.266     5.052      0.020      11.338    15.0%
+DFT                    2.443     1.460      0.002      3.905     5.2%
+Subcarriers (logic)    2.748     1.769      0.002      4.519     6.0%
+Lanes                  1.021     0.588      0.000      1.609     2.1%
+Input register         0.532     0.177      0.000      0.709     0.9%
+Commutator             0.220     0.045      0.000      0.265     0.3%
+Block and core         0.180     0.035      0.000      0.214     0.3%
+control, clocking
+Register file          0.048     0.027      0.000      0.076     0.1%
+Spare cells            0.192     0.000      0.000      0.193     0.3%
+Clock tree             1.495     2.210      0.002      3.708     4.9%
+SRAMs, Liberty         25.938    0.278      1.031      27.247    35.9%
+SRAMs, assumed                                         22.000    29.0%
+Other                  0.007     0.020      0.000      0.027     0.0%
+Total                  41.089    11.661     1.059      75.809    100%
+=====================  ========  =========  =========  ========  ========
+
+By class, the standard cells take 9.2 mW in sequential cells, 13.6 mW in
+combinational cells and 3.7 mW in the clock network (147 clock gates and 495
+tree buffers), and leak 0.03 mW at TT. The total is 0.19 mW under sign-off's
+76.0 mW. The assumed SRAM part and the wires are the same on both sides, and
+the window, unknown values and the few nets outside the dump account for
+under 0.05 mW of the difference, which is left unexplained at that size.
+
+Two thirds of the block's power is the SRAMs, and 25.9 mW of their Liberty
+part is the clock pin's internal energy, 1.345 pJ on each edge, which the
+kit's typical-only model charges on every cycle whatever ``ce_in`` is. Each
+subcarrier writes 48 words and reads 64 in every 192 cycles, so in steady
+flow a macro is enabled on about 112 cycles of 192 and idle on 80. That
+clock is the one lever of size. The standard cells' 26.5 mW are spread over
+the datapath, mostly the branch filters, whose registers are already clock
+gated, and their leakage at TT is too small to matter.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+A clock gate (``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper) stands
+in each SRAM wrapper, enabled by the wrapper's chip enable, with ``scan_en``
+as its test enable. The chip enable is the block control's registered
+``sram_enable`` (``word_end | read_request``), which ``ce_in`` takes on the
+same edge, so the gate's latch passes exactly the edges on which the macro is
+enabled, and no register is added. In shift mode ``scan_en`` opens the
+gates, and the macros, which are on no chain, clock as before. The interface
+page gives the new instance names.
+
+At the Liberty's clock energy the idle edges are 80/192 x 2 x 1.345 pJ /
+0.833 ns = 1.35 mW a macro, 10.8 mW for eight, in steady flow. The saving
+rests on the kit's typical-only abstract, which charges the clock energy on
+an edge with ``ce_in`` low. A compiler macro that stops its own clock on a low
+chip enable would gain less, so this saving is an estimate and is given apart
+from the cells' in the run record. The assumed 2.75 mW of each SRAM stays, so
+no saving is taken on it.
+
+The power goal follows from these figures: release 2.1's 76.0 mW less the
+10.8 mW of idle edges is 65.2 mW, and 68 mW leaves 2.8 mW for the eight gates
+and their leaf buffers and for the difference that a new layout makes.
+
+Clock tree
+~~~~~~~~~~
+
+The grade's tree does not balance the SRAM clock pins with the registers. It
+brings each pin about 30 ps ahead of the register mean at SS, because the
+1,104 SRAM inputs ask 50 ps of hold (55 ps with the derate) from pack
+registers a short wire away, and that advance holds them without rows of hold
+buffers. A gate in front of the macro changes that step, and these settings of
+the level (``SRAM_CLOCK_GATE``, in ``lp_1200/lp.mk``) restore it:
+
+* Each gate drives one LVT leaf buffer (``BUFx6f_ASAP7_75t_L``) at its
+  macro's clock pin. The ICGx1 alone would drive the 25 fF pin in about
+  184 ps with a 357 ps transition at SS, over the 320 ps limit. The tree
+  builder leaves one buffer of the root's size on each gate's one-sink net.
+  The tree stage gives that buffer the leaf's cell and the name
+  ``sram_clock_leaf_k``, or puts one in where there is none, and moves the
+  buffer and the gate beside the clock pin.
+* The SRAM clock step moves the gate's clock input, not the buffer's, to the
+  tree net that brings the macro's pin closest to 30 ps ahead of the register
+  mean at SS, with the gate's and the buffer's delays counted.
+* The step stops when a macro's clock does not pass through its own gate and
+  one leaf buffer of its own, or when the gate's clock does not come from
+  ``core_clk`` through repeaters alone. A buffer moved to an ungated net would
+  otherwise bypass the gate silently. The final clock report repeats the
+  check, and ``make lp-gate-faults`` shows it failing on copies of the tree
+  stage's layout with one leaf buffer fed past its gate and with one macro
+  driven by its gate without the buffer.
+
+The insertion and skew limits are unchanged (350 ps on core_clk, 420 ps on
+cfg_clk at SS, 80 ps of skew), and hold at FF at the SRAM inputs is read in
+both modes in every run. The clock-slew check of the clock report covers
+every pin of the clock network, through the gates, so the new gates, leaf
+buffers and SRAM clock pins are in it.
+
+Control margin
+~~~~~~~~~~~~~~
+
+The enable now reaches eight gate enables as well as eight ``ce_in`` pins
+along the north edge, from one register. The gate's check is against its own
+clock pin, which comes earlier than the macro's, so the path is tighter than
+the ``ce_in`` path (382 ps in h1's SRAM write class), and still about 180 ps
+long of the gate's setup. It is a control path: the gates' enable pins join
+the control endpoints that the Vt recovery holds at 60 ps and that release
+3.0's check reads after every batch (``VT_CONTROL_GATES``), since the
+recovery finds those endpoints by instance name (design review, P2). The
+stage table of the trial did not call for a clone of the enable register.
+
+Cell power
+~~~~~~~~~~
+
+Slack is left on many paths after closure. Release 2.1's final stage table
+gives 292.2 ps on the register file, 382.1 ps on the SRAM write class,
+443.6 ps on the SRAM read class and 62.8 ps on the commutator. Only the
+slack above each path's own floor is there to spend: the commutator's stage
+registers and the other control endpoints keep 60 ps, so the commutator has
+2.8 ps to give (design review, P3). Downsizing cells on paths with slack cuts
+their internal and switching power at TT. Swapping them to RVT cuts their
+leakage at SS, which the Vt mix budgets, but hardly moves the TT figure,
+since the cells leak 0.03 mW at TT.
+
+The order was set by measurement. The Vt recovery after routing stays as in
+every release of the grade, and it takes the leakage of the standard cells at
+SS down by about 64%. Downsizing was tried before it, at the tree stage, with
+setup repair spending the slack above a 10 ps margin for power and area, the
+control cones and the spare cells held (``POWER_RECOVERY``). It resized 1,936
+cells, 1,188 down and 748 up, and the routed block then carried 382 more
+cells, most of them hold buffers, and read 0.08 mW more at TT and 8.8 uW more
+leakage at SS than the same flow without it (runs l1 and l2). The respin
+therefore leaves the setting off, and the cells' share of the saving is the
+new layout's own.
