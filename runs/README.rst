@@ -45,6 +45,12 @@ w1b, `4.0 <w256_1200.rst>`__      5      placement  +7.0    0       -10.8   0.09
 w1b, `4.0 <w256_1200.rst>`__      5      sign-off   +6.0    0       +6.6    0         0    55.2%
 w2, `4.0 <w256_1200.rst>`__       5      sign-off   +6.2    0       +6.8    0         0    55.2%
 4.0, `rel <release_4.0.rst>`__    5      sign-off   +6.2    0       +6.8    0         0    55.2%
+l1, `5.0 <lp_1200.rst>`_          5      placement  -71.3   -3896   -10.9   0.099     --   53.9%
+l1, `5.0 <lp_1200.rst>`__         5      sign-off   +6.1    0       +6.4    0         0    55.1%
+l2, `5.0 <lp_1200.rst>`__         5      routed     +6.1    0       +5.1    --        0    --
+l3, `5.0 <lp_1200.rst>`__         5      routed     +6.0    0       +6.4    --        0    --
+l4, `5.0 <lp_1200.rst>`__         5      routed     +6.0    0       +6.4    --        0    --
+l5, `5.0 <lp_1200.rst>`__         5      sign-off   +6.1    0       +6.4    0         0    55.1%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -118,3 +124,13 @@ rebuilt all six releases from one clean checkout at the release commit,
 w2's layout byte for byte, signed each off with the release bars and built
 every release's views (``release_4.0.rst``); ``drc_windows_4_0.rst`` counts the
 DRC windows judged on w2's GDS.
+
+l1 to l5 are the power-recovery respin of release 5.0, version 0x03 with a
+clock gate in front of each of release 2.1's eight SRAMs, in 2.1's die and
+pins (``lp_1200.rst``). l1 is the trial and first full pass: its placement
+row is before any timing repair, with ideal clocks, and its sign-off row is
+the sign-off command's. l2 to l4 are the trials of downsizing, before the Vt
+recovery (l2) and after it on the routed block (l3 and l4), and their rows
+are the flow's own routed timing before the ECO stage. None was kept. l5 is
+l1's flow with the leaf buffers behind the gates renamed, and its row is the
+sign-off command's.

@@ -59,6 +59,21 @@ shama_pfb_1200_eco,setup_slack_ns,0.006207
 shama_pfb_1200_eco,synth_cells,43087
 shama_pfb_1200_eco,timed_endpoints,35645
 shama_pfb_1200_eco,wire_length_um,378363
+shama_pfb_1200_lp,bench_cycles,2111
+shama_pfb_1200_lp,bench_frames_per_cycle,1
+shama_pfb_1200_lp,cell_area_um2,7830.55
+shama_pfb_1200_lp,core_area_um2,34646.7
+shama_pfb_1200_lp,die_area_um2,36281.1
+shama_pfb_1200_lp,excepted_endpoints,32
+shama_pfb_1200_lp,exceptions,6
+shama_pfb_1200_lp,hold_slack_ns,0.006395
+shama_pfb_1200_lp,max_delays_ns,10.833
+shama_pfb_1200_lp,period_ns,0.833
+shama_pfb_1200_lp,power_mw,60.9767
+shama_pfb_1200_lp,setup_slack_ns,0.006054
+shama_pfb_1200_lp,synth_cells,43045
+shama_pfb_1200_lp,timed_endpoints,35661
+shama_pfb_1200_lp,wire_length_um,376102
 shama_pfb_1200_w256,bench_cycles,2111
 shama_pfb_1200_w256,bench_frames_per_cycle,1
 shama_pfb_1200_w256,cell_area_um2,7833
