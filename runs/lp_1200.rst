@@ -350,3 +350,10 @@ Not run or not kept
   synchronizer's recovery check has 12.7 ps at SS.
 - The SRAM clock step reaches 3.5 to 24.7 ps of advance, not 30 ps, at some
   macros, as in h1.
+- Hold at the SRAM inputs and the insertion to the gated pins were read on
+  l1 and l5, whose figures are the same. The trials l2 to l4 were judged by
+  their power, leakage and the flow's own worst slack alone (l2's hold was
+  +5.1 ps at FF before the ECO stage), and none of them was signed off.
+- The downsizing was judged on routed layouts, since its cost showed in the
+  hold repair after it. A downsizing at placement, before the tree, was not
+  tried.
