@@ -59,10 +59,11 @@ grade-%: $(GRADE_DESIGN)
 	@+$(GRADE_MAKE) $(if $(filter 6_final% 5_% 4_% 3_% 2_%,$*),$(GRADE_BUILD)/$*,$*)
 
 # Release 2.1's final layout, whose slot the later releases of the grade take
-# The grade's final stage writes its DEF beside its database.
+# The grade's final stage writes its DEF beside its database. The grade's own macro is named here, because a
+# derivative's check that sets another SRAM master for itself hands it on to this prerequisite.
 .PHONY: grade-slot
 grade-slot:
-	@+$(MAKE) --no-print-directory grade-6_final.odb
+	@+$(MAKE) --no-print-directory SRAM_MASTER=fakeram_256x128 grade-6_final.odb
 
 # Picture of the spare groups on the final layout
 .PHONY: grade-spare-picture
