@@ -57,8 +57,11 @@ gating.
    Placement of run l5, release 5.0.
 
 The README's figures for 5.0 come from run l5 (`Power-recovery respin, runs
-l1 to l5 <../runs/lp_1200.rst>`__). The hand-off compares its LEF with 2.1's
-in size and in every signal and supply pin.
+l1 to l5 <../runs/lp_1200.rst>`__). The DRC deck judged 218 of 378 windows
+over nine draws on its layout, 7 of the 8 that hold a gate's leaf buffer among
+them (`DRC window draws on release 5.0 <../runs/drc_windows_5_0.rst>`__). The
+hand-off compares its LEF with 2.1's in size and in every signal and supply
+pin.
 
 .. list-table::
    :header-rows: 1

@@ -75,7 +75,7 @@ Every target is met.
 | Power, workload at TT | 1.2 GHz grade at most 80 mW, 5.0 at most 68 mW | 69.0 mW (1.0's) | 76.0 mW, an estimate | 76.0 mW, an estimate | 76.2 mW, an estimate | 76.0 mW, an estimate, 49.4 mW of it the four SRAMs at 8.9 mW added each | 61.0 mW, an estimate, 34.6 mW of it the SRAMs (12.6 mW from Liberty), at most 68 mW | sign-off power |
 | Outline and pins | die 1.2:1 at 52%; the grade keeps 1.0's; 3.0 at 65%, 28,900 to 29,900 um2, 2.1's pin order, 1.0's M9 straps; 4.0 and 5.0 keep 2.1's, 35,900 to 36,600 um2 | 208.656 x 173.88 um (1.200:1), 51.93%, as 1.0 | the same die, ports, pins and pin order, and 1.0's M9 supply pins | 2.1's LEF byte for byte | 186.948 x 155.790 um (1.200:1, 29,124.6 um2), 65.00%, 2.1's pin order, 1.0's M9 straps | 2.1's die, core, LEF pins and M9 straps (51.91% utilization), sign-off frozen against 2.1 | 2.1's die, core, LEF pins and M9 straps (52.07% utilization), sign-off frozen against 2.1's final layout | sign-off frozen, hand-off LEF check |
 | Static IR drop | 2.5% of VDD per rail | 1.35% (9.5 mV), an estimate | 1.31% (9.2 mV), an estimate | 1.31% (9.2 mV), an estimate | 1.40% (9.8 mV), an estimate | 1.04% (7.3 mV), an estimate | 0.93% (6.5 mV), an estimate | sign-off ir |
-| DRC | no marker beyond a stock block's | 0 judged, on 218 of 378 windows over nine draws | 0 judged, on 206 of 378 windows over seven draws | 0 judged, on 221 of 378 windows over nine draws | 0 judged, on 175 of 304 windows over seven draws | 0 judged, on 220 of 378 windows over eleven draws, 26 of the 36 at the macros' pin edges | 0 judged, on 76 of 378 windows (sign-off's draw) | sign-off drc |
+| DRC | no marker beyond a stock block's | 0 judged, on 218 of 378 windows over nine draws | 0 judged, on 206 of 378 windows over seven draws | 0 judged, on 221 of 378 windows over nine draws | 0 judged, on 175 of 304 windows over seven draws | 0 judged, on 220 of 378 windows over eleven draws, 26 of the 36 at the macros' pin edges | 0 judged, on 218 of 378 windows over nine draws, 7 of the 8 windows with a gate's leaf buffer | sign-off drc |
 | Scan | 16 chains, shift at 100 MHz | 16 chains of 499 to 500 flops | the same, spares off the chains | 16 chains of 499 to 500 flops, the flag in chain 5 | 16 chains of 499 to 500 flops, the flag in chain 2 | 16 chains of 499 to 500 flops, the flag on a chain | 16 chains of 499 to 500 flops, the flag on a chain | scan shift test |
 | Spare cells | 2.1, 3.0, 4.0 and 5.0: a spare of each kind within about 20 um of every logic cell; 2.2: those in use counted | none | 66 groups, 924 cells, 19.6 um at most | 911 intact, 13 in use | 52 groups, 728 cells, 19.4 um at most | 66 groups, 924 cells, 19.7 um at most | 66 groups, 924 cells, 19.8 um at most | spare census |
 | ECO changes | 1.1: moved 0, the rest within the bounds from the cone; 2.2: metal only, nets within the bound from the edits | moved 0, added 84 (at most 105), removed 50 (63), nets rerouted 221 (294) | not an ECO | moved, added, removed and resized 0, nets rerouted 29 (at most 35) | not an ECO | not an ECO | not an ECO | sign-off frozen and goals |
@@ -127,7 +127,7 @@ top-level owner how to use the views and what differs between the releases.
 Not run for any release: scan capture and ATPG (only the shift was
 simulated, without timing), DRC on the windows that no draw reached (161 of
 378 on 1.0's layout, 160 on 1.1's, 174 on 2.0's, 172 on 2.1's, 157 on 2.2's,
-129 of 304 on 3.0's, 158 of 378 on 4.0's), any layout of the SRAM (a black
+129 of 304 on 3.0's, 158 of 378 on 4.0's, 160 of 378 on 5.0's), any layout of the SRAM (a black
 box at its LEF pins in DRC and LVS), IR drop with the top level's grid, and
 flat timing at a top level. The sign-off command was not run at 909 ps on
 release 3.0, which is signed off at 833 ps only.
