@@ -133,4 +133,5 @@ the sign-off command's. l2 to l4 are the trials of downsizing, before the Vt
 recovery (l2) and after it on the routed block (l3 and l4), and their rows
 are the flow's own routed timing before the ECO stage. None was kept. l5 is
 l1's flow with the leaf buffers behind the gates renamed, and its row is the
-sign-off command's.
+sign-off command's. ``drc_windows_5_0.rst`` counts the DRC windows judged on
+l5's GDS and those that hold the gates' leaf buffers.
