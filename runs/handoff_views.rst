@@ -283,3 +283,24 @@ in size and in every signal and supply pin::
 The pairing changes no port's timing path in kind: the SRAM sits between
 internal registers, and the ports' first and last registers are those of
 release 2.2.
+
+Release 5.0
+-----------
+
+The views of release 5.0 (run l5) were written by the same scripts, and
+``make handoff-5.0 HANDOFF_THREADS=4`` in the project's checkout passed on
+the first complete run: every view's 5,466 tables against l5's sign-off run
+with 0 off, the worst gap +2.17 ps at SS in func (``s_axi_rvalid`` clock to
+rise, early, tolerance 2.21 ps), -2.12 ps at SS in shift (``out_data[100]``
+clock to fall, late, tolerance 4.42 ps), and within 1.33 ps at TT and FF. The
+standalone SDC of each mode read sign-off's slack to the picosecond at every
+corner. The six planted faults of the views each failed as they must, and
+the abstract equals release 2.1's hand-off abstract in size and in every
+signal and supply pin::
+
+    compare lef: pass, the same size and the same pins, directions, uses, layers and shapes, supply pins included
+
+The SRAM gates sit between internal registers and the macros, so no port's
+timing path changes in kind. An earlier run of the same target stopped
+half-way when the machine's disk filled, and was started again from its
+stamps.
