@@ -37,13 +37,14 @@ There are eight releases, each signed off with its own configuration in
 | 2.2 | 0x03 | 1.2 GHz (833 ps) | `shama_pfb_1200_eco` | `14346f1` | metal-only run `v1` on 2.1's layout | [Release 2.2](runs/release_2.2.rst) |
 | 3.0 | 0x03 | 1.2 GHz (833 ps) | `shama_pfb_1200_compact` | `fc6a020` | compact run `c2`, from the RTL | [Release 3.0](runs/release_3.0.rst) |
 | 4.0 | 0x03 | 1.2 GHz (833 ps) | `shama_pfb_1200_w256` | `c2dfde6` | run `w2` with four 256x256 SRAMs, from the RTL | [Release 4.0](runs/release_4.0.rst) |
-| 5.0 | 0x03 | 1.2 GHz (833 ps) | `shama_pfb_1200_lp` | release run to come | run `l5` with gated SRAM clocks, from the RTL | [Power-recovery respin](runs/lp_1200.rst) |
+| 5.0 | 0x03 | 1.2 GHz (833 ps) | `shama_pfb_1200_lp` | `7b66e01` | run `l5` with gated SRAM clocks, from the RTL | [Release 5.0](runs/release_5.0.rst) |
 
-Releases 1.0 to 4.0 were each built from a clean checkout by
-`make signoff SIGNOFF_OPTIONS=--release` and `make handoff`, and ended in
-SIGNOFF PASS with every own check of the sign-off passing. Release 5.0 is
-signed off on run `l5` in the working checkout, and its release run from a
-clean checkout is still to come. Each release's
+Each release was built from a clean checkout by
+`make signoff SIGNOFF_OPTIONS=--release` and ended in SIGNOFF PASS with every
+own check passing, and releases 1.0 to 4.0 also by `make handoff`. Release
+5.0's release run signed off all seven configurations in 110 minutes with 0 of
+74 steps failed. Its `make handoff` in the same clone has not run yet, and its
+views were checked in the working checkout only. Each release's
 final layout came out byte for byte that of the run in the Layout column. The
 RTL is frozen at commit `b164dc9` with TAPS 5, and the outline with it
 ([Shama-PFB plan](doc/plan.rst), section RTL freeze). Every later version is
@@ -80,7 +81,7 @@ Every target is met.
 | Spare cells | 2.1, 3.0, 4.0 and 5.0: a spare of each kind within about 20 um of every logic cell; 2.2: those in use counted | none | 66 groups, 924 cells, 19.6 um at most | 911 intact, 13 in use | 52 groups, 728 cells, 19.4 um at most | 66 groups, 924 cells, 19.7 um at most | 66 groups, 924 cells, 19.8 um at most | spare census |
 | ECO changes | 1.1: moved 0, the rest within the bounds from the cone; 2.2: metal only, nets within the bound from the edits | moved 0, added 84 (at most 105), removed 50 (63), nets rerouted 221 (294) | not an ECO | moved, added, removed and resized 0, nets rerouted 29 (at most 35) | not an ECO | not an ECO | not an ECO | sign-off frozen and goals |
 | Base masks | 2.2 only: 2.1's layers below M1 | -- | -- | 19 layers below M1 equal, M2 to M7 and V1 to V6 changed | -- | -- | -- | base layer check |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS (run `l5`); release run to come | `make signoff SIGNOFF_OPTIONS=--release` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | SIGNOFF PASS with the release bars | `make signoff SIGNOFF_OPTIONS=--release` |
 
 The release notes name the make target of each release's own checks. The
 SRAM model has typical-only timing and no layout, so paths through the SRAMs,
