@@ -51,6 +51,7 @@ l2, `5.0 <lp_1200.rst>`__         5      routed     +6.1    0       +5.1    --  
 l3, `5.0 <lp_1200.rst>`__         5      routed     +6.0    0       +6.4    --        0    --
 l4, `5.0 <lp_1200.rst>`__         5      routed     +6.0    0       +6.4    --        0    --
 l5, `5.0 <lp_1200.rst>`__         5      sign-off   +6.1    0       +6.4    0         0    55.1%
+5.0, `rel <release_5.0.rst>`__    5      sign-off   +6.1    0       +6.4    0         0    55.1%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -134,4 +135,7 @@ recovery (l2) and after it on the routed block (l3 and l4), and their rows
 are the flow's own routed timing before the ECO stage. None was kept. l5 is
 l1's flow with the leaf buffers behind the gates renamed, and its row is the
 sign-off command's. ``drc_windows_5_0.rst`` counts the DRC windows judged on
-l5's GDS and those that hold the gates' leaf buffers.
+l5's GDS and those that hold the gates' leaf buffers. The release 5.0 run
+rebuilt all seven releases from one clean checkout at the release commit,
+l5's layout byte for byte, and signed each off with the release bars
+(``release_5.0.rst``); its hand-off in that clone is still to run.
