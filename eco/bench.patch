@@ -77,10 +77,10 @@ index 8e165e2..e0d06a4 100644
  ------
  
 diff --git a/tb/shama_pfb_check.svh b/tb/shama_pfb_check.svh
-index 1dc52bb..6c24d7a 100644
+index a712ef4..e734d0d 100644
 --- a/tb/shama_pfb_check.svh
 +++ b/tb/shama_pfb_check.svh
-@@ -498,4 +498,15 @@
+@@ -503,4 +503,15 @@
          $display("%s reaches STATUS %0d edges after its frame, and a clear on that edge leaves it set",
                   flag_names[flag], read_latency);
      end
@@ -97,7 +97,7 @@ index 1dc52bb..6c24d7a 100644
 +    end
    endfunction
 diff --git a/tb/shama_pfb_tb.sv b/tb/shama_pfb_tb.sv
-index 1ba1075..3f9a8a5 100644
+index d9c9f85..13a1852 100644
 --- a/tb/shama_pfb_tb.sv
 +++ b/tb/shama_pfb_tb.sv
 @@ -6,7 +6,9 @@ module shama_pfb_tb;
@@ -120,7 +120,7 @@ index 1ba1075..3f9a8a5 100644
    localparam bit [31:0] CONTROL_MASK = 32'h00FF_0701;
    localparam bit [31:0] APPLY        = 32'h8000_0000;
  
-@@ -833,8 +835,8 @@ module shama_pfb_tb;
+@@ -850,8 +852,8 @@ module shama_pfb_tb;
      wait_cycles(READY_TO_START + BLOCK_CYCLES + 8);
    endtask
  
@@ -132,7 +132,7 @@ index 1ba1075..3f9a8a5 100644
    // Run
    initial begin : main
 diff --git a/tb/shama_pfb_tests.svh b/tb/shama_pfb_tests.svh
-index dc8d240..eb7305e 100644
+index e996134..b9799c6 100644
 --- a/tb/shama_pfb_tests.svh
 +++ b/tb/shama_pfb_tests.svh
 @@ -5,8 +5,10 @@
@@ -232,7 +232,7 @@ index dc8d240..eb7305e 100644
        item = write_request(ADDR_STATUS, SWEEP_CLEAR);
      end else begin
        stage_sweep_coefs(1'b0);
-@@ -1150,6 +1185,13 @@
+@@ -1156,6 +1191,13 @@
      if (clear_kind) begin
        sweep_read(ADDR_STATUS, 1'b1, data);
        expected = core ? 32'h0 : in_force ? 32'h8000_0000 : 32'h8001_0000;
@@ -246,7 +246,7 @@ index dc8d240..eb7305e 100644
      end else begin
        sweep_read(ADDR_ACTIVE, 1'b1, data);
        expected = in_force ? new_active : core ? 32'h0 : old_active;
-@@ -1160,9 +1202,10 @@
+@@ -1166,9 +1208,10 @@
      else
        sweep_lost++;
      outcome = in_force ? "in force" : core ? "cleared by the core reset" : "not taken";

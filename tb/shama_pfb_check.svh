@@ -256,6 +256,11 @@
         write_index++;
       end
 
+      // The core is held for two edges after release and then takes only a
+      // request that rises after that, so one due up to the third edge is lost
+      if (e >= 4 && (core_reset_low[e - 2] || core_reset_low[e - 3] || core_reset_low[e - 4]))
+        model.drop_requests();
+
       // Applies and clears that the core takes at this edge
       if (model.take_requests(e))
         lane_change_edges.push_back(e);

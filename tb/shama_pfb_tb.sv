@@ -184,10 +184,13 @@ module shama_pfb_tb;
 
   // Reset tracking
   bit        core_in_reset;
+  int        core_assert_cfg_edges;
   int        core_release_cycle;
   int        core_release_cfg_edges;
   bit        core_release_watch;
   bit        cfg_in_reset;
+  int        cfg_assert_cycle;
+  bit        cfg_extra_edge;
   int        cfg_release_cycle;
   bit        cfg_release_watch;
   int        cfg_edges_since_release;
@@ -326,12 +329,18 @@ module shama_pfb_tb;
     write_free = write_pending.size() == 0 && !(write_current >= 0 && (aw_done || w_done));
     read_free = read_pending < 0;
 
-    // Core reset, which the lane registers take on the first edge after assertion
+    // Core reset, which the lane registers take on the first edge after assertion.
+    // The readies change only on cfg_clk edges, so they may still take a transfer
+    // on the first two cfg_clk edges after assertion and are low after the second.
+    if (core_in_reset && cfg_edge[cycle])
+      core_assert_cfg_edges++;
     if (core_rst_n !== 1'b1) begin
+      if (!core_in_reset)
+        core_assert_cfg_edges = 0;
       if (core_reset_low[cycle - 1] && (out_valid !== 8'h00 || out_sob !== 8'h00 || out_data !== '0))
         fail("lanes not idle from the first edge after core reset assertion");
-      if (readies)
-        fail("AXI ready high during core reset");
+      if (readies && core_assert_cfg_edges >= 2)
+        fail("AXI ready high after the second cfg_clk edge of a core reset");
       core_in_reset = 1'b1;
     end else if (core_in_reset) begin
       core_in_reset = 1'b0;
@@ -357,12 +366,20 @@ module shama_pfb_tb;
       end
     end
 
-    // cfg reset
+    // cfg reset. The divided clocks stop from a flop, so one more cfg_clk edge
+    // may come on the first or second core_clk edge after assertion.
     if (cfg_rst_n !== 1'b1) begin
+      if (!cfg_in_reset) begin
+        cfg_assert_cycle = cycle;
+        cfg_extra_edge = 1'b0;
+      end
       if (readies || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
         fail("AXI ready or valid high during cfg reset");
-      if (cfg_edge[cycle] && cfg_reset_low[cycle - 1])
-        fail("cfg_clk_out rose during cfg reset");
+      if (cfg_edge[cycle] && cfg_reset_low[cycle - 1]) begin
+        if (cfg_extra_edge || cycle - cfg_assert_cycle > 2)
+          fail("cfg_clk_out rose during cfg reset, after the edge that it may still pass");
+        cfg_extra_edge = 1'b1;
+      end
       cfg_in_reset = 1'b1;
     end else if (cfg_in_reset) begin
       cfg_in_reset = 1'b0;
@@ -585,8 +602,8 @@ module shama_pfb_tb;
     ar_hs = s_axi_arvalid && last_arready;
     r_hs = s_axi_rready && last_rvalid;
 
-    if (core_reset_low[cycle - 1] && (aw_hs || w_hs || ar_hs))
-      fail("AXI transfer accepted while the core is in reset");
+    if (core_reset_low[cycle - 1] && (aw_hs || w_hs || ar_hs) && core_assert_cfg_edges > 2)
+      fail("AXI transfer accepted after the second cfg_clk edge of a core reset");
     if ((aw_hs || w_hs) && write_pending.size() > (b_hs ? 1 : 0))
       fail("write address or data accepted before the previous response was taken");
     if (ar_hs && read_pending >= 0 && !r_hs)
@@ -810,15 +827,15 @@ module shama_pfb_tb;
       values[index] = 256 / TAPS;
   endfunction
 
-  // Resets, driven half a period after an edge
+  // Resets, driven 0.4 of a period after an edge, clear of the falling edge
   task automatic pulse_reset(bit core, bit cfg, int length);
-    #(period_ns * 0.4);
+    #(period_ns * 0.3);
     if (core)
       core_rst_n = 1'b0;
     if (cfg)
       cfg_rst_n = 1'b0;
     wait_cycles(length);
-    #(period_ns * 0.4);
+    #(period_ns * 0.3);
     if (core)
       core_rst_n = 1'b1;
     if (cfg)
@@ -885,7 +902,10 @@ module shama_pfb_tb;
     b_wait = 0;
     r_wait = 0;
     core_in_reset = 1'b1;
+    core_assert_cfg_edges = 2;
     cfg_in_reset = 1'b1;
+    cfg_assert_cycle = 0;
+    cfg_extra_edge = 1'b1;
     last_core_edge_time = 0;
     for (int lane = 0; lane < 8; lane++) begin
       lane_run[lane] = 0;

@@ -1138,12 +1138,18 @@
                      present_edge + 2));
     if (offset < 2 && cfg && request_handshake[id] >= 0)
       fail("swept write accepted after a cfg reset");
-    if (offset < 2 && !cfg && request_handshake[id] <= release_edge)
-      fail("swept write accepted while the core was in reset");
+    if (offset < 2 && !cfg && request_handshake[id] <= release_edge &&
+        request_handshake[id] != present_edge + 2)
+      fail("swept write accepted while the core was in reset, after the first cfg_clk edge of it");
     if (cfg && !request_aborted[id])
       fail("swept write survived a cfg reset");
     if (!cfg && (request_aborted[id] || !request_done[id]))
       fail("swept write did not complete across a core reset");
+
+    // A write taken on the first cfg_clk edge after core_rst_n falls counts as
+    // taken before the reset, and only one taken after release is in force
+    if (offset < 2 && !cfg)
+      in_force = request_handshake[id] > release_edge;
 
     // Outcome, read after the replay's window round a core reset
     sweep_wait_until(release_edge + 44);

@@ -86,7 +86,7 @@ index 484e1f3..cacc8ce 100644
  Running with Verilator
  ----------------------
 diff --git a/tb/shama_pfb_check.svh b/tb/shama_pfb_check.svh
-index 6c24d7a..8dfb5a7 100644
+index e734d0d..c56a377 100644
 --- a/tb/shama_pfb_check.svh
 +++ b/tb/shama_pfb_check.svh
 @@ -56,7 +56,7 @@
@@ -143,7 +143,7 @@ index 6c24d7a..8dfb5a7 100644
      int lane_change_edges[$];
      int block_start_edges[$];
      bit [7:0] expected_valid;
-@@ -369,8 +369,8 @@
+@@ -374,8 +374,8 @@
               lane_blocks_checked[6], lane_blocks_checked[7], samples_checked);
      $display("checked %0d register reads in full, %0d in part; %0d sequence starts at 271 edges",
               reads_checked, reads_partial, marker_timing);
@@ -155,7 +155,7 @@ index 6c24d7a..8dfb5a7 100644
               model.requests_dropped);
  
 diff --git a/tb/shama_pfb_tb.sv b/tb/shama_pfb_tb.sv
-index 3f9a8a5..ad977ce 100644
+index 13a1852..04a3682 100644
 --- a/tb/shama_pfb_tb.sv
 +++ b/tb/shama_pfb_tb.sv
 @@ -18,7 +18,6 @@ module shama_pfb_tb;
@@ -166,7 +166,7 @@ index 3f9a8a5..ad977ce 100644
    localparam bit [31:0] CONTROL_MASK = 32'h00FF_0701;
    localparam bit [31:0] APPLY        = 32'h8000_0000;
  
-@@ -953,6 +952,7 @@ module shama_pfb_tb;
+@@ -973,6 +972,7 @@ module shama_pfb_tb;
        "tone":       test_tone();
        "resets":     test_resets();
        "reset_sweep": test_reset_sweep();
@@ -175,10 +175,10 @@ index 3f9a8a5..ad977ce 100644
      endcase
  
 diff --git a/tb/shama_pfb_tests.svh b/tb/shama_pfb_tests.svh
-index eb7305e..5d945e6 100644
+index b9799c6..ae0a0f1 100644
 --- a/tb/shama_pfb_tests.svh
 +++ b/tb/shama_pfb_tests.svh
-@@ -1266,3 +1266,424 @@
+@@ -1272,3 +1272,424 @@
      expect_lane_blocks = 2 * SWEEP_OFFSETS + 1;
      expect_marker_timing = 2 * SWEEP_OFFSETS + 1;
    endtask
