@@ -24,6 +24,7 @@ set branch_flavours [env_or BRANCH_VT SLVT]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set sram_master [env_or SRAM_MASTER fakeram_256x128]
 set sram_count [env_or SRAM_COUNT 8]
+set synchronizer_count [env_or SYNCHRONIZER_FLOPS 8]
 set part_dir $synth_dir/$part
 file mkdir $part_dir
 set_thread_count $threads
@@ -206,8 +207,8 @@ if {$part eq "join"} {
     if {[llength $foreign]} {
         error "flops without an RVT scan twin: [lsort -unique $foreign]"
     }
-    if {$synchronizer_flops != 8} {
-        error "expected the 8 flops of four reset synchronizers, found $synchronizer_flops"
+    if {$synchronizer_flops != $synchronizer_count} {
+        error "expected $synchronizer_count synchronizer flops, found $synchronizer_flops"
     }
     if {$macros != $sram_count} {
         error "expected $sram_count SRAM macros, found $macros"
