@@ -30,6 +30,11 @@ SRAM_MASTER ?= fakeram_256x128
 SRAM_COUNT ?= 8
 export SRAM_MASTER SRAM_COUNT
 
+# Synchronizer flops that synthesis must find: four reset synchronizers of two flops, and in version 0x04 the
+# falling-edge stage of the cfg reset
+SYNCHRONIZER_FLOPS ?= 8
+export SYNCHRONIZER_FLOPS
+
 include tools/tools.mk
 
 # The flow scripts read these
@@ -38,7 +43,7 @@ export THREADS := $(PNR_THREADS)
 export SDC_FUNC
 export SDC_SHIFT
 
-.PHONY: all lint synth sdc-check floorplan place picture equiv sim ci clean FORCE
+.PHONY: all lint synth sdc-check reset-paths reset-paths-fault floorplan place picture equiv sim ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -75,7 +80,7 @@ $(LINT_DIR)/passed: $(STAMPS)/lint.sha
 
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SDC_BRANCH) tools/synth.tcl tools/tools.mk
-$(eval $(call stamp,$(SYNTH_NAME),$(SYNTH_INPUTS),TAPS=$(TAPS) BRANCH_VT=$(BRANCH_VT) SRAM_MASTER=$(SRAM_MASTER) SRAM_COUNT=$(SRAM_COUNT)))
+$(eval $(call stamp,$(SYNTH_NAME),$(SYNTH_INPUTS),TAPS=$(TAPS) BRANCH_VT=$(BRANCH_VT) SRAM_MASTER=$(SRAM_MASTER) SRAM_COUNT=$(SRAM_COUNT)$(if $(filter-out 8,$(SYNCHRONIZER_FLOPS)), SYNCHRONIZER_FLOPS=$(SYNCHRONIZER_FLOPS))))
 
 synth: $(SYNTH_NETLIST)
 
@@ -109,6 +114,38 @@ $(SDC_CHECK_DIR)/passed: $(STAMPS)/sdc_check.sha
 	    scripts/check_sdc.sh $$mode $(SDC_CHECK_DIR)/$$mode.log $(SDC_CHECK_DIR) || exit 1; \
 	done
 	@touch $@
+
+# Asynchronous reset paths of the synthesized netlist
+RESET_PATHS_DIR := $(BUILD)/reset_paths
+$(eval $(call stamp,reset_paths,$(SYNTH_NETLIST) $(SDC_FUNC) scripts/reset_paths.tcl $(FLOW_COMMON),SRAM_MASTER=$(SRAM_MASTER),$(SYNTH_NETLIST)))
+
+reset-paths: $(RESET_PATHS_DIR)/passed
+
+$(RESET_PATHS_DIR)/passed: $(STAMPS)/reset_paths.sha
+	@mkdir -p $(RESET_PATHS_DIR)
+	@echo "reset paths: $(SYNTH_NETLIST)"
+	@NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) $(call place_and_route,scripts/reset_paths.tcl) > $(RESET_PATHS_DIR)/check.log 2>&1 \
+	    || { grep '^reset paths' $(RESET_PATHS_DIR)/check.log; tail -n 1 $(RESET_PATHS_DIR)/check.log; exit 1; }
+	@grep '^reset paths' $(RESET_PATHS_DIR)/check.log
+	@touch $@
+
+# The same check on release 1.0's netlist, whose RTL keeps the three faults that version 0x04 mends: it must
+# fail, and on exactly these endpoints
+RESET_FAULTS := u_regs.u_address_gate.u_cell/ENA u_regs.address_held port.s_axi_awready \
+    u_core_control.u_settings_gate.u_cell/ENA u_core_control.coef_load u_clocking.u_cfg_port_gate.u_cell/ENA
+
+reset-paths-fault: $(SYNTH_NETLIST)
+	@mkdir -p $(RESET_PATHS_DIR)
+	@echo "reset paths fault: $(SYNTH_NETLIST), with release 1.0's reset crossings"
+	@status=0; NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) $(call place_and_route,scripts/reset_paths.tcl) \
+	    > $(RESET_PATHS_DIR)/fault.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "reset paths fault: the check passed"; exit 1; fi; \
+	grep -c '^reset paths: FAIL' $(RESET_PATHS_DIR)/fault.log | sed 's/^/reset paths fault: endpoints listed: /'; \
+	for end in $(RESET_FAULTS); do \
+	    if ! sed 's/ port / port./' $(RESET_PATHS_DIR)/fault.log | grep '^reset paths: FAIL' | grep -qF "reaches $$end"; then \
+	        echo "reset paths fault: $$end not listed"; exit 1; fi; \
+	    echo "reset paths fault: $$end listed"; \
+	done
 
 # Floorplan, power grid and scan flops
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOORPLAN_SLOT_DEF)
@@ -736,7 +773,7 @@ handoff_copy = @echo "handoff: $(@F), a copy of $(1)" && cp $(1) $@
 
 # Every release, one after the other, since each may bring release 1.0's layout up to date, and the grade's
 # abstract is compared with 1.0's
-handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.1 .WAIT handoff-2.2 .WAIT handoff-3.0 .WAIT handoff-4.0 .WAIT handoff-5.0
+handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.1 .WAIT handoff-2.2 .WAIT handoff-3.1 .WAIT handoff-4.1 .WAIT handoff-5.1
 
 handoff-1.0:
 	@echo "handoff 1.0: views of $(BUILD), checked against $(SIGNOFF_DIR)/report.json"
@@ -970,29 +1007,29 @@ RELEASE_1.0_STEPS = signoff-command $(OWN_CHECKS)
 RELEASE_1.1_STEPS = eco-signoff-command $(OWN_CHECKS_ECO) $(ECO_CHECKS)
 RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE) grade-spare-picture
 RELEASE_2.2_STEPS = v03-signoff-command $(OWN_CHECKS_V03) v03-picture v03-paths
-RELEASE_3.0_STEPS = compact-signoff-command $(OWN_CHECKS_COMPACT) compact-place-picture compact-timing-909
-RELEASE_4.0_STEPS = w256-signoff-command $(OWN_CHECKS_W256) w256-place-picture
-RELEASE_5.0_STEPS = lp-signoff-command $(OWN_CHECKS_LP) lp-place-picture
+RELEASE_3.1_STEPS = compact-signoff-command $(OWN_CHECKS_COMPACT) compact-place-picture compact-timing-909
+RELEASE_4.1_STEPS = w256-signoff-command $(OWN_CHECKS_W256) w256-place-picture
+RELEASE_5.1_STEPS = lp-signoff-command $(OWN_CHECKS_LP) lp-place-picture
 
 # Release 1.0 is built, signed off and checked first, then the ECO on its database, then the 1.2 GHz grade, then
 # the metal-only change on the grade's database, then the compact derivative, whose checks read the abstracts of
 # 1.0 and 2.1, then the four-macro derivative and the power-recovery respin, both in 2.1's slot
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0 signoff-5.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.1 signoff-4.1 signoff-5.1
 signoff: $(BUILD)/6_final.gds
-	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.1_STEPS) $(RELEASE_2.2_STEPS) $(RELEASE_3.0_STEPS) \
-	    $(RELEASE_4.0_STEPS) $(RELEASE_5.0_STEPS))
+	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.1_STEPS) $(RELEASE_2.2_STEPS) $(RELEASE_3.1_STEPS) \
+	    $(RELEASE_4.1_STEPS) $(RELEASE_5.1_STEPS))
 
 # One release alone
-signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.0 signoff-4.0 signoff-5.0:
+signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.1 signoff-4.1 signoff-5.1:
 	$(call run_steps,$@,$(RELEASE_$(@:signoff-%=%)_STEPS))
 
 # Continuous integration
 # Quick and independent steps come first.
 # The ECO's and the grade's steps apply their patches, so a patch that no longer applies fails them.
-CI_STEPS := lint latency sim synth sdc-check equiv place check-floorplan equiv-place signoff-function early \
+CI_STEPS := lint latency sim synth sdc-check reset-paths-fault equiv place check-floorplan equiv-place signoff-function early \
     eco-lint eco-realign-test eco-signoff-function grade-lint grade-signoff-bench grade-early grade-spare-census \
-    v03-lint v03-signoff-bench compact-lint compact-signoff-bench compact-check-floorplan compact-early \
-    w256-lint w256-signoff-bench w256-check-floorplan w256-early lp-lint lp-signoff-bench lp-check-floorplan lp-early
+    v03-lint v03-signoff-bench compact-lint compact-signoff-bench compact-check-floorplan compact-early compact-reset-paths \
+    w256-lint w256-signoff-bench w256-check-floorplan w256-early w256-reset-paths lp-lint lp-signoff-bench lp-check-floorplan lp-early lp-reset-paths
 
 ci:
 	@passed=0; failed=0; \

@@ -118,8 +118,8 @@ grade-power-place: grade-slot
 
 lp-power-place: lp-place
 	@+$(LP_MAKE) $(LP_BUILD)/3_place.v
-	$(call power_report,release 5.0 placement,$(LP_BUILD)/3_place.odb,$(LP_BUILD)/3_place.v,,$(LP_TREE),$(LP_BUILD)/power_place,$(POWER_PLUSARGS))
+	$(call power_report,release 5.1 placement,$(LP_BUILD)/3_place.odb,$(LP_BUILD)/3_place.v,,$(LP_TREE),$(LP_BUILD)/power_place,$(POWER_PLUSARGS))
 
 lp-power-report: POWER_SIGNOFF_REPORT = $(wildcard $(LP_SIGNOFF_DIR)/report.json)
 lp-power-report: lp-6_final.gds lp-6_final.spef
-	$(call power_report,release 5.0,$(LP_BUILD)/6_final.odb,$(LP_BUILD)/6_final.v,$(LP_BUILD)/6_final.spef,$(LP_TREE),$(LP_BUILD)/power_report,$(POWER_PLUSARGS))
+	$(call power_report,release 5.1,$(LP_BUILD)/6_final.odb,$(LP_BUILD)/6_final.v,$(LP_BUILD)/6_final.spef,$(LP_TREE),$(LP_BUILD)/power_report,$(POWER_PLUSARGS))

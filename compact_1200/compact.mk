@@ -29,7 +29,7 @@ compact_stamp = $(subst $(STAMPS),$(COMPACT_STAMPS),$(call stamp,$(1),$(2),$(3),
 # Source tree of the derivative
 # The grade's version 0x02 tree gets version 0x03's model, bench and RTL patches, each applied exactly where it
 # was made. The flag register keeps its RTL name here, since the layout is new.
-$(eval $(call compact_stamp,compact_tree,$(GRADE_STAMPS)/grade_tree.sha $(V03_PATCHES) grade_1200/grade_design.py,$(GRADE_PERIOD_NS),$(GRADE_DESIGN)))
+$(eval $(call compact_stamp,compact_tree,$(GRADE_STAMPS)/grade_tree.sha $(V03_PATCHES) $(V04_PATCHES) grade_1200/grade_design.py,$(GRADE_PERIOD_NS),$(GRADE_DESIGN)))
 
 compact-tree: $(COMPACT_DESIGN)
 
@@ -38,12 +38,14 @@ $(COMPACT_DESIGN): $(COMPACT_STAMPS)/compact_tree.sha
 	@mkdir -p $(COMPACT_TREE)
 	@cp -r $(GRADE_TREE)/. $(COMPACT_TREE)/
 	$(call apply_patches,compact tree,$(COMPACT_TREE),$(V03_PATCHES),grade's version 0x02 sources)
+	$(call apply_patches,compact tree,$(COMPACT_TREE),$(V04_PATCHES),version 0x03 sources)
 	@python3 grade_1200/grade_design.py $(COMPACT_TREE) $(GRADE_PERIOD_NS) $@
 
 # The release flow on the derivative's tree, in its own build folder
 # Synthesis reads the tree's sources and constraints, and the floorplan sizes the core at 65% with the grade's
 # supply strap pitch, spare cells and control-logic margin.
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(COMPACT_RTL_FILES)" \
+    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) \
     SDC_FUNC=$(COMPACT_TREE)/constraints/func.sdc SDC_SHIFT=$(COMPACT_TREE)/constraints/shift.sdc \
     SDC_BRANCH=$(COMPACT_TREE)/constraints/pfb_branch.sdc 'synthesize=$$(call synthesize_tree,$$(1),$(COMPACT_TREE),$$(SYNTH_DIR))' \
     FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION) FLOORPLAN_CELL_AREA=$(COMPACT_OUTLINE_CELL_AREA) \
@@ -122,22 +124,23 @@ compact-spare-census-final: compact-finish
 # Own checks of the derivative: the grade's, and the pin order, supply straps and register names of a new layout
 # in an existing slot
 OWN_CHECKS_COMPACT := compact-latency compact-check-floorplan compact-clock-report-final compact-scan-shift compact-reset-x \
-    compact-vt-census compact-spare-census-final compact-pin-order compact-supply-straps compact-spare-names
+    compact-vt-census compact-spare-census-final compact-pin-order compact-supply-straps compact-spare-names \
+    compact-reset-paths
 
 include compact_1200/checks.mk
 
 # Hand-off views of the derivative, checked against its own sign-off run
 # Its abstract has the derivative's die, so it is held to release 2.1's hand-off abstract by the order of the pins
 # along each edge, and to release 1.0's by the M9 supply straps.
-.PHONY: handoff-3.0
+.PHONY: handoff-3.1
 COMPACT_HANDOFF_DIR := $(COMPACT_BUILD)/handoff
 GRADE_LEF := $(GRADE_HANDOFF_DIR)/$(TOP).lef
 
-handoff-3.0: $(COMPACT_DESIGN)
-	@echo "handoff 3.0: views of $(COMPACT_BUILD), checked against $(COMPACT_SIGNOFF_DIR)/report.json"
+handoff-3.1: $(COMPACT_DESIGN)
+	@echo "handoff 3.1: views of $(COMPACT_BUILD), checked against $(COMPACT_SIGNOFF_DIR)/report.json"
 	@+$(COMPACT_MAKE) FINAL=$(COMPACT_BUILD) FINAL_SIGNOFF_DIR=$(COMPACT_SIGNOFF_DIR) handoff-views
-	@test -f $(GRADE_LEF) || { echo "handoff 3.0: no $(GRADE_LEF), make handoff-2.1 first"; exit 1; }
-	@test -f $(RELEASE_LEF) || { echo "handoff 3.0: no $(RELEASE_LEF), make handoff-1.0 first"; exit 1; }
+	@test -f $(GRADE_LEF) || { echo "handoff 3.1: no $(GRADE_LEF), make handoff-2.1 first"; exit 1; }
+	@test -f $(RELEASE_LEF) || { echo "handoff 3.1: no $(RELEASE_LEF), make handoff-1.0 first"; exit 1; }
 	@python3 scripts/pin_order.py $(COMPACT_HANDOFF_DIR)/$(TOP).lef $(GRADE_LEF) > $(COMPACT_HANDOFF_DIR)/check/pin_order.log 2>&1 \
 	    || { cat $(COMPACT_HANDOFF_DIR)/check/pin_order.log; exit 1; }
 	@grep '^pin order: ' $(COMPACT_HANDOFF_DIR)/check/pin_order.log

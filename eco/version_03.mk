@@ -8,6 +8,10 @@ V03_TREE := $(V03_DIR)/tree
 V03_DESIGN := $(V03_DIR)/design.json
 V03_STAMPS := $(V03_DIR)/stamps
 V03_PATCHES := eco/version_03/model.patch eco/version_03/bench.patch eco/version_03/rtl.patch
+
+# Version 0x04, version 0x03 with its reset crossings mended, for the derivatives laid out from the RTL
+V04_PATCHES := eco/version_04/model.patch eco/version_04/bench.patch eco/version_04/rtl.patch
+V04_SYNCHRONIZER_FLOPS := 9
 V03_BUILD := build/shama_pfb_1200_eco
 V03_LAYOUT_STAMPS := $(V03_BUILD)/stamps
 V03_CONFIG := signoff/shama_pfb_1200_eco.toml

@@ -119,9 +119,15 @@ switch $view {
             # Let scan_mode switch in shift mode, with every path that it holds false
             # scan_mode holds the reset synchronizers released. The tool then takes no slew from the held nets, where
             # sign-off takes a gate's slew from every input, held or not, so the AXI handshake gates came out faster.
-            set second_stages [get_cells *_sync.u_second_stage]
-            if {[llength $second_stages] != 4} {
-                error "expected four reset synchronizers, found [llength $second_stages]"
+            set second_stages {}
+            foreach cell [get_cells -hierarchical *] {
+                if {[is_reset_synchronizer_flop [get_property $cell ref_name]]
+                    && ![string match *u_first_stage [get_full_name $cell]]} {
+                    lappend second_stages $cell
+                }
+            }
+            if {[llength $second_stages] < 4} {
+                error "expected the last stages of four reset synchronizers or more, found [llength $second_stages]"
             }
             unset_case_analysis [get_ports scan_mode]
             set_false_path -from [get_ports scan_mode]

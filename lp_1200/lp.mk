@@ -20,7 +20,7 @@ lp_stamp = $(subst $(STAMPS),$(LP_STAMPS),$(call stamp,$(1),$(2),$(3),$(4)))
 # Source tree of the respin
 # The grade's version 0x02 tree gets version 0x03's patches and then the gating patch, each applied exactly where it
 # was made.
-$(eval $(call lp_stamp,lp_tree,$(GRADE_STAMPS)/grade_tree.sha $(V03_PATCHES) $(LP_PATCHES) grade_1200/grade_design.py,$(GRADE_PERIOD_NS),$(GRADE_DESIGN)))
+$(eval $(call lp_stamp,lp_tree,$(GRADE_STAMPS)/grade_tree.sha $(V03_PATCHES) $(V04_PATCHES) $(LP_PATCHES) grade_1200/grade_design.py,$(GRADE_PERIOD_NS),$(GRADE_DESIGN)))
 
 lp-tree: $(LP_DESIGN)
 
@@ -29,7 +29,8 @@ $(LP_DESIGN): $(LP_STAMPS)/lp_tree.sha
 	@mkdir -p $(LP_TREE)
 	@cp -r $(GRADE_TREE)/. $(LP_TREE)/
 	$(call apply_patches,lp tree,$(LP_TREE),$(V03_PATCHES),grade's version 0x02 sources)
-	$(call apply_patches,lp tree,$(LP_TREE),$(LP_PATCHES),version 0x03 sources)
+	$(call apply_patches,lp tree,$(LP_TREE),$(V04_PATCHES),version 0x03 sources)
+	$(call apply_patches,lp tree,$(LP_TREE),$(LP_PATCHES),version 0x04 sources)
 	@python3 grade_1200/grade_design.py $(LP_TREE) $(GRADE_PERIOD_NS) $@
 
 lp-lint: $(LP_DESIGN)
@@ -56,6 +57,7 @@ LP_SRAM_GATE := u_clock_gate.u_cell
 # The SRAM gates' enable pins join the control endpoints that the Vt recovery holds at the control margin.
 LP_SLOT_DEF := $(GRADE_BUILD)/6_final.def
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" \
+    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) \
     SDC_FUNC=$(LP_TREE)/constraints/func.sdc SDC_SHIFT=$(LP_TREE)/constraints/shift.sdc \
     SDC_BRANCH=$(LP_TREE)/constraints/pfb_branch.sdc 'synthesize=$$(call synthesize_tree,$$(1),$(LP_TREE),$$(SYNTH_DIR))' \
     FLOORPLAN_SLOT_DEF=$(LP_SLOT_DEF) PDN_M9_PITCH=$(GRADE_M9_PITCH) LAYOUT_PICTURE=$(LP_PICTURE) \
@@ -82,12 +84,12 @@ lp-place-picture: lp-place
 
 # Own checks of the respin: the grade's, its abstract against release 2.1's, its spare names and its SRAM gates
 OWN_CHECKS_LP := lp-latency lp-check-floorplan lp-clock-report-final lp-scan-shift lp-reset-x lp-vt-census \
-    lp-spare-census-final lp-lef lp-spare-names lp-gate-faults lp-sram-hold
+    lp-spare-census-final lp-lef lp-spare-names lp-gate-faults lp-sram-hold lp-reset-paths
 
 include lp_1200/checks.mk
 
 # Hand-off views of the respin, with its abstract compared with release 2.1's
-.PHONY: handoff-5.0
+.PHONY: handoff-5.1
 
-handoff-5.0: $(LP_DESIGN) grade-slot
-	$(call slot_handoff,5.0,$(LP_MAKE),$(LP_BUILD),$(LP_SIGNOFF_DIR))
+handoff-5.1: $(LP_DESIGN) grade-slot
+	$(call slot_handoff,5.1,$(LP_MAKE),$(LP_BUILD),$(LP_SIGNOFF_DIR))

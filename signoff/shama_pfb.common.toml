@@ -12,12 +12,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from cfg_clk flops to core_clk flops"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each released by a two-flop synchronizer on every clock it reaches"
-
-[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]

@@ -1,5 +1,5 @@
 # Shama-PFB release 1.0
-include = ["signoff/shama_pfb.limits.toml", "signoff/shama_pfb.common.toml"]
+include = ["signoff/shama_pfb.limits.toml", "signoff/shama_pfb.common.toml", "signoff/shama_pfb.crossings.toml"]
 design = "design.json"
 
 [[mode]]

@@ -1,5 +1,5 @@
 # Shama-PFB 1.2 GHz grade: version 0x02 laid out afresh at 833 ps in release 1.0's outline
-include = ["signoff/shama_pfb_1200.limits.toml", "signoff/shama_pfb.common.toml"]
+include = ["signoff/shama_pfb_1200.limits.toml", "signoff/shama_pfb.common.toml", "signoff/shama_pfb.crossings.toml"]
 design = "build/grade_1200/design.json"
 
 [[mode]]

@@ -1,5 +1,5 @@
-# Shama-PFB release 3.0: version 0x03 of the 1.2 GHz grade laid out afresh in a compact outline at 65% utilization
-include = ["signoff/shama_pfb_1200_compact.limits.toml", "signoff/shama_pfb.common.toml"]
+# Shama-PFB release 3.1: version 0x04 of the 1.2 GHz grade laid out afresh in a compact outline at 65% utilization
+include = ["signoff/shama_pfb_1200_compact.limits.toml", "signoff/shama_pfb.common.toml", "signoff/shama_pfb_v04.crossings.toml"]
 design = "build/compact_1200/design.json"
 
 [[mode]]

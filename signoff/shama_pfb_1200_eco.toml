@@ -1,5 +1,5 @@
 # Shama-PFB release 2.2: version 0x03 of the 1.2 GHz grade, a metal-only change on release 2.1's layout
-include = ["signoff/shama_pfb_1200.limits.toml", "signoff/shama_pfb.common.toml"]
+include = ["signoff/shama_pfb_1200.limits.toml", "signoff/shama_pfb.common.toml", "signoff/shama_pfb.crossings.toml"]
 design = "build/grade_1200_v03/design.json"
 
 [[mode]]

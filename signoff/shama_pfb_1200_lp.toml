@@ -1,5 +1,5 @@
-# Shama-PFB release 5.0: version 0x03 of the 1.2 GHz grade with gated SRAM clocks, in release 2.1's die and pins
-include = ["signoff/shama_pfb_1200_lp.limits.toml", "signoff/shama_pfb.common.toml"]
+# Shama-PFB release 5.1: version 0x04 of the 1.2 GHz grade with gated SRAM clocks, in release 2.1's die and pins
+include = ["signoff/shama_pfb_1200_lp.limits.toml", "signoff/shama_pfb.common.toml", "signoff/shama_pfb_v04.crossings.toml"]
 design = "build/lp_1200/design.json"
 
 [[mode]]

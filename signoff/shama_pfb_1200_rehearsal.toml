@@ -1,6 +1,6 @@
 # Shama-PFB 1.2 GHz grade, rehearsal of a metal-only change: release 2.1's layout with one spare inverter pair in use
 # Not a release: the layout is the grade's final one with a change that keeps the function, made to try the ECO stage.
-include = ["signoff/shama_pfb_1200.limits.toml", "signoff/shama_pfb.common.toml"]
+include = ["signoff/shama_pfb_1200.limits.toml", "signoff/shama_pfb.common.toml", "signoff/shama_pfb.crossings.toml"]
 design = "build/grade_1200/design.json"
 
 [[mode]]

@@ -1,5 +1,5 @@
 # Shama-PFB release 1.1: the version 0x02 function change, an ECO on release 1.0's layout
-include = ["signoff/shama_pfb.limits.toml", "signoff/shama_pfb.common.toml"]
+include = ["signoff/shama_pfb.limits.toml", "signoff/shama_pfb.common.toml", "signoff/shama_pfb.crossings.toml"]
 design = "build/eco/design.json"
 
 [[mode]]

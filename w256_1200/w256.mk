@@ -23,7 +23,7 @@ w256_stamp = $(subst $(STAMPS),$(W256_STAMPS),$(call stamp,$(1),$(2),$(3),$(4)))
 # Source tree of the derivative
 # The grade's version 0x02 tree gets version 0x03's patches and then the pairing patches, each applied exactly
 # where it was made.
-$(eval $(call w256_stamp,w256_tree,$(GRADE_STAMPS)/grade_tree.sha $(V03_PATCHES) $(W256_PATCHES) grade_1200/grade_design.py,$(GRADE_PERIOD_NS),$(GRADE_DESIGN)))
+$(eval $(call w256_stamp,w256_tree,$(GRADE_STAMPS)/grade_tree.sha $(V03_PATCHES) $(V04_PATCHES) $(W256_PATCHES) grade_1200/grade_design.py,$(GRADE_PERIOD_NS),$(GRADE_DESIGN)))
 
 w256-tree: $(W256_DESIGN)
 
@@ -32,7 +32,8 @@ $(W256_DESIGN): $(W256_STAMPS)/w256_tree.sha
 	@mkdir -p $(W256_TREE)
 	@cp -r $(GRADE_TREE)/. $(W256_TREE)/
 	$(call apply_patches,w256 tree,$(W256_TREE),$(V03_PATCHES),grade's version 0x02 sources)
-	$(call apply_patches,w256 tree,$(W256_TREE),$(W256_PATCHES),version 0x03 sources)
+	$(call apply_patches,w256 tree,$(W256_TREE),$(V04_PATCHES),version 0x03 sources)
+	$(call apply_patches,w256 tree,$(W256_TREE),$(W256_PATCHES),version 0x04 sources)
 	@python3 grade_1200/grade_design.py $(W256_TREE) $(GRADE_PERIOD_NS) $@
 
 # Lint of the derivative's RTL, with the tree's models of the kit cells and both SRAMs
@@ -74,6 +75,7 @@ W256_M5_PITCH := 6.48
 # its strap pitch, spare cells and control-logic margin, held after each batch of the Vt recovery.
 W256_SLOT_DEF := $(GRADE_BUILD)/6_final.def
 W256_MAKE = $(MAKE) --no-print-directory BUILD=$(W256_BUILD) RTL_FILES="$(W256_RTL_FILES)" CELL_MODELS="$(W256_CELL_MODELS)" \
+    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) \
     SDC_FUNC=$(W256_TREE)/constraints/func.sdc SDC_SHIFT=$(W256_TREE)/constraints/shift.sdc \
     SDC_BRANCH=$(W256_TREE)/constraints/pfb_branch.sdc 'synthesize=$$(call synthesize_tree,$$(1),$(W256_TREE),$$(SYNTH_DIR))' \
     SRAM_MASTER=$(W256_SRAM) SRAM_COUNT=4 SRAM_MODEL=$(W256_TREE)/tb/models/$(W256_SRAM).v \
@@ -112,7 +114,7 @@ w256-place-picture: w256-place
 
 # Own checks of the derivative: the grade's, its abstract against release 2.1's, and its spare names
 OWN_CHECKS_W256 := w256-latency w256-check-floorplan w256-clock-report-final w256-scan-shift w256-reset-x w256-vt-census \
-    w256-spare-census-final w256-lef w256-spare-names
+    w256-spare-census-final w256-lef w256-spare-names w256-reset-paths
 
 include w256_1200/checks.mk
 
@@ -136,7 +138,7 @@ define slot_handoff
 	@if [ -f $(3)/handoff/views_failed ]; then cat $(3)/handoff/views_failed; rm -f $(3)/handoff/views_failed; exit 1; fi
 endef
 
-.PHONY: handoff-4.0
+.PHONY: handoff-4.1
 
-handoff-4.0: $(W256_DESIGN) grade-slot
-	$(call slot_handoff,4.0,$(W256_MAKE),$(W256_BUILD),$(W256_SIGNOFF_DIR))
+handoff-4.1: $(W256_DESIGN) grade-slot
+	$(call slot_handoff,4.1,$(W256_MAKE),$(W256_BUILD),$(W256_SIGNOFF_DIR))
