@@ -178,8 +178,8 @@ c2). It is a separate block for a separate slot: it does not replace 2.1 or
 - The die is 186.948 by 155.790 um (29,124.6 um2, 1.2:1), against 208.656 by
   173.880 um. Resize the slot and move the neighbours' facing edges.
 - Every port keeps its name, edge and order along the edge, but the pins
-  move closer together (``doc/interface.rst``, section Release 3.0, the
-  compact derivative). The ``in_*`` and ``out_*`` pins lie from 2.2 to
+  move closer together (``doc/interface.rst``, section Releases 3.0 and 3.1,
+  the compact derivative). The ``in_*`` and ``out_*`` pins lie from 2.2 to
   68.3 um along the west and east edges, ``out_*`` at 0.125 um a pin on M4
   and M6 alternately. The band splitter and the equalizer must place their
   facing pins at the new pitch, in the same order. The AXI4-Lite pins stay
@@ -221,7 +221,8 @@ of releases 2.1 and 2.2. For you this means:
   signal and supply pin. The obstructions differ.
 - The chip's memory test and power plan see four macros, instances
   ``sram_pair[0..3].u_sram.u_macro``, each holding two subcarriers
-  (``doc/interface.rst``, section Release 4.0, the four-macro derivative).
+  (``doc/interface.rst``, section Releases 4.0 and 4.1, the four-macro
+  derivative).
   A memory test that walks the macros must address 256 words of 256 bits.
 - Each macro counts as two 256x128s in the power figures, 12.3 mW at 833 ps
   (3.4 mW from its Liberty and 8.9 mW added), so the four take
@@ -265,7 +266,7 @@ into the slot of releases 2.1, 2.2 and 4.0. For you this means:
   clock gate. An edge with the enable low never reaches the macro, and in
   shift mode ``scan_en`` opens every gate. The gates and their leaf buffers
   are ``subcarrier[k].u_subcarrier.u_sram.u_clock_gate.u_cell`` and
-  ``sram_clock_leaf_k`` (``doc/interface.rst``, section Release 5.0, the
+  ``sram_clock_leaf_k`` (``doc/interface.rst``, section Releases 5.0 and 5.1, the
   power-recovery respin).
 - The block's own static drop is 0.93% of VDD (6.5 mV) and 0.97% of VSS,
   against 1.31% in release 2.1.
@@ -449,6 +450,26 @@ apply or a clear in flight. In short:
   core_clk edge after release, and the AXI4-Lite readies rise at most 8
   core_clk cycles after release. The core keeps streaming through it.
 
+In version 0x04 (releases 3.1, 4.1 and 5.1) nothing acts on a reset's
+assertion at a clock edge that it cannot meet whole:
+
+- The AXI4-Lite readies change only on cfg_clk edges. They may take a
+  transfer on the first two cfg_clk edges after ``core_rst_n`` falls, and such
+  a transfer counts as taken before the reset: a write is performed and
+  answered, and its apply or clear has no effect. They are low from the
+  second edge until the second cfg_clk edge after release.
+- cfg_clk and ``cfg_clk_out`` may give one more whole edge, on the first or
+  second core_clk edge after ``cfg_rst_n`` falls, so the fabric must take an
+  edge that comes just after it asserts the reset.
+- An apply or a clear is dropped by a ``cfg_rst_n`` asserted at least half a
+  core_clk period before the core_clk edge that takes it, kept by one
+  asserted after that edge, and either, in full, in between.
+
+Releases 1.0 to 5.0 stop the readies and the divided clocks at once. There a
+reset that falls within a few picoseconds of a clock edge can leave a
+handshake, an apply or a clear partly taken, or cut a pulse of
+``cfg_clk_out`` short (``doc/interface.rst``, section Versions).
+
 A power-up sequence holds both resets low together for at least 4 core_clk
 cycles, then releases them in any order, and waits for the readies before the
 first AXI4-Lite access.
@@ -456,7 +477,8 @@ first AXI4-Lite access.
 Scan
 ----
 
-Every flop is a scan flop except the 8 reset synchronizer flops. The 16
+Every flop is a scan flop except the 8 reset synchronizer flops, 9 in
+version 0x04, where the cfg reset has a falling-edge stage for the core. The 16
 chains run from ``scan_in[k]`` to ``scan_out[k]``, 499 or 500 flops long
 (``scan_chains.txt``). Each scan flop takes SI from the inverted output of the
 one before it, so a chain inverts its bit at every flop, and the chain table
@@ -467,7 +489,8 @@ branch.
 
 Shift runs ``core_clk`` as scan_clk at 100 MHz with ``scan_en`` and
 ``scan_mode`` high: ``scan_mode`` holds every clock gate open, the divider
-gate of cfg_clk included, and bypasses the reset synchronizers.
+gate of cfg_clk included, and holds the reset synchronizers' outputs released,
+so neither reset acts in shift.
 ``shama_pfb_shift_CORNER.sdc`` gives these by case analysis and times every
 port with 40% of the scan period on each side. The shift of all 16 chains was
 simulated on the final netlist without timing (``make scan-shift``). Scan

@@ -48,7 +48,7 @@ Port               Dir   Width   Use
 ``s_axi_rready``   in    1
 ``scan_en``        in    1       scan shift enable
 ``scan_mode``      in    1       test mode: clock gates open, reset
-                                 synchronizers bypassed
+                                 synchronizers held released
 ``scan_in``        in    16      scan chain inputs
 ``scan_out``       out   16      scan chain outputs, low in the RTL
 ================== ===== ======= ============================================
@@ -71,8 +71,10 @@ Signal processing
 
 The input stream is s[n], where sample i of the t-th valid frame is
 s[8t + i]. Only frames with ``in_valid`` high and the applied ingest enable
-set are part of the stream. Frames outside the stream are dropped and leave
-every pipeline register unchanged.
+set are part of the stream. Frames outside the stream are dropped. They change
+no stream state (delay lines, previous-frame register, sample count) and pass
+down the pipeline as empty slots, so every edge count on this page runs from a
+frame's own capture, whatever slots come between.
 
 Commutator
 ~~~~~~~~~~
@@ -147,8 +149,9 @@ the forward DFT puts a tone of subcarrier k on output (8 - k) mod 8, so
 
     subcarrier k = Z[(8 - k) mod 8]
 
-and lane k carries subcarrier k. A tone s[n] = A e^(+j 2 pi k n / 8) leaves
-on lane k alone.
+and lane k carries subcarrier k. With equal branch gains (the sum of
+h[8k + p] over k the same for every p), a tone s[n] = A e^(+j 2 pi k n / 8)
+leaves on lane k alone, up to the rounding of its samples.
 
 Block sequence
 --------------
@@ -237,23 +240,32 @@ Reset            What it clears                                    Minimum
 ===============  ================================================  ==========
 
 Both resets are asserted asynchronously and released through synchronizers.
-Neither touches the SRAM contents.
+Neither touches the SRAM contents. This section gives version 0x04's timing,
+and Versions gives what versions 0x01 to 0x03 do instead.
 
 - ``core_rst_n`` alone. The datapath and lanes go idle on the first core_clk
   edge after assertion (``out_valid``, ``out_sob`` and ``out_data`` low, since
   the port registers take the reset synchronously) and stay so while the reset
   is low and for 2 cycles after release.
-  The register file keeps its contents, and the AXI4-Lite readies
-  (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) are low from
-  assertion until the second cfg_clk edge after release, so no transfer is
-  accepted while the core is in reset. A read or write response already due
-  is still given. After release the core copies are zero, so the core runs with ingest
-  disabled until the next apply.
-- ``cfg_rst_n`` alone. cfg_clk stops. Every AXI4-Lite ready and valid output
-  goes low at once. The core keeps streaming on the copies it holds. After
-  release the first cfg_clk edge comes on the fourth core_clk edge, the
-  register file clears on the first two cfg_clk edges, and the readies rise
-  after them, at most 8 core_clk cycles after release. While the cfg domain is in reset the core
+  The register file keeps its contents. The AXI4-Lite readies
+  (``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``) change only on
+  cfg_clk edges. They may take a transfer on the first two cfg_clk edges
+  after assertion, are low after the second, and stay low until the second
+  cfg_clk edge after release. A transfer taken on those first two edges
+  counts as taken before the reset: a write is performed and answered, and
+  its apply or clear has no effect. So the AXI4-Lite port, read at its own
+  clock, accepts no transfer once its first two edges of the reset have
+  passed. A read or write response already due is still given. A read whose
+  data is loaded within two core_clk cycles after assertion returns STATUS,
+  REALIGN_COUNT, BLOCK_COUNT and ACTIVE undefined. After release the core
+  copies are zero, so the core runs with ingest disabled until the next apply.
+- ``cfg_rst_n`` alone. cfg_clk stops, and it and ``cfg_clk_out`` may give one
+  more whole edge, on the first or second core_clk edge after assertion, and
+  none after that. Every AXI4-Lite ready and valid output goes low at once.
+  The core keeps streaming on the copies it holds. After release the first
+  cfg_clk edge comes on the fourth core_clk edge, the register file clears on
+  the first two cfg_clk edges, and the readies rise after them, at most
+  8 core_clk cycles after release. While the cfg domain is in reset the core
   takes no apply or clear request from it.
 - Both together. Each does as above.
 
@@ -264,9 +276,10 @@ An apply or a STATUS clear that meets a reset is taken in full or not at all.
 Its request is due on the core_clk edge after the cfg_clk edge at which the
 write is performed (see Timing of apply and clear).
 
-- ``cfg_rst_n`` asserted before that core_clk edge drops the request, even when
-  the write has been performed. Asserted after it, the core has taken the
-  request, coefficients included. A response that the master has not taken
+- ``cfg_rst_n`` asserted at least half a core_clk period before that edge
+  drops the request, even when the write has been performed. Asserted after
+  the edge, it leaves the request taken, coefficients included. Asserted in
+  between, it does either, in full. A response that the master has not taken
   before the reset is lost, so read ACTIVE after the reset to learn whether an
   apply took effect.
 - ``core_rst_n`` asserted after the slave has accepted the write leaves
@@ -274,7 +287,9 @@ write is performed (see Timing of apply and clear).
   first. The register file still performs the write and the response is still
   given, so writing CONTROL with bit 31 set after release applies the staged
   settings. A write that is still waiting for its readies when ``core_rst_n``
-  is asserted is accepted after release and taken as usual.
+  is asserted is either taken on the first two cfg_clk edges after assertion,
+  and then counts as taken before the reset, or accepted after release and
+  taken as usual.
 - With both resets together, no request in progress is in force after
   release.
 
@@ -293,21 +308,27 @@ or data until the response has been taken. A read address is held, and
 the registers as they are before that edge. No new read address is taken until
 the data has been taken.
 
+Outside resets, each ready is high whenever its channel is free: all three
+while the slave is idle, the write readies again from the edge at which the
+write response is taken, and ``s_axi_arready`` from the edge at which the read
+data is taken, so the next transfer is taken on the following cfg_clk edge at
+the earliest.
+
 Register map
 ~~~~~~~~~~~~
 
 =========  ==============  ====  =============================================
 Offset     Name            Type  Contents
 =========  ==============  ====  =============================================
-0x000      ID              RO    bits 31-16 0x5046, bits 15-8 version (0x01,
-                                 0x02 or 0x03, see Versions), bits 7-0 TAPS
+0x000      ID              RO    bits 31-16 0x5046, bits 15-8 version (0x01
+                                 to 0x04, see Versions), bits 7-0 TAPS
 0x004      CONTROL         RW    bit 0 ingest enable, bits 10-8 phase,
                                  bits 23-16 lane enables, bit 31 apply
                                  (write 1, reads 0)
 0x008      STATUS          W1C   bits 7-0 branch saturation, bits 15-8
                                  subcarrier saturation, bit 16 realignment,
-                                 bit 17 input gap (version 0x03, reads 0
-                                 before); bit 31 (RO) block sequence locked
+                                 bit 17 input gap (from version 0x03, reads
+                                 0 before); bit 31 (RO) block sequence locked
 0x00C      REALIGN_COUNT   RO    realignments, 16 bits, wraps
 0x010      BLOCK_COUNT     RO    blocks started on the lanes, 32 bits, wraps,
                                  counted on the edge at which a block's first
@@ -317,6 +338,8 @@ Offset     Name            Type  Contents
 0x100 +    COEF[i]         RW    h[i] for i = 0 .. 39 in bits 8-0, read back
 4i                               sign-extended to 32 bits
 =========  ==============  ====  =============================================
+
+Bits that the table does not list read as 0 and ignore writes.
 
 COEF[i] for i of 8 x TAPS or more reads as zero and ignores writes. The map
 has room for five taps whatever TAPS is.
@@ -353,17 +376,23 @@ Flag              Set by
 ================  ============================================================
 branch sat p      clamping in the branch output of branch p for a stream frame
 subcarrier sat k  clamping in the output rounding of a sample of
-                  subcarrier k that is written to its buffer
+                  subcarrier k that is taken into a word of its buffer,
+                  also a partial word that a restart or unlock then drops
 realignment       a marker that restarts a running sequence
-input gap         an empty slot while the block sequence is locked (version
-                  0x03 only, see below)
+input gap         an empty slot while the block sequence is locked (from
+                  version 0x03, see below)
 locked            level: the block sequence has found its marker
 ================  ============================================================
 
 With frames back to back, a branch flag is set on the fourth core_clk edge
 after the input port register captures the frame, and a subcarrier flag and
 the realignment flag on the ninth. The input gap flag is set on the eighth
-core_clk edge after the input port register captures the empty slot.
+core_clk edge after the input port register captures the empty slot. The
+locked bit rises on the eighth core_clk edge after the input port register
+captures the marker frame that starts a sequence, and an apply that changes
+the ingest enable clears it on the eighth core_clk edge after the edge that
+takes the apply, unless the frame captured on that edge is a stream frame with
+a marker.
 
 Every core_clk cycle brings one frame slot to the input port register, and a
 slot is empty when ``in_valid`` is low on the edge that captures it. Slots are
@@ -387,7 +416,7 @@ Scan
 ----
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and ``core_clk`` runs at
-100 MHz. There are 16 chains from ``scan_in[c]`` to ``scan_out[c]``. The scan
+100 MHz. Neither reset acts while ``scan_mode`` is high. There are 16 chains from ``scan_in[c]`` to ``scan_out[c]``. The scan
 flops' outputs are inverted along a chain, so a chain of odd length inverts the
 pattern. The chain lengths and their inversion are listed in the scan report
 of the final netlist.
@@ -398,9 +427,11 @@ Versions
 ID bits 15-8 give the version of the block. Version 0x01 is release 1.0, and
 version 0x02 changes REALIGN_COUNT alone, so that the control software can
 judge the band splitter's framing from it without a core reset, which would
-stop the stream. Version 0x03 adds the input gap flag to version 0x02. The
-rest of this page describes version 0x01, and it holds for the later
-versions in all but what the tables below list.
+stop the stream. Version 0x03 adds the input gap flag to version 0x02, and
+version 0x04 mends the reset crossings of version 0x03. The rest of this page
+describes version 0x01, but for the reset timing of Clocks and resets, which
+is version 0x04's, and it holds for the other versions in all but what the
+tables below list.
 
 ======================  ============================  ============================
 Behaviour               Version 0x01                  Version 0x02
@@ -449,14 +480,41 @@ of the core_clk edge before the read data is loaded, as for every flag. The
 ports, clocks, modes, register offsets, latency and throughput are those of
 version 0x02.
 
+Version 0x04 is version 0x03 with ID bits 15-8 reading 0x04 and the reset
+timing of Clocks and resets. In versions 0x01 to 0x03 a reset acts on some
+receivers that it does not clear at the moment it is asserted, so one that
+falls within a few picoseconds of a clock edge has no defined outcome there:
+
+=======================  ===================================  ==========================
+Behaviour                Versions 0x01 to 0x03                Version 0x04
+=======================  ===================================  ==========================
+ID bits 15-8             0x01, 0x02 or 0x03                   0x04
+AXI4-Lite readies        low at once, asynchronously; a       low after the second
+after ``core_rst_n``     handshake that meets the assertion   cfg_clk edge; a transfer
+                         may be taken by one side alone       taken before then counts
+                                                              as taken before the reset
+cfg_clk and              stop at once; a pulse that meets     may give one more whole
+``cfg_clk_out`` after    the assertion may be cut short, or   edge on the first or
+``cfg_rst_n``            reach one clock and not the other    second core_clk edge
+Apply and clear against  dropped when asserted before the     dropped when asserted at
+``cfg_rst_n``            take edge; within its capture        least half a period
+                         window the settings, coefficients,   before it, taken when
+                         flags and counts may each take or    after it, either in full
+                         drop the request on their own        in between
+=======================  ===================================  ==========================
+
+The ports, clocks, modes, registers, latency and throughput are those of
+version 0x03.
+
 Grades
 ------
 
 The block comes in two speed grades. The 1.1 GHz grade is releases 1.0 and
 1.1. The 1.2 GHz grade is version 0x02, the function of release 1.1, run at
 833 ps and laid out afresh from the RTL in release 1.0's die (releases 2.0
-and 2.1), and version 0x03 in release 2.2, which changes release 2.1's metal
-and vias alone. Both grades have the same ports, pins and pin order, so you can place either grade in the same slot of
+and 2.1), version 0x03 in release 2.2, which changes release 2.1's metal
+and vias alone, and in the derivatives 3.0, 4.0 and 5.0, and version 0x04 in
+their successors 3.1, 4.1 and 5.1. Both grades have the same ports, pins and pin order, so you can place either grade in the same slot of
 the chip floorplan. The budgets below are the limits of each grade's sign-off
 configuration, and measured figures name the run that gave them.
 
@@ -535,9 +593,12 @@ in the 1.2 GHz grade.
 Item                  1.1 GHz grade                   1.2 GHz grade
 ====================  ==============================  ==========================
 Function              version 0x01 (release 1.0) or   version 0x02 (releases 2.0
-                      0x02 (release 1.1)              and 2.1) or 0x03 (release
-                                                      2.2), cycle for cycle
-ID register           0x50460105 or 0x50460205        0x50460205 or 0x50460305
+                      0x02 (release 1.1)              and 2.1), 0x03 (releases
+                                                      2.2, 3.0, 4.0 and 5.0) or
+                                                      0x04 (releases 3.1, 4.1
+                                                      and 5.1), cycle for cycle
+ID register           0x50460105 or 0x50460205        0x50460205, 0x50460305 or
+                                                      0x50460405
 Latency               12 cycles at phase 0, 13 for    the same
                       carried samples
 Throughput            one frame per cycle             the same
@@ -555,12 +616,13 @@ all three read version 0x02. The modes, clock names and port names are the same,
 so a testbench written for release 1.1 serves the 1.2 GHz grade once its
 clock runs at 833 ps.
 
-Release 3.0, the compact derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases 3.0 and 3.1, the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 3.0 is the 1.2 GHz grade in a die about a fifth smaller, 186.948 by
 155.790 um (1.2:1). It is version 0x03 (ID 0x50460305) with the 1.2 GHz
-grade's clocks and port budgets. Its ports keep release 2.1's names, widths,
+grade's clocks and port budgets. Release 3.1 is the same derivative laid out
+afresh from version 0x04 (ID 0x50460405), with the same die, ports and pins. Its ports keep release 2.1's names, widths,
 directions and edges, and their order along each edge, so only the pin
 positions and pitch change. Positions below are measured along the edge from
 the die's south-west corner, and the pitch is the mean step between
@@ -585,12 +647,13 @@ offset from the die's south-west corner, and the smaller die holds 15 of
 them instead of 17. A mesh that you draw for release 1.0 therefore meets
 release 3.0's straps as well.
 
-Release 4.0, the four-macro derivative
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases 4.0 and 4.1, the four-macro derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 4.0 is the 1.2 GHz grade with four ``fakeram7_256x256`` SRAMs in
-place of the eight ``fakeram_256x128``. It is version 0x03 (ID 0x50460305)
-with the 1.2 GHz grade's clocks and port budgets, and every port keeps
+place of the eight ``fakeram_256x128``. It is version 0x03 (ID 0x50460305),
+and release 4.1, laid out afresh, is version 0x04 (ID 0x50460405). Both have
+the 1.2 GHz grade's clocks and port budgets, and every port keeps
 release 2.1's name, layer, position and shape, so nothing differs at the
 pins. The word layout is given under Block sequence. The SRAMs are these
 instances, which the latency test and the flow find by name:
@@ -606,17 +669,17 @@ Instance                              Macro        Subcarriers, bits
 
 All four take one chip enable, write strobe and address, from the block
 control. The latency, lane output and status behaviour is that of version
-0x03.
+0x03, or 0x04 in release 4.1.
 
-Release 5.0, the power-recovery respin
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases 5.0 and 5.1, the power-recovery respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 5.0 is the 1.2 GHz grade with release 2.1's eight
 ``fakeram_256x128`` SRAMs, each clocked through a clock gate of its own. It
-is version 0x03 (ID 0x50460305) with the 1.2 GHz grade's clocks and port
-budgets. Nothing changes at the ports: every port keeps release 2.1's name,
-layer, position and shape, and the function is that of version 0x03 cycle for
-cycle.
+is version 0x03 (ID 0x50460305), and release 5.1, laid out afresh, is version
+0x04 (ID 0x50460405). Both have the 1.2 GHz grade's clocks and port budgets.
+Nothing changes at the ports: every port keeps release 2.1's name, layer,
+position and shape, and the function is that of the version cycle for cycle.
 
 The gate stands in the SRAM wrapper. It is enabled by the wrapper's chip
 enable, the registered ``sram_enable`` of the block control that the macro's

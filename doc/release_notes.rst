@@ -28,7 +28,7 @@ with the same ID. Against release 2.2, the function is the same cycle for
 cycle, and the layout is new: each SRAM wrapper holds a clock gate, enabled
 by the wrapper's chip enable with ``scan_en`` as its test enable, so the
 macro's clock pin sees only the edges on which the macro is enabled
-(`Shama-PFB interface <interface.rst>`__, section Release 5.0, the
+(`Shama-PFB interface <interface.rst>`__, section Releases 5.0 and 5.1, the
 power-recovery respin). The die, core, every signal pin and the M9 supply
 pins are 2.1's, so the LEF equals 2.1's in size and in every pin and the
 block drops into the slot of 2.1, 2.2 and 4.0. Only the obstructions differ.
