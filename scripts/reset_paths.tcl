@@ -88,14 +88,15 @@ foreach reset {core_rst_n cfg_rst_n} {
 # A register must be cleared by the synchronizer output that reaches it, on that synchronizer's own clock, or be a
 # synchronizer's first stage. A clock gate must be held open by it on that clock, so that the registers behind it are
 # cleared. An SRAM input is never cleared, and an output pin may only be one of the fabric's ready and valid outputs
-# under cfg_rst_n. Anything else can sample the reset's edge in a capture window.
+# under cfg_rst_n. Anything else can sample the reset's edge in a capture window. The walk takes every delay arc,
+# also one that scan_mode's constant closes in the functional constraints, so that it stops only at such endpoints.
 set failures 0
 set reached 0
 foreach reset {core_rst_n cfg_rst_n} {
     set ends {}
     foreach source $sources($reset) {
         lassign $source pin value clock
-        foreach end [get_fanout -from $pin -flat -endpoints_only] {
+        foreach end [get_fanout -from $pin -flat -endpoints_only -trace_arcs all] {
             if {$end ne $pin} {
                 lappend ends [list $pin $end $clock [end_clock $end]]
             }
