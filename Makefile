@@ -1009,7 +1009,7 @@ RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE) grade-spare-pictur
 RELEASE_2.2_STEPS = v03-signoff-command $(OWN_CHECKS_V03) v03-picture v03-paths
 RELEASE_3.1_STEPS = compact-signoff-command $(OWN_CHECKS_COMPACT) compact-place-picture compact-timing-909
 RELEASE_4.1_STEPS = w256-signoff-command $(OWN_CHECKS_W256) w256-place-picture
-RELEASE_5.1_STEPS = lp-signoff-command $(OWN_CHECKS_LP) lp-place-picture
+RELEASE_5.1_STEPS = lp-signoff-command lp-1100-signoff-command $(OWN_CHECKS_LP) lp-place-picture
 
 # Release 1.0 is built, signed off and checked first, then the ECO on its database, then the 1.2 GHz grade, then
 # the metal-only change on the grade's database, then the compact derivative, whose checks read the abstracts of
@@ -1029,7 +1029,7 @@ signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.1 signoff-4.1 signoff-
 CI_STEPS := lint latency sim synth sdc-check reset-paths-fault equiv place check-floorplan equiv-place signoff-function early \
     eco-lint eco-realign-test eco-signoff-function grade-lint grade-signoff-bench grade-early grade-spare-census \
     v03-lint v03-signoff-bench compact-lint compact-signoff-bench compact-check-floorplan compact-early compact-reset-paths \
-    w256-lint w256-signoff-bench w256-check-floorplan w256-early w256-reset-paths lp-lint lp-signoff-bench lp-check-floorplan lp-early lp-reset-paths
+    w256-lint w256-signoff-bench w256-check-floorplan w256-early w256-reset-paths lp-lint lp-signoff-bench lp-1100-signoff-bench lp-check-floorplan lp-early lp-reset-paths
 
 ci:
 	@passed=0; failed=0; \

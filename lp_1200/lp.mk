@@ -69,6 +69,33 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FIL
 lp-%: $(LP_DESIGN) grade-slot
 	@+$(LP_MAKE) $(if $(filter 6_final% 5_% 4_% 3_% 2_%,$*),$(LP_BUILD)/$*,$*)
 
+# Release 5.1 at 1.1 GHz: the respin's layout signed off with the 1.1 GHz grade's limits in release 1.0's slot
+# Only the period changes: the tree's func constraints and the bench runs are taken at 909 ps.
+LP_1100_DIR := $(LP_DIR)/1100
+LP_1100_DESIGN := $(LP_1100_DIR)/design.json
+LP_1100_CONFIG := signoff/shama_pfb_lp.toml
+LP_1100_SIGNOFF_DIR := build/signoff/shama_pfb_lp
+LP_1100_PERIOD_NS := 0.909
+$(eval $(call lp_stamp,lp_1100,$(LP_STAMPS)/lp_tree.sha grade_1200/grade_design.py,$(LP_1100_PERIOD_NS),$(LP_DESIGN)))
+
+$(LP_1100_DESIGN): $(LP_STAMPS)/lp_1100.sha
+	@rm -rf $(LP_1100_DIR)
+	@mkdir -p $(LP_1100_DIR)/constraints
+	@sed 's/^set core_period 833$$/set core_period 909/' $(LP_TREE)/constraints/func.sdc > $(LP_1100_DIR)/constraints/func.sdc
+	@grep -qx 'set core_period 909' $(LP_1100_DIR)/constraints/func.sdc \
+	    || { echo "lp 1100: the tree's func.sdc sets no core period of 833 ps"; exit 1; }
+	@python3 grade_1200/grade_design.py $(LP_TREE) $(LP_1100_PERIOD_NS) $@
+
+.PHONY: lp-1100-signoff-command lp-1100-signoff-bench
+lp-1100-signoff-command: $(LP_1100_DESIGN) lp-6_final.gds
+	@+$(MAKE) --no-print-directory finish
+	@+$(LP_MAKE) SIGNOFF_CONFIG=$(LP_1100_CONFIG) SIGNOFF_DIR=$(LP_1100_SIGNOFF_DIR) signoff-command
+
+# Lock, design description and bench at 909 ps, for CI
+lp-1100-signoff-bench: SIGNOFF_CONFIG = $(LP_1100_CONFIG)
+lp-1100-signoff-bench: $(LP_1100_DESIGN)
+	$(call signoff_run,$(LP_1100_DIR)/signoff_bench,--only lock$(comma)design$(comma)bench)
+
 # Reports of the placement and the final layout, and a picture of the placement for the record of the trial
 .PHONY: lp-channel-report lp-stage-slack lp-place-picture
 LP_PLACE_PICTURE := doc/images/shama_pfb_1200_lp_place.png
