@@ -501,7 +501,7 @@ CHECK_FLOORPLAN_DIR := $(BUILD)/check_floorplan
 FLOORPLAN_FAULTS := pin:pins macro:macros halo:halo flop:scan outline:outline
 CHECK_FLOORPLAN_INPUTS := $(BUILD)/3_place.odb $(SYNTH_NETLIST) $(sort $(wildcard flow/*.tcl)) \
     scripts/check_floorplan.tcl tests/cases/floorplan_faults.tcl $(FLOORPLAN_SLOT_DEF)
-$(eval $(call stamp,check_floorplan,$(CHECK_FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FLOORPLAN_FACING=$(FLOORPLAN_FACING) FLOORPLAN_SLOT_DEF=$(FLOORPLAN_SLOT_DEF) SRAM_COUNT=$(SRAM_COUNT),$(BUILD)/3_place.odb))
+$(eval $(call stamp,check_floorplan,$(CHECK_FLOORPLAN_INPUTS),FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FLOORPLAN_FACING=$(FLOORPLAN_FACING) FLOORPLAN_SLOT_DEF=$(FLOORPLAN_SLOT_DEF) SRAM_COUNT=$(SRAM_COUNT)$(if $(filter-out 8,$(SYNCHRONIZER_FLOPS)), SYNCHRONIZER_FLOPS=$(SYNCHRONIZER_FLOPS)),$(BUILD)/3_place.odb))
 
 check-floorplan: $(CHECK_FLOORPLAN_DIR)/passed
 
@@ -638,11 +638,13 @@ $(SCAN_SHIFT_DIR)/passed: $(FINAL_STAMPS)/scan_shift.sha
 # Both resets are held low for 4 cycles and released, with in_valid low and the AXI4-Lite port idle, once from
 # time zero and once after 3 cycles clocked with the resets high. The control outputs must then be known and at
 # their reset values. The fault is a copy of the netlist whose out_valid[0] port flop keeps its own value.
+# Version 0x04's divider may pass one more pulse after assertion, so its trees judge cfg_clk_out after two edges.
 RESET_X_DIR := $(FINAL)/reset_x
 RESET_X_RUNS := unknown_cycles=0 unknown_cycles=3
+RESET_X_PLUSARGS ?=
 RESET_X_INPUTS := $(NETLIST_SIM_NETLIST) $(KIT_CELL_MODELS) $(SRAM_MODEL) tests/reset_x_tb.sv \
     tests/cases/netlist_faults.py scripts/cell_flavours.py tools/tools.mk
-$(eval $(call final_stamp,reset_x,$(RESET_X_INPUTS),$(RESET_X_RUNS),$(NETLIST_SIM_STAGE)))
+$(eval $(call final_stamp,reset_x,$(RESET_X_INPUTS),$(RESET_X_RUNS)$(if $(RESET_X_PLUSARGS), $(RESET_X_PLUSARGS)),$(NETLIST_SIM_STAGE)))
 
 reset-x: $(RESET_X_DIR)/passed
 
@@ -654,7 +656,8 @@ $(RESET_X_DIR)/passed: $(FINAL_STAMPS)/reset_x.sha
 	@echo "reset x: $(NETLIST_SIM_NETLIST), logs in $(RESET_X_DIR)"
 	@for run in $(RESET_X_RUNS); do \
 	    start=$$(date +%s.%N); status=0; \
-	    $(call simulate_netlist,$(RESET_X_DIR)/netlist.f,reset_x_tb,+$$run) > $(RESET_X_DIR)/$$run.log 2>&1 || status=$$?; \
+	    $(call simulate_netlist,$(RESET_X_DIR)/netlist.f,reset_x_tb,+$$run $(RESET_X_PLUSARGS)) > $(RESET_X_DIR)/$$run.log 2>&1 \
+	        || status=$$?; \
 	    grep -E '^reset x: (.* judged from|first|FAIL)' $(RESET_X_DIR)/$$run.log | head -n 10; \
 	    if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(RESET_X_DIR)/$$run.log | tail -n 1)" != "RESET X PASS" ]; then \
 	        echo "reset x $$run: FAIL (exit $$status, see $(RESET_X_DIR)/$$run.log)"; exit 1; \
@@ -667,7 +670,8 @@ $(RESET_X_DIR)/passed: $(FINAL_STAMPS)/reset_x.sha
 	    > $(RESET_X_DIR)/fault_valid_hold.log 2>&1 || { cat $(RESET_X_DIR)/fault_valid_hold.log; exit 1; }; \
 	{ $(call netlist_sim_list,$(RESET_X_DIR)); echo $(RESET_X_DIR)/fault_valid_hold.v tests/reset_x_tb.sv; } \
 	    > $(RESET_X_DIR)/fault_valid_hold.f; \
-	$(call simulate_netlist,$(RESET_X_DIR)/fault_valid_hold.f,reset_x_tb,+unknown_cycles=0) >> $(RESET_X_DIR)/fault_valid_hold.log 2>&1 \
+	$(call simulate_netlist,$(RESET_X_DIR)/fault_valid_hold.f,reset_x_tb,+unknown_cycles=0 $(RESET_X_PLUSARGS)) \
+	    >> $(RESET_X_DIR)/fault_valid_hold.log 2>&1 \
 	    || status=$$?; \
 	rm -f $(RESET_X_DIR)/fault_valid_hold.v; \
 	if [ $$status -ne 0 ] && grep -q '^reset x: FAIL .*: out_valid is unknown' $(RESET_X_DIR)/fault_valid_hold.log \

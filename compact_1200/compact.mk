@@ -45,7 +45,7 @@ $(COMPACT_DESIGN): $(COMPACT_STAMPS)/compact_tree.sha
 # Synthesis reads the tree's sources and constraints, and the floorplan sizes the core at 65% with the grade's
 # supply strap pitch, spare cells and control-logic margin.
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(COMPACT_RTL_FILES)" \
-    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) \
+    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) RESET_X_PLUSARGS=$(V04_RESET_X_PLUSARGS) \
     SDC_FUNC=$(COMPACT_TREE)/constraints/func.sdc SDC_SHIFT=$(COMPACT_TREE)/constraints/shift.sdc \
     SDC_BRANCH=$(COMPACT_TREE)/constraints/pfb_branch.sdc 'synthesize=$$(call synthesize_tree,$$(1),$(COMPACT_TREE),$$(SYNTH_DIR))' \
     FLOORPLAN_UTILIZATION=$(COMPACT_UTILIZATION) FLOORPLAN_CELL_AREA=$(COMPACT_OUTLINE_CELL_AREA) \

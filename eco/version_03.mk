@@ -12,6 +12,10 @@ V03_PATCHES := eco/version_03/model.patch eco/version_03/bench.patch eco/version
 # Version 0x04, version 0x03 with its reset crossings mended, for the derivatives laid out from the RTL
 V04_PATCHES := eco/version_04/model.patch eco/version_04/bench.patch eco/version_04/rtl.patch
 V04_SYNCHRONIZER_FLOPS := 9
+
+# cfg_clk_out may pass a pulse on the first two core_clk edges after cfg_rst_n falls, so the reset simulation judges it
+# after them
+V04_RESET_X_PLUSARGS := +clock_edges=2
 V03_BUILD := build/shama_pfb_1200_eco
 V03_LAYOUT_STAMPS := $(V03_BUILD)/stamps
 V03_CONFIG := signoff/shama_pfb_1200_eco.toml

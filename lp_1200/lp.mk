@@ -57,7 +57,7 @@ LP_SRAM_GATE := u_clock_gate.u_cell
 # The SRAM gates' enable pins join the control endpoints that the Vt recovery holds at the control margin.
 LP_SLOT_DEF := $(GRADE_BUILD)/6_final.def
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" \
-    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) \
+    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) RESET_X_PLUSARGS=$(V04_RESET_X_PLUSARGS) \
     SDC_FUNC=$(LP_TREE)/constraints/func.sdc SDC_SHIFT=$(LP_TREE)/constraints/shift.sdc \
     SDC_BRANCH=$(LP_TREE)/constraints/pfb_branch.sdc 'synthesize=$$(call synthesize_tree,$$(1),$(LP_TREE),$$(SYNTH_DIR))' \
     FLOORPLAN_SLOT_DEF=$(LP_SLOT_DEF) PDN_M9_PITCH=$(GRADE_M9_PITCH) LAYOUT_PICTURE=$(LP_PICTURE) \

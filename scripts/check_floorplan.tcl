@@ -23,7 +23,7 @@ set side_halo 0.54
 set column_height_limit 185.0
 set flush_tolerance 0.048
 set scan_chains 16
-set synchronizer_flops 8
+set synchronizer_flops [env_or SYNCHRONIZER_FLOPS 8]
 set top_signal_level 7
 set facing [env_or FLOORPLAN_FACING pairs]
 set expected_channels [expr {$facing eq "pairs" ? $sram_count / 2 : $sram_count}]
@@ -637,7 +637,7 @@ foreach inst [$block getInsts] {
         }
     } elseif {[regexp {^SDF[HL]x\d+_ASAP7} $master]} {
         lappend scan_flops $inst
-    } elseif {[regexp {^DFFASRHQNx1_ASAP7} $master] && [regexp {_sync[./]} [$inst getName]]} {
+    } elseif {[regexp {^DFFASRHQNx1_ASAP7} $master] && [regexp {_(sync|sample)[./]} [$inst getName]]} {
         lappend synchronizers $inst
     } elseif {[regexp {^(DHL|DLL)x} $master]} {
         lappend latches $inst

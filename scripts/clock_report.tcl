@@ -50,18 +50,40 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Early and late arrival of a sink's active edge, from the edge at the port that makes it
+# A falling-edge sink, such as version 0x04's stage of the cfg reset, is clocked through an inverter by the clock's
+# fall, which comes half a period after its rise.
+proc sink_arrival {pin clock scene} {
+    set times [rise_arrival $pin $clock $scene]
+    if {[llength $times]} {
+        return $times
+    }
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set head "($clock v) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    set fall [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    return [list [expr {$early - $fall}] [expr {$late - $fall}]]
+}
+
 # Read the late arrival of each sink's clock
 # Latency counts from the clock edge at the core_clk port, with the port's driving cell and the late derate.
 set arrivals {}
 set unclocked {}
+set falling {}
 foreach name $sinks {
     set pin [get_pins $name]
     set found 0
     foreach clock {core_clk cfg_clk} {
-        set times [rise_arrival $pin $clock $scene]
+        set times [sink_arrival $pin $clock $scene]
         if {[llength $times]} {
             dict lappend arrivals $clock [list $name [lindex $times 1]]
             incr found
+            if {![llength [rise_arrival $pin $clock $scene]]} {
+                lappend falling [list $name $clock [lindex $times 1]]
+            }
         }
     }
     if {$found != 1} {
@@ -106,6 +128,16 @@ foreach item [dict get $arrivals core_clk] {
     lassign $item name time
     if {[string match */clk $name]} {
         say [format "  %-50s %7.1f ps" $name $time]
+    }
+}
+
+# List the falling-edge sinks, counted in their domain above
+if {[llength $falling]} {
+    say ""
+    say "Falling-edge sinks, from the fall at the port"
+    foreach item $falling {
+        lassign $item name clock time
+        say [format "  %-50s %7.1f ps  %s" $name $time $clock]
     }
 }
 

@@ -10,10 +10,13 @@ module reset_x_tb;
 
   // Run settings
   // unknown_cycles clocks the unknown state with both resets high before they
-  // are asserted. At 0 the resets are low from time zero.
+  // are asserted. At 0 the resets are low from time zero. clock_edges is the
+  // number of core_clk edges after assertion on which cfg_clk_out may still
+  // pass a pulse, 2 in version 0x04, where the divider stops from its flop.
   int unknown_cycles;
   int reset_cycles;
   int after_cycles;
+  int clock_edges;
 
   // Progress of the run, in core_clk rising edges
   int edge_count;
@@ -33,6 +36,7 @@ module reset_x_tb;
     if (!$value$plusargs("unknown_cycles=%d", unknown_cycles)) unknown_cycles = 0;
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 4;
     if (!$value$plusargs("after_cycles=%d", after_cycles)) after_cycles = 40;
+    if (!$value$plusargs("clock_edges=%d", clock_edges)) clock_edges = 0;
     core_clk = 1'b0;
     core_rst_n = unknown_cycles ? 1'b1 : 1'b0;
     cfg_rst_n = core_rst_n;
@@ -61,6 +65,8 @@ module reset_x_tb;
     $timeformat(-9, 3, " ns", 0);
     $display("reset x: %0d cycles unknown, resets low for %0d cycles, %0d cycles after release, period %0.3f ns",
              unknown_cycles, reset_cycles, after_cycles, PERIOD_NS);
+    if (clock_edges)
+      $display("reset x: cfg_clk_out may pass a pulse on %0d edges after assertion", clock_edges);
   end
 
   always #(PERIOD_NS / 2) core_clk = ~core_clk;
@@ -124,9 +130,10 @@ module reset_x_tb;
   // Check the outputs at one sample
   // The AXI4-Lite readies and valids are judged from the first sample after
   // assertion, because the synchronized resets gate them at once. cfg_clk_out
-  // is judged from the first low phase after assertion, when its gate's latch
-  // has taken the cleared enable, and the lane outputs from the first rising
-  // edge after assertion, which clears their port registers.
+  // is judged from the first low phase after assertion and clock_edges rising
+  // edges, when its gate's latch has taken the cleared enable, and the lane
+  // outputs from the first rising edge after assertion, which clears their
+  // port registers.
   task automatic sample(bit clock_high);
     int since_assert = edge_count - assert_edge;
     int since_release = released ? edge_count - release_edge : -1;
@@ -136,7 +143,7 @@ module reset_x_tb;
       $display("reset x: AXI4-Lite readies and valids judged from %0t, after %0d rising edges", $realtime,
                edge_count);
     end
-    if (asserted && !clock_high && !judge_clock) begin
+    if (asserted && !clock_high && since_assert >= clock_edges && !judge_clock) begin
       judge_clock = 1;
       $display("reset x: cfg_clk_out judged from %0t, in the low phase after %0d rising edges", $realtime,
                edge_count);

@@ -75,7 +75,7 @@ W256_M5_PITCH := 6.48
 # its strap pitch, spare cells and control-logic margin, held after each batch of the Vt recovery.
 W256_SLOT_DEF := $(GRADE_BUILD)/6_final.def
 W256_MAKE = $(MAKE) --no-print-directory BUILD=$(W256_BUILD) RTL_FILES="$(W256_RTL_FILES)" CELL_MODELS="$(W256_CELL_MODELS)" \
-    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) \
+    SYNCHRONIZER_FLOPS=$(V04_SYNCHRONIZER_FLOPS) RESET_X_PLUSARGS=$(V04_RESET_X_PLUSARGS) \
     SDC_FUNC=$(W256_TREE)/constraints/func.sdc SDC_SHIFT=$(W256_TREE)/constraints/shift.sdc \
     SDC_BRANCH=$(W256_TREE)/constraints/pfb_branch.sdc 'synthesize=$$(call synthesize_tree,$$(1),$(W256_TREE),$$(SYNTH_DIR))' \
     SRAM_MASTER=$(W256_SRAM) SRAM_COUNT=4 SRAM_MODEL=$(W256_TREE)/tb/models/$(W256_SRAM).v \
