@@ -279,6 +279,35 @@ into the slot of releases 2.1, 2.2 and 4.0. For you this means:
 - ``vt_census.txt`` counts 53,031 cells, 73.9% RVT, 24.5% LVT and 1.5%
   SLVT.
 
+Releases 3.1, 4.1 and 5.1
+-------------------------
+
+Releases 3.1, 4.1 and 5.1 are the three derivatives above laid out afresh
+from version 0x04 (runs c3, w3 and l6, ``runs/version_04.rst``). Each drops
+into the slot of its predecessor with the same die, pins and supply pins, and
+5.1 also serves the 1.1 GHz product in release 1.0's slot, signed off at
+909 ps. What the chip sees of the resets changes as Resets below says. For
+you the figures change as follows:
+
+===============================  ============  ============  ============
+Figure                           3.1 (c3)      4.1 (w3)      5.1 (l6)
+===============================  ============  ============  ============
+core_clk latest arrival at SS    283.3 ps      280.9 ps      294.2 ps
+core_clk skew at SS              47.5 ps       44.4 ps       60.8 ps
+cfg_clk latest arrival at SS     272.4 ps      275.7 ps      275.6 ps
+Workload power at TT             76.13 mW      75.65 mW      60.85 mW
+Own static drop, VDD             1.40%         1.33%         1.01%
+Cells in ``vt_census.txt``       52,455        51,866        52,192
+===============================  ============  ============  ============
+
+At 1.1 GHz release 5.1 takes 55.69 mW with 2.5 mW assumed for each SRAM, and
+its own drop is 0.93% of VDD. Release 3.1 times at 909 ps with +52.2 ps of
+setup in the project's own routed timing session, less than 3.0's +82.1 ps,
+since its worst path there is a half-cycle one, and it is not signed off at
+909 ps. The block has nine synchronizer flops, none on
+a chain. One of them is clocked on core_clk's falling edge through an
+inverter, and it is core_clk's latest sink in 3.1.
+
 Outline and pins
 ----------------
 

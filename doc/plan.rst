@@ -111,7 +111,9 @@ core_clk for the core, ``cfg_rst_n`` on core_clk for the toggle flop,
 to hold the AXI readies low while the core is in reset. They are the only
 flops without scan, and scan_mode holds their outputs inactive. Every other
 flop takes its reset synchronously, because the kit's scan flops have no
-reset pin.
+reset pin. Version 0x04 makes the fourth sample the assertion as well, and
+adds a falling-edge stage of the cfg reset for the core's takes (section
+Version 0x04: the reset crossings).
 
 There are two modes. ``func`` runs core_clk and cfg_clk with scan_en and
 scan_mode low. ``shift`` runs scan_clk at 100 MHz with scan_en and scan_mode
@@ -990,3 +992,72 @@ cells, most of them hold buffers, and read 0.08 mW more at TT and 8.8 uW more
 leakage at SS than the same flow without it (runs l1 and l2). The respin
 therefore leaves the setting off, and the cells' share of the saving is the
 new layout's own.
+
+Version 0x04: the reset crossings
+---------------------------------
+
+Each reset is asserted asynchronously, so its synchronizer's output can fall
+at any moment, also inside the setup and hold window of a clock edge. A
+register or gate that the same reset clears may take either value there,
+since the reset clears it on the next edge anyway. Anything else that samples
+that output can resolve on its own: two registers can disagree on one edge,
+and a clock gate can pass a short pulse. Versions 0x01 to 0x03 have three
+such places:
+
+- ``core_ready``, ``core_rst_n`` on cfg_clk, goes low through the preset of
+  its second stage and closes the AXI4-Lite readies combinationally. The
+  master, the held address, data and read flops and their clock gates, none
+  of which the core reset clears, each sample the falling ready.
+- ``cfg_reset_n`` is ANDed into the core's take of an apply and of a clear,
+  which the settings gate, ``coef_load``, ``unlock``, the sticky status, the
+  input gap flag and the REALIGN_COUNT clear each sample on the take edge.
+- ``divider_reset_n`` falls into the enable of both divider gates, whose
+  latches can close on it and cut a pulse of cfg_clk or ``cfg_clk_out``.
+
+The rule of version 0x04 is that an asynchronously asserted reset output
+reaches only the registers and gates that the same reset clears on that
+synchronizer's clock, the first stage of another synchronizer, and the
+AXI4-Lite ready and valid outputs under ``cfg_rst_n``, which the fabric resets
+with the same reset. ``make reset-paths`` holds the synthesized netlist to it
+(``eco/version_04/README.rst``). Three changes meet it:
+
+- The synchronizer of ``core_rst_n`` on cfg_clk samples the assertion too,
+  through both stages, so the readies change only on cfg_clk edges. The
+  first stage samples on the first cfg_clk edge after assertion and the
+  second passes it on the next, so a transfer can still be taken on those two
+  edges. The core is in reset by then and drops the request, so the write is
+  performed and answered and its apply or clear has no effect. The readies
+  stay low until the second cfg_clk edge after release, as before.
+- A single stage on the falling edge of core_clk (``u_cfg_reset_sample``)
+  samples ``cfg_reset_n``, and the core's takes, ``cfg_released`` and
+  ``cfg_running`` read that stage alone. One flop then decides each take, and
+  everything that the take changes acts on it on the next rising edge. The
+  bench asserts a reset 0.4 of a period after a rising edge and expects the
+  apply due on the next edge to be dropped, so the decision cannot wait for a
+  rising edge: the falling edge is the last sample before the take. The rule
+  at the interface follows from it: a reset asserted at least half a period
+  before the take edge drops the request. The stage's paths are half-cycle
+  paths, from the cfg_clk synchronizer on the rising edge to the falling
+  edge, and from the falling edge through the take logic to the rising edge.
+  In runs c3, w3 and l6 the take paths keep 14.2, 29.7 and 27.2 ps at SS,
+  under the 60 ps that the Vt recovery keeps on the other control paths, so
+  a metal-only change of the take logic has that much to spend.
+- The divider gates take their enable from the toggle flop alone. The toggle
+  clears on the first core_clk edge after ``cfg_rst_n`` falls, so a gate whose
+  latch has already opened passes that edge whole, and no later one.
+
+The synchronizer wrapper gains the two settings (``ASYNC_ASSERT``,
+``FALLING_EDGE``), and the falling edge comes from an inverter on the stage's
+clock inside the wrapper. The block then has nine synchronizer flops, none on
+a chain, and scan_mode holds every synchronizer output released. Version
+0x04 reads 0x04 in ID bits 15-8, since a fabric sees the readies and the
+divided clocks change later than before.
+
+Releases 3.1, 4.1 and 5.1 are the compact, four-macro and power-recovery
+derivatives laid out afresh from version 0x04 with their flows and settings
+unchanged. Releases 1.0, 1.1, 2.1 and 2.2 are not laid out again. Their
+layouts would have to be new anyway, since the mend adds a flop and changes
+the take logic, and the derivatives of 5.1 and 4.1 drop into the slot of
+2.1 and 2.2, which is release 1.0's, at 833 ps. The grade's budgets are all
+in ns, so a part closed at 833 ps also meets the 1.1 GHz product's, but no
+derivative of version 0x04 was signed off at 909 ps.

@@ -13,6 +13,102 @@ The RTL is frozen at commit ``b164dc9`` with TAPS 5, and the outline with it
 (`Shama-PFB plan <plan.rst>`__, section RTL freeze). Every later version is a
 set of patches that make applies to copies of the sources, so the sources of
 an earlier release stay as they are and it still rebuilds byte for byte.
+The commands that a release's section names are those of its own commit. From
+releases 3.1, 4.1 and 5.1 on, ``signoff-3.0``, ``signoff-4.0`` and
+``signoff-5.0`` and their hand-off targets are named after the new releases.
+
+Releases 3.1, 4.1 and 5.1
+-------------------------
+
+Releases 3.1, 4.1 and 5.1 are the compact,
+four-macro and power-recovery derivatives of the 1.2 GHz grade laid out
+afresh from version 0x04, runs c3, w3 and l6, with the flows, settings, dies,
+pins and limits of releases 3.0, 4.0 and 5.0. They are signed off as
+``shama_pfb_1200_compact``, ``shama_pfb_1200_w256`` and
+``shama_pfb_1200_lp``, and release 5.1's layout also as ``shama_pfb_lp``, at
+1.1 GHz with the 1.1 GHz grade's limits and frozen against release 1.0's
+final layout.
+
+Against 3.0, 4.0 and 5.0 only the reset crossings change (`Shama-PFB
+interface <interface.rst>`__, sections Clocks and resets, and Versions). The
+AXI4-Lite readies change only on cfg_clk edges and are low after the second
+cfg_clk edge of a core reset, a transfer taken before then counting as taken
+before the reset. cfg_clk and ``cfg_clk_out`` may give one more whole edge on
+the first or second core_clk edge after ``cfg_rst_n`` falls. A ``cfg_rst_n``
+asserted at least half a core_clk period before the edge that takes an apply
+or a clear drops it, one asserted after that edge leaves it taken, and one in
+between does either, in full. ID bits 15-8 read 0x04. Every earlier release
+keeps the faults that this mends and is not laid out again (Shama-PFB plan,
+section Version 0x04: the reset crossings).
+
+The RTL adds one synchronizer flop, a falling-edge stage of the cfg reset for
+the core's takes, and changes two gates' enables and the readies'
+synchronizer (``eco/version_04/``). The take paths out of the falling-edge
+stage are half a period long and keep 14.2 ps (3.1), 29.7 ps (4.1) and
+27.2 ps (5.1) at SS, under the 60 ps that the Vt recovery keeps on the other
+control paths. Power, drop and timing otherwise stay near those of 3.0, 4.0
+and 5.0 (`Version 0x04, runs c3, w3 and l6 <../runs/version_04.rst>`__).
+``make reset-paths`` holds each derivative's netlist to the crossing rule,
+and fails on release 1.0's, as it must.
+
+.. figure:: images/shama_pfb_1200_lp_routed.png
+   :alt: Routed layout of run l6
+
+   Routed layout of run l6, release 5.1.
+
+.. figure:: images/shama_pfb_1200_lp_place.png
+   :alt: Placement of run l6
+
+   Placement of run l6, release 5.1.
+
+.. figure:: images/shama_pfb_1200_w256_routed.png
+   :alt: Routed layout of run w3
+
+   Routed layout of run w3, release 4.1.
+
+.. figure:: images/shama_pfb_1200_w256_place.png
+   :alt: Placement of run w3
+
+   Placement of run w3, release 4.1.
+
+.. figure:: images/shama_pfb_1200_compact_routed.png
+   :alt: Routed layout of run c3
+
+   Routed layout of run c3, release 3.1.
+
+.. figure:: images/shama_pfb_1200_compact_place.png
+   :alt: Placement of run c3
+
+   Placement of run c3, release 3.1.
+
+The README's figures for 3.1, 4.1 and 5.1 come from runs c3, w3 and l6, and
+the release run is recorded in `Releases 3.1, 4.1 and 5.1
+<../runs/release_5.1.rst>`__. Each sign-off judged one DRC draw (61 of 304
+windows on 3.1, 76 of 378 on 4.1 and 5.1), with no judged marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make signoff-3.1``, ``signoff-4.1``, ``signoff-5.1``
+     - each release's whole flow, its sign-off runs and its own checks,
+       which are those of 3.0, 4.0 and 5.0 with the reset path check
+   * - ``make lp-1100-signoff-command``
+     - the sign-off of release 5.1's layout at 1.1 GHz
+   * - ``make compact-reset-paths``, ``w256-reset-paths``, ``lp-reset-paths``
+     - the reset path check on each derivative's synthesized netlist
+   * - ``make reset-paths-fault``
+     - the same check on release 1.0's netlist, where it must fail on the
+       three faults
+   * - ``make ci``
+     - for these configurations the lint, the sign-off command's lock,
+       design and bench checks (at both clocks for 5.1), the flow through
+       placement with the floorplan check, the early run and the reset path
+       check
+   * - ``make handoff-3.1``, ``handoff-4.1``, ``handoff-5.1``
+     - the views of each release in its build folder
 
 Release 5.0
 -----------
@@ -46,15 +142,8 @@ The respin adds the gating patch of ``lp_1200/`` to version 0x03
 (``lp_1200/lp.mk``), and its bench catches the two faults planted in the
 gating.
 
-.. figure:: images/shama_pfb_1200_lp_routed.png
-   :alt: Routed layout of run l5
-
-   Routed layout of run l5, release 5.0.
-
-.. figure:: images/shama_pfb_1200_lp_place.png
-   :alt: Placement of the power-recovery respin
-
-   Placement of run l5, release 5.0.
+Run l5's pictures are in the tree at commit ``7b66e01``; the files now hold
+run l6's, shown under Releases 3.1, 4.1 and 5.1.
 
 The README's figures for 5.0 come from run l5 (`Power-recovery respin, runs
 l1 to l5 <../runs/lp_1200.rst>`__). The DRC deck judged 218 of 378 windows
@@ -117,15 +206,8 @@ frozen against 2.1's final layout, and the bench catches the three faults
 planted in the pairing. The derivative adds the pairing patches of
 ``w256_1200/`` to version 0x03 (``w256_1200/w256.mk``).
 
-.. figure:: images/shama_pfb_1200_w256_routed.png
-   :alt: Routed layout of run w2
-
-   Routed layout of run w2, release 4.0.
-
-.. figure:: images/shama_pfb_1200_w256_place.png
-   :alt: Placement of the four-macro derivative
-
-   Placement of the four-macro derivative, release 4.0.
+Run w2's pictures are in the tree at commit ``c2dfde6``; the files now hold
+run w3's, shown under Releases 3.1, 4.1 and 5.1.
 
 The release run did sign-off and hand-off in one clone at ``c2dfde6``. It
 took 106 minutes of sign-off for the six configurations (2.0's layout is
@@ -195,15 +277,8 @@ The same layout times at 909 ps with release 1.0's constraints, with
 section The compact derivative). Note that the sign-off command was not run
 at 909 ps. Release 3.0 is signed off at 833 ps only.
 
-.. figure:: images/shama_pfb_1200_compact_routed.png
-   :alt: Routed layout of run c2
-
-   Routed layout of run c2, release 3.0.
-
-.. figure:: images/shama_pfb_1200_compact_place.png
-   :alt: Trial placement of the compact derivative
-
-   Trial placement of the compact derivative, release 3.0.
+Run c2's pictures are in the tree at commit ``fc6a020``; the files now hold
+run c3's, shown under Releases 3.1, 4.1 and 5.1.
 
 The README's figures for 3.0 come from run c2 (`Compact derivative, runs c1
 and c2 <../runs/compact_1200.rst>`__), which the release 3.0 run rebuilt

@@ -52,6 +52,10 @@ l3, `5.0 <lp_1200.rst>`__         5      routed     +6.0    0       +6.4    --  
 l4, `5.0 <lp_1200.rst>`__         5      routed     +6.0    0       +6.4    --        0    --
 l5, `5.0 <lp_1200.rst>`__         5      sign-off   +6.1    0       +6.4    0         0    55.1%
 5.0, `rel <release_5.0.rst>`__    5      sign-off   +6.1    0       +6.4    0         0    55.1%
+c3, `3.1 <version_04.rst>`_       5      sign-off   +6.1    0       +9.7    0         0    68.8%
+w3, `4.1 <version_04.rst>`_       5      sign-off   +6.5    0       +8.3    0         0    54.8%
+l6, `5.1 <version_04.rst>`_       5      sign-off   +6.2    0       +9.1    0         0    55.2%
+l6, `909 ps <version_04.rst>`_    5      sign-off   +73.0   0       +9.1    0         0    55.2%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -138,4 +142,12 @@ sign-off command's. ``drc_windows_5_0.rst`` counts the DRC windows judged on
 l5's GDS and those that hold the gates' leaf buffers. The release 5.0 run
 rebuilt all seven releases from one clean checkout at the release commit,
 l5's layout byte for byte, and signed each off with the release bars
-(``release_5.0.rst``); its hand-off in that clone is still to run.
+(``release_5.0.rst``). That clone was lost with the machine before its
+hand-off ran, and the record says how 5.0's views were then built.
+
+c3, w3 and l6 are the compact, four-macro and power-recovery derivatives laid
+out afresh from version 0x04, whose reset crossings are mended, as releases
+3.1, 4.1 and 5.1 (``version_04.rst``). Their flows and settings are those of
+c2, w2 and l5, and each row is the sign-off command's. The last row is l6's
+layout signed off at 909 ps with the 1.1 GHz grade's limits
+(``shama_pfb_lp``).

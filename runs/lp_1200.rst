@@ -334,9 +334,11 @@ runs, and l5's layout was rebuilt with them too (``4add7f2e``)::
 
     4add7f2ea6c2715dcb8ae19559fa1891  build/shama_pfb_1200_lp/6_final.def
 
-The first six are r3's, e6's, h1's, v1's, c2's and w2's. The placement picture is
+The first six are r3's, e6's, h1's, v1's, c2's and w2's. The placement picture
 ``doc/images/shama_pfb_1200_lp_place.png`` and the routed picture
-``doc/images/shama_pfb_1200_lp_routed.png``, both of run l5.
+``doc/images/shama_pfb_1200_lp_routed.png`` were drawn from run l5; they are in
+the tree at commit ``7b66e01``, and the files now hold run l6's
+(``version_04.rst``).
 
 Not run or not kept
 -------------------
