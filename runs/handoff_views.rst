@@ -303,4 +303,5 @@ signal and supply pin::
 The SRAM gates sit between internal registers and the macros, so no port's
 timing path changes in kind. An earlier run of the same target stopped
 half-way when the machine's disk filled, and was started again from its
-stamps.
+stamps. A clean clone at the release commit later built the same views and
+gave the same figures (``release_5.0.rst``, section Hand-off).

@@ -12,10 +12,9 @@ commit with an empty build folder and not moved to any other commit, ran::
 
     make signoff SIGNOFF_OPTIONS=--release
 
-on 15 cores in 110 minutes, exit 0. ``make handoff`` in the same clone had not
-run when this record was written: at the six releases' 120 minutes plus
-release 5.0's, it could not end within the working session, so it runs next,
-in that clone at that commit.
+on 15 cores in 110 minutes, exit 0. Its ``make handoff`` was started in the
+same clone and did not end before the machine was replaced, which took the
+clone and its build folder with it (see Hand-off below).
 
 Two earlier clones did not become the release run. The first, at
 ``4610784``, showed that the four-macro derivative's checks handed their own
@@ -89,3 +88,44 @@ new user would (``lp-6_final.gds``, ``lp-stage-slack``, ``lp-power-report``,
 ``lp-power-place``, ``grade-power-report``, ``grade-power-place``,
 ``grade-power-fault``, ``lp-gate-faults``, ``lp-sram-hold``, ``lp-lef``,
 ``lp-fault`` and 13 more), all passing, with l5's DEF byte for byte.
+
+Hand-off
+--------
+
+A new clone at ``7b66e01``, never moved, with an empty build folder, then
+ran ``make handoff HANDOFF_THREADS=8``. Release 1.0's step failed after
+building its views, because the hand-off check compares each view with its
+own release's sign-off run, and this clone had none::
+
+    FAIL  sdc_func: the sign-off run has no figure setup_slack_func_SS_ns
+    handoff check: FAIL, failing: arcs_func_SS arcs_func_TT arcs_func_FF arcs_shift_SS arcs_shift_TT arcs_shift_FF sdc_func sdc_shift
+
+The same clone then ran ``make signoff-1.0``, ``signoff-2.1`` and
+``signoff-5.0`` with ``SIGNOFF_OPTIONS=--release``, and ``make handoff-1.0``,
+``handoff-2.1`` and ``handoff-5.0`` (``HANDOFF_THREADS=8``), which 5.0's views
+need for the abstracts that they are compared with. Each sign-off run failed
+only its lock check, since the locked testbench and its version 0x02 and 0x03
+patches have changed since this commit (``version_04.rst``); every other
+check passed (28, 29 and 30), and the three final DEFs are r3's, h1's and
+l5's byte for byte (423cbfd2, 6d788b1d, 4add7f2e). The three hand-off steps
+passed. Release 5.0's views, against that sign-off run:
+
+=========  ======================================================================
+View       Per-arc check
+=========  ======================================================================
+func SS    5,466 tables, 0 off, worst +2.17 ps at ``s_axi_rvalid`` clock to rise,
+           early (tolerance 2.21 ps)
+func TT    5,466 tables, 0 off, worst +1.33 ps at ``s_axi_rvalid`` (tolerance 1.97)
+func FF    5,466 tables, 0 off, worst -0.99 ps at ``out_data[127]`` (tolerance 2.70)
+shift SS   5,466 tables, 0 off, worst -2.12 ps at ``out_data[100]`` (tolerance 4.42)
+shift TT   5,466 tables, 0 off, worst -1.21 ps at ``out_data[100]`` (tolerance 4.13)
+shift FF   5,466 tables, 0 off, worst -0.99 ps at ``out_data[127]`` (tolerance 2.70)
+=========  ======================================================================
+
+The standalone SDC of each mode read sign-off's slack to the picosecond at
+every corner, the six planted faults of the views failed as they must, and
+the abstract equals release 2.1's in size and in every signal and supply
+pin. These are the figures that the checkout gave (``handoff_views.rst``).
+Releases 1.0 and 2.1 passed their per-arc checks with 0 of 5,466 tables off
+as well. Releases 1.1, 2.2, 3.0 and 4.0 did not run their hand-off in this
+clone; their views were last built and checked in release 4.0's clone.

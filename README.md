@@ -63,7 +63,9 @@ Each release up to 5.0 was built from one clean checkout at its commit by
 own check passing, and its final layout came out byte for byte that of the
 run in the Layout column. Releases 1.0 to 4.0 were also built by
 `make handoff` in that checkout. Release 5.0's clone was lost with the
-machine before its hand-off ran ([Release 5.0](runs/release_5.0.rst)).
+machine before its hand-off ran, and a new clone at its commit built and
+checked 5.0's views, with 0 of 5,466 tables off in every view
+([Release 5.0](runs/release_5.0.rst)).
 Releases 3.1, 4.1 and 5.1 are signed off in the working checkout
 ([Version 0x04](runs/version_04.rst)), and their release run is recorded in
 [Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
