@@ -309,6 +309,8 @@ foreach end [find_timing_paths -from $data_inputs -to [all_outputs] -path_delay 
 }
 
 # Clock tree latency to the registers, the least early and the greatest late
+# A register clocked through an inversion, such as a falling-edge stage, takes the port's other edge, and the
+# timing view gives its latency in tables of their own.
 set latency {}
 set sinks 0
 foreach pin [all_registers -clock_pins] {
@@ -321,10 +323,11 @@ foreach pin [all_registers -clock_pins] {
                 set path [$paths next]
                 if {![string match "*(clock prop)*" [$path tag]]} continue
                 lassign [edge_time [$path tag]] clock launch time
+                set sense [expr {$launch eq $edge ? "" : "_inverted"}]
                 set value [expr {[$path arrival] * 1e12 - $time}]
-                if {![dict exists $latency $side $launch]
-                        || ($side eq "max") == ($value > [lindex [dict get $latency $side $launch] 0])} {
-                    dict set latency $side $launch [list $value [get_full_name $pin]]
+                if {![dict exists $latency $side$sense $launch]
+                        || ($side eq "max") == ($value > [lindex [dict get $latency $side$sense $launch] 0])} {
+                    dict set latency $side$sense $launch [list $value [get_full_name $pin] $edge]
                 }
             }
             $paths finish
@@ -340,6 +343,11 @@ foreach side {min max} {
         lassign [dict get $latency $side $edge] value sink
         arc $clock_name ${side}_clock_tree_path cell_$edge $group $value \
             clock_slew=[dict get $clock_slew $edge $side] pin=$sink
+        if {[dict exists $latency ${side}_inverted $edge]} {
+            lassign [dict get $latency ${side}_inverted $edge] value sink pin_edge
+            arc $clock_name ${side}_clock_tree_path_inverted cell_$pin_edge $group $value \
+                clock_slew=[dict get $clock_slew $edge $side] pin=$sink
+        }
     }
 }
 

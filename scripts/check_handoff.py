@@ -460,6 +460,9 @@ def view_tables(path):
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             early = "sdf_cond" in timing.attributes or kind in EARLY_TYPES
+            # The clock tree path to falling-edge registers, through an inversion, is a set of tables of its own
+            if kind.endswith("_clock_tree_path") and timing.attributes.get("timing_sense") == "negative_unate":
+                kind += "_inverted"
             for table in timing.groups:
                 if table.args[0] == "scalar":
                     variables, axes = [], []
