@@ -414,6 +414,15 @@ a session in which ``scan_mode`` switches and its early ones from a session in
 which it is held (``runs/handoff_views.rst``, section Release 3.0: func mode).
 The shift views are written as before.
 
+Release 5.1's func view at SS is off on one arc: its early table of
+``s_axi_rvalid``'s clock to rise gives 445.62 ps against sign-off's 442.99 ps,
+2.63 ps late where the check allows 1.23 ps, so the view promises 2.63 ps more
+hold to your side than the block gives. Take that arc 2.63 ps earlier, or time
+the AXI4-Lite ports flat as below. Its other five views, and every other
+table, agree with sign-off within the check's tolerance, including the
+clock tree tables of its falling-edge register (``runs/handoff_views.rst``,
+section Releases 3.1, 4.1 and 5.1).
+
 The views issued before, release 1.0's and 1.1's as the release 2.0 run built
 them and release 2.0's own, depart from sign-off on a few AXI4-Lite arcs. The
 figures are the largest gaps at SS, TT and FF, from that run's checks

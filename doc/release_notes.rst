@@ -20,7 +20,7 @@ releases 3.1, 4.1 and 5.1 on, ``signoff-3.0``, ``signoff-4.0`` and
 Releases 3.1, 4.1 and 5.1
 -------------------------
 
-Releases 3.1, 4.1 and 5.1 are the compact,
+Releases 3.1, 4.1 and 5.1 are commit ``097c9d9``. They are the compact,
 four-macro and power-recovery derivatives of the 1.2 GHz grade laid out
 afresh from version 0x04, runs c3, w3 and l6, with the flows, settings, dies,
 pins and limits of releases 3.0, 4.0 and 5.0. They are signed off as

@@ -56,6 +56,9 @@ c3, `3.1 <version_04.rst>`_       5      sign-off   +6.1    0       +9.7    0   
 w3, `4.1 <version_04.rst>`_       5      sign-off   +6.5    0       +8.3    0         0    54.8%
 l6, `5.1 <version_04.rst>`_       5      sign-off   +6.2    0       +9.1    0         0    55.2%
 l6, `909 ps <version_04.rst>`_    5      sign-off   +73.0   0       +9.1    0         0    55.2%
+3.1, `rel <release_5.1.rst>`__    5      sign-off   +6.1    0       +9.7    0         0    68.8%
+4.1, `rel <release_5.1.rst>`__    5      sign-off   +6.5    0       +8.3    0         0    54.8%
+5.1, `rel <release_5.1.rst>`__    5      sign-off   +6.2    0       +9.1    0         0    55.2%
 ================================  =====  =========  ======  ======  ======  ========  ===  ===========
 
 DRC is not counted before detailed routing. From routing on, WNS, TNS and
@@ -150,4 +153,7 @@ out afresh from version 0x04, whose reset crossings are mended, as releases
 3.1, 4.1 and 5.1 (``version_04.rst``). Their flows and settings are those of
 c2, w2 and l5, and each row is the sign-off command's. The last row is l6's
 layout signed off at 909 ps with the 1.1 GHz grade's limits
-(``shama_pfb_lp``).
+(``shama_pfb_lp``). The release run of 3.1, 4.1 and 5.1 rebuilt all eight
+configurations from one clean checkout at the release commit, c3's, w3's and
+l6's layouts byte for byte, and signed each off with the release bars
+(``release_5.1.rst``).

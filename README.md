@@ -40,9 +40,9 @@ There are eleven releases, each signed off with its own configuration in
 | 3.0 | 0x03 | 1.2 GHz (833 ps) | `shama_pfb_1200_compact` | `fc6a020` | compact run `c2`, from the RTL | [Release 3.0](runs/release_3.0.rst) |
 | 4.0 | 0x03 | 1.2 GHz (833 ps) | `shama_pfb_1200_w256` | `c2dfde6` | run `w2` with four 256x256 SRAMs, from the RTL | [Release 4.0](runs/release_4.0.rst) |
 | 5.0 | 0x03 | 1.2 GHz (833 ps) | `shama_pfb_1200_lp` | `7b66e01` | run `l5` with gated SRAM clocks, from the RTL | [Release 5.0](runs/release_5.0.rst) |
-| 3.1 | 0x04 | 1.2 GHz (833 ps) | `shama_pfb_1200_compact` | -- | compact run `c3`, from the RTL | [Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst) |
-| 4.1 | 0x04 | 1.2 GHz (833 ps) | `shama_pfb_1200_w256` | -- | run `w3` with four 256x256 SRAMs, from the RTL | [Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst) |
-| 5.1 | 0x04 | 1.2 GHz (833 ps) and 1.1 GHz (909 ps) | `shama_pfb_1200_lp` and `shama_pfb_lp` | -- | run `l6` with gated SRAM clocks, from the RTL | [Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst) |
+| 3.1 | 0x04 | 1.2 GHz (833 ps) | `shama_pfb_1200_compact` | `097c9d9` | compact run `c3`, from the RTL | [Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst) |
+| 4.1 | 0x04 | 1.2 GHz (833 ps) | `shama_pfb_1200_w256` | `097c9d9` | run `w3` with four 256x256 SRAMs, from the RTL | [Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst) |
+| 5.1 | 0x04 | 1.2 GHz (833 ps) and 1.1 GHz (909 ps) | `shama_pfb_1200_lp` and `shama_pfb_lp` | `097c9d9` | run `l6` with gated SRAM clocks, from the RTL | [Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst) |
 
 Releases 1.0 to 5.0 (versions 0x01 to 0x03) are left as they were, with
 three faults of their reset crossings. The AXI4-Lite readies fall at the
@@ -66,9 +66,13 @@ run in the Layout column. Releases 1.0 to 4.0 were also built by
 machine before its hand-off ran, and a new clone at its commit built and
 checked 5.0's views, with 0 of 5,466 tables off in every view
 ([Release 5.0](runs/release_5.0.rst)).
-Releases 3.1, 4.1 and 5.1 are signed off in the working checkout
-([Version 0x04](runs/version_04.rst)), and their release run is recorded in
-[Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
+The release run of 3.1, 4.1 and 5.1, from one clean clone at `097c9d9`,
+signed off all eight configurations with 0 of 78 steps failed, every final
+DEF byte for byte that of its run
+([Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst)). Their views were built
+in the project's checkout, where 5.1's func view at SS is off on one arc
+([integration notes](doc/integration.rst), section Accuracy of the timing
+views). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
 outline with it ([Shama-PFB plan](doc/plan.rst), section RTL freeze). Every
 later version is a set of patches that make applies to copies of the
 sources. The [release notes](doc/release_notes.rst) give what each release
