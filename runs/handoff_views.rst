@@ -305,3 +305,47 @@ timing path changes in kind. An earlier run of the same target stopped
 half-way when the machine's disk filled, and was started again from its
 stamps. A clean clone at the release commit later built the same views and
 gave the same figures (``release_5.0.rst``, section Hand-off).
+
+Releases 3.1, 4.1 and 5.1
+-------------------------
+
+The views of releases 3.1, 4.1 and 5.1 (runs c3, w3 and l6) were built in
+the project's checkout by ``make handoff-5.1``, ``handoff-4.1`` and
+``handoff-3.1``, after that checkout's own sign-off runs of 1.0 and 2.1 (both
+SIGNOFF PASS) and their hand-off, whose abstracts the new ones are compared
+with.
+
+The first run of ``handoff-5.1`` failed its per-arc check on every view at
+the clock port. Version 0x04's falling-edge stage is clocked through an
+inverter, so the writer gives ``core_clk`` a second, negative-unate pair of
+min and max clock tree path tables, which the check took as doubles of the
+positive pair and compared with a latency that mixed the stage into the
+port's fall::
+
+    FAIL  arcs_func_SS: two tables core_clk max_clock_tree_path cell_fall late
+    FAIL  arcs_func_SS: core_clk max_clock_tree_path cell_fall late: 245.45 ps, sign-off 295.44 ps, -49.99 ps apart (tolerance 1.26)
+
+The arc reference now takes the latency of registers clocked through an
+inversion apart, and the check keys their tables apart, so each view holds
+5,471 tables against 5,466 in version 0x03: the four new clock tree tables
+and one more that the stage brings.
+Releases before 0x04 have no such register and are checked as before.
+
+=======  ================================================================  ===========================
+Release  Per-arc check                                                     Abstract
+=======  ================================================================  ===========================
+5.1      func SS: 1 of 5,471 tables off, ``s_axi_rvalid`` clock to rise,   equal to 2.1's in size and
+         early, +2.63 ps against a tolerance of 1.23 ps; the other five    in every signal and supply
+         views 0 off                                                       pin
+4.1      0 of 5,471 off in all six views, worst -2.81 ps at                equal to 2.1's in size and
+         ``out_data[116]`` (tolerance 4.90 ps)                             in every signal and supply
+                                                                           pin
+3.1      0 of 5,471 off in all six views, worst -2.10 ps at                2.1's pin order on every
+         ``out_data[79]`` (tolerance 4.41 ps)                              edge, 1.0's M9 straps
+=======  ================================================================  ===========================
+
+The standalone SDC of each mode read sign-off's slack to the picosecond at
+every corner in all three, and the six planted faults of the views failed as they
+must. The miss of 5.1 is on an AXI4-Lite output, where release 3.0's func
+views missed too (section Release 3.0: func mode). Its cause was not traced,
+and the integration notes give the figure to time it by.

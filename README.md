@@ -70,7 +70,8 @@ The release run of 3.1, 4.1 and 5.1, from one clean clone at `097c9d9`,
 signed off all eight configurations with 0 of 78 steps failed, every final
 DEF byte for byte that of its run
 ([Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst)). Their views were built
-in the project's checkout, where 5.1's func view at SS is off on one arc
+in the project's checkout, where 3.1's and 4.1's pass in full and 5.1's func
+view at SS is off on one arc
 ([integration notes](doc/integration.rst), section Accuracy of the timing
 views). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
 outline with it ([Shama-PFB plan](doc/plan.rst), section RTL freeze). Every
