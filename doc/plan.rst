@@ -1059,5 +1059,7 @@ unchanged. Releases 1.0, 1.1, 2.1 and 2.2 are not laid out again. Their
 layouts would have to be new anyway, since the mend adds a flop and changes
 the take logic, and the derivatives of 5.1 and 4.1 drop into the slot of
 2.1 and 2.2, which is release 1.0's, at 833 ps. The grade's budgets are all
-in ns, so a part closed at 833 ps also meets the 1.1 GHz product's, but no
-derivative of version 0x04 was signed off at 909 ps.
+in ns, so a part closed at 833 ps also meets the 1.1 GHz product's. Release
+5.1's layout is also signed off at 909 ps with the 1.1 GHz limits
+(configuration ``shama_pfb_lp``); releases 3.1 and 4.1 are signed off at
+833 ps only.

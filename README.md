@@ -71,7 +71,8 @@ signed off all eight configurations with 0 of 78 steps failed, every final
 DEF byte for byte that of its run
 ([Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst)). Their views were built
 in the project's checkout, where 3.1's and 4.1's pass in full and 5.1's func
-view at SS is off on one arc
+view at SS is off on one arc, the early table of `s_axi_rvalid`'s clock to
+rise, by 2.63 ps where the check allows 1.23 ps
 ([integration notes](doc/integration.rst), section Accuracy of the timing
 views). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
 outline with it ([Shama-PFB plan](doc/plan.rst), section RTL freeze). Every
@@ -143,10 +144,12 @@ committed.
 every arc of every timing view included. From release 2.1 on it also
 compares each abstract with the earlier one whose slot, pins or straps the
 release keeps. Every table of every view that it builds agrees
-with sign-off's timing within the check's tolerance. Release 2.0's views keep
-an older miss, and the
+with sign-off's timing within the check's tolerance but one: release 5.1's
+func view at SS is off on the one arc that Releases names, so 5.1's
+hand-off check fails on that table. Release 2.0's views, which it does not build,
+keep an older miss. The
 [Shama-PFB integration notes](doc/integration.rst) (section Accuracy of the
-timing views) tell you how to time them. The integration notes also tell the
+timing views) give both misses and tell you how to time them. The integration notes also tell the
 top-level owner how to use the views and what differs between the releases.
 
 Not run for any release: scan capture and ATPG (only the shift was
