@@ -276,20 +276,9 @@ $(CLOCK_REPORT_DIR)/passed: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORT_DIR
 
 # The same report on the routed block, with its extracted parasitics
 # FINAL is the folder of the final layout that this report, the netlist simulations, the Vt census and the
-# hand-off read. It is release 1.0's by default. The -eco targets run them again with FINAL set to release 1.1's
-# layout, and every result and stamp then lands in that folder.
+# hand-off read. It is the build's own by default, and every result and stamp lands in that folder.
 FINAL ?= $(BUILD)
 FINAL_STAMPS := $(FINAL)/stamps
-
-# Release 1.1's final layout, as the ECO's layout rules make it
-# The DEF, the netlist and the chain reports are written beside these three.
-ECO_BUILD ?= build/shama_pfb_eco
-ECO_LAYOUT := $(addprefix $(ECO_BUILD)/,6_final.odb 6_final.spef 6_final.gds)
-
-# Make targets on release 1.1's final layout: $(call on_eco_layout,TARGETS,SETTINGS)
-# The calling rule has the layout as its prerequisites, and the inner make takes those files as made (-o) and
-# never runs a layout rule on them.
-on_eco_layout = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_LAYOUT)) FINAL=$(ECO_BUILD) $(2) $(1)
 
 # A stamp in the final layout's folder: $(call final_stamp,NAME,FILES,SETTINGS,STAGES)
 final_stamp = $(subst $(STAMPS),$(FINAL_STAMPS),$(call stamp,$(1),$(2),$(3),$(4)))
@@ -734,8 +723,7 @@ $(VT_CENSUS_DIR)/passed: $(FINAL_STAMPS)/vt_census.sha
 # views: a LEF of the wrong height, a func TT view that is a copy of the SS one, an output port without its
 # budget, a shift view that is the func view, a shift view without its scan_in setup arcs and a func TT view
 # with one setup table moved by 3 ps.
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-views
-ECO_SIGNOFF_DIR ?= build/signoff/shama_pfb_eco
+.PHONY: handoff handoff-1.0 handoff-views
 FINAL_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 HANDOFF_DIR := $(FINAL)/handoff
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/check
@@ -775,17 +763,13 @@ stem_corner = $(lastword $(subst _, ,$(1)))
 # $(call handoff_copy,SOURCE)
 handoff_copy = @echo "handoff: $(@F), a copy of $(1)" && cp $(1) $@
 
-# Every release, one after the other, since each may bring release 1.0's layout up to date, and the grade's
-# abstract is compared with 1.0's
-handoff: handoff-1.0 .WAIT handoff-1.1 .WAIT handoff-2.1 .WAIT handoff-2.2 .WAIT handoff-3.1 .WAIT handoff-4.1 .WAIT handoff-5.1
+# Releases 1.0, 2.1, 3.1, 4.1 and 5.1, one after the other, since each may bring release 1.0's layout up to date,
+# and the grade's abstract is compared with 1.0's
+handoff: handoff-1.0 .WAIT handoff-2.1 .WAIT handoff-3.1 .WAIT handoff-4.1 .WAIT handoff-5.1
 
 handoff-1.0:
 	@echo "handoff 1.0: views of $(BUILD), checked against $(SIGNOFF_DIR)/report.json"
 	@$(MAKE) --no-print-directory FINAL=$(BUILD) FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR) handoff-views
-
-handoff-1.1: $(ECO_LAYOUT)
-	@echo "handoff 1.1: views of $(ECO_BUILD), checked against $(ECO_SIGNOFF_DIR)/report.json"
-	@+$(call on_eco_layout,handoff-views,FINAL_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR))
 
 handoff-views: $(HANDOFF_DIR)/passed
 
@@ -978,15 +962,6 @@ SIGNOFF_DIR := build/signoff/shama_pfb
 SIGNOFF_OPTIONS ?=
 OWN_CHECKS := latency check-floorplan clock-report-final scan-shift reset-x vt-census
 
-# Own checks of release 1.1
-# Each check of a final layout runs as release 1.0's does, on the ECO's layout, with its results in that folder.
-# eco-latency is the latency test of the patched RTL.
-OWN_CHECKS_ECO := eco-latency clock-report-final-eco scan-shift-eco reset-x-eco vt-census-eco
-.PHONY: clock-report-final-eco scan-shift-eco reset-x-eco vt-census-eco
-
-clock-report-final-eco scan-shift-eco reset-x-eco vt-census-eco: $(ECO_LAYOUT)
-	@+$(call on_eco_layout,$(@:-eco=),)
-
 # Run make steps in order, each even when one before it fails, and count the misses: $(call run_steps,LABEL,STEPS)
 define run_steps
 	@failed=0; \
@@ -1002,37 +977,36 @@ signoff-command: $(BUILD)/6_final.gds
 	@mkdir -p $(dir $(SIGNOFF_DIR))
 	$(call signoff_run,$(SIGNOFF_DIR),$(SIGNOFF_OPTIONS))
 
-# Checks of the ECO itself: the bounds in its configuration, the REALIGN_COUNT test, and its comparison and
-# patches seen to fail on bad inputs
-ECO_CHECKS := eco-bounds eco-compare-fault eco-patch-fault eco-realign-test
+# Checks of version 0x02's sources, on which the grade's tree is built: the REALIGN_COUNT test, and a patch
+# seen to fail when it does not apply exactly
+VERSION_02_CHECKS := eco-realign-test eco-patch-fault
 
 # Steps of each release, taken when a rule runs, since the grade's come from its own file
 RELEASE_1.0_STEPS = signoff-command $(OWN_CHECKS)
-RELEASE_1.1_STEPS = eco-signoff-command $(OWN_CHECKS_ECO) $(ECO_CHECKS)
-RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE) grade-spare-picture
-RELEASE_2.2_STEPS = v03-signoff-command $(OWN_CHECKS_V03) v03-picture v03-paths
+RELEASE_2.1_STEPS = grade-signoff-command $(OWN_CHECKS_GRADE) grade-spare-picture $(VERSION_02_CHECKS)
 RELEASE_3.1_STEPS = compact-signoff-command $(OWN_CHECKS_COMPACT) compact-place-picture compact-timing-909
 RELEASE_4.1_STEPS = w256-signoff-command $(OWN_CHECKS_W256) w256-place-picture
 RELEASE_5.1_STEPS = lp-signoff-command lp-1100-signoff-command $(OWN_CHECKS_LP) lp-place-picture
 
-# Release 1.0 is built, signed off and checked first, then the ECO on its database, then the 1.2 GHz grade, then
-# the metal-only change on the grade's database, then the compact derivative, whose checks read the abstracts of
-# 1.0 and 2.1, then the four-macro derivative and the power-recovery respin, both in 2.1's slot
-.PHONY: signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.1 signoff-4.1 signoff-5.1
+# Release 1.0 is built, signed off and checked first, then the 1.2 GHz grade, then the compact derivative, whose
+# checks read the abstracts of 1.0 and 2.1, then the four-macro derivative and the power-recovery respin, both in
+# 2.1's slot
+.PHONY: signoff-1.0 signoff-2.1 signoff-3.1 signoff-4.1 signoff-5.1
 signoff: $(BUILD)/6_final.gds
-	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_1.1_STEPS) $(RELEASE_2.1_STEPS) $(RELEASE_2.2_STEPS) $(RELEASE_3.1_STEPS) \
-	    $(RELEASE_4.1_STEPS) $(RELEASE_5.1_STEPS))
+	$(call run_steps,signoff,$(RELEASE_1.0_STEPS) $(RELEASE_2.1_STEPS) $(RELEASE_3.1_STEPS) $(RELEASE_4.1_STEPS) \
+	    $(RELEASE_5.1_STEPS))
 
 # One release alone
-signoff-1.0 signoff-1.1 signoff-2.1 signoff-2.2 signoff-3.1 signoff-4.1 signoff-5.1:
+signoff-1.0 signoff-2.1 signoff-3.1 signoff-4.1 signoff-5.1:
 	$(call run_steps,$@,$(RELEASE_$(@:signoff-%=%)_STEPS))
 
 # Continuous integration
 # Quick and independent steps come first.
-# The ECO's and the grade's steps apply their patches, so a patch that no longer applies fails them.
+# The steps of version 0x02, the grade and the derivatives apply their patches, so a patch that no longer applies
+# fails them.
 CI_STEPS := lint latency sim synth sdc-check reset-paths-fault equiv place check-floorplan equiv-place signoff-function early \
-    eco-lint eco-realign-test eco-signoff-function grade-lint grade-signoff-bench grade-early grade-spare-census \
-    v03-lint v03-signoff-bench compact-lint compact-signoff-bench compact-check-floorplan compact-early compact-reset-paths \
+    eco-realign-test grade-lint grade-signoff-bench grade-early grade-spare-census \
+    compact-lint compact-signoff-bench compact-check-floorplan compact-early compact-reset-paths \
     w256-lint w256-signoff-bench w256-check-floorplan w256-early w256-reset-paths lp-lint lp-signoff-bench lp-1100-signoff-bench lp-check-floorplan lp-early lp-reset-paths
 
 ci:
@@ -1047,8 +1021,8 @@ ci:
 clean:
 	rm -rf $(BUILD)
 
-# Functional ECO of release 1.1, the 1.2 GHz grade and its metal-only change
-include eco/function.mk eco/layout.mk grade_1200/grade.mk eco/version_03.mk
+# Sources of version 0x02, the 1.2 GHz grade, and the patches of versions 0x03 and 0x04
+include eco/function.mk grade_1200/grade.mk eco/versions.mk
 
 # Compact derivative of the grade
 include compact_1200/compact.mk

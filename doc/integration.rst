@@ -15,19 +15,22 @@ the compact derivative's (release 3.0) under The compact derivative.
 Hand-off files
 --------------
 
-``make handoff`` builds the views of every release, each into a folder of its
-own and each checked against its own release's sign-off run.
-``make handoff-1.0``, ``make handoff-1.1``, ``make handoff-2.1``,
-``make handoff-2.2`` and ``make handoff-3.0`` build one of them.
+``make handoff`` builds the views of releases 1.0, 2.1, 3.1, 4.1 and 5.1,
+each into a folder of its own and each checked against its own release's
+sign-off run. ``make handoff-1.0``, ``make handoff-2.1``, ``make handoff-3.1``,
+``make handoff-4.1`` and ``make handoff-5.1`` build one of them. Releases 1.1
+and 2.2 are built at their own commits (README, Releases), whose
+``make handoff-1.1`` and ``make handoff-2.2`` write their views into
+``build/shama_pfb_eco/handoff/`` and ``build/shama_pfb_1200_eco/handoff/``.
 
 ========  ====================================  ============================================
 Release   Layout                                Hand-off folder
 ========  ====================================  ============================================
 1.0       ``build/shama_pfb/``                  ``build/shama_pfb/handoff/``
-1.1       ``build/shama_pfb_eco/``              ``build/shama_pfb_eco/handoff/``
 2.1       ``build/shama_pfb_1200/``             ``build/shama_pfb_1200/handoff/``
-2.2       ``build/shama_pfb_1200_eco/``         ``build/shama_pfb_1200_eco/handoff/``
-3.0       ``build/shama_pfb_1200_compact/``     ``build/shama_pfb_1200_compact/handoff/``
+3.1       ``build/shama_pfb_1200_compact/``     ``build/shama_pfb_1200_compact/handoff/``
+4.1       ``build/shama_pfb_1200_w256/``        ``build/shama_pfb_1200_w256/handoff/``
+5.1       ``build/shama_pfb_1200_lp/``          ``build/shama_pfb_1200_lp/handoff/``
 ========  ====================================  ============================================
 
 Every folder holds the same files:
@@ -148,10 +151,10 @@ moved or resized, so 2.1's base layers serve 2.2 as they are. For you this
 means:
 
 - ``shama_pfb.lef`` is release 2.1's file byte for byte (and so equals 1.0's
-  in size, pins and supply pins), which ``make handoff-2.2`` compares. A
+  in size, pins and supply pins), which release 2.2's hand-off compares. A
   floorplan, a mesh and a pin plan made for 2.1 hold for 2.2.
 - ``shama_pfb.gds`` equals 2.1's on every layer below M1 (the cell layers
-  through V0), which ``make signoff-2.2`` compares. It differs on M2 to M7
+  through V0), which release 2.2's own checks compare. It differs on M2 to M7
   and V1 to V6, where 29 nets were routed again. M1, M8 and M9 are equal.
 - ``shama_pfb.v``, ``shama_pfb.spef``, the Liberty views and the standalone
   SDC files are new and must be taken together with the GDS.

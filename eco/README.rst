@@ -145,8 +145,10 @@ Layout
 The layout ECO starts from release 1.0's final database
 (``build/shama_pfb/6_final.odb``) and builds release 1.1 in
 ``build/shama_pfb_eco/`` without a new floorplan, placement, clock tree or full
-route. ``make eco-layout`` runs these stages, each redone only when its inputs'
-content changes:
+route. ``eco/layout.mk`` holds these stages, and ``make eco-layout`` runs them,
+each redone only when its inputs' content changes. The Makefile of this commit
+does not include ``eco/layout.mk``, since release 1.1 is built at its own
+commit (README, Releases):
 
 ====================  =========================================================
 Target                What it does

@@ -1,4 +1,6 @@
-# Version 0x02 layout ECO on the release 1.0 database
+# Release 1.1: version 0x02 layout ECO on the release 1.0 database
+# The Makefile does not include this file. Release 1.1 is built at its own commit, whose Makefile also holds the
+# release's own checks and hand-off on this layout.
 
 .PHONY: eco-synth eco-cone eco-bounds eco-patch eco-repair eco-finish eco-gds eco-layout
 

@@ -1,4 +1,6 @@
-# Version 0x03 of the 1.2 GHz grade, a metal-only change on release 2.1
+# Release 2.2: version 0x03 of the 1.2 GHz grade, a metal-only change on release 2.1
+# The Makefile does not include this file. Release 2.2 is built at its own commit, and the patch list and flag
+# register that it reads are in eco/versions.mk.
 
 .PHONY: v03-tree v03-lint v03-sim v03-latency v03-synth v03-layout v03-signoff-bench v03-signoff-command \
     v03-spare-census v03-base-layers v03-picture v03-paths
@@ -7,15 +9,6 @@ V03_DIR := build/grade_1200_v03
 V03_TREE := $(V03_DIR)/tree
 V03_DESIGN := $(V03_DIR)/design.json
 V03_STAMPS := $(V03_DIR)/stamps
-V03_PATCHES := eco/version_03/model.patch eco/version_03/bench.patch eco/version_03/rtl.patch
-
-# Version 0x04, version 0x03 with its reset crossings mended, for the derivatives laid out from the RTL
-V04_PATCHES := eco/version_04/model.patch eco/version_04/bench.patch eco/version_04/rtl.patch
-V04_SYNCHRONIZER_FLOPS := 9
-
-# cfg_clk_out may pass a pulse on the first two core_clk edges after cfg_rst_n falls, so the reset simulation judges it
-# after them
-V04_RESET_X_PLUSARGS := +clock_edges=2
 V03_BUILD := build/shama_pfb_1200_eco
 V03_LAYOUT_STAMPS := $(V03_BUILD)/stamps
 V03_CONFIG := signoff/shama_pfb_1200_eco.toml
@@ -26,7 +19,6 @@ V03_PICTURE := doc/images/shama_pfb_1200_eco_spares.png
 
 # The spare flop that holds the input gap flag, named so in the layout and in the synthesized netlist
 V03_FLAG_SPARE := spare_g57_flop_0
-V03_FLAG_REGISTER := u_core_control.input_gap
 
 # Taken once the tree is there
 V03_RTL_FILES = $(sort $(wildcard $(V03_TREE)/rtl/*.v))

@@ -65,12 +65,14 @@ grade-%: $(GRADE_DESIGN)
 grade-slot:
 	@+$(MAKE) --no-print-directory SRAM_MASTER=fakeram_256x128 grade-6_final.odb
 
-# Picture of the spare groups on the final layout
+# Picture of the spare groups on the final layout, from the LEF of the cells and the SRAM
 .PHONY: grade-spare-picture
 GRADE_SPARE_PICTURE := doc/images/shama_pfb_1200_spares.png
+GRADE_PICTURE_LEF := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 
 grade-spare-picture: grade-6_final.gds
-	@$(PYTHON_EXE) scripts/eco_picture.py --after $(GRADE_BUILD)/6_final.def --lef $(ECO_PICTURE_LEF) --prefix spare_ \
+	@$(PYTHON_EXE) scripts/eco_picture.py --after $(GRADE_BUILD)/6_final.def --lef $(GRADE_PICTURE_LEF) --prefix spare_ \
 	    --output $(GRADE_SPARE_PICTURE)
 
 # Latency test of the grade's RTL

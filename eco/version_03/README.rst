@@ -72,6 +72,10 @@ register ``spare_g57_flop_0``, as the layout does.
 Make targets
 ------------
 
+``eco/version_03.mk`` holds these targets. The Makefile of this commit does
+not include it, since release 2.2 is built at its own commit (README,
+Releases), and takes the patch list of version 0x03 from ``eco/versions.mk``.
+
 =========================  ====================================================
 Target                     What it does
 =========================  ====================================================
@@ -99,5 +103,6 @@ Target                     What it does
 ``handoff-2.2``            The views of release 2.2, and its LEF against 2.1's.
 =========================  ====================================================
 
-``make signoff-2.2`` runs the sign-off and every own check of the release.
+At that commit ``make signoff-2.2`` runs the sign-off and every own check of
+the release.
 The record of the change, with its figures, is ``runs/release_2.2.rst``.

@@ -55,8 +55,13 @@ give a short pulse ([interface](doc/interface.rst), section Versions).
 Version 0x04 mends all three. Use release 5.1 in the slot of releases 1.0,
 1.1, 2.1, 2.2 and 5.0, at either clock, release 4.1 for four 256x256 SRAMs in
 that slot, and release 3.1 in the compact slot. The earlier releases were not
-laid out again, and their flows, ECO and metal-only scripts still rebuild
-them byte for byte from this commit.
+laid out again. This commit still builds releases 1.0 and 2.1 byte for byte,
+since 5.1's sign-off at 1.1 GHz is frozen against 1.0's final layout and 4.1
+and 5.1 take 2.1's slot. Releases 1.1 and 2.2 are built by their scripts at
+their release commits (`0384fc7` and `14346f1`), and not from this commit,
+which keeps those scripts, patches and sign-off configurations in the tree
+but runs none of them. Releases 2.0, 3.0, 4.0 and 5.0 are built at their own
+commits as well.
 
 Each release up to 5.0 was built from one clean checkout at its commit by
 `make signoff SIGNOFF_OPTIONS=--release` and ended in SIGNOFF PASS with every
@@ -128,12 +133,11 @@ verdict is not.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, which CI calls after `tools/require.sh` has found every tool: release 1.0's lint, latency test, testbench, synthesis, constraint check, equivalence, placement, floorplan and scan check, equivalence of the placed netlist, and the sign-off command's function checks and early run, then for each later configuration the lint of its sources, the sign-off command's lock, design and bench checks, and the further steps that its release notes list |
-| `make signoff` | every release's flow, its sign-off run and its own checks, in the order of the release table, with release 2.1's layout in place of 2.0's and releases 3.1, 4.1 and 5.1 in place of 3.0, 4.0 and 5.0 (`make signoff-1.0`, `signoff-1.1`, `signoff-2.1`, `signoff-2.2`, `signoff-3.1`, `signoff-4.1` or `signoff-5.1` for one) |
-| `make handoff` | the views for chip integration of every release into `handoff/` in its build folder (`make handoff-1.0`, `handoff-1.1`, `handoff-2.1`, `handoff-2.2`, `handoff-3.1`, `handoff-4.1` or `handoff-5.1` for one): GDS and LEF (`shama_pfb.gds`, `shama_pfb.lef`), Liberty of each mode at SS, TT and FF (`shama_pfb_MODE_CORNER.lib`), the netlist with scan chains and its chain report (`shama_pfb.v`, `scan_chains.txt`), SPEF (`shama_pfb.spef`), standalone SDC of each mode at each corner (`shama_pfb_MODE_CORNER.sdc`), the clock latency report and the Vt census (`clock_latency.txt`, `vt_census.txt`) |
+| `make signoff` | the flow, the sign-off runs and the own checks of releases 1.0, 2.1, 3.1, 4.1 and 5.1, in this order (`make signoff-1.0`, `signoff-2.1`, `signoff-3.1`, `signoff-4.1` or `signoff-5.1` for one) |
+| `make handoff` | the views for chip integration of releases 1.0, 2.1, 3.1, 4.1 and 5.1, each into `handoff/` in its build folder (`make handoff-1.0`, `handoff-2.1`, `handoff-3.1`, `handoff-4.1` or `handoff-5.1` for one): GDS and LEF (`shama_pfb.gds`, `shama_pfb.lef`), Liberty of each mode at SS, TT and FF (`shama_pfb_MODE_CORNER.lib`), the netlist with scan chains and its chain report (`shama_pfb.v`, `scan_chains.txt`), SPEF (`shama_pfb.spef`), standalone SDC of each mode at each corner (`shama_pfb_MODE_CORNER.sdc`), the clock latency report and the Vt census (`clock_latency.txt`, `vt_census.txt`) |
 | `make sim` | every testbench run of `design.json` in the simulator |
 | `make place`, `stitch`, `cts`, `route`, `vt`, `eco`, `finish`, `gds` | one stage of release 1.0 and those before it, each into `build/shama_pfb/` |
 | `make grade-STAGE`, `compact-STAGE`, `w256-STAGE`, `lp-STAGE` | one stage of release 2.1, 3.1, 4.1 or 5.1 and those before it, such as `grade-place` or `lp-6_final.gds` ([Shama-PFB layout scripts](flow/README.rst)) |
-| `make eco-layout`, `v03-layout` | the layout change of release 1.1 or 2.2 |
 
 Each configuration builds into `build/` under its configuration name, such as
 `build/shama_pfb_1200/` for release 2.1. Each stage reruns only when the
