@@ -156,4 +156,7 @@ layout signed off at 909 ps with the 1.1 GHz grade's limits
 (``shama_pfb_lp``). The release run of 3.1, 4.1 and 5.1 rebuilt all eight
 configurations from one clean checkout at the release commit, c3's, w3's and
 l6's layouts byte for byte, and signed each off with the release bars
-(``release_5.1.rst``).
+(``release_5.1.rst``). Commit ``00bdde2`` takes releases 1.1 and 2.2 out of
+the build, and its sign-off run from a clean clone, with the release bars,
+passed the six configurations that remain, r3's, h1's, c3's, w3's and l6's
+layouts byte for byte (``signoff_five_releases.rst``).

@@ -74,7 +74,11 @@ checked 5.0's views, with 0 of 5,466 tables off in every view
 The release run of 3.1, 4.1 and 5.1, from one clean clone at `097c9d9`,
 signed off all eight configurations with 0 of 78 steps failed, every final
 DEF byte for byte that of its run
-([Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst)). Their views were built
+([Releases 3.1, 4.1 and 5.1](runs/release_5.1.rst)). At `00bdde2`, which
+builds six of those configurations, the same command from a clean clone
+ended in SIGNOFF PASS for all six, with the final DEFs of r3, h1, c3, w3 and
+l6 byte for byte
+([Sign-off without releases 1.1 and 2.2](runs/signoff_five_releases.rst)). Their views were built
 in the project's checkout, where 3.1's and 4.1's pass in full and 5.1's func
 view at SS is off on one arc, the early table of `s_axi_rvalid`'s clock to
 rise, by 2.63 ps where the check allows 1.23 ps
