@@ -63,10 +63,40 @@ release 1.1's steps before, ran among release 2.1's and passed. The own
 checks of release 1.1 on its layout, the ECO's bounds and comparison
 checks, and release 2.2's own checks, picture and path table did not run.
 
-Not run
--------
+Hand-off
+--------
 
-``make handoff`` was not run in either clone. The views of 1.0, 2.1, 3.1,
-4.1 and 5.1 were last built and checked at earlier commits from the same
-final DEFs (``handoff_views.rst``), and this commit's hand-off targets, which
-now build those five alone, did not run here.
+The hand-off was not run in either clone at ``00bdde2``. A third clone,
+made at ``c8b6fb0`` (which adds only this record to ``00bdde2``) with an
+empty build folder, ran::
+
+    make signoff SIGNOFF_OPTIONS=--release
+    make handoff HANDOFF_THREADS=8
+
+The sign-off run ended as above (``signoff: 0 of 59 failed``, every verdict
+SIGNOFF PASS, the same five DEF prefixes) in 9,048 s. ``make handoff`` then
+built and checked the views of the five releases that it now builds, in
+order, about 35 minutes each:
+
+=======  ===============================================  ==========================================
+Release  Per-arc check of the six views                   Abstract
+=======  ===============================================  ==========================================
+1.0      0 of 5,466 tables off, worst -2.68 ps at         (reference of the others)
+         ``out_data[81]`` (tolerance 4.66 ps)
+2.1      0 of 5,466 off, worst -2.74 ps at                equal to 1.0's in size and in every
+         ``out_data[108]`` (tolerance 4.93 ps)            signal and supply pin
+3.1      0 of 5,471 off, worst -2.10 ps at                2.1's pin order on every edge, 1.0's
+         ``out_data[79]`` (tolerance 4.41 ps)             M9 straps within 1 nm
+4.1      0 of 5,471 off, worst -2.81 ps at                equal to 2.1's in size and in every
+         ``out_data[116]`` (tolerance 4.90 ps)            signal and supply pin
+5.1      not finished when this record was written
+=======  ===============================================  ==========================================
+
+Every step that finished passed: each view's tables agree with sign-off
+within the check's tolerance, the standalone SDC of each mode read
+sign-off's slack to the picosecond at every corner, and each release's six
+planted faults, and 2.1's two abstract faults, failed as they must. Release
+5.1's step had written its views and was building the arc reference of its
+func TT view when this record was written, so its check is not part of this
+record. The views of 5.1 were last checked at an earlier commit from the same
+final DEF (``handoff_views.rst``, section Releases 3.1, 4.1 and 5.1).
