@@ -161,4 +161,4 @@ the build, and its sign-off run from a clean clone, with the release bars,
 passed the six configurations that remain, r3's, h1's, c3's, w3's and l6's
 layouts byte for byte (``signoff_five_releases.rst``). A clean clone at
 ``c8b6fb0`` passed the same sign-off and the hand-off checks of 1.0, 2.1,
-3.1 and 4.1 (same record).
+3.1 and 4.1, and 5.1's failed on its one known arc (same record).

@@ -81,7 +81,7 @@ order, about 35 minutes each:
 =======  ===============================================  ==========================================
 Release  Per-arc check of the six views                   Abstract
 =======  ===============================================  ==========================================
-1.0      0 of 5,466 tables off, worst -2.68 ps at         (reference of the others)
+1.0      0 of 5,466 tables off, worst -2.68 ps at         (reference of 2.1's and 3.1's)
          ``out_data[81]`` (tolerance 4.66 ps)
 2.1      0 of 5,466 off, worst -2.74 ps at                equal to 1.0's in size and in every
          ``out_data[108]`` (tolerance 4.93 ps)            signal and supply pin
@@ -89,14 +89,25 @@ Release  Per-arc check of the six views                   Abstract
          ``out_data[79]`` (tolerance 4.41 ps)             M9 straps within 1 nm
 4.1      0 of 5,471 off, worst -2.81 ps at                equal to 2.1's in size and in every
          ``out_data[116]`` (tolerance 4.90 ps)            signal and supply pin
-5.1      not finished when this record was written
+5.1      func SS: 1 of 5,471 off, ``s_axi_rvalid``        equal to 2.1's in size and in every
+         clock to rise, early, +2.63 ps against a         signal and supply pin
+         tolerance of 1.23 ps; the other five views
+         0 off
 =======  ===============================================  ==========================================
 
-Every step that finished passed: each view's tables agree with sign-off
-within the check's tolerance, the standalone SDC of each mode read
-sign-off's slack to the picosecond at every corner, and each release's six
-planted faults, and 2.1's two abstract faults, failed as they must. Release
-5.1's step had written its views and was building the arc reference of its
-func TT view when this record was written, so its check is not part of this
-record. The views of 5.1 were last checked at an earlier commit from the same
-final DEF (``handoff_views.rst``, section Releases 3.1, 4.1 and 5.1).
+In every release the standalone SDC of each mode read sign-off's slack to
+the picosecond at every corner (5.1's shift SS setup 4,763.070 ps against
+4,763.069 ps, within the check's rounding), each release's six planted faults
+failed as they must, and so did 2.1's two abstract faults. Release 5.1's
+check failed on its one known table, the figure that the integration notes
+give, and since 5.1 is the last release that ``make handoff`` builds, it
+ended there::
+
+    FAIL  arcs_func_SS: s_axi_rvalid rising_edge cell_rise early: 445.62 ps, sign-off 442.99 ps, +2.63 ps apart (tolerance 1.23)
+    handoff check: FAIL, failing: arcs_func_SS
+    handoff 5.1: the views fail their check, so this step fails after the abstract's comparison
+    HANDOFF EXIT 2 after 12739 s
+
+Those are the figures of the earlier check of 5.1 at the same final DEF
+(``handoff_views.rst``, section Releases 3.1, 4.1 and 5.1). The miss's cause
+is still not traced.

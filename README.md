@@ -79,12 +79,11 @@ builds six of those configurations, the same command from a clean clone
 ended in SIGNOFF PASS for all six, with the final DEFs of r3, h1, c3, w3 and
 l6 byte for byte
 ([Sign-off without releases 1.1 and 2.2](runs/signoff_five_releases.rst)).
-A clean clone at `c8b6fb0` then ran `make handoff`, and the views of 1.0,
-2.1, 3.1 and 4.1 passed their checks in full (same record). Release 5.1's
-views were last checked in the project's checkout, where its func
+A clean clone at `c8b6fb0` then ran `make handoff`. The views of 1.0,
+2.1, 3.1 and 4.1 passed their checks in full, and 5.1's func
 view at SS is off on one arc, the early table of `s_axi_rvalid`'s clock to
-rise, by 2.63 ps where the check allows 1.23 ps
-([integration notes](doc/integration.rst), section Accuracy of the timing
+rise, by 2.63 ps where the check allows 1.23 ps (same record,
+[integration notes](doc/integration.rst), section Accuracy of the timing
 views). The RTL is frozen at commit `b164dc9` with TAPS 5, and the
 outline with it ([Shama-PFB plan](doc/plan.rst), section RTL freeze). Every
 later version is a set of patches that make applies to copies of the
